@@ -1,0 +1,53 @@
+set constraints [file dirname [info script]]
+
+# clocks from the tester, one source at 25 MHz, timed together
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+set_clock_uncertainty -setup 0.2 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+create_clock -name clk_fabric -period 40.0 [get_ports clk_fabric]
+set_clock_uncertainty -setup 0.3 [get_clocks clk_fabric]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_fabric]
+create_clock -name tck -period 40.0 [get_ports tck]
+set_clock_uncertainty -setup 0.3 [get_clocks tck]
+set_clock_uncertainty -hold 0.05 [get_clocks tck]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# shift mode
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# timing views leave the drivers out, because an abstract would count the driver into every arc
+if {![info exists ::without_port_drivers] || !$::without_port_drivers} {
+  source $constraints/brolga_kf.drivers.sdc
+}
+source $constraints/brolga_kf.common.sdc
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set fabric [at_mean_arrival clk_fabric]
+set test [at_mean_arrival tck]
+
+# core ports, scan and the core reset, which test_mode takes straight to the flops
+set core_in [get_ports -filter "direction == input" {hit* seed* trk* rst_core_n scan_in*}]
+set core_out [get_ports -filter "direction == output" {hit* seed* trk* scan_out*}]
+set_input_delay {*}$core -max 18.0 $core_in
+set_input_delay {*}$core -min 0.0 $core_in
+set_output_delay {*}$core -max 18.0 $core_out
+set_output_delay {*}$core -min 0.0 $core_out
+
+# fabric ports
+set fabric_in [get_ports -filter "direction == input" {ahb_* rst_fabric_n}]
+set_input_delay {*}$fabric -max 18.0 $fabric_in
+set_input_delay {*}$fabric -min 0.0 $fabric_in
+set_output_delay {*}$fabric -max 18.0 [get_ports -filter "direction == output" ahb_*]
+set_output_delay {*}$fabric -min 0.0 [get_ports -filter "direction == output" ahb_*]
+
+# tap
+# tap_tdo leaves on the falling edge of tck and the tester takes it on the next rising edge, so it has half a period less its budget
+set_input_delay {*}$test -max 18.0 [get_ports {tap_tms tap_tdi trst_n}]
+set_input_delay {*}$test -min 0.0 [get_ports {tap_tms tap_tdi trst_n}]
+set_output_delay {*}$test -max 18.0 [get_ports tap_tdo]
+set_output_delay {*}$test -min 0.0 [get_ports tap_tdo]

@@ -1,0 +1,9 @@
+# port loads
+set_load 0.015 [all_outputs]
+set_load 0.015 [all_inputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay

@@ -1,0 +1,30 @@
+set constraints [file dirname [info script]]
+
+# core clock from the tester
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+set_clock_uncertainty -setup 0.2 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# shift mode
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# timing views leave the drivers out, because an abstract would count the driver into every arc
+if {![info exists ::without_port_drivers] || !$::without_port_drivers} {
+  source $constraints/kf_partition.drivers.sdc
+}
+source $constraints/kf_partition.common.sdc
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+
+# tester ports, the reset included, since test_mode takes it straight to the flops
+set tester_in [get_ports -filter "direction == input" {dsp_* cfg_* mbist_* res_* rst_core_n scan_in*}]
+set tester_out [get_ports -filter "direction == output" {lane_credit* cfg_* mbist_* part_busy res_* scan_out*}]
+set_input_delay {*}$core -max 18.0 $tester_in
+set_input_delay {*}$core -min 0.0 $tester_in
+set_output_delay {*}$core -max 18.0 $tester_out
+set_output_delay {*}$core -min 0.0 $tester_out
