@@ -1,0 +1,106 @@
+module kf_part_egress (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic [kf_pkg::LANES-1:0] res_write,
+  input  kf_pkg::track_t [kf_pkg::LANES-1:0] res_track,
+  output logic [kf_pkg::LANES-1:0] res_free,
+
+  output logic res_valid,
+  output kf_pkg::track_t res_data,
+  input  logic res_credit,
+
+  output logic busy
+);
+
+  // the first merge stage queues four results of each partition
+  localparam logic [2:0] CREDITS_AFTER_RESET = 3'd4;
+
+  localparam int LANE_INDEX_W = (kf_pkg::LANES > 1) ? $clog2(kf_pkg::LANES) : 1;
+
+  // credit pin flop
+  logic credit_returned;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_returned <= 1'b0;
+    end else begin
+      credit_returned <= res_credit;
+    end
+  end
+
+  // result registers
+  logic [kf_pkg::LANES-1:0] full;
+  kf_pkg::track_t [kf_pkg::LANES-1:0] entry;
+
+  // round-robin pick after the last lane served
+  logic [LANE_INDEX_W-1:0] last_served;
+  logic [LANE_INDEX_W-1:0] chosen;
+  logic found;
+
+  always_comb begin
+    chosen = last_served;
+    found = 1'b0;
+    for (int step = 1; step <= kf_pkg::LANES; step++) begin
+      int candidate;
+      candidate = (int'(last_served) + step) % kf_pkg::LANES;
+      if (!found && full[candidate]) begin
+        chosen = LANE_INDEX_W'(candidate);
+        found = 1'b1;
+      end
+    end
+  end
+
+  logic [2:0] credits;
+  logic send;
+
+  assign send = found && (credits != 3'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      full <= '0;
+      last_served <= '0;
+      credits <= CREDITS_AFTER_RESET;
+      res_valid <= 1'b0;
+    end else begin
+      for (int lane = 0; lane < kf_pkg::LANES; lane++) begin
+        if (res_write[lane]) begin
+          full[lane] <= 1'b1;
+        end else if (send && (chosen == LANE_INDEX_W'(lane))) begin
+          full[lane] <= 1'b0;
+        end
+      end
+      if (send) begin
+        last_served <= chosen;
+      end
+      credits <= credits - 3'(send) + 3'(credit_returned);
+      res_valid <= send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < kf_pkg::LANES; lane++) begin
+      if (res_write[lane]) begin
+        entry[lane] <= res_track[lane];
+      end
+    end
+    if (send) begin
+      res_data <= entry[chosen];
+    end
+  end
+
+  assign res_free = ~full;
+  assign busy = |full;
+
+  // result and credit rules
+  write_only_when_free : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (res_write & full) == '0
+  );
+
+  credits_within_queue : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    credits <= CREDITS_AFTER_RESET
+  );
+
+endmodule

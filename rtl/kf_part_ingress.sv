@@ -1,0 +1,97 @@
+module kf_part_ingress (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic dsp_valid,
+  input  logic [1:0] dsp_lane,
+  input  logic dsp_beat,
+  input  logic [kf_pkg::BEAT_W-1:0] dsp_data,
+  output logic [kf_pkg::LANES-1:0] lane_credit,
+
+  output logic [kf_pkg::LANES-1:0] rec_load,
+  output kf_pkg::record_t rec_data,
+  input  logic [kf_pkg::LANES-1:0] credit,
+
+  output logic busy
+);
+
+  // pin flops
+  logic beat_valid;
+  logic [1:0] beat_lane;
+  logic beat_second;
+  logic [kf_pkg::BEAT_W-1:0] beat_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= dsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_lane <= dsp_lane;
+    beat_second <= dsp_beat;
+    beat_data <= dsp_data;
+  end
+
+  // first beat, one cycle behind
+  logic first_valid;
+  logic [1:0] first_lane;
+  logic [kf_pkg::BEAT_W-1:0] first_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_valid <= 1'b0;
+    end else begin
+      first_valid <= beat_valid && !beat_second;
+    end
+  end
+
+  // beat 1 follows beat 0 in the next cycle, so the first beat needs no enable
+  always_ff @(posedge clk) begin
+    first_lane <= beat_lane;
+    first_data <= beat_data;
+  end
+
+  // record load
+  logic record_complete;
+
+  assign record_complete = beat_valid && beat_second && first_valid && (first_lane == beat_lane);
+
+  always_comb begin
+    for (int lane = 0; lane < kf_pkg::LANES; lane++) begin
+      rec_load[lane] = record_complete && (beat_lane == 2'(lane));
+    end
+  end
+
+  assign rec_data = {first_data, beat_data};
+
+  // credits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_credit <= '0;
+    end else begin
+      lane_credit <= credit;
+    end
+  end
+
+  assign busy = beat_valid || first_valid;
+
+  // dispatch protocol
+  second_beat_follows_first : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (beat_valid && beat_second) |-> (first_valid && (first_lane == beat_lane))
+  );
+
+  first_beat_is_followed : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    first_valid |-> (beat_valid && beat_second)
+  );
+
+  beat_to_present_lane : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    beat_valid |-> (32'(beat_lane) < kf_pkg::LANES)
+  );
+
+endmodule
