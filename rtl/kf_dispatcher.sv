@@ -1,0 +1,261 @@
+module kf_dispatcher #(
+  parameter int COUNT_W = 4
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic ports_open,
+
+  input  logic seed_valid,
+  output logic seed_ready,
+  input  kf_pkg::seed_t seed_data,
+
+  input  logic [kf_pkg::HIT_LINKS-1:0][COUNT_W-1:0] accepted_next,
+  input  logic [kf_pkg::HIT_LINKS-1:0][COUNT_W-1:0] written,
+
+  output logic [kf_pkg::LAYERS-1:0] bank_read,
+  output logic [kf_pkg::LAYERS-1:0][7:0] bank_read_addr,
+  input  logic [kf_pkg::LAYERS-1:0][31:0] bank_rdata,
+
+  input  logic [kf_pkg::PARTITIONS-1:0][kf_pkg::LANES-1:0] lane_credit,
+
+  output logic [kf_pkg::PARTITIONS-1:0] dsp_valid,
+  output logic [1:0] dsp_lane,
+  output logic dsp_beat,
+  output logic [kf_pkg::BEAT_W-1:0] dsp_data,
+
+  output logic seed_accepted,
+  output logic [3:0] mismatch_count,
+  output logic idle
+);
+
+  import kf_pkg::*;
+
+  localparam int PART_W = (PARTITIONS > 1) ? $clog2(PARTITIONS) : 1;
+  localparam int LANE_W = (TOTAL_LANES > 1) ? $clog2(TOTAL_LANES) : 1;
+  localparam int DEPTH = 1 << LANE_W;
+
+  typedef struct packed {
+    logic [PART_W-1:0] partition;
+    logic [1:0] lane;
+  } target_t;
+
+  // credits, oldest returned first
+  logic [TOTAL_LANES-1:0] credit_in;
+  logic [DEPTH-1:0] credit_write;
+  target_t [DEPTH-1:0] credit_write_target;
+  target_t [DEPTH-1:0] credit_entry;
+  logic [LANE_W-1:0] credit_head;
+  logic [LANE_W-1:0] credit_tail;
+  logic [LANE_W:0] credit_fill;
+  logic [LANE_W:0] credit_arrivals;
+  logic [LANE_W:0] credit_fill_next;
+  logic accept;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_in <= '0;
+    end else begin
+      credit_in <= lane_credit;
+    end
+  end
+
+  // credits arriving together enter lowest lane number first
+  always_comb begin
+    logic [LANE_W:0] rank;
+    logic [LANE_W-1:0] position;
+    credit_write = '0;
+    credit_write_target = '0;
+    rank = '0;
+    for (int lane = 0; lane < TOTAL_LANES; lane++) begin
+      position = credit_tail + rank[LANE_W-1:0];
+      if (credit_in[lane]) begin
+        credit_write[position] = 1'b1;
+        credit_write_target[position].partition = PART_W'(lane / LANES);
+        credit_write_target[position].lane = 2'(lane % LANES);
+      end
+      rank = rank + (LANE_W + 1)'(credit_in[lane]);
+    end
+    credit_arrivals = rank;
+  end
+
+  assign credit_fill_next = credit_fill + credit_arrivals - (LANE_W + 1)'(accept);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_head <= '0;
+      credit_tail <= '0;
+      credit_fill <= '0;
+    end else begin
+      credit_head <= credit_head + LANE_W'(accept);
+      credit_tail <= credit_tail + credit_arrivals[LANE_W-1:0];
+      credit_fill <= credit_fill_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (credit_write[slot]) begin
+        credit_entry[slot] <= credit_write_target[slot];
+      end
+    end
+  end
+
+  // seed register
+  logic seed_full;
+  seed_t seed;
+  target_t seed_target;
+  logic [HIT_LINKS-1:0][COUNT_W-1:0] recorded;
+  logic [HIT_LINKS-1:0] reached;
+  logic [HIT_LINKS-1:0] reached_now;
+  logic read_go;
+
+  assign accept = seed_valid && seed_ready;
+
+  always_comb begin
+    for (int stream = 0; stream < HIT_LINKS; stream++) begin
+      reached_now[stream] = reached[stream] || (written[stream] == recorded[stream]);
+    end
+  end
+
+  // written counts move by at most one a cycle, so equality is never stepped over
+  assign read_go = seed_full && (&reached_now);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_full <= 1'b0;
+      seed_ready <= 1'b0;
+      reached <= '0;
+    end else begin
+      seed_full <= accept || (seed_full && !read_go);
+      seed_ready <= ports_open && (credit_fill_next != '0) && ((!seed_full && !accept) || read_go);
+      reached <= accept ? '0 : reached_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      seed <= seed_data;
+      seed_target <= credit_entry[credit_head];
+      recorded <= accepted_next;
+    end
+  end
+
+  // bank reads, all layers of the seed in parallel
+  always_comb begin
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      bank_read[layer] = read_go && seed.layer_mask[layer];
+      bank_read_addr[layer] = seed.slot[layer];
+    end
+  end
+
+  // read pipeline, matching the three-cycle bank read
+  logic [2:0] stage_valid;
+  seed_t [2:0] stage_seed;
+  target_t [2:0] stage_target;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[1:0], read_go};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_seed <= {stage_seed[1:0], seed};
+    stage_target <= {stage_target[1:0], seed_target};
+  end
+
+  // hit check and record
+  record_t record;
+  logic [LAYERS-1:0] failed;
+  logic [3:0] failed_count;
+
+  always_comb begin
+    hit_t word;
+    logic good;
+    record.event_id = stage_seed[2].event_id;
+    record.hypothesis = stage_seed[2].hypothesis;
+    record.qop = stage_seed[2].qop;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      word = bank_rdata[layer];
+      good = (word.layer == 3'(layer)) && (word.slot == stage_seed[2].slot[layer]) && (word.width < 5'd30);
+      failed[layer] = stage_seed[2].layer_mask[layer] && !good;
+      record.layer_mask[layer] = stage_seed[2].layer_mask[layer] && good;
+      if (!stage_seed[2].layer_mask[layer]) begin
+        record.hit[layer] = '0;
+      end else if (good) begin
+        record.hit[layer].coord = word.coord;
+        record.hit[layer].width = word.width;
+      end else begin
+        record.hit[layer].coord = '0;
+        record.hit[layer].width = WIDTH_MISMATCH;
+      end
+    end
+  end
+
+  always_comb begin
+    failed_count = '0;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      failed_count = failed_count + 4'(failed[layer]);
+    end
+  end
+
+  // dispatch flops, two beats on consecutive cycles
+  logic second_pending;
+  logic [BEAT_W-1:0] second_beat;
+  logic [PARTITIONS-1:0] target_select;
+
+  always_comb begin
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      target_select[partition] = stage_target[2].partition == PART_W'(partition);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dsp_valid <= '0;
+      dsp_lane <= '0;
+      dsp_beat <= 1'b0;
+      second_pending <= 1'b0;
+      mismatch_count <= '0;
+    end else begin
+      second_pending <= stage_valid[2];
+      if (stage_valid[2]) begin
+        dsp_valid <= target_select;
+        dsp_lane <= stage_target[2].lane;
+        dsp_beat <= 1'b0;
+      end else if (second_pending) begin
+        dsp_beat <= 1'b1;
+      end else begin
+        dsp_valid <= '0;
+        dsp_beat <= 1'b0;
+      end
+      mismatch_count <= stage_valid[2] ? failed_count : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[2]) begin
+      dsp_data <= record[RECORD_W-1:BEAT_W];
+      second_beat <= record[BEAT_W-1:0];
+    end else if (second_pending) begin
+      dsp_data <= second_beat;
+    end
+  end
+
+  assign seed_accepted = accept;
+  assign idle = !seed_full && !(|stage_valid) && !second_pending && !(|dsp_valid);
+
+  // a new record never lands on the second beat of the one before
+  record_spacing : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    stage_valid[2] |-> !second_pending
+  );
+
+  credit_never_overflows : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    credit_fill <= (LANE_W + 1)'(TOTAL_LANES)
+  );
+
+endmodule
