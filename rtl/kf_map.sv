@@ -131,7 +131,8 @@ module kf_map (
   end
 
   // read returns, three cycles after the request
-  logic [2:0][1:0] parity_return;
+  logic [1:0][1:0] parity_return;
+  logic [3:0][3:0] neighbour_bank;
   logic [2:0] config_return;
   logic [2:0][1:0] bank_return;
 
@@ -144,14 +145,24 @@ module kf_map (
   end
 
   always_ff @(posedge clk) begin
-    parity_return <= {parity_return[1:0], read_z[0], read_y[0]};
+    parity_return <= {parity_return[0], read_z[0], read_y[0]};
+    for (int neighbour = 0; neighbour < 4; neighbour++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        neighbour_bank[neighbour][bank] <= (2'(bank) == (2'(neighbour) ^ parity_return[1]));
+      end
+    end
     bank_return <= {bank_return[1:0], config_bank};
   end
 
-  // neighbour k = 2 dz + dy lies in bank k xor {z0[0], y0[0]}
+  // Neighbour k = 2 dz + dy lies in bank k xor {z0[0], y0[0]}. The bank choice is decoded a
+  // cycle early into one flop per neighbour and bank, because one select would fan out to 128
+  // multiplexers on the path into the lanes.
   always_comb begin
     for (int neighbour = 0; neighbour < 4; neighbour++) begin
-      map_data[neighbour] = bank_rdata[2'(neighbour) ^ parity_return[2]];
+      map_data[neighbour] = '0;
+      for (int bank = 0; bank < 4; bank++) begin
+        map_data[neighbour] = map_data[neighbour] | (bank_rdata[bank] & {32{neighbour_bank[neighbour][bank]}});
+      end
     end
   end
 

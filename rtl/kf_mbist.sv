@@ -17,36 +17,47 @@ module kf_mbist #(
   input  logic [BANKS-1:0][31:0] rdata
 );
 
-  localparam logic [2:0] PHASE_IDLE = 3'd0;
-  localparam logic [2:0] PHASE_ENTER = 3'd1;
-  localparam logic [2:0] PHASE_MARCH = 3'd2;
-  localparam logic [2:0] PHASE_WALK = 3'd3;
-  localparam logic [2:0] PHASE_DRAIN = 3'd4;
+  // one-hot phase
+  localparam logic [4:0] PHASE_IDLE = 5'b00001;
+  localparam logic [4:0] PHASE_ENTER = 5'b00010;
+  localparam logic [4:0] PHASE_MARCH = 5'b00100;
+  localparam logic [4:0] PHASE_WALK = 5'b01000;
+  localparam logic [4:0] PHASE_DRAIN = 5'b10000;
+  localparam int IDLE = 0;
+  localparam int ENTER = 1;
+  localparam int MARCH = 2;
+  localparam int WALK = 3;
+  localparam int DRAIN = 4;
 
   // the wrapper accepts BIST requests from the fourth cycle of bist_mode, and functional ones
   // from the fourth cycle after it falls, so both waits are three cycles
   localparam logic [1:0] SETTLE_LAST = 2'd2;
 
-  localparam logic [5:0] WALK_WORDS = 6'd18;
-  localparam logic [5:0] WALK_LAST = 6'd35;
 
   // clock gate
-  logic [2:0] phase;
+  logic [4:0] phase;
   logic gated_clk;
 
   kf_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(start || (phase != PHASE_IDLE)),
+    .enable(start || !phase[IDLE]),
     .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
 
   // sequence state
   logic [2:0] element;
+  logic paired;
+  logic descending;
   logic second;
   logic [7:0] address;
-  logic [5:0] walk;
   logic [1:0] settle;
+
+  // walk position: the seed (all zeros or all ones) and which line is inverted, one-hot with
+  // bit 0 for the seed itself
+  logic walk_base;
+  logic [8:0] walk_line;
+  logic walk_reading;
 
   // current operation
   logic march_write;
@@ -58,21 +69,10 @@ module kf_mbist #(
 
   assign march_write = (element == 3'd0) || second;
   assign march_background = march_write ? element[0] : ((element == 3'd2) || (element == 3'd4));
-  assign walk_write = walk < WALK_WORDS;
-  assign operation_walk = (phase == PHASE_WALK);
+  assign walk_write = !walk_reading;
+  assign operation_walk = phase[WALK];
   assign operation_write = operation_walk ? walk_write : march_write;
   assign operation_background = march_background;
-
-  // walk address of word k: k 0..8 flip one line of the zero base, 9..17 of the ones base
-  function automatic logic [7:0] walk_address(input logic [4:0] word);
-    logic base;
-    logic [3:0] line;
-    logic [7:0] flip;
-    base = word >= 5'd9;
-    line = base ? 4'(word - 5'd9) : word[3:0];
-    flip = (line == 4'd0) ? 8'h00 : (8'h01 << (line - 4'd1));
-    return {8{base}} ^ flip;
-  endfunction
 
   // distinct per address, and every bit sees both values over the walk
   function automatic logic [31:0] walk_data(input logic [7:0] word_address);
@@ -80,70 +80,91 @@ module kf_mbist #(
   endfunction
 
   // next operation
-  logic [2:0] next_phase;
+  logic [4:0] next_phase;
   logic [2:0] next_element;
+  logic next_paired;
+  logic next_descending;
+  logic [7:0] march_step;
   logic next_second;
   logic [7:0] next_address;
-  logic [5:0] next_walk;
+  logic next_walk_base;
+  logic [8:0] next_walk_line;
+  logic next_walk_reading;
   logic [1:0] next_settle;
-  logic element_up;
   logic element_end;
-  logic [5:0] walk_step;
-  logic [4:0] walk_word;
+  logic walk_last_write;
+  logic walk_last_read;
 
-  assign element_up = (element == 3'd0) || (element == 3'd1) || (element == 3'd2) || (element == 3'd5);
-  assign element_end = element_up ? (address == 8'hFF) : (address == 8'h00);
-  assign walk_step = walk + 6'd1;
-  assign walk_word = (walk_step < WALK_WORDS) ? walk_step[4:0] : 5'(WALK_LAST - walk_step);
+  assign element_end = descending ? (address == 8'h00) : (address == 8'hFF);
+  assign march_step = descending ? address - 8'd1 : address + 8'd1;
+  assign walk_last_write = !walk_reading && walk_base && walk_line[8];
+  assign walk_last_read = walk_reading && !walk_base && walk_line[0];
 
   always_comb begin
     next_phase = phase;
     next_element = element;
+    next_paired = paired;
+    next_descending = descending;
     next_second = second;
     next_address = address;
-    next_walk = walk;
+    next_walk_base = walk_base;
+    next_walk_line = walk_line;
+    next_walk_reading = walk_reading;
     next_settle = settle + 2'd1;
-    case (phase)
-      PHASE_IDLE: begin
+    unique case (1'b1)
+      phase[IDLE]: begin
         if (start) begin
           next_phase = PHASE_ENTER;
           next_settle = 2'd0;
         end
       end
-      PHASE_ENTER: begin
+      phase[ENTER]: begin
         if (settle == SETTLE_LAST) begin
           next_phase = PHASE_MARCH;
           next_element = 3'd0;
+          next_paired = 1'b0;
+          next_descending = 1'b0;
           next_second = 1'b0;
           next_address = 8'h00;
         end
       end
-      PHASE_MARCH: begin
-        if ((element != 3'd0) && (element != 3'd5) && !second) begin
+      phase[MARCH]: begin
+        if (paired && !second) begin
           next_second = 1'b1;
         end else if (!element_end) begin
           next_second = 1'b0;
-          next_address = element_up ? address + 8'd1 : address - 8'd1;
+          next_address = march_step;
         end else if (element == 3'd5) begin
           next_phase = PHASE_WALK;
-          next_walk = 6'd0;
-          next_address = walk_address(5'd0);
+          next_walk_base = 1'b0;
+          next_walk_line = 9'b0_0000_0001;
+          next_walk_reading = 1'b0;
+          next_address = 8'h00;
         end else begin
           next_element = element + 3'd1;
+          next_paired = element != 3'd4;
+          next_descending = (element == 3'd2) || (element == 3'd3);
           next_second = 1'b0;
-          next_address = ((element == 3'd2) || (element == 3'd3)) ? 8'hFF : 8'h00;
+          next_address = next_descending ? 8'hFF : 8'h00;
         end
       end
-      PHASE_WALK: begin
-        if (walk == WALK_LAST) begin
+      phase[WALK]: begin
+        if (walk_last_read) begin
           next_phase = PHASE_DRAIN;
           next_settle = 2'd0;
+        end else if (walk_last_write) begin
+          next_walk_reading = 1'b1;
+        end else if (!walk_reading) begin
+          next_walk_base = walk_line[8] ? !walk_base : walk_base;
+          next_walk_line = walk_line[8] ? 9'b0_0000_0001 : {walk_line[7:0], 1'b0};
+          next_address = {8{next_walk_base}} ^ next_walk_line[8:1];
         end else begin
-          next_walk = walk_step;
-          next_address = walk_address(walk_word);
+          next_walk_base = walk_line[0] ? !walk_base : walk_base;
+          next_walk_line = walk_line[0] ? 9'b1_0000_0000 : {1'b0, walk_line[8:1]};
+          next_address = {8{next_walk_base}} ^ next_walk_line[8:1];
         end
       end
-      PHASE_DRAIN: begin
+      phase[DRAIN]: begin
         if (settle == SETTLE_LAST) begin
           next_phase = PHASE_IDLE;
         end
@@ -158,16 +179,24 @@ module kf_mbist #(
     if (!rst_n) begin
       phase <= PHASE_IDLE;
       element <= 3'd0;
+      paired <= 1'b0;
+      descending <= 1'b0;
       second <= 1'b0;
       address <= 8'h00;
-      walk <= 6'd0;
+      walk_base <= 1'b0;
+      walk_line <= 9'b0_0000_0001;
+      walk_reading <= 1'b0;
       settle <= 2'd0;
     end else begin
       phase <= next_phase;
       element <= next_element;
+      paired <= next_paired;
+      descending <= next_descending;
       second <= next_second;
       address <= next_address;
-      walk <= next_walk;
+      walk_base <= next_walk_base;
+      walk_line <= next_walk_line;
+      walk_reading <= next_walk_reading;
       settle <= next_settle;
     end
   end
@@ -177,11 +206,11 @@ module kf_mbist #(
     if (!rst_n) begin
       bist_mode <= 1'b0;
     end else begin
-      bist_mode <= (next_phase == PHASE_ENTER) || (next_phase == PHASE_MARCH) || (next_phase == PHASE_WALK);
+      bist_mode <= next_phase[ENTER] || next_phase[MARCH] || next_phase[WALK];
     end
   end
 
-  assign bist_req = (phase == PHASE_MARCH) || (phase == PHASE_WALK);
+  assign bist_req = phase[MARCH] || phase[WALK];
   assign bist_write = operation_write;
   assign bist_addr = address;
   assign bist_wdata = operation_walk ? walk_data(address) : {32{operation_background}};
@@ -223,15 +252,15 @@ module kf_mbist #(
     if (!rst_n) begin
       fail <= '0;
       done <= 1'b0;
-    end else if (phase == PHASE_IDLE) begin
+    end else if (phase[IDLE]) begin
       fail <= '0;
       done <= 1'b0;
     end else begin
       fail <= fail | mismatch;
-      done <= next_phase == PHASE_IDLE;
+      done <= next_phase[IDLE];
     end
   end
 
-  assign running = phase != PHASE_IDLE;
+  assign running = !phase[IDLE];
 
 endmodule

@@ -42,10 +42,13 @@ module kf_part_egress (
     chosen = last_served;
     found = 1'b0;
     for (int step = 1; step <= kf_pkg::LANES; step++) begin
-      int candidate;
-      candidate = (int'(last_served) + step) % kf_pkg::LANES;
-      if (!found && full[candidate]) begin
-        chosen = LANE_INDEX_W'(candidate);
+      logic [LANE_INDEX_W:0] candidate;
+      candidate = (LANE_INDEX_W + 1)'(last_served) + (LANE_INDEX_W + 1)'(step);
+      if (candidate >= (LANE_INDEX_W + 1)'(kf_pkg::LANES)) begin
+        candidate = candidate - (LANE_INDEX_W + 1)'(kf_pkg::LANES);
+      end
+      if (!found && full[candidate[LANE_INDEX_W-1:0]]) begin
+        chosen = candidate[LANE_INDEX_W-1:0];
         found = 1'b1;
       end
     end

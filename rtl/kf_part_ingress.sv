@@ -39,12 +39,17 @@ module kf_part_ingress (
   logic first_valid;
   logic [1:0] first_lane;
   logic [kf_pkg::BEAT_W-1:0] first_data;
+  logic [kf_pkg::LANES-1:0] first_for_lane;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_valid <= 1'b0;
+      first_for_lane <= '0;
     end else begin
       first_valid <= beat_valid && !beat_second;
+      for (int lane = 0; lane < kf_pkg::LANES; lane++) begin
+        first_for_lane[lane] <= beat_valid && !beat_second && (beat_lane == 2'(lane));
+      end
     end
   end
 
@@ -54,17 +59,10 @@ module kf_part_ingress (
     first_data <= beat_data;
   end
 
-  // record load
-  logic record_complete;
-
-  assign record_complete = beat_valid && beat_second && first_valid && (first_lane == beat_lane);
-
-  always_comb begin
-    for (int lane = 0; lane < kf_pkg::LANES; lane++) begin
-      rec_load[lane] = record_complete && (beat_lane == 2'(lane));
-    end
-  end
-
+  // The load is taken from a flop, with the second beat assumed in the pin flops. The
+  // assertions below hold the dispatcher to that order, and the record enable then fans out
+  // to every record bit of the lane without logic in front.
+  assign rec_load = first_for_lane;
   assign rec_data = {first_data, beat_data};
 
   // credits
