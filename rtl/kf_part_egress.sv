@@ -65,6 +65,7 @@ module kf_part_egress (
       last_served <= '0;
       credits <= CREDITS_AFTER_RESET;
       res_valid <= 1'b0;
+      res_data <= '0;
     end else begin
       for (int lane = 0; lane < kf_pkg::LANES; lane++) begin
         if (res_write[lane]) begin
@@ -78,6 +79,9 @@ module kf_part_egress (
       end
       credits <= credits - 3'(send) + 3'(credit_returned);
       res_valid <= send;
+      if (send) begin
+        res_data <= entry[chosen];
+      end
     end
   end
 
@@ -86,9 +90,6 @@ module kf_part_egress (
       if (res_write[lane]) begin
         entry[lane] <= res_track[lane];
       end
-    end
-    if (send) begin
-      res_data <= entry[chosen];
     end
   end
 
