@@ -8,9 +8,18 @@ VERILATOR_FLAGS := --binary --timing --assert -DFUNCTIONAL -Wno-fatal -Wno-lint 
 MBIST_FILES := $(ROOT)/tests/part/tb_mbist.sv $(ROOT)/tests/part/sg13g2_slgcp_1.sv \
   $(ROOT)/rtl/kf_mbist.sv $(ROOT)/rtl/kf_clock_gate.sv $(ROOT)/rtl/kf_sram_256x32.sv $(SRAM_FILES)
 
-.PHONY: all mbist mbist-violation
+.PHONY: all sync mbist mbist-violation
 
-all: mbist mbist-violation
+all: sync mbist mbist-violation
+
+SYNC_FILES := $(ROOT)/tests/part/tb_sync.sv $(ROOT)/rtl/kf_sync.sv $(ROOT)/rtl/kf_reset_sync.sv
+
+$(BUILD)/sync/Vtb_sync: $(SYNC_FILES)
+	verilator $(VERILATOR_FLAGS) --top-module tb_sync -Mdir $(BUILD)/sync $(SYNC_FILES)
+
+sync: $(BUILD)/sync/Vtb_sync
+	$< | tee $(BUILD)/sync.log
+	grep -q "^PASS tb_sync" $(BUILD)/sync.log
 
 $(BUILD)/mbist/Vtb_mbist: $(MBIST_FILES)
 	verilator $(VERILATOR_FLAGS) --top-module tb_mbist -Mdir $(BUILD)/mbist $(MBIST_FILES)
