@@ -1,0 +1,17 @@
+source $::env(FLOW_DIR)/common/procs.tcl
+source $::env(FLOW_DIR)/common/reports.tcl
+source $::env(FLOW_DIR)/brolga_kf/settings.tcl
+
+read_timing_views
+load_stage 4_global_place
+setup_timing $::env(SDC)
+set_routing_layers -signal [join $signal_layers -]
+
+# electrical limits only: slew, load and fanout
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+save_stage 5_place
+
+report_placed $design
