@@ -1,0 +1,408 @@
+`timescale 1ns / 1ps
+
+// AHB-Lite bridge with the top registers and four partition models on the configuration bus
+module tb_bridge;
+
+  import kf_pkg::*;
+
+  logic clk_core = 1'b0;
+  logic clk_fabric = 1'b0;
+  logic rst_core_pin = 1'b0;
+  logic rst_fabric_pin = 1'b0;
+  logic rst_core_n;
+  logic rst_fabric_n;
+
+  logic ahb_hsel = 1'b0;
+  logic [15:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'b010;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic ports_open = 1'b1;
+
+  logic reg_valid;
+  logic reg_write;
+  logic [10:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic [PARTITIONS-1:0] cfg_valid;
+  logic [PARTITIONS-1:0] cfg_write;
+  logic [PARTITIONS-1:0][CFG_ADDR_W-1:0] cfg_addr;
+  logic [PARTITIONS-1:0][31:0] cfg_wdata;
+  logic [PARTITIONS-1:0] cfg_ack = '0;
+  logic [PARTITIONS-1:0][31:0] cfg_rdata = '0;
+  logic core_idle;
+  logic in_flight_zero;
+  logic map_stale_set = 1'b0;
+
+  int errors = 0;
+  bit fault = 1'b0;
+  bit abort = 1'b0;
+
+  always #3.2 clk_core = ~clk_core;
+
+  initial begin
+    #1.3;
+    forever #5 clk_fabric = ~clk_fabric;
+  end
+
+  kf_reset_sync u_core_reset (
+    .clk(clk_core),
+    .rst_in_n(rst_core_pin),
+    .test_mode(1'b0),
+    .rst_out_n(rst_core_n)
+  );
+
+  kf_reset_sync u_fabric_reset (
+    .clk(clk_fabric),
+    .rst_in_n(rst_fabric_pin),
+    .test_mode(1'b0),
+    .rst_out_n(rst_fabric_n)
+  );
+
+  kf_ahb_bridge u_bridge (
+    .clk_fabric(clk_fabric),
+    .rst_fabric_n(rst_fabric_n),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hreadyout),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .ports_open(ports_open),
+    .reg_valid(reg_valid),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .cfg_valid(cfg_valid),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .core_idle(core_idle)
+  );
+
+  kf_regs u_regs (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .reg_valid(reg_valid),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .seed_accepted(1'b0),
+    .track_delivered(1'b0),
+    .mismatch_count(4'd0),
+    .map_stale_set(map_stale_set),
+    .bist_running(1'b0),
+    .bist_done(1'b0),
+    .ports_closed(!ports_open),
+    .in_flight_zero(in_flight_zero)
+  );
+
+  // partition models: a word store each, answering after a delay of their own
+  logic [31:0] memory [PARTITIONS][4096];
+  int delay [PARTITIONS];
+  int accesses [PARTITIONS];
+  bit model_busy [PARTITIONS];
+
+  for (genvar partition = 0; partition < PARTITIONS; partition++) begin : g_model
+    initial begin
+      for (int address = 0; address < 4096; address++) begin
+        memory[partition][address] = 32'(partition * 4096 + address);
+      end
+      forever begin
+        @(posedge clk_core);
+        if (cfg_valid[partition]) begin
+          bit write;
+          logic [11:0] address;
+          logic [31:0] data;
+          write = cfg_write[partition];
+          address = cfg_addr[partition];
+          data = cfg_wdata[partition];
+          if (model_busy[partition]) begin
+            $error("partition %0d given a second access while one is outstanding", partition);
+            errors++;
+          end
+          model_busy[partition] = 1'b1;
+          accesses[partition]++;
+          repeat (delay[partition]) @(posedge clk_core);
+          #0.5;
+          if (write) begin
+            memory[partition][address] = data;
+          end
+          cfg_ack[partition] = 1'b1;
+          cfg_rdata[partition] = write ? 32'd0 : memory[partition][address];
+          @(posedge clk_core);
+          #0.5;
+          cfg_ack[partition] = 1'b0;
+          cfg_rdata[partition] = '0;
+          model_busy[partition] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // one access outstanding on the configuration bus
+  bit busy_seen [PARTITIONS];
+
+  always @(negedge clk_core) begin
+    busy_seen = model_busy;
+  end
+
+  always @(posedge clk_core) begin
+    if (|cfg_valid) begin
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        if (busy_seen[partition]) begin
+          $error("an access started while partition %0d still holds one", partition);
+          errors++;
+        end
+      end
+    end
+  end
+
+  // one AHB-Lite transfer; every ERROR must come in its two-cycle form
+  task automatic transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                          input logic [2:0] size, output logic [31:0] rdata, output bit error);
+    bit first_error;
+    #1;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    do begin
+      @(posedge clk_fabric);
+      if (abort) begin
+        return;
+      end
+    end while (!ahb_hreadyout);
+    #1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = wdata;
+    first_error = 1'b0;
+    forever begin
+      @(posedge clk_fabric);
+      if (abort) begin
+        return;
+      end
+      if (ahb_hreadyout) begin
+        break;
+      end
+      if (ahb_hresp) begin
+        first_error = 1'b1;
+      end
+    end
+    error = ahb_hresp;
+    rdata = ahb_hrdata;
+    if (error && !first_error) begin
+      $error("ERROR response at %h without its first cycle", address);
+      errors++;
+    end
+    #1;
+    ahb_hwdata = 32'hDEAD_BEEF;
+  endtask
+
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] rdata;
+    bit error;
+    transfer(1'b0, address, 32'd0, 3'b010, rdata, error);
+    if (fault) begin
+      value = ~value;
+    end
+    if (error || rdata !== value) begin
+      $error("read %h: %h (error %0d), expected %h", address, rdata, error, value);
+      errors++;
+    end
+  endtask
+
+  task automatic expect_write(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] rdata;
+    bit error;
+    transfer(1'b1, address, value, 3'b010, rdata, error);
+    if (error) begin
+      $error("write %h answered ERROR", address);
+      errors++;
+    end
+  endtask
+
+  task automatic expect_error(input bit write, input logic [15:0] address, input logic [2:0] size);
+    logic [31:0] rdata;
+    bit error;
+    int count_before [PARTITIONS];
+    count_before = accesses;
+    transfer(write, address, 32'h1234_5678, size, rdata, error);
+    if (!error) begin
+      $error("%s %h size %0d: OKAY, expected ERROR", write ? "write" : "read", address, size);
+      errors++;
+    end
+    repeat (20) @(posedge clk_core);
+    if (accesses != count_before) begin
+      $error("an ERROR transfer at %h reached a partition", address);
+      errors++;
+    end
+  endtask
+
+  function automatic logic [15:0] partition_address(int partition, int word);
+    return {3'(AHB_TARGET_PART0 + partition), 11'(word), 2'b00};
+  endfunction
+
+  initial begin
+    logic [31:0] rdata;
+    bit error;
+    if ($test$plusargs("fault")) begin
+      fault = 1'b1;
+    end
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      delay[partition] = 2 + 3 * partition;
+      accesses[partition] = 0;
+      model_busy[partition] = 1'b0;
+    end
+    #50;
+    rst_core_pin = 1'b1;
+    rst_fabric_pin = 1'b1;
+    #200;
+
+    // top registers
+    expect_read(16'h0000, 32'h4B46_0100);
+    expect_read(16'h0004, {8'(LAYERS), 8'(TOTAL_LANES), 8'(LANES), 8'(PARTITIONS)});
+    expect_read(16'h0008, 32'h0);
+    expect_read(16'h0100, 32'h0);
+    expect_write(16'h0000, 32'hFFFF_FFFF);
+    expect_read(16'h0000, 32'h4B46_0100);
+    @(posedge clk_core);
+    #0.5 map_stale_set = 1'b1;
+    @(posedge clk_core);
+    #0.5 map_stale_set = 1'b0;
+    expect_read(16'h0008, 32'h1);
+    expect_write(16'h000C, 32'h0);
+    expect_read(16'h0008, 32'h1);
+    expect_write(16'h000C, 32'h1);
+    expect_read(16'h0008, 32'h0);
+    expect_read(16'h000C, 32'h0);
+
+    // partitions, one at a time and broadcast
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      expect_read(partition_address(partition, 5), 32'(partition * 4096 + 5));
+      expect_write(partition_address(partition, 9), 32'hA000_0000 + partition);
+      expect_read(partition_address(partition, 9), 32'hA000_0000 + partition);
+    end
+    expect_write({3'(AHB_TARGET_BROADCAST), 11'h123, 2'b00}, 32'hB0B0_0123);
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      expect_read(partition_address(partition, 'h123), 32'hB0B0_0123);
+    end
+
+    // malformed and refused transfers
+    expect_error(1'b0, {3'(AHB_TARGET_BROADCAST), 11'h123, 2'b00}, 3'b010);
+    expect_error(1'b1, partition_address(1, 7), 3'b000);
+    expect_error(1'b0, partition_address(1, 7), 3'b001);
+    expect_error(1'b1, partition_address(2, 7) | 16'h0002, 3'b010);
+    expect_error(1'b0, {3'd6, 13'h0000}, 3'b010);
+    expect_error(1'b1, {3'd7, 13'h0100}, 3'b010);
+    expect_read(partition_address(1, 7), 32'(1 * 4096 + 7));
+    ports_open = 1'b0;
+    repeat (10) @(posedge clk_core);
+    expect_error(1'b1, partition_address(0, 7), 3'b010);
+    expect_error(1'b0, 16'h0000, 3'b010);
+    ports_open = 1'b1;
+    repeat (10) @(posedge clk_core);
+    expect_read(partition_address(0, 7), 32'(7));
+
+    // core reset: refused while it lasts, a transfer cut by it ends with ERROR
+    rst_core_pin = 1'b0;
+    repeat (4) @(posedge clk_fabric);
+    expect_error(1'b0, 16'h0000, 3'b010);
+    rst_core_pin = 1'b1;
+    repeat (10) @(posedge clk_fabric);
+    expect_read(16'h0000, 32'h4B46_0100);
+    delay[3] = 40;
+    fork
+      begin
+        transfer(1'b1, partition_address(3, 'h40), 32'hC0C0_0040, 3'b010, rdata, error);
+        if (!error) begin
+          $error("a write cut by a core reset answered OKAY");
+          errors++;
+        end
+      end
+      begin
+        repeat (10) @(posedge clk_fabric);
+        rst_core_pin = 1'b0;
+        #30;
+        rst_core_pin = 1'b1;
+      end
+    join
+    wait (!model_busy[3]);
+    repeat (10) @(posedge clk_fabric);
+    expect_write(partition_address(2, 'h41), 32'hC0C0_0041);
+    expect_read(partition_address(2, 'h41), 32'hC0C0_0041);
+
+    // fabric reset in the middle of a slow write, at every offset, then a write in the first
+    // cycle after the reset ends; the cut write lands whole or not at all
+    for (int offset = 0; offset < 16; offset++) begin
+      logic [11:0] cut_word;
+      logic [11:0] next_word;
+      logic [31:0] cut_before;
+      cut_word = 12'h200 + 12'(offset);
+      next_word = 12'h300 + 12'(offset);
+      cut_before = memory[3][cut_word];
+      delay[3] = 30;
+      fork
+        begin
+          transfer(1'b1, partition_address(3, int'(cut_word)), 32'hD000_0000 + offset, 3'b010, rdata, error);
+        end
+        begin
+          repeat (1 + offset) @(posedge clk_fabric);
+          #2;
+          rst_fabric_pin = 1'b0;
+          abort = 1'b1;
+          ahb_hsel = 1'b0;
+          ahb_htrans = 2'b00;
+          @(posedge clk_fabric);
+          #2;
+          rst_fabric_pin = 1'b1;
+          abort = 1'b0;
+        end
+      join
+      // first cycle after the reset ends
+      expect_write(partition_address(2, int'(next_word)), 32'hE000_0000 + offset);
+      wait (!model_busy[3]);
+      repeat (10) @(posedge clk_core);
+      if (memory[3][cut_word] !== cut_before && memory[3][cut_word] !== 32'hD000_0000 + offset) begin
+        $error("offset %0d: cut write left %h", offset, memory[3][cut_word]);
+        errors++;
+      end
+      expect_read(partition_address(2, int'(next_word)), 32'hE000_0000 + offset);
+      $display("fabric reset after %0d cycles: cut write %s", offset,
+        (memory[3][cut_word] === cut_before) ? "not performed" : "performed whole");
+    end
+
+    if (errors == 0) begin
+      $display("PASS tb_bridge");
+    end else begin
+      $display("FAIL tb_bridge: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #1ms;
+    $error("timeout");
+    $finish;
+  end
+
+endmodule
