@@ -46,7 +46,7 @@ module tb_tap;
 
   // tdo may move only on the falling edge
   always @(tdo) begin
-    if ($time > 0 && tck !== 1'b0) begin
+    if (rst_n === 1'b1 && tck !== 1'b0) begin
       $error("tdo changed while tck is high");
       errors++;
     end
