@@ -1,0 +1,415 @@
+Lane arithmetic
+===============
+
+A fit lane (``kf_lane``) carries one track at a time through the eight detector layers. Each layer step takes exactly 20 cycles. It propagates the five track parameters and their covariance to the layer's plane, reads the material map at the predicted crossing, adds the scattering variance and the mean energy loss of the track's mass hypothesis, and updates the state with the layer's hit. The lane has six multiply-add units and one reciprocal unit, and every step follows the same fixed schedule of issue slots. The reference model executes that schedule bit for bit (Reference model and test cases).
+
+Track model
+-----------
+
+The state is x = (y, ty, z, tz, q) at the plane of the current layer, with ty and tz the slopes dy/dx and dz/dx and q the signed inverse momentum q/p. Its covariance C has 15 distinct elements C\ :sub:`ij`, i <= j, with the indices 0 to 4 in the order of x. Between planes a distance dx apart the state moves with
+
+.. math::
+
+   F = \begin{pmatrix} 1 & dx & 0 & 0 & a \\ 0 & 1 & 0 & 0 & b \\ 0 & 0 & 1 & dx & 0 \\ 0 & 0 & 0 & 1 & 0 \\ 0 & 0 & 0 & 0 & 1 \end{pmatrix}
+
+so x' = F x and C' = F C F\ :sup:`T`. The constants a and b describe the bend in the magnetic field (a = k dx\ :sup:`2`/2 and b = k dx, with k the field's curvature per unit q) and are given per layer in the configuration table. Each layer measures one coordinate, y or z (m = 0 or m = 2), chosen per layer. With P = C'\ :sub:`*m` the column of the measured coordinate, S = P\ :sub:`m` + V, w = 1/S and the residual r = hit - x'\ :sub:`m`, the update is
+
+.. math::
+
+   C_{ij} = C'_{ij} - w P_i P_j, \qquad x_i = x'_i + w P_i r, \qquad \chi^2 \mathrel{+}= w r^2 .
+
+The material terms are added after the update. The slope variances C\ :sub:`11` and C\ :sub:`33` both get the scattering variance K\ :sub:`h` q\ :sup:`2` X, and q gets the energy-loss term E\ :sub:`h` q E, where X is the interpolated radiation-length fraction, E the interpolated energy-loss coefficient and K\ :sub:`h`, E\ :sub:`h` the constants of hypothesis h. The update reads C'\ :sub:`11`, C'\ :sub:`33` and q' only as addends, so the map chain runs beside the update chain and its terms enter at write-back. A scattering term therefore first affects the residuals of the next layer, which is where its effect on the track is first seen.
+
+Number formats
+--------------
+
+Every value in the lane is a 24-bit two's-complement integer. The state and covariance units are chosen so that the unit of C\ :sub:`ij` is 16 times the product of the units of x\ :sub:`i` and x\ :sub:`j`. With this relation a single set of propagation constants serves the state and the covariance, and the chi-square increment r\ :sup:`2`/S comes out in units of 2\ :sup:`-8`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Unit of one count
+     - Range
+   * - y, z
+     - 2\ :sup:`-13` mm
+     - +-1024 mm
+   * - ty, tz
+     - 2\ :sup:`-20`
+     - +-8
+   * - q
+     - 2\ :sup:`-17` per GeV
+     - +-64 per GeV
+   * - C\ :sub:`00`, C\ :sub:`22` and V
+     - 2\ :sup:`-18` mm\ :sup:`2`
+     - 32 mm\ :sup:`2`
+   * - C\ :sub:`11`, C\ :sub:`33`
+     - 2\ :sup:`-32`
+     - 1.95 x 10\ :sup:`-3`
+   * - C\ :sub:`44`
+     - 2\ :sup:`-26` per GeV\ :sup:`2`
+     - 0.125 per GeV\ :sup:`2`
+   * - other C\ :sub:`ij`
+     - product of the square roots of the units of C\ :sub:`ii` and C\ :sub:`jj`
+     -
+   * - chi-square accumulator
+     - 2\ :sup:`-8`
+     - 32768
+   * - crossing in grid cells
+     - 2\ :sup:`-12` cell
+     - +-2048 cells
+   * - hit coordinate (record)
+     - 2\ :sup:`-6` mm, 16 bits
+     - +-512 mm
+   * - seed q/p (record)
+     - 2\ :sup:`-8` per GeV, 10 bits
+     - +-2 per GeV
+   * - radiation-length fraction (map word bits 31:16)
+     - 2\ :sup:`-18`, unsigned
+     - 0.25
+   * - energy-loss coefficient (map word bits 15:0)
+     - 2\ :sup:`-20` of the momentum, unsigned
+     - 0.0625
+
+A multiply-add unit forms a x b + c from two 24-bit operands and a 24-bit addend. The product is shifted right by the operation's shift count, which rounds it towards minus infinity, then added to the addend, and the sum is saturated to 24 bits. The addends written 2C\ :sub:`ij` are the doubled register value (25 bits). Shift counts are fixed per operation, except for the products formed during the reciprocal, which use the count SV from the reciprocal's normalise stage.
+
+Configuration table
+-------------------
+
+The table occupies word offsets 0x000 to 0x3EF of partition region 01 (partition word addresses 0x400 to 0x7EF). Each word stores only the bits listed, and the other bits read 0 and ignore writes. Offsets not listed read 0. The core reset clears every word. A 24-bit field is a two's-complement value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Bits
+     - Field
+     - Value stored
+   * - 16L + 0
+     - 23:0
+     - ``dx`` of layer L
+     - distance from the previous plane (for layer 0, from the plane of the starting state) x 2\ :sup:`13` per mm, 0 to 2\ :sup:`22` - 1
+   * - 16L + 1
+     - 23:0
+     - ``a``
+     - a x 2\ :sup:`16`, a in mm per GeV\ :sup:`-1`
+   * - 16L + 2
+     - 23:0
+     - ``b``
+     - b x 2\ :sup:`23`, b in GeV
+   * - 16L + 3
+     - 23:0
+     - ``inv_y``
+     - 2\ :sup:`19` / (y cell pitch in mm)
+   * - 16L + 4
+     - 23:0
+     - ``offset_y``
+     - -(y grid origin) / (y cell pitch) x 2\ :sup:`12`
+   * - 16L + 5
+     - 23:0
+     - ``inv_a_y``
+     - a / (y cell pitch) x 2\ :sup:`15`
+   * - 16L + 6
+     - 23:0
+     - ``inv_z``
+     - 2\ :sup:`19` / (z cell pitch in mm)
+   * - 16L + 7
+     - 23:0
+     - ``offset_z``
+     - -(z grid origin) / (z cell pitch) x 2\ :sup:`12`
+   * - 16L + 8
+     - 0
+     - ``measure_z``
+     - 1 when layer L measures z, 0 when it measures y
+   * - 0x080 + k
+     - 15:0
+     - ``variance`` of width class k = 0 to 29
+     - measurement variance V in units of 2\ :sup:`-18` mm\ :sup:`2`
+   * - 0x0A0 to 0x0A4
+     - 23:0
+     - ``start_var``
+     - starting C\ :sub:`00`, C\ :sub:`11`, C\ :sub:`22`, C\ :sub:`33`, C\ :sub:`44` in the covariance units
+   * - 0x0B0 + 2h
+     - 23:0
+     - ``scatter`` of hypothesis h = 0 to 2
+     - K\ :sub:`h` x 2\ :sup:`35`, K\ :sub:`h` in GeV\ :sup:`2` per radiation length
+   * - 0x0B1 + 2h
+     - 23:0
+     - ``eloss``
+     - E\ :sub:`h` x 2\ :sup:`20`
+
+The grid origin is the position of cell 0. The map word of a cell holds the material at the cell's position, and the lane interpolates between cell positions. The lane samples a layer's constants, the variance of its hit and the hypothesis constants in the cycle before that layer's step begins, so a table write takes effect for every step that starts after it. ``inv_a_y`` must equal ``inv_y`` x ``a`` / 2\ :sup:`20` for the map to be read at the predicted crossing. A different value moves only the material lookup.
+
+Starting state
+--------------
+
+When a record moves into the working state, y is set to the coordinate of the lowest-numbered layer that measures y and has a valid hit, and z likewise. A coordinate with no valid hit starts at 0. A hit is valid when its mask bit is set and its width class is below 30. Both slopes start at 0, q at the seed's q/p (record value x 2\ :sup:`9`), the diagonal of C at ``start_var`` and every off-diagonal element at 0. The chi-square accumulator and the count of updated layers start at 0.
+
+Step schedule
+-------------
+
+The table gives the operation that each multiply-add unit issues in each step cycle. An operation reads its three operands in its issue cycle and writes its result at the end of the following cycle, so a value issued in cycle t can be read from cycle t + 2. The units are idle in cycles 15 to 19.
+
+=====  ======  ======  ======  ======  ======  ======  ===========================================
+Cycle  Unit 0  Unit 1  Unit 2  Unit 3  Unit 4  Unit 5  Other stages
+=====  ======  ======  ======  ======  ======  ======  ===========================================
+0      AY      BY      Z'      u       v1      g
+1      e1      e3      e4      D12     e2      C'13
+2      v       Y'      CY      t       CZ      C'22
+3      C'04    D02     C'03    D01     C'12    C'23
+4      C'00    T1      C'24    C'14    h       FE      crossing address, residual r
+5      C'02    W11             C'01            TY'     map request
+6      PP33    PP34    PP44    PR3     PR4     RR      S and its normalisation, shift count SV
+7      PP00    PP01    PP02    PP11    PP12    PP22    reciprocal table
+8      PP03    PP04    PP14    PP13    PP24    PP23    map data and differences, reciprocal product
+9      MX0     MX1     MX2     ME0     ME1     ME2     reciprocal subtraction
+10     PR0     FS              PR1     C'11    PR2     reciprocal result w
+11     N33     N34     N44     NTZ     NQ      NCHI    interpolation sums X and E
+12     N00     N01     N02     SCAT    DQ      N03
+13     N04     N11     N12     N13     N14     N22
+14     N23     N24             NY      NTY     NZ
+16                                                     write-back of the material terms
+=====  ======  ======  ======  ======  ======  ======  ===========================================
+
+The operations are listed below. P\ :sub:`i` is C'\ :sub:`i0` on a layer that measures y and C'\ :sub:`i2` on one that measures z. C'\ :sub:`33`, C'\ :sub:`34` and C'\ :sub:`44` equal C\ :sub:`33`, C\ :sub:`34` and C\ :sub:`44`. The last column is the register that receives the result. A C' or x' value overwrites its own C or x register once the old value has been read for the last time, and H\ :sub:`uk` is result register k of unit u.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - a x b + c
+     - Shift
+     - Register
+   * - AY, Y'
+     - dx ty + y, then a q + AY
+     - 20
+     - H00, y
+   * - TY'
+     - b q + ty
+     - 20
+     - ty
+   * - Z'
+     - dx tz + z
+     - 20
+     - z
+   * - BY, CY
+     - ``inv_a_y`` q + ``offset_y``, then ``inv_y`` AY + BY
+     - 20
+     - H10, H20
+   * - CZ
+     - ``inv_z`` Z' + ``offset_z``
+     - 20
+     - H40
+   * - u, t, v1, v, C'00
+     - dx C11 + 2C01, dx u + C00, a C44 + 2C04, 2dx C14 + v1, a v + t
+     - 20
+     - H30, H30, H40, H00, C00
+   * - e1, D01, e2, C'04, C'01
+     - a C14 + C01, dx C11 + e1, a C44 + C04, dx C14 + e2, b C'04 + D01
+     - 20
+     - H00, H30, H40, C04, C01
+   * - e3, D02, e4, C'03, C'02
+     - a C24 + C02, dx C12 + e3, a C34 + C03, dx C13 + e4, dx C'03 + D02
+     - 20
+     - H10, H10, H20, C03, C02
+   * - D12, C'13, C'12
+     - b C24 + C12, b C34 + C13, dx C'13 + D12
+     - 20
+     - H30, H50, C12
+   * - h, C'11, C'14
+     - b C44 + 2C14, b h + C11, b C44 + C14
+     - 20
+     - H40, C11, C14
+   * - g, C'22, C'23, C'24
+     - dx C33 + 2C23, dx g + C22, dx C33 + C23, dx C34 + C24
+     - 20
+     - H50, C22, C23, C24
+   * - T1, FS, FE
+     - K\ :sub:`h` q, T1 q, E\ :sub:`h` q
+     - 17, 17, 20
+     - H10, H10, H51
+   * - W11
+     - fy fz
+     - 12
+     - H11
+   * - MX0, MX1, MX2
+     - fy dX\ :sub:`10` + X\ :sub:`00`, fz dX\ :sub:`01`, W11 dX\ :sub:`11`
+     - 12
+     - H03, H10, H23
+   * - ME0, ME1, ME2
+     - the same on the energy-loss field
+     - 12
+     - H33, H40, H55
+   * - PPij
+     - P\ :sub:`i` P\ :sub:`j`
+     - SV
+     - H00 to H54
+   * - PRi, RR
+     - P\ :sub:`i` r, r r
+     - SV
+     - H00 to H52
+   * - Nij
+     - -w PPij + C'\ :sub:`ij`
+     - 21
+     - C\ :sub:`ij`
+   * - NY, NTY, NZ, NTZ, NQ
+     - w PRi + x'\ :sub:`i`
+     - 21
+     - x\ :sub:`i`
+   * - NCHI
+     - w RR + chi-square
+     - 21
+     - chi-square
+   * - SCAT, DQ
+     - FS X, FE E
+     - 21, 20
+     - H31, H40
+
+The crossing CY and CZ is the predicted position at the plane in grid cells. It is formed in two multiply-add depths, beside the state propagation, so the map address is ready in cycle 4 and the request goes out in cycle 5. The update chain forms P and S in three depths (cycles 0 to 5), runs the reciprocal in cycles 6 to 10 while the 21 products PP, PR and RR are formed, issues the 21 update operations in cycles 11 to 14 and writes back in cycle 16, so it takes 17 cycles. The map chain runs the crossing and address (cycles 0 to 4), the map read (cycles 5 to 8), the interpolation (cycles 9 to 11) and the material terms (cycles 12 and 13), and holds the terms from cycle 14, so it takes 15 cycles. The schedule uses 86 of the 120 issue slots of a step.
+
+Fixed stages
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Result
+   * - 4
+     - crossing address
+     - lower-corner cells and the weights fy and fz (below)
+   * - 4
+     - residual
+     - r = hit x 2\ :sup:`7` - x'\ :sub:`m`, saturated
+   * - 5
+     - map request
+     - ``map_req`` with ``map_layer``, ``map_cell_y`` and ``map_cell_z``
+   * - 6
+     - normalise
+     - S = P\ :sub:`m` + V, saturated. For S > 0 with its leading one at bit n, the mantissa M = S x 2\ :sup:`22-n` and SV = n + 1
+   * - 7
+     - table
+     - index M[21:16] selects a line (base, slope)
+   * - 8
+     - product
+     - slope x M[15:0]
+   * - 9
+     - subtraction
+     - base - (product >> 16)
+   * - 10
+     - result
+     - w (unsigned, about 2\ :sup:`22+n` / S) and -w. Both are 0 on a layer without an update or with S <= 0
+   * - 8
+     - map differences
+     - X\ :sub:`00`, dX\ :sub:`10` = X\ :sub:`10` - X\ :sub:`00`, dX\ :sub:`01` = X\ :sub:`01` - X\ :sub:`00`, dX\ :sub:`11` = X\ :sub:`11` - X\ :sub:`10` - X\ :sub:`01` + X\ :sub:`00` from the four map words, and the same for E
+   * - 11
+     - interpolation sums
+     - X = MX0 + MX1 + MX2 and E = ME0 + ME1 + ME2, each limited below at 0
+   * - 16
+     - write-back
+     - C\ :sub:`11` += SCAT, C\ :sub:`33` += SCAT, q += DQ, saturated
+
+Line i of the reciprocal table (i = 0 to 63) has start = round(2\ :sup:`28` / (64 + i)), end = round(2\ :sup:`28` / (65 + i)), slope = start - end and base = start - round(2\ :sup:`26` / ((129 + 2i)(64 + i)(65 + i))). The last term lowers the chord by half its largest error, so the relative error of w stays below 3.1 x 10\ :sup:`-5`. Because w is about 2\ :sup:`22+n`/S and the products P\ :sub:`i` P\ :sub:`j`, P\ :sub:`i` r and r\ :sup:`2` are shifted by n + 1, the update operations use the fixed shift 21 for every S.
+
+Map crossing and clamp
+----------------------
+
+The crossing in cells has 12 fraction bits. Its integer part c is the lower corner of the 2 x 2 neighbourhood, and the fraction f the weight of the upper neighbour. In y, c < 0 gives cell 0 with weight 0, and c > 14 gives cell 14 with weight 4096 (1.0). In z the limits are 0 and 6. Either case sets ``FLAG_CLAMPED`` for the track. The lower corner therefore always lies in cells 0 to 14 in y and 0 to 6 in z, so the four neighbours are four distinct cells in four banks, and the interpolated value at a clamped crossing is that of the nearest edge of the grid. The four words return in step cycle 8, in the order (y0, z0), (y0 + 1, z0), (y0, z0 + 1), (y0 + 1, z0 + 1). W11 = fy fz >> 12 is formed during the read, and the interpolation
+
+.. math::
+
+   X = X_{00} + f_y\,dX_{10} + f_z\,dX_{01} + f_y f_z\,dX_{11}
+
+is the bilinear interpolation between the four cell positions, each term rounded down after its shift by 12.
+
+Layers without an update
+------------------------
+
+A layer whose mask bit is clear is propagated and gets its material terms, and w is forced to 0, so the update operations leave C', x' and the chi-square unchanged. A width class of 30 or 31 is treated the same way. The dispatcher marks a layer whose hit failed its check with width class 31 and a cleared mask bit (Interface, Hits and seeds), and any layer of the record with width class 31 sets ``FLAG_MISMATCH``. The count of updated layers (``ndf``) counts only layers with an update.
+
+Hypothesis code 3 is fitted with the pion's constants (h = 2) and sets ``FLAG_HYPOTHESIS``. The track word returns the seed's code unchanged.
+
+Saturation
+----------
+
+Every multiply-add result, the residual, the sum S and the write-back sums are saturated to 24 bits, and a saturation sets ``FLAG_SATURATED``, with these exceptions. The crossing values BY, CY and CZ do not set it, because the clamp covers them. The products PP, PR and RR and the residual do not set it on a layer without an update, where w = 0 discards them. S <= 0 on a layer with an update sets the flag and skips the update. A parameter that saturates on conversion to 16 bits sets the flag too, while chi2 and ``qop_var`` saturate without it.
+
+Result word
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - y, z
+     - state >> 7 (units of 2\ :sup:`-6` mm, as the hits), saturated to 16 bits
+   * - ty, tz
+     - state >> 6 (units of 2\ :sup:`-14`), saturated to 16 bits
+   * - qop
+     - state >> 3 (units of 2\ :sup:`-14` per GeV), saturated to 16 bits
+   * - chi2
+     - accumulator >> 4 (units of 1/16), limited to 0 to 65535
+   * - ndf
+     - layers updated, 0 to 8
+   * - qop_var
+     - C\ :sub:`44` >> 8 (units of 2\ :sup:`-18` per GeV\ :sup:`2`), limited to 0 to 1023
+   * - flags
+     - bit 0 ``FLAG_MISMATCH``, bit 1 ``FLAG_SATURATED``, bit 2 ``FLAG_CLAMPED``, bit 3 ``FLAG_HYPOTHESIS``
+
+The shifts round towards minus infinity. The parameters are those after the last layer's update and material terms.
+
+Lane control
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Behaviour
+   * - ``rec_load``, ``rec_data``
+     - in
+     - the record is written into the lane's record slot, which must be empty
+   * - ``credit``
+     - out
+     - one-cycle pulse, in the first cycle after the first clock edge after reset, and one cycle after each move of the held record into the working state
+   * - ``start_req``
+     - out
+     - high from the cycle after a record arrives in an idle lane until granted
+   * - ``start_grant``
+     - in
+     - ``start_req`` and ``start_grant`` high in cycle t make cycle t + 1 step cycle 0
+   * - ``step_last``
+     - out
+     - high in step cycle 19 of every step while the lane runs
+   * - ``map_req``, ``map_layer``, ``map_cell_y``, ``map_cell_z``
+     - out
+     - high in step cycle 5 with the clamped lower corner
+   * - ``map_data``
+     - in
+     - the four map words, read in step cycle 8
+   * - ``res_free``
+     - in
+     - the lane's result register in the partition is empty
+   * - ``res_valid``, ``res_data``
+     - out
+     - one-cycle pulse with the track word
+   * - ``busy``
+     - out
+     - running, holding a record or holding a finished track
+
+Every output comes from a flop. The record moves into the working state at the edge that ends the granting cycle, or, for a lane that is running, at the edge that ends step cycle 19 of the last step of its current track. In that cycle the lane sends its result if ``res_free`` is high, then starts the held record with no gap and keeps its step phase. With ``res_free`` low the lane holds at that step boundary with its finished track and returns no credit. When ``res_free`` rises it sends the result one cycle later, and a held record then starts through ``start_req``. From ``rec_load`` in an idle lane to ``res_valid`` takes 162 cycles when the start is granted at once.
+
+The datapath registers are clocked through ``kf_clock_gate``, enabled while the lane runs and in the cycle that loads a record, with ``scan_en`` on the gate's test enable.
+
+Precision
+---------
+
+The fixed-point update loses precision when the propagated variance of the measured coordinate is much larger than the measurement variance, because C' - w P P then cancels. The error of w is below 3.1 x 10\ :sup:`-5` of its value, so at C'\ :sub:`mm` = 1000 V the updated variance of the measured coordinate is still within 3% of its exact value, while at 30,000 V (several layers in a row without a hit of that coordinate) it can leave the positive range and the following steps saturate. The position variance also reaches its 32 mm\ :sup:`2` limit after about 500 mm without a hit of that coordinate at a slope uncertainty of 0.01. In the workload case set, where at most one hit of each coordinate is missing in a row, no value saturates, while several tracks of the missing-layer set saturate and are flagged.
+
+Reference model and test cases
+------------------------------
+
+``python3 model/kf_model.py`` checks the schedule table and exits non-zero when it is broken. The check follows, for both measured coordinates, which value each register holds in every cycle and fails when an operation reads a value that is not yet written or already overwritten, when a unit issues twice in a cycle, when a product that uses SV issues before cycle 6, or when a chain exceeds its length. It also shows that a table with an operation moved too early and one with a unit issuing twice are both rejected. ``python3 model/gen_cases.py`` writes the case sets, whose formats are described in the test cases' own README.
