@@ -88,4 +88,11 @@ foreach cell [get_cells *] {
 }
 puts "cells $total"
 puts "cells without buffers and ties $logic"
-puts "worst slack [worst_slack -max]"
+
+# the estimate of the layout, not the ideal timing of the reports, gives the slack
+set estimate [open $out/synth_estimate.txt]
+if {![regexp {slack (-?[0-9.]+)} [read $estimate] -> slack]} {
+  set slack unknown
+}
+close $estimate
+puts "estimated worst slack $slack"
