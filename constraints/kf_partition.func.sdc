@@ -23,31 +23,31 @@ set core [at_mean_arrival clk_core]
 
 # dispatch
 set dispatch_in [get_ports {dsp_valid dsp_lane* dsp_beat dsp_data*}]
-set_input_delay {*}$core -max 4.2 $dispatch_in
+set_input_delay {*}$core -max 3.6 $dispatch_in
 set_input_delay {*}$core -min 0.0 $dispatch_in
-set_output_delay {*}$core -max 4.2 [get_ports lane_credit*]
+set_output_delay {*}$core -max 3.5 [get_ports lane_credit*]
 set_output_delay {*}$core -min 0.0 [get_ports lane_credit*]
 
 # configuration
 set config_in [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata*}]
 set config_out [get_ports {cfg_ack cfg_rdata*}]
-set_input_delay {*}$core -max 4.2 $config_in
+set_input_delay {*}$core -max 4.3 $config_in
 set_input_delay {*}$core -min 0.0 $config_in
-set_output_delay {*}$core -max 4.2 $config_out
+set_output_delay {*}$core -max 4.5 $config_out
 set_output_delay {*}$core -min 0.0 $config_out
 
 # memory bist
 set bist_out [get_ports {mbist_done mbist_fail* part_busy}]
-set_input_delay {*}$core -max 4.2 [get_ports mbist_start]
+set_input_delay {*}$core -max 4.3 [get_ports mbist_start]
 set_input_delay {*}$core -min 0.0 [get_ports mbist_start]
-set_output_delay {*}$core -max 4.2 $bist_out
+set_output_delay {*}$core -max 4.5 $bist_out
 set_output_delay {*}$core -min 0.0 $bist_out
 
 # results
 set result_out [get_ports {res_valid res_data*}]
-set_output_delay {*}$core -max 4.2 $result_out
+set_output_delay {*}$core -max 3.2 $result_out
 set_output_delay {*}$core -min 0.0 $result_out
-set_input_delay {*}$core -max 4.2 [get_ports res_credit]
+set_input_delay {*}$core -max 3.3 [get_ports res_credit]
 set_input_delay {*}$core -min 0.0 [get_ports res_credit]
 
 # reset
