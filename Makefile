@@ -27,7 +27,7 @@ $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v
 $(BUILD)/%/synth.v: $$(call rtl_files,$$*) $$(call design_json,$$*) constraints/$$*.func.sdc constraints/$$*.common.sdc constraints/$$*.drivers.sdc tools/synth.tcl
 	mkdir -p $(BUILD)/$*
 	$(call synthesize,$*,$(BUILD)/$*,$(hardened_$*),$(call reset_ports,$*),$(call rtl_files,$*)) > $(BUILD)/$*/synth.log 2>&1 || { tail -20 $(BUILD)/$*/synth.log; exit 1; }
-	grep -E '^(cells|worst slack)' $(BUILD)/$*/synth.log
+	grep -E '^(cells|estimated worst slack)' $(BUILD)/$*/synth.log
 
 # floorplan, power grid and placement have their recipes in flow/pnr.mk
 floorplan pdn place:

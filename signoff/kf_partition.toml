@@ -26,35 +26,35 @@ sdc = ["constraints/kf_partition.mbist.sdc"]
 [[timing.port]]
 name = "dsp_*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 4.2]
+input_ns = [0.0, 3.6]
 
 [[timing.port]]
 name = "lane_credit*"
 modes = ["func", "mbist"]
-output_ns = [0.0, 4.2]
+output_ns = [0.0, 3.5]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 4.2]
-output_ns = [0.0, 4.2]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = "mbist_*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 4.2]
-output_ns = [0.0, 4.2]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = "part_busy"
 modes = ["func", "mbist"]
-output_ns = [0.0, 4.2]
+output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = "res_*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 4.2]
-output_ns = [0.0, 4.2]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.2]
 
 [[timing.port]]
 name = "*"

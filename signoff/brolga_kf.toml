@@ -1,0 +1,92 @@
+include = "signoff/brolga_kf.limits.toml"
+design = "designs/brolga_kf.json"
+
+[files]
+synth = "build/brolga_kf/synth.v"
+def = "build/brolga_kf/final.def"
+gds = "build/brolga_kf/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "kf_partition"
+lef = "build/kf_partition/pnr/kf_partition.lef"
+gds = "build/kf_partition/final.gds"
+lib = { slow = "build/kf_partition/pnr/kf_partition_slow.lib", typical = "build/kf_partition/pnr/kf_partition_typ.lib", fast = "build/kf_partition/pnr/kf_partition_fast.lib" }
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/brolga_kf.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/brolga_kf.scan_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/brolga_kf.mbist.sdc"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after the first global placement"
+
+# resets
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fabric_n", "trst_n"]
+modes = ["scan_shift"]
+reason = "test_mode takes each reset straight to the flops for shifting, and the tester moves it only between shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fabric_n", "trst_n"]
+modes = ["func", "mbist"]
+reason = "outside pins, each released through a two-flop synchroniser of its own domain, in the top and in every partition"
+
+# bridge handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request"]
+reason = "the fabric side's request, a four-phase level into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.ack", "u_bridge.busy"]
+reason = "the core side's acknowledge and busy levels back to the fabric"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.request_addr", "u_bridge.request_write", "u_bridge.request_wdata"]
+reason = "held from the request's rise until the acknowledge falls, and taken only behind the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.answer_rdata", "u_bridge.answer_error"]
+reason = "held while the acknowledge is high, and taken only behind the synchronised acknowledge"
+
+# bist start and status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_request"]
+reason = "the start request, a level from the TAP, with a rising-edge detector behind it in the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_sequencer.running", "u_mbist_sequencer.done"]
+reason = "status levels back to the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_sequencer.fail"]
+reason = "the fail bits do not change while done is set, and the TAP reads them only behind the synchronised done"
+
+# core state seen by the other domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_sequencer.core_up", "u_mbist_sequencer.ports_open"]
+reason = "core-reset and port-closed indicators, levels into the fabric and test domains"
