@@ -54,4 +54,37 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Each rail is fed on its outermost TopMetal2 straps at the three channels, where the pair of
+# TopMetal1 straps below joins them.
+set taps [open $::out_dir/supply_taps.txt w]
+foreach net {VDD VSS} {
+  set lowest {}
+  set highest {}
+  foreach swire [[[block] findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal2"} {
+        continue
+      }
+      set y [dbu [expr {([$wire yMin] + [$wire yMax]) / 2}]]
+      if {$lowest eq "" || $y < $lowest} {
+        set lowest $y
+      }
+      if {$highest eq "" || $y > $highest} {
+        set highest $y
+      }
+    }
+  }
+  set side [expr {$net eq "VDD" ? -1 : 1}]
+  for {set index 1} {$index < [llength $partitions]} {incr index} {
+    set left [dbu [[[lindex $partitions [expr {$index - 1}]] getBBox] xMax]]
+    set right [dbu [[[lindex $partitions $index] getBBox] xMin]]
+    set x [expr {($left + $right) / 2 + $side * ($strap_topmetal1_spacing + $strap_topmetal1_width) / 2}]
+    foreach y [list $lowest $highest] {
+      puts $taps [format "%s TopMetal2 %.2f %.2f" $net $x $y]
+    }
+  }
+}
+close $taps
+puts [exec cat $::out_dir/supply_taps.txt]
+
 save_stage 3_pdn

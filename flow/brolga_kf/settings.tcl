@@ -38,7 +38,7 @@ set rail_via_columns 4
 set strap_topmetal1_width 10.0
 set strap_topmetal1_spacing 6.0
 set strap_topmetal1_target_pitch 125.0
-set strap_topmetal2_width 10.0
+set strap_topmetal2_width 12.0
 set strap_topmetal2_pitch 40.0
 set sram_strap_width 2.0
 set sram_strap_pitch 40.0
