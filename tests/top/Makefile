@@ -18,7 +18,7 @@ BIST_FILES := $(WRAPPERS) $(RTL)/kf_sram_256x32.sv $(RTL)/kf_mbist.sv $(SRAM_FIL
   $(RTL)/kf_result_merge.sv $(RTL)/kf_regs.sv $(RTL)/kf_ahb_bridge.sv $(RTL)/kf_tap.sv \
   $(RTL)/kf_mbist_sequencer.sv $(RTL)/brolga_kf.sv partition_model.sv tb_bist.sv
 
-BENCHES := dispatch merge bridge tap
+BENCHES := dispatch merge bridge tap bist
 
 .PHONY: all $(BENCHES) faults $(addsuffix -fault,$(BENCHES))
 
