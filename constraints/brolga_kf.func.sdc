@@ -20,7 +20,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # mission mode
+# test_mode low keeps every reset behind its synchroniser
 set_case_analysis 0 [get_ports test_mode]
+# scan_en low selects the functional input of every scan flop and gates the scan outputs
 set_case_analysis 0 [get_ports scan_en]
 
 # timing views leave the drivers out, because an abstract would count the driver into every arc
@@ -91,6 +93,10 @@ set_max_delay 6.4 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clo
 # levels taken by synchronisers or qualified by done have no hold requirement
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tck]
 
-# scan
+# scan ports keep their shift budget
+set_input_delay {*}$core -max 18.0 [get_ports scan_in*]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core -max 18.0 [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 # scan_en is held at 0 in this mode, so every scan flop loads its functional input and the chains carry nothing; shifting is timed in the scan-shift mode
 set_false_path -from [get_ports scan_in*]

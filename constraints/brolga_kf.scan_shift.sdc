@@ -16,7 +16,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # shift mode
+# test_mode high takes every reset straight from its pin, past the synchronisers
 set_case_analysis 1 [get_ports test_mode]
+# scan_en high selects the scan input of every scan flop and opens every clock gate
 set_case_analysis 1 [get_ports scan_en]
 
 # timing views leave the drivers out, because an abstract would count the driver into every arc
