@@ -28,6 +28,17 @@ sdc = ["constraints/brolga_kf.scan_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/brolga_kf.mbist.sdc"]
 
+# scan ports keep their shift budget in every mode
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 18.0]
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -56,6 +56,17 @@ modes = ["func", "mbist"]
 input_ns = [0.0, 3.3]
 output_ns = [0.0, 3.2]
 
+# scan ports keep their shift budget in every mode
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 18.0]
+
 [[timing.port]]
 name = "*"
 modes = ["scan_shift"]
