@@ -120,7 +120,7 @@ In ``func`` and ``mbist`` no path between two clocks is timed as synchronous. Ea
      - ``tck``
      - BIST done, running and core-reset indicator (synchronised), fail bits (qualified by done)
 
-The reset ports ``rst_core_n``, ``rst_fabric_n`` and ``trst_n`` have no input delay in these modes. They feed only two-flop synchronisers and have the same 6.4 ns bound with no hold check. Because ``scan_en`` is held low, the scan inputs select nothing and have a false path. The scan outputs are gated by ``scan_en`` and are constant.
+The reset ports ``rst_core_n``, ``rst_fabric_n`` and ``trst_n`` have no input delay in these modes. They feed only two-flop synchronisers and have the same 6.4 ns bound with no hold check. The scan ports keep their 18 ns shift budget on ``clk_core`` in every mode. Because ``scan_en`` is held low, the scan inputs select nothing, so their paths are cut by a false path, and the scan outputs, which ``scan_en`` gates, are constant.
 
 Partition port budgets
 ----------------------
