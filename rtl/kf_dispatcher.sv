@@ -31,8 +31,8 @@ module kf_dispatcher #(
   import kf_pkg::*;
 
   localparam int PART_W = (PARTITIONS > 1) ? $clog2(PARTITIONS) : 1;
-  localparam int LANE_W = (TOTAL_LANES > 1) ? $clog2(TOTAL_LANES) : 1;
-  localparam int DEPTH = 1 << LANE_W;
+  localparam int LANE_NUMBER_W = (TOTAL_LANES > 1) ? $clog2(TOTAL_LANES) : 1;
+  localparam int DEPTH = 1 << LANE_NUMBER_W;
 
   typedef struct packed {
     logic [PART_W-1:0] partition;
@@ -44,11 +44,11 @@ module kf_dispatcher #(
   logic [DEPTH-1:0] credit_write;
   target_t [DEPTH-1:0] credit_write_target;
   target_t [DEPTH-1:0] credit_entry;
-  logic [LANE_W-1:0] credit_head;
-  logic [LANE_W-1:0] credit_tail;
-  logic [LANE_W:0] credit_fill;
-  logic [LANE_W:0] credit_arrivals;
-  logic [LANE_W:0] credit_fill_next;
+  logic [LANE_NUMBER_W-1:0] credit_head;
+  logic [LANE_NUMBER_W-1:0] credit_tail;
+  logic [LANE_NUMBER_W:0] credit_fill;
+  logic [LANE_NUMBER_W:0] credit_arrivals;
+  logic [LANE_NUMBER_W:0] credit_fill_next;
   logic accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -61,24 +61,24 @@ module kf_dispatcher #(
 
   // credits arriving together enter lowest lane number first
   always_comb begin
-    logic [LANE_W:0] rank;
-    logic [LANE_W-1:0] position;
+    logic [LANE_NUMBER_W:0] rank;
+    logic [LANE_NUMBER_W-1:0] position;
     credit_write = '0;
     credit_write_target = '0;
     rank = '0;
     for (int lane = 0; lane < TOTAL_LANES; lane++) begin
-      position = credit_tail + rank[LANE_W-1:0];
+      position = credit_tail + rank[LANE_NUMBER_W-1:0];
       if (credit_in[lane]) begin
         credit_write[position] = 1'b1;
         credit_write_target[position].partition = PART_W'(lane / LANES);
         credit_write_target[position].lane = 2'(lane % LANES);
       end
-      rank = rank + (LANE_W + 1)'(credit_in[lane]);
+      rank = rank + (LANE_NUMBER_W + 1)'(credit_in[lane]);
     end
     credit_arrivals = rank;
   end
 
-  assign credit_fill_next = credit_fill + credit_arrivals - (LANE_W + 1)'(accept);
+  assign credit_fill_next = credit_fill + credit_arrivals - (LANE_NUMBER_W + 1)'(accept);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,8 +86,8 @@ module kf_dispatcher #(
       credit_tail <= '0;
       credit_fill <= '0;
     end else begin
-      credit_head <= credit_head + LANE_W'(accept);
-      credit_tail <= credit_tail + credit_arrivals[LANE_W-1:0];
+      credit_head <= credit_head + LANE_NUMBER_W'(accept);
+      credit_tail <= credit_tail + credit_arrivals[LANE_NUMBER_W-1:0];
       credit_fill <= credit_fill_next;
     end
   end
@@ -255,7 +255,7 @@ module kf_dispatcher #(
 
   credit_never_overflows : assert property (
     @(posedge clk) disable iff (!rst_n)
-    credit_fill <= (LANE_W + 1)'(TOTAL_LANES)
+    credit_fill <= (LANE_NUMBER_W + 1)'(TOTAL_LANES)
   );
 
 endmodule
