@@ -58,7 +58,38 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "brolga_kf_tb",
+    "files": [
+      "tb/kf_tb_pkg.sv",
+      "tb/kf_hit_source.sv",
+      "tb/kf_seed_source.sv",
+      "tb/kf_track_sink.sv",
+      "tb/kf_scoreboard.sv",
+      "tb/kf_ahb_master.sv",
+      "tb/kf_ahb_checker.sv",
+      "tb/kf_tap_driver.sv",
+      "tb/brolga_kf_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_tap",
+      "+test=bist",
+      "+test=config",
+      "+test=layers"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/kf_model.py",
   "macros": [

@@ -28,7 +28,48 @@
     "sync": false
   },
   "more_resets": [],
-  "bench": null,
+  "bench": {
+    "top": "brolga_kf_tb",
+    "files": [
+      "rtl/kf_hit_intake.sv",
+      "rtl/kf_hit_buffer.sv",
+      "rtl/kf_dispatcher.sv",
+      "rtl/kf_result_merge.sv",
+      "rtl/kf_ahb_bridge.sv",
+      "rtl/kf_regs.sv",
+      "rtl/kf_tap.sv",
+      "rtl/kf_mbist_sequencer.sv",
+      "rtl/brolga_kf.sv",
+      "tb/kf_tb_pkg.sv",
+      "tb/kf_hit_source.sv",
+      "tb/kf_seed_source.sv",
+      "tb/kf_track_sink.sv",
+      "tb/kf_scoreboard.sv",
+      "tb/kf_ahb_master.sv",
+      "tb/kf_ahb_checker.sv",
+      "tb/kf_tap_driver.sv",
+      "tb/brolga_kf_tb.sv"
+    ],
+    "instance": "dut.u_part0",
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_tap",
+      "+test=bist",
+      "+test=config",
+      "+test=layers"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/kf_model.py",
   "macros": [
