@@ -7,7 +7,35 @@ load_stage 3_pdn
 setup_timing $::env(SDC)
 set_routing_layers -signal [join $signal_layers -]
 
+# The placer starts with each lane's cells at the middle of its own share of the core width,
+# lane 0 to the west, and the rest at the middle, so that the lanes keep their order without
+# a fence.
+set core [[block] getCoreArea]
+set lane_count 0
+foreach inst [[block] getInsts] {
+  if {[regexp $lane_pattern [$inst getName]]} {
+    regexp $lane_pattern [$inst getName] -> lane
+    set lane_count [expr {max($lane_count, $lane + 1)}]
+  }
+}
+if {$lane_count == 0} {
+  error "no lane cells match $lane_pattern"
+}
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set share 0.5
+  if {[regexp $lane_pattern [$inst getName] -> lane]} {
+    set share [expr {($lane + 0.5) / $lane_count}]
+  }
+  $inst setLocation [expr {int([$core xMin] + $share * [$core dx])}] $middle_y
+  $inst setPlacementStatus PLACED
+}
+puts "placement: $lane_count lanes seeded west to east"
+
 # Placement is weighted by timing but leaves the netlist alone, so that the report shows the
 # paths as synthesized.
-global_placement -timing_driven -density $placement_density -keep_resize_below_overflow 0
+global_placement -skip_initial_place -timing_driven -density $placement_density -keep_resize_below_overflow 0
 save_stage 4_global_place

@@ -32,5 +32,6 @@ set sram_strap_offset 5.0
 
 # placement
 set placement_density 0.70
+set lane_pattern {^g_lane\\?\[([0-9]+)\\?\]\.}
 set scan_enable_port scan_en
 set scan_chains 8
