@@ -44,8 +44,11 @@ $(call pnr_dir,$(1))/$(1)_placed.png: $(BUILD)/$(1)/placed.def flow/common/image
 endef
 $(foreach level,kf_partition brolga_kf,$(eval $(call pnr_rules,$(level))))
 
-# the partition's abstract and timing view come with its placement
-$(call pnr_dir,kf_partition)/kf_partition.lef $(call pnr_dir,kf_partition)/kf_partition_slow.lib: $(call pnr_dir,kf_partition)/5_place.odb
+# the partition's abstract and slow timing view, from its placed database
+$(call pnr_dir,kf_partition)/kf_partition.lef: $(call pnr_dir,kf_partition)/5_place.odb flow/kf_partition/views.tcl
+	$(call pnr_stage,kf_partition,views,6_views)
+
+$(call pnr_dir,kf_partition)/kf_partition_slow.lib: $(call pnr_dir,kf_partition)/kf_partition.lef
 
 .PHONY: picture check-floorplan test-check-floorplan
 

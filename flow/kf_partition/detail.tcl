@@ -15,5 +15,3 @@ check_placement -verbose
 save_stage 5_place
 
 report_placed $design
-write_abstract_lef -bloat_occupied_layers $::out_dir/$design.lef
-write_timing_model -library_name ${design}_slow $::out_dir/${design}_slow.lib
