@@ -39,16 +39,18 @@ module kf_dispatcher #(
     logic [1:0] lane;
   } target_t;
 
-  // credits, oldest returned first
+  // credits, oldest returned first; arrivals are ranked one cycle before they are written
   logic [TOTAL_LANES-1:0] credit_in;
+  logic [TOTAL_LANES-1:0] credit_ranked;
+  logic [TOTAL_LANES-1:0][LANE_NUMBER_W-1:0] credit_rank;
+  logic [LANE_NUMBER_W:0] credit_arrivals;
   logic [DEPTH-1:0] credit_write;
   target_t [DEPTH-1:0] credit_write_target;
   target_t [DEPTH-1:0] credit_entry;
   logic [LANE_NUMBER_W-1:0] credit_head;
   logic [LANE_NUMBER_W-1:0] credit_tail;
   logic [LANE_NUMBER_W:0] credit_fill;
-  logic [LANE_NUMBER_W:0] credit_arrivals;
-  logic [LANE_NUMBER_W:0] credit_fill_next;
+  logic credit_left;
   logic accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -60,25 +62,36 @@ module kf_dispatcher #(
   end
 
   // credits arriving together enter lowest lane number first
-  always_comb begin
+  always_ff @(posedge clk or negedge rst_n) begin
     logic [LANE_NUMBER_W:0] rank;
+    if (!rst_n) begin
+      credit_ranked <= '0;
+      credit_rank <= '0;
+      credit_arrivals <= '0;
+    end else begin
+      rank = '0;
+      for (int lane = 0; lane < TOTAL_LANES; lane++) begin
+        credit_rank[lane] <= rank[LANE_NUMBER_W-1:0];
+        rank = rank + (LANE_NUMBER_W + 1)'(credit_in[lane]);
+      end
+      credit_ranked <= credit_in;
+      credit_arrivals <= rank;
+    end
+  end
+
+  always_comb begin
     logic [LANE_NUMBER_W-1:0] position;
     credit_write = '0;
     credit_write_target = '0;
-    rank = '0;
     for (int lane = 0; lane < TOTAL_LANES; lane++) begin
-      position = credit_tail + rank[LANE_NUMBER_W-1:0];
-      if (credit_in[lane]) begin
+      position = credit_tail + credit_rank[lane];
+      if (credit_ranked[lane]) begin
         credit_write[position] = 1'b1;
         credit_write_target[position].partition = PART_W'(lane / LANES);
         credit_write_target[position].lane = 2'(lane % LANES);
       end
-      rank = rank + (LANE_NUMBER_W + 1)'(credit_in[lane]);
     end
-    credit_arrivals = rank;
   end
-
-  assign credit_fill_next = credit_fill + credit_arrivals - (LANE_NUMBER_W + 1)'(accept);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -88,9 +101,13 @@ module kf_dispatcher #(
     end else begin
       credit_head <= credit_head + LANE_NUMBER_W'(accept);
       credit_tail <= credit_tail + credit_arrivals[LANE_NUMBER_W-1:0];
-      credit_fill <= credit_fill_next;
+      credit_fill <= credit_fill + credit_arrivals - (LANE_NUMBER_W + 1)'(accept);
     end
   end
+
+  // a credit is left after this cycle, written so that the late accept passes one gate
+  assign credit_left = (credit_arrivals != '0) || (credit_fill > (LANE_NUMBER_W + 1)'(1))
+    || ((credit_fill == (LANE_NUMBER_W + 1)'(1)) && !accept);
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < DEPTH; slot++) begin
@@ -127,7 +144,7 @@ module kf_dispatcher #(
       reached <= '0;
     end else begin
       seed_full <= accept || (seed_full && !read_go);
-      seed_ready <= ports_open && (credit_fill_next != '0) && ((!seed_full && !accept) || read_go);
+      seed_ready <= ports_open && credit_left && ((!seed_full && !accept) || read_go);
       reached <= accept ? '0 : reached_now;
     end
   end

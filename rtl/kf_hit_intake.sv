@@ -39,8 +39,12 @@ module kf_hit_intake #(
   // stream fifos
   for (genvar stream = 0; stream < HIT_LINKS; stream++) begin : g_stream
     logic [2:0] fill_next;
+    logic full_next;
 
     assign fill_next = fill[stream] + {2'b00, push[stream]} - {2'b00, pop[stream]};
+
+    // written out so that the late pop passes a single gate
+    assign full_next = !pop[stream] && ((fill[stream] == 3'(DEPTH)) || ((fill[stream] == 3'(DEPTH - 1)) && push[stream]));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -54,7 +58,7 @@ module kf_hit_intake #(
         write_pointer[stream] <= write_pointer[stream] + {1'b0, push[stream]};
         read_pointer[stream] <= read_pointer[stream] + {1'b0, pop[stream]};
         fill[stream] <= fill_next;
-        hit_ready[stream] <= ports_open && (fill_next != 3'(DEPTH));
+        hit_ready[stream] <= ports_open && !full_next;
         accepted[stream] <= accepted_next[stream];
         written[stream] <= written[stream] + COUNT_W'(pop[stream]);
       end

@@ -34,7 +34,10 @@ module kf_regs (
   localparam logic [31:0] ID_VALUE = 32'h4B46_0100;
   localparam logic [31:0] CONFIG_VALUE = {8'(LAYERS), 8'(TOTAL_LANES), 8'(LANES), 8'(PARTITIONS)};
 
-  // counts
+  // counts, from registered events so that no port reaches a carry chain
+  logic seed_event;
+  logic track_event;
+  logic [3:0] mismatch_event;
   logic [31:0] seeds;
   logic [31:0] tracks;
   logic [31:0] mismatches;
@@ -46,16 +49,22 @@ module kf_regs (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      seed_event <= 1'b0;
+      track_event <= 1'b0;
+      mismatch_event <= '0;
       seeds <= '0;
       tracks <= '0;
       mismatches <= '0;
       in_flight <= '0;
       map_stale <= 1'b0;
     end else begin
-      seeds <= seeds + 32'(seed_accepted);
-      tracks <= tracks + 32'(track_delivered);
-      mismatches <= mismatches + 32'(mismatch_count);
-      in_flight <= in_flight + 32'(seed_accepted) - 32'(track_delivered);
+      seed_event <= seed_accepted;
+      track_event <= track_delivered;
+      mismatch_event <= mismatch_count;
+      seeds <= seeds + 32'(seed_event);
+      tracks <= tracks + 32'(track_event);
+      mismatches <= mismatches + 32'(mismatch_event);
+      in_flight <= in_flight + 32'(seed_event) - 32'(track_event);
       if (map_stale_set) begin
         map_stale <= 1'b1;
       end else if (clear_stale) begin
