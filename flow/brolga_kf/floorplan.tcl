@@ -36,6 +36,9 @@ set partition_pitch [expr {$partition_width + $channel}]
 if {$channel > $max_channel_width} {
   error "channel of $channel um exceeds $max_channel_width um"
 }
+if {$die_end < $min_die_end} {
+  error "die ends of $die_end um are narrower than $min_die_end um: the partitions do not fit the outline"
+}
 set index 0
 foreach partition $partitions {
   place_block $partition [expr {$die_end + $index * $partition_pitch}] $partition_y R0

@@ -15,6 +15,7 @@ set partition_master kf_partition
 set partition_count 4
 set channel_width 40.0
 set max_channel_width 50.0
+set min_die_end 30.0
 
 # hit buffers
 set buffer_master RM_IHPSG13_1P_256x32_c2_bm_bist
