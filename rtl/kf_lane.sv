@@ -1,0 +1,838 @@
+module kf_lane (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic rec_load,
+  input  kf_pkg::record_t rec_data,
+  output logic credit,
+  output logic start_req,
+  input  logic start_grant,
+  output logic step_last,
+  output logic map_req,
+  output logic [2:0] map_layer,
+  output logic [3:0] map_cell_y,
+  output logic [2:0] map_cell_z,
+  input  kf_pkg::map_word_t [3:0] map_data,
+  input  kf_pkg::lane_cfg_t cfg,
+  input  logic res_free,
+  output logic res_valid,
+  output kf_pkg::track_t res_data,
+  output logic busy
+);
+
+  localparam int W = kf_pkg::LANE_W;
+  localparam int UNITS = 6;
+
+  localparam logic [4:0] SHIFT_VARIABLE = 5'd0;
+  localparam logic [4:0] SHIFT_FRACTION = 5'd12;
+  localparam logic [4:0] SHIFT_FACTOR = 5'd17;
+  localparam logic [4:0] SHIFT_PROPAGATE = 5'd20;
+  localparam logic [4:0] SHIFT_ELOSS = 5'd20;
+  localparam logic [4:0] SHIFT_UPDATE = 5'd21;
+
+  localparam logic [1:0] FLAG_NEVER = 2'd0;
+  localparam logic [1:0] FLAG_ALWAYS = 2'd1;
+  localparam logic [1:0] FLAG_UPDATE = 2'd2;
+
+  typedef struct packed {
+    logic signed [W-1:0] a;
+    logic signed [W-1:0] b;
+    logic signed [W:0] c;
+    logic [4:0] shift;
+    logic [1:0] flag;
+  } operation_t;
+
+  function automatic operation_t operation(input logic signed [W-1:0] a, input logic signed [W-1:0] b,
+                                           input logic signed [W:0] c, input logic [4:0] shift,
+                                           input logic [1:0] flag);
+    operation_t value;
+    value.a = a;
+    value.b = b;
+    value.c = c;
+    value.shift = shift;
+    value.flag = flag;
+    return value;
+  endfunction
+
+  // saturation to W bits, with the overflow flag above the value
+  function automatic logic [W:0] saturate(input logic signed [W+1:0] value);
+    if (value > (W+2)'(24'sh7FFFFF)) begin
+      return {1'b1, 24'h7FFFFF};
+    end
+    if (value < -(W+2)'(25'sh800000)) begin
+      return {1'b1, 24'h800000};
+    end
+    return {1'b0, value[W-1:0]};
+  endfunction
+
+  // lane control
+  logic running;
+  logic holding;
+  logic alive;
+  logic [4:0] cycle;
+  logic [2:0] layer;
+  logic held_valid;
+  kf_pkg::record_t held_record;
+
+  logic step_end;
+  logic track_end;
+  logic send;
+  logic continue_track;
+  logic begin_track;
+  logic load;
+  logic step_begin;
+  logic running_next;
+  logic holding_next;
+  logic held_valid_next;
+  logic [4:0] cycle_next;
+
+  assign step_end = running && (cycle == 5'd19);
+  assign track_end = step_end && (layer == 3'd7);
+  assign send = (track_end || holding) && res_free;
+  assign continue_track = track_end && res_free && held_valid;
+  assign begin_track = start_req && start_grant;
+  assign load = continue_track || begin_track;
+  assign step_begin = load || (step_end && !track_end);
+  assign running_next = (running && !track_end) || load;
+  assign holding_next = (track_end || holding) && !res_free;
+  assign held_valid_next = (held_valid && !load) || rec_load;
+  assign cycle_next = (running_next && !load && !step_end) ? cycle + 5'd1 : 5'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      holding <= 1'b0;
+      alive <= 1'b0;
+      cycle <= 5'd0;
+      layer <= 3'd0;
+      held_valid <= 1'b0;
+      credit <= 1'b0;
+      start_req <= 1'b0;
+      step_last <= 1'b0;
+      map_req <= 1'b0;
+      busy <= 1'b0;
+    end else begin
+      running <= running_next;
+      holding <= holding_next;
+      alive <= 1'b1;
+      cycle <= cycle_next;
+      if (load) begin
+        layer <= 3'd0;
+      end else if (step_end) begin
+        layer <= layer + 3'd1;
+      end
+      held_valid <= held_valid_next;
+      credit <= !alive || load;
+      start_req <= !running_next && !holding_next && held_valid_next;
+      step_last <= running_next && (cycle_next == 5'd19);
+      map_req <= running && (cycle == 5'd4);
+      busy <= running_next || holding_next || held_valid_next;
+    end
+  end
+
+  assign map_layer = layer;
+
+  always_ff @(posedge clk) begin
+    if (rec_load) begin
+      held_record <= rec_data;
+    end
+  end
+
+  // datapath clock, running or loading a record
+  logic datapath_clk;
+
+  kf_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(running || begin_track),
+    .test_enable(scan_en),
+    .gated_clk(datapath_clk)
+  );
+
+  // current track
+  logic [kf_pkg::EVENT_W-1:0] track_event;
+  logic [1:0] track_hypothesis;
+  logic [kf_pkg::LAYERS-1:0] track_mask;
+  kf_pkg::record_hit_t [kf_pkg::LAYERS-1:0] track_hits;
+
+  always_ff @(posedge datapath_clk) begin
+    if (load) begin
+      track_event <= held_record.event_id;
+      track_hypothesis <= held_record.hypothesis;
+      track_mask <= held_record.layer_mask;
+      track_hits <= held_record.hit;
+    end
+  end
+
+  // step constants, sampled in the cycle before the step begins
+  logic [2:0] next_layer;
+  kf_pkg::record_hit_t next_hit;
+  logic next_mask;
+  logic [1:0] next_hypothesis;
+  logic [1:0] constant_index;
+
+  assign next_layer = load ? 3'd0 : layer + 3'd1;
+  assign next_hit = load ? held_record.hit[0] : track_hits[next_layer];
+  assign next_mask = load ? held_record.layer_mask[0] : track_mask[next_layer];
+  assign next_hypothesis = load ? held_record.hypothesis : track_hypothesis;
+  assign constant_index = (next_hypothesis == kf_pkg::HYP_RESERVED) ? kf_pkg::HYP_PION : next_hypothesis;
+
+  logic signed [W-1:0] step_dx;
+  logic signed [W-1:0] step_a;
+  logic signed [W-1:0] step_b;
+  logic signed [W-1:0] step_inv_y;
+  logic signed [W-1:0] step_offset_y;
+  logic signed [W-1:0] step_inv_a_y;
+  logic signed [W-1:0] step_inv_z;
+  logic signed [W-1:0] step_offset_z;
+  logic signed [W-1:0] step_scatter;
+  logic signed [W-1:0] step_eloss;
+  logic [15:0] step_variance;
+  logic signed [15:0] step_hit;
+  logic step_measure_z;
+  logic step_update;
+  logic signed [W-1:0] step_dx_double;
+
+  assign step_dx_double = step_dx <<< 1;
+
+  always_ff @(posedge datapath_clk) begin
+    if (step_begin) begin
+      step_dx <= cfg.layer[next_layer].dx;
+      step_a <= cfg.layer[next_layer].a;
+      step_b <= cfg.layer[next_layer].b;
+      step_inv_y <= cfg.layer[next_layer].inv_y;
+      step_offset_y <= cfg.layer[next_layer].offset_y;
+      step_inv_a_y <= cfg.layer[next_layer].inv_a_y;
+      step_inv_z <= cfg.layer[next_layer].inv_z;
+      step_offset_z <= cfg.layer[next_layer].offset_z;
+      step_measure_z <= cfg.layer[next_layer].measure_z;
+      step_scatter <= cfg.scatter[constant_index];
+      step_eloss <= cfg.eloss[constant_index];
+      step_hit <= next_hit.coord;
+      step_update <= next_mask && (next_hit.width < 5'(kf_pkg::WIDTH_CLASSES));
+      step_variance <= (next_hit.width < 5'(kf_pkg::WIDTH_CLASSES)) ? cfg.variance[next_hit.width] : 16'd0;
+    end
+  end
+
+  // starting coordinates: the first valid hit of each coordinate
+  logic signed [15:0] first_y;
+  logic signed [15:0] first_z;
+
+  always_comb begin
+    first_y = 16'sd0;
+    first_z = 16'sd0;
+    for (int index = kf_pkg::LAYERS - 1; index >= 0; index--) begin
+      if (held_record.layer_mask[index] && (held_record.hit[index].width < 5'(kf_pkg::WIDTH_CLASSES))) begin
+        if (cfg.layer[index].measure_z) begin
+          first_z = held_record.hit[index].coord;
+        end else begin
+          first_y = held_record.hit[index].coord;
+        end
+      end
+    end
+  end
+
+  logic record_mismatch;
+
+  always_comb begin
+    record_mismatch = 1'b0;
+    for (int index = 0; index < kf_pkg::LAYERS; index++) begin
+      if (held_record.hit[index].width == kf_pkg::WIDTH_MISMATCH) begin
+        record_mismatch = 1'b1;
+      end
+    end
+  end
+
+  // state, covariance and result registers
+  logic signed [W-1:0] y;
+  logic signed [W-1:0] ty;
+  logic signed [W-1:0] z;
+  logic signed [W-1:0] tz;
+  logic signed [W-1:0] q;
+  logic signed [W-1:0] chi;
+  logic signed [W-1:0] c00;
+  logic signed [W-1:0] c01;
+  logic signed [W-1:0] c02;
+  logic signed [W-1:0] c03;
+  logic signed [W-1:0] c04;
+  logic signed [W-1:0] c11;
+  logic signed [W-1:0] c12;
+  logic signed [W-1:0] c13;
+  logic signed [W-1:0] c14;
+  logic signed [W-1:0] c22;
+  logic signed [W-1:0] c23;
+  logic signed [W-1:0] c24;
+  logic signed [W-1:0] c33;
+  logic signed [W-1:0] c34;
+  logic signed [W-1:0] c44;
+  logic signed [W-1:0] h00;
+  logic signed [W-1:0] h01;
+  logic signed [W-1:0] h02;
+  logic signed [W-1:0] h03;
+  logic signed [W-1:0] h10;
+  logic signed [W-1:0] h11;
+  logic signed [W-1:0] h12;
+  logic signed [W-1:0] h13;
+  logic signed [W-1:0] h20;
+  logic signed [W-1:0] h21;
+  logic signed [W-1:0] h22;
+  logic signed [W-1:0] h23;
+  logic signed [W-1:0] h30;
+  logic signed [W-1:0] h31;
+  logic signed [W-1:0] h32;
+  logic signed [W-1:0] h33;
+  logic signed [W-1:0] h40;
+  logic signed [W-1:0] h41;
+  logic signed [W-1:0] h42;
+  logic signed [W-1:0] h43;
+  logic signed [W-1:0] h50;
+  logic signed [W-1:0] h51;
+  logic signed [W-1:0] h52;
+  logic signed [W-1:0] h53;
+  logic signed [W-1:0] h54;
+  logic signed [W-1:0] h55;
+
+  // fixed-stage registers
+  logic signed [W-1:0] fraction_y;
+  logic signed [W-1:0] fraction_z;
+  logic signed [W-1:0] residual;
+  logic signed [W-1:0] radiation_00;
+  logic signed [W-1:0] radiation_10;
+  logic signed [W-1:0] radiation_01;
+  logic signed [W-1:0] radiation_11;
+  logic signed [W-1:0] eloss_00;
+  logic signed [W-1:0] eloss_10;
+  logic signed [W-1:0] eloss_01;
+  logic signed [W-1:0] eloss_11;
+  logic signed [W-1:0] radiation;
+  logic signed [W-1:0] eloss;
+
+  // propagated covariance column of the measured coordinate
+  logic signed [W-1:0] column [5];
+
+  assign column[0] = step_measure_z ? c02 : c00;
+  assign column[1] = step_measure_z ? c12 : c01;
+  assign column[2] = step_measure_z ? c22 : c02;
+  assign column[3] = step_measure_z ? c23 : c03;
+  assign column[4] = step_measure_z ? c24 : c04;
+
+  // reciprocal
+  logic signed [W-1:0] sum_s;
+  logic sum_overflow;
+  logic [4:0] variable_shift;
+  logic signed [W-1:0] inverse;
+  logic signed [W-1:0] negative_inverse;
+  logic reciprocal_invalid;
+
+  assign {sum_overflow, sum_s} = saturate((W+2)'(step_measure_z ? c22 : c00) + (W+2)'(step_variance));
+
+  kf_recip u_recip (
+    .clk(datapath_clk),
+    .stage_enable({running && (cycle == 5'd10), running && (cycle == 5'd9), running && (cycle == 5'd8),
+                   running && (cycle == 5'd7), running && (cycle == 5'd6)}),
+    .sum(sum_s),
+    .update(step_update),
+    .shift(variable_shift),
+    .weight(inverse),
+    .negative_weight(negative_inverse),
+    .invalid(reciprocal_invalid)
+  );
+
+  // issue slots of the step
+  operation_t issue [UNITS];
+
+  always_comb begin
+    for (int unit = 0; unit < UNITS; unit++) begin
+      issue[unit] = operation('0, '0, '0, SHIFT_PROPAGATE, FLAG_NEVER);
+    end
+    if (running) begin
+      case (cycle)
+        5'd0: begin
+          issue[0] = operation(step_dx, ty, 25'(y), SHIFT_PROPAGATE, FLAG_ALWAYS);
+          issue[1] = operation(step_inv_a_y, q, 25'(step_offset_y), SHIFT_PROPAGATE, FLAG_NEVER);
+          issue[2] = operation(step_dx, tz, 25'(z), SHIFT_PROPAGATE, FLAG_ALWAYS);
+          issue[3] = operation(step_dx, c11, {c01, 1'b0}, SHIFT_PROPAGATE, FLAG_ALWAYS);
+          issue[4] = operation(step_a, c44, {c04, 1'b0}, SHIFT_PROPAGATE, FLAG_ALWAYS);
+          issue[5] = operation(step_dx, c33, {c23, 1'b0}, SHIFT_PROPAGATE, FLAG_ALWAYS);
+        end
+        5'd1: begin
+          issue[0] = operation(step_a, c14, 25'(c01), SHIFT_PROPAGATE, FLAG_ALWAYS);
+          issue[1] = operation(step_a, c24, 25'(c02), SHIFT_PROPAGATE, FLAG_ALWAYS);
+          issue[2] = operation(step_a, c34, 25'(c03), SHIFT_PROPAGATE, FLAG_ALWAYS);
+          issue[3] = operation(step_b, c24, 25'(c12), SHIFT_PROPAGATE, FLAG_ALWAYS);
+          issue[4] = operation(step_a, c44, 25'(c04), SHIFT_PROPAGATE, FLAG_ALWAYS);
+          issue[5] = operation(step_b, c34, 25'(c13), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        end
+        5'd2: begin
+          issue[0] = operation(step_dx_double, c14, 25'(h40), SHIFT_PROPAGATE, FLAG_ALWAYS);
+          issue[1] = operation(step_a, q, 25'(h00), SHIFT_PROPAGATE, FLAG_ALWAYS);
+          issue[2] = operation(step_inv_y, h00, 25'(h10), SHIFT_PROPAGATE, FLAG_NEVER);
+          issue[3] = operation(step_dx, h30, 25'(c00), SHIFT_PROPAGATE, FLAG_ALWAYS);
+          issue[4] = operation(step_inv_z, z, 25'(step_offset_z), SHIFT_PROPAGATE, FLAG_NEVER);
+          issue[5] = operation(step_dx, h50, 25'(c22), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        end
+        5'd3: begin
+          issue[0] = operation(step_dx, c14, 25'(h40), SHIFT_PROPAGATE, FLAG_ALWAYS);
+          issue[1] = operation(step_dx, c12, 25'(h10), SHIFT_PROPAGATE, FLAG_ALWAYS);
+          issue[2] = operation(step_dx, c13, 25'(h20), SHIFT_PROPAGATE, FLAG_ALWAYS);
+          issue[3] = operation(step_dx, c11, 25'(h00), SHIFT_PROPAGATE, FLAG_ALWAYS);
+          issue[4] = operation(step_dx, h50, 25'(h30), SHIFT_PROPAGATE, FLAG_ALWAYS);
+          issue[5] = operation(step_dx, c33, 25'(c23), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        end
+        5'd4: begin
+          issue[0] = operation(step_a, h00, 25'(h30), SHIFT_PROPAGATE, FLAG_ALWAYS);
+          issue[1] = operation(step_scatter, q, '0, SHIFT_FACTOR, FLAG_ALWAYS);
+          issue[2] = operation(step_dx, c34, 25'(c24), SHIFT_PROPAGATE, FLAG_ALWAYS);
+          issue[3] = operation(step_b, c44, 25'(c14), SHIFT_PROPAGATE, FLAG_ALWAYS);
+          issue[4] = operation(step_b, c44, {c14, 1'b0}, SHIFT_PROPAGATE, FLAG_ALWAYS);
+          issue[5] = operation(step_eloss, q, '0, SHIFT_ELOSS, FLAG_ALWAYS);
+        end
+        5'd5: begin
+          issue[0] = operation(step_dx, c03, 25'(h10), SHIFT_PROPAGATE, FLAG_ALWAYS);
+          issue[1] = operation(fraction_y, fraction_z, '0, SHIFT_FRACTION, FLAG_ALWAYS);
+          issue[3] = operation(step_b, c04, 25'(h30), SHIFT_PROPAGATE, FLAG_ALWAYS);
+          issue[5] = operation(step_b, q, 25'(ty), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        end
+        5'd6: begin
+          issue[0] = operation(column[3], column[3], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+          issue[1] = operation(column[3], column[4], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+          issue[2] = operation(column[4], column[4], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+          issue[3] = operation(column[3], residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
+          issue[4] = operation(column[4], residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
+          issue[5] = operation(residual, residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
+        end
+        5'd7: begin
+          issue[0] = operation(column[0], column[0], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+          issue[1] = operation(column[0], column[1], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+          issue[2] = operation(column[0], column[2], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+          issue[3] = operation(column[1], column[1], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+          issue[4] = operation(column[1], column[2], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+          issue[5] = operation(column[2], column[2], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+        end
+        5'd8: begin
+          issue[0] = operation(column[0], column[3], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+          issue[1] = operation(column[0], column[4], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+          issue[2] = operation(column[1], column[4], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+          issue[3] = operation(column[3], column[1], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+          issue[4] = operation(column[4], column[2], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+          issue[5] = operation(column[2], column[3], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+        end
+        5'd9: begin
+          issue[0] = operation(fraction_y, radiation_10, 25'(radiation_00), SHIFT_FRACTION, FLAG_ALWAYS);
+          issue[1] = operation(radiation_01, fraction_z, '0, SHIFT_FRACTION, FLAG_ALWAYS);
+          issue[2] = operation(h11, radiation_11, '0, SHIFT_FRACTION, FLAG_ALWAYS);
+          issue[3] = operation(fraction_y, eloss_10, 25'(eloss_00), SHIFT_FRACTION, FLAG_ALWAYS);
+          issue[4] = operation(fraction_z, eloss_01, '0, SHIFT_FRACTION, FLAG_ALWAYS);
+          issue[5] = operation(h11, eloss_11, '0, SHIFT_FRACTION, FLAG_ALWAYS);
+        end
+        5'd10: begin
+          issue[0] = operation(column[0], residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
+          issue[1] = operation(h10, q, '0, SHIFT_FACTOR, FLAG_ALWAYS);
+          issue[3] = operation(column[1], residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
+          issue[4] = operation(step_b, h40, 25'(c11), SHIFT_PROPAGATE, FLAG_ALWAYS);
+          issue[5] = operation(column[2], residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
+        end
+        5'd11: begin
+          issue[0] = operation(negative_inverse, h00, 25'(c33), SHIFT_UPDATE, FLAG_ALWAYS);
+          issue[1] = operation(negative_inverse, h12, 25'(c34), SHIFT_UPDATE, FLAG_ALWAYS);
+          issue[2] = operation(negative_inverse, h20, 25'(c44), SHIFT_UPDATE, FLAG_ALWAYS);
+          issue[3] = operation(inverse, h30, 25'(tz), SHIFT_UPDATE, FLAG_ALWAYS);
+          issue[4] = operation(inverse, h41, 25'(q), SHIFT_UPDATE, FLAG_ALWAYS);
+          issue[5] = operation(inverse, h52, 25'(chi), SHIFT_UPDATE, FLAG_ALWAYS);
+        end
+        5'd12: begin
+          issue[0] = operation(negative_inverse, h01, 25'(c00), SHIFT_UPDATE, FLAG_ALWAYS);
+          issue[1] = operation(negative_inverse, h13, 25'(c01), SHIFT_UPDATE, FLAG_ALWAYS);
+          issue[2] = operation(negative_inverse, h21, 25'(c02), SHIFT_UPDATE, FLAG_ALWAYS);
+          issue[3] = operation(h10, radiation, '0, SHIFT_UPDATE, FLAG_ALWAYS);
+          issue[4] = operation(h51, eloss, '0, SHIFT_ELOSS, FLAG_ALWAYS);
+          issue[5] = operation(negative_inverse, h02, 25'(c03), SHIFT_UPDATE, FLAG_ALWAYS);
+        end
+        5'd13: begin
+          issue[0] = operation(negative_inverse, h11, 25'(c04), SHIFT_UPDATE, FLAG_ALWAYS);
+          issue[1] = operation(negative_inverse, h31, 25'(c11), SHIFT_UPDATE, FLAG_ALWAYS);
+          issue[2] = operation(negative_inverse, h42, 25'(c12), SHIFT_UPDATE, FLAG_ALWAYS);
+          issue[3] = operation(negative_inverse, h32, 25'(h50), SHIFT_UPDATE, FLAG_ALWAYS);
+          issue[4] = operation(negative_inverse, h22, 25'(c14), SHIFT_UPDATE, FLAG_ALWAYS);
+          issue[5] = operation(negative_inverse, h53, 25'(c22), SHIFT_UPDATE, FLAG_ALWAYS);
+        end
+        5'd14: begin
+          issue[0] = operation(negative_inverse, h54, 25'(c23), SHIFT_UPDATE, FLAG_ALWAYS);
+          issue[1] = operation(negative_inverse, h43, 25'(c24), SHIFT_UPDATE, FLAG_ALWAYS);
+          issue[3] = operation(inverse, h00, 25'(y), SHIFT_UPDATE, FLAG_ALWAYS);
+          issue[4] = operation(inverse, h30, 25'(ty), SHIFT_UPDATE, FLAG_ALWAYS);
+          issue[5] = operation(inverse, h52, 25'(z), SHIFT_UPDATE, FLAG_ALWAYS);
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // multiply-add units
+  logic signed [W-1:0] result [UNITS];
+  logic overflow [UNITS];
+  logic [1:0] flag_mode [UNITS];
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
+    kf_mac u_mac (
+      .clk(datapath_clk),
+      .operand_a(issue[unit].a),
+      .operand_b(issue[unit].b),
+      .addend(issue[unit].c),
+      .shift(issue[unit].shift),
+      .use_variable_shift(issue[unit].shift == SHIFT_VARIABLE),
+      .variable_shift(variable_shift),
+      .result(result[unit]),
+      .overflow(overflow[unit])
+    );
+
+    always_ff @(posedge datapath_clk) begin
+      flag_mode[unit] <= issue[unit].flag;
+    end
+  end
+
+  logic unit_saturated;
+
+  always_comb begin
+    unit_saturated = 1'b0;
+    for (int unit = 0; unit < UNITS; unit++) begin
+      if (overflow[unit] && ((flag_mode[unit] == FLAG_ALWAYS) || ((flag_mode[unit] == FLAG_UPDATE) && step_update))) begin
+        unit_saturated = 1'b1;
+      end
+    end
+  end
+
+  // crossing address
+  logic signed [11:0] cell_y;
+  logic signed [11:0] cell_z;
+  logic [3:0] corner_y;
+  logic [2:0] corner_z;
+  logic [12:0] weight_y;
+  logic [12:0] weight_z;
+  logic clamp_y;
+  logic clamp_z;
+
+  assign cell_y = h20[23:12];
+  assign cell_z = h40[23:12];
+
+  always_comb begin
+    clamp_y = 1'b1;
+    if (cell_y < 12'sd0) begin
+      corner_y = 4'd0;
+      weight_y = 13'd0;
+    end else if (cell_y > 12'sd14) begin
+      corner_y = 4'd14;
+      weight_y = 13'd4096;
+    end else begin
+      corner_y = cell_y[3:0];
+      weight_y = {1'b0, h20[11:0]};
+      clamp_y = 1'b0;
+    end
+    clamp_z = 1'b1;
+    if (cell_z < 12'sd0) begin
+      corner_z = 3'd0;
+      weight_z = 13'd0;
+    end else if (cell_z > 12'sd6) begin
+      corner_z = 3'd6;
+      weight_z = 13'd4096;
+    end else begin
+      corner_z = cell_z[2:0];
+      weight_z = {1'b0, h40[11:0]};
+      clamp_z = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_cell_y <= 4'd0;
+      map_cell_z <= 3'd0;
+    end else if (running && (cycle == 5'd4)) begin
+      map_cell_y <= corner_y;
+      map_cell_z <= corner_z;
+    end
+  end
+
+  // residual
+  logic signed [W-1:0] residual_next;
+  logic residual_overflow;
+
+  assign {residual_overflow, residual_next} = saturate(((W+2)'(step_hit) <<< 7) - (W+2)'(step_measure_z ? z : y));
+
+  // interpolation sums, limited below at 0
+  logic signed [W+1:0] radiation_sum;
+  logic signed [W+1:0] eloss_sum;
+
+  assign radiation_sum = (W+2)'(h03) + (W+2)'(h10) + (W+2)'(h23);
+  assign eloss_sum = (W+2)'(h33) + (W+2)'(h40) + (W+2)'(h55);
+
+  // write-back of the material terms
+  logic signed [W-1:0] c11_material;
+  logic signed [W-1:0] c33_material;
+  logic signed [W-1:0] q_material;
+  logic c11_overflow;
+  logic c33_overflow;
+  logic q_overflow;
+
+  assign {c11_overflow, c11_material} = saturate((W+2)'(c11) + (W+2)'(h31));
+  assign {c33_overflow, c33_material} = saturate((W+2)'(c33) + (W+2)'(h31));
+  assign {q_overflow, q_material} = saturate((W+2)'(q) + (W+2)'(h40));
+
+  // register writes
+  logic [3:0] flags;
+  logic [3:0] updated;
+
+  always_ff @(posedge datapath_clk) begin
+    if (load) begin
+      y <= W'(first_y) <<< 7;
+      ty <= '0;
+      z <= W'(first_z) <<< 7;
+      tz <= '0;
+      q <= W'(held_record.qop) <<< 9;
+      chi <= '0;
+      c00 <= cfg.start_var[0];
+      c01 <= '0;
+      c02 <= '0;
+      c03 <= '0;
+      c04 <= '0;
+      c11 <= cfg.start_var[1];
+      c12 <= '0;
+      c13 <= '0;
+      c14 <= '0;
+      c22 <= cfg.start_var[2];
+      c23 <= '0;
+      c24 <= '0;
+      c33 <= cfg.start_var[3];
+      c34 <= '0;
+      c44 <= cfg.start_var[4];
+      flags <= '0;
+      flags[kf_pkg::FLAG_MISMATCH] <= record_mismatch;
+      flags[kf_pkg::FLAG_HYPOTHESIS] <= held_record.hypothesis == kf_pkg::HYP_RESERVED;
+      updated <= '0;
+    end else if (running) begin
+      case (cycle)
+          5'd1: begin
+            h00 <= result[0];
+            h10 <= result[1];
+            z <= result[2];
+            h30 <= result[3];
+            h40 <= result[4];
+            h50 <= result[5];
+          end
+          5'd2: begin
+            h00 <= result[0];
+            h10 <= result[1];
+            h20 <= result[2];
+            h30 <= result[3];
+            h40 <= result[4];
+            h50 <= result[5];
+          end
+          5'd3: begin
+            h00 <= result[0];
+            y <= result[1];
+            h20 <= result[2];
+            h30 <= result[3];
+            h40 <= result[4];
+            c22 <= result[5];
+          end
+          5'd4: begin
+            c04 <= result[0];
+            h10 <= result[1];
+            c03 <= result[2];
+            h30 <= result[3];
+            c12 <= result[4];
+            c23 <= result[5];
+          end
+          5'd5: begin
+            c00 <= result[0];
+            h10 <= result[1];
+            c24 <= result[2];
+            c14 <= result[3];
+            h40 <= result[4];
+            h51 <= result[5];
+          end
+          5'd6: begin
+            c02 <= result[0];
+            h11 <= result[1];
+            c01 <= result[3];
+            ty <= result[5];
+          end
+          5'd7: begin
+            h00 <= result[0];
+            h12 <= result[1];
+            h20 <= result[2];
+            h30 <= result[3];
+            h41 <= result[4];
+            h52 <= result[5];
+          end
+          5'd8: begin
+            h01 <= result[0];
+            h13 <= result[1];
+            h21 <= result[2];
+            h31 <= result[3];
+            h42 <= result[4];
+            h53 <= result[5];
+          end
+          5'd9: begin
+            h02 <= result[0];
+            h11 <= result[1];
+            h22 <= result[2];
+            h32 <= result[3];
+            h43 <= result[4];
+            h54 <= result[5];
+          end
+          5'd10: begin
+            h03 <= result[0];
+            h10 <= result[1];
+            h23 <= result[2];
+            h33 <= result[3];
+            h40 <= result[4];
+            h55 <= result[5];
+          end
+          5'd11: begin
+            h00 <= result[0];
+            h10 <= result[1];
+            h30 <= result[3];
+            c11 <= result[4];
+            h52 <= result[5];
+          end
+          5'd12: begin
+            c33 <= result[0];
+            c34 <= result[1];
+            c44 <= result[2];
+            tz <= result[3];
+            q <= result[4];
+            chi <= result[5];
+          end
+          5'd13: begin
+            c00 <= result[0];
+            c01 <= result[1];
+            c02 <= result[2];
+            h31 <= result[3];
+            h40 <= result[4];
+            c03 <= result[5];
+          end
+          5'd14: begin
+            c04 <= result[0];
+            c11 <= result[1];
+            c12 <= result[2];
+            c13 <= result[3];
+            c14 <= result[4];
+            c22 <= result[5];
+          end
+          5'd15: begin
+            c23 <= result[0];
+            c24 <= result[1];
+            y <= result[3];
+            ty <= result[4];
+            z <= result[5];
+          end
+          default: ;
+        endcase
+
+        // fixed stages
+        if (cycle == 5'd4) begin
+          fraction_y <= W'(weight_y);
+          fraction_z <= W'(weight_z);
+          residual <= residual_next;
+          if (clamp_y || clamp_z) begin
+            flags[kf_pkg::FLAG_CLAMPED] <= 1'b1;
+          end
+        end
+        if (cycle == 5'd8) begin
+          radiation_00 <= W'(map_data[0].radiation);
+          radiation_10 <= W'(map_data[1].radiation) - W'(map_data[0].radiation);
+          radiation_01 <= W'(map_data[2].radiation) - W'(map_data[0].radiation);
+          radiation_11 <= W'(map_data[3].radiation) - W'(map_data[2].radiation) - W'(map_data[1].radiation) + W'(map_data[0].radiation);
+          eloss_00 <= W'(map_data[0].eloss);
+          eloss_10 <= W'(map_data[1].eloss) - W'(map_data[0].eloss);
+          eloss_01 <= W'(map_data[2].eloss) - W'(map_data[0].eloss);
+          eloss_11 <= W'(map_data[3].eloss) - W'(map_data[2].eloss) - W'(map_data[1].eloss) + W'(map_data[0].eloss);
+        end
+        if (cycle == 5'd11) begin
+          radiation <= radiation_sum[W+1] ? '0 : radiation_sum[W-1:0];
+          eloss <= eloss_sum[W+1] ? '0 : eloss_sum[W-1:0];
+        end
+        if (cycle == 5'd16) begin
+          c11 <= c11_material;
+          c33 <= c33_material;
+          q <= q_material;
+          if (step_update) begin
+            updated <= updated + 4'd1;
+          end
+        end
+
+        // saturation
+        if (unit_saturated) begin
+          flags[kf_pkg::FLAG_SATURATED] <= 1'b1;
+        end
+        if ((cycle == 5'd4) && residual_overflow && step_update) begin
+          flags[kf_pkg::FLAG_SATURATED] <= 1'b1;
+        end
+        if ((cycle == 5'd6) && sum_overflow && step_update) begin
+          flags[kf_pkg::FLAG_SATURATED] <= 1'b1;
+        end
+        if ((cycle == 5'd7) && reciprocal_invalid) begin
+          flags[kf_pkg::FLAG_SATURATED] <= 1'b1;
+        end
+        if ((cycle == 5'd16) && (c11_overflow || c33_overflow || q_overflow)) begin
+          flags[kf_pkg::FLAG_SATURATED] <= 1'b1;
+        end
+    end
+  end
+
+  // result word
+  // conversion to 16 bits, with the overflow flag above the value
+  function automatic logic [16:0] narrow(input logic signed [W-1:0] value);
+    if (value > W'(32767)) begin
+      return {1'b1, 16'h7FFF};
+    end
+    if (value < -W'(32768)) begin
+      return {1'b1, 16'h8000};
+    end
+    return {1'b0, value[15:0]};
+  endfunction
+
+  kf_pkg::track_t track;
+  logic [4:0] narrowed;
+
+  always_comb begin
+    track.event_id = track_event;
+    track.hypothesis = track_hypothesis;
+    {narrowed[0], track.y} = narrow(y >>> 7);
+    {narrowed[1], track.ty} = narrow(ty >>> 6);
+    {narrowed[2], track.z} = narrow(z >>> 7);
+    {narrowed[3], track.tz} = narrow(tz >>> 6);
+    {narrowed[4], track.qop} = narrow(q >>> 3);
+    if (chi < 0) begin
+      track.chi2 = 16'd0;
+    end else if ((chi >>> 4) > W'(65535)) begin
+      track.chi2 = 16'hFFFF;
+    end else begin
+      track.chi2 = chi[19:4];
+    end
+    track.ndf = updated;
+    if (c44 < 0) begin
+      track.qop_var = 10'd0;
+    end else if ((c44 >>> 8) > W'(1023)) begin
+      track.qop_var = 10'h3FF;
+    end else begin
+      track.qop_var = c44[17:8];
+    end
+    track.flags = flags;
+    if (narrowed != 5'd0) begin
+      track.flags[kf_pkg::FLAG_SATURATED] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+      res_data <= '0;
+    end else begin
+      res_valid <= send;
+      if (send) begin
+        res_data <= track;
+      end
+    end
+  end
+
+endmodule
