@@ -135,6 +135,7 @@ module kf_partition (
     kf_lane u_lane (
       .clk(clk_core),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .cfg(lane_cfg),
       .rec_load(rec_load[lane]),
       .rec_data(rec_data),
@@ -147,8 +148,8 @@ module kf_partition (
       .map_cell_y(map_cell_y[lane]),
       .map_cell_z(map_cell_z[lane]),
       .map_data(map_data),
-      .res_write(res_write[lane]),
-      .res_track(res_track[lane]),
+      .res_valid(res_write[lane]),
+      .res_data(res_track[lane]),
       .res_free(res_free[lane]),
       .busy(lane_busy[lane])
     );

@@ -33,24 +33,17 @@ mbist-violation: $(BUILD)/mbist/Vtb_mbist
 	! $< +violate > $(BUILD)/mbist-violation.log 2>&1
 	grep -q "idle_before_and_at_bist_enable_change" $(BUILD)/mbist-violation.log
 
-# until the package holds lane_cfg_t, the bench adds a stand-in for it to a copy
-PARTITION_RTL := $(addprefix $(ROOT)/rtl/,kf_sync.sv kf_reset_sync.sv kf_clock_gate.sv kf_sram_256x32.sv \
-  kf_mbist.sv kf_map.sv kf_part_ingress.sv kf_part_egress.sv kf_partition.sv)
-PARTITION_STANDINS := $(ROOT)/tests/part/standin/kf_lane.sv $(ROOT)/tests/part/standin/kf_layer_table.sv
-PARTITION_FILES := $(BUILD)/pkg/kf_pkg.sv $(ROOT)/tests/part/tb_partition.sv $(ROOT)/tests/part/sg13g2_slgcp_1.sv \
-  $(PARTITION_STANDINS) $(PARTITION_RTL) $(SRAM_FILES)
+PARTITION_RTL := $(addprefix $(ROOT)/rtl/,kf_pkg.sv kf_sync.sv kf_reset_sync.sv kf_clock_gate.sv kf_sram_256x32.sv \
+  kf_mbist.sv kf_mac.sv kf_recip.sv kf_lane.sv kf_layer_table.sv kf_map.sv kf_part_ingress.sv kf_part_egress.sv \
+  kf_partition.sv)
+PARTITION_FILES := $(ROOT)/tests/part/tb_partition.sv $(ROOT)/tests/part/sg13g2_slgcp_1.sv $(PARTITION_RTL) $(SRAM_FILES)
 
 .PHONY: partition
 all: partition
-
-$(BUILD)/pkg/kf_pkg.sv: $(ROOT)/rtl/kf_pkg.sv
-	mkdir -p $(dir $@)
-	if grep -q lane_cfg_t $<; then cp $< $@; \
-	else sed 's/^endpackage/  typedef logic [63:0] lane_cfg_t;\n\nendpackage/' $< > $@; fi
 
 $(BUILD)/partition/Vtb_partition: $(PARTITION_FILES)
 	verilator $(VERILATOR_FLAGS) --timescale 1ns/1ps --top-module tb_partition -Mdir $(BUILD)/partition $(PARTITION_FILES)
 
 partition: $(BUILD)/partition/Vtb_partition
-	$< | tee $(BUILD)/partition.log
+	$< +cases=$(ROOT)/tests/cases | tee $(BUILD)/partition.log
 	grep -q "^PASS tb_partition" $(BUILD)/partition.log

@@ -38,16 +38,17 @@ module tb_partition;
 
   always @(posedge clk_core) cycle <= cycle + 1;
 
-  task automatic check(input bit condition, input string what);
+  function automatic void check(input bit condition, input string what);
     if (!condition) begin
       errors++;
       if (errors < 30) $display("FAIL cycle %0d: %s", cycle, what);
     end
-  endtask
+  endfunction
 
   // map model, kept in step with the writes issued to the banks
   logic [31:0] map_model [4][256];
   int write_issue_cycle = -10;
+  int parity_seen [4] = '{default: 0};
   int read_after_write = 0;
 
   initial begin
@@ -70,19 +71,14 @@ module tb_partition;
     return map_model[cell_bank(y, z)][cell_word(layer, y, z)];
   endfunction
 
-  function automatic logic [15:0] fold(input logic [15:0] sum, input logic [3:0][31:0] words);
-    kf_pkg::map_word_t [3:0] data;
-    data = words;
-    return {sum[14:0], sum[15]} ^ data[0].radiation ^ data[1].eloss
-      ^ {data[2].radiation[7:0], data[2].radiation[15:8]} ^ ~data[3].eloss;
-  endfunction
-
   // dispatch and expected results
   int credits [LANES];
   int lane_queue [LANES][$];
   int lane_event [LANES];
-  logic [15:0] lane_sum [LANES];
-  logic [15:0] expected_sum [int];
+  logic [1:0] sent_hypothesis [int];
+  int in_flight [int];
+  logic [127:0] expected_track [int][$];
+  int exact_results = 0;
   int results = 0;
   int sent = 0;
   int reads = 0;
@@ -125,15 +121,11 @@ module tb_partition;
           read.words[3] = model_cell(layer, y + 1, z + 1);
           due_reads.push_back(read);
           reads++;
+          parity_seen[2 * (z % 2) + (y % 2)]++;
           if (int'(cycle) == write_issue_cycle + 1) read_after_write++;
           if (layer == 0) begin
             check(lane_queue[lane].size() > 0, $sformatf("lane %0d started with no record", lane));
             lane_event[lane] = lane_queue[lane].pop_front();
-            lane_sum[lane] = 16'h0;
-          end
-          lane_sum[lane] = fold(lane_sum[lane], read.words);
-          if (layer == 7) begin
-            expected_sum[lane_event[lane]] = lane_sum[lane];
           end
         end
       end
@@ -182,10 +174,28 @@ module tb_partition;
       result_queue++;
       check(result_queue <= 4, "result sent without a credit");
       if (result_queue == 4) queue_full_cycles++;
-      if (expected_sum.exists(int'(track.event_id))) begin
-        check(track.y == expected_sum[int'(track.event_id)],
-          $sformatf("event %0d checksum %04h, expected %04h", track.event_id, track.y, expected_sum[int'(track.event_id)]));
-        expected_sum.delete(int'(track.event_id));
+      if (in_flight.exists(int'(track.event_id))) begin
+        int event_id;
+        event_id = int'(track.event_id);
+        check(track.hypothesis == sent_hypothesis[event_id],
+          $sformatf("event %0d came back with hypothesis %0d", event_id, track.hypothesis));
+        if (expected_track.exists(event_id)) begin
+          int match;
+          logic [127:0] candidates [$];
+          match = -1;
+          candidates = expected_track[event_id];
+          foreach (candidates[index]) begin
+            if ((match < 0) && (candidates[index] == res_data)) match = index;
+          end
+          check(match >= 0, $sformatf("event %0d track %032h matches no expected track", event_id, res_data));
+          if (match >= 0) begin
+            expected_track[event_id].delete(match);
+            exact_results++;
+          end
+          if (expected_track[event_id].size() == 0) expected_track.delete(event_id);
+        end
+        in_flight[event_id]--;
+        if (in_flight[event_id] == 0) in_flight.delete(event_id);
         results++;
       end else begin
         check(flushing, $sformatf("unexpected result for event %0d", track.event_id));
@@ -259,16 +269,6 @@ module tb_partition;
     return 12'(layer * 128 + y * 8 + z);
   endfunction
 
-  task automatic load_map();
-    for (int layer = 0; layer < 8; layer++) begin
-      for (int y = 0; y < 16; y++) begin
-        for (int z = 0; z < 8; z++) begin
-          cfg_write_word(map_address(layer, y, z), $urandom());
-        end
-      end
-    end
-  endtask
-
   task automatic check_map_sample(input int count);
     for (int index = 0; index < count; index++) begin
       int layer;
@@ -281,6 +281,66 @@ module tb_partition;
     end
   endtask
 
+  // generated configuration and track sets
+  typedef logic [487:0] case_t;
+  logic [47:0] config_words [0:2047];
+  case_t cases [$];
+  logic [11:0] table_addresses [$];
+  logic [31:0] table_model [logic [11:0]];
+
+  function automatic logic [11:0] config_address(input logic [47:0] entry);
+    return {1'b0, entry[44:34]};
+  endfunction
+
+  // entries of a generated file, whose comment lines start with //
+  function automatic int entry_count(input string path);
+    int file;
+    int count;
+    string line;
+    count = 0;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      check(1'b0, {"cannot open ", path});
+      return 0;
+    end
+    while ($fgets(line, file) > 0) begin
+      if ((line.len() > 2) && (line.substr(0, 1) != "//")) count++;
+    end
+    $fclose(file);
+    return count;
+  endfunction
+
+  int config_entries = 0;
+
+  task automatic read_cases(input string directory);
+    string sets [6] = '{"workload", "latency", "edges", "offsets", "missing", "mismatch"};
+    foreach (sets[index]) begin
+      case_t entries [0:255];
+      int count;
+      count = entry_count({directory, "/", sets[index], ".hex"});
+      $readmemh({directory, "/", sets[index], ".hex"}, entries);
+      for (int entry = 0; entry < count; entry++) cases.push_back(entries[entry]);
+    end
+    config_entries = entry_count({directory, "/config.hex"});
+    $readmemh({directory, "/config.hex"}, config_words);
+  endtask
+
+  // first: 0 for the whole configuration, 1024 for the table alone
+  task automatic load_config(input int first);
+    for (int entry = first; entry < config_entries; entry++) begin
+      cfg_write_word(config_address(config_words[entry]), config_words[entry][31:0]);
+    end
+    table_addresses.delete();
+    for (int entry = 1024; entry < config_entries; entry++) begin
+      logic [31:0] rdata;
+      logic [11:0] address;
+      address = config_address(config_words[entry]);
+      cfg_access(1'b0, address, 32'h0, rdata);
+      table_addresses.push_back(address);
+      table_model[address] = rdata;
+    end
+  endtask
+
   // dispatch of records with the credits held
   int next_event = 1;
 
@@ -289,8 +349,46 @@ module tb_partition;
     record = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
     record.event_id = 12'(next_event);
     next_event = (next_event % 4000) + 1;
+    send_word(lane, record);
+  endtask
+
+  // a case gives the record as the dispatcher builds it and the expected track
+  task automatic send_case(input int lane, input case_t entry);
+    kf_pkg::record_t record;
+    kf_pkg::seed_t seed;
+    logic [7:0] failing;
+    failing = entry[487:480];
+    seed = entry[479:384];
+    record.event_id = seed.event_id;
+    record.hypothesis = seed.hypothesis;
+    record.qop = seed.qop;
+    record.layer_mask = seed.layer_mask & ~failing;
+    for (int layer = 0; layer < kf_pkg::LAYERS; layer++) begin
+      kf_pkg::hit_t hit;
+      hit = entry[128 + 32 * layer +: 32];
+      if (failing[layer]) begin
+        record.hit[layer].coord = 16'sh0;
+        record.hit[layer].width = kf_pkg::WIDTH_MISMATCH;
+      end else if (seed.layer_mask[layer]) begin
+        record.hit[layer].coord = hit.coord;
+        record.hit[layer].width = hit.width;
+      end else begin
+        record.hit[layer] = '0;
+      end
+    end
+    expected_track[int'(record.event_id)].push_back(entry[127:0]);
+    send_word(lane, record);
+  endtask
+
+  task automatic send_word(input int lane, input kf_pkg::record_t record);
     credits[lane]--;
     lane_queue[lane].push_back(int'(record.event_id));
+    sent_hypothesis[int'(record.event_id)] = record.hypothesis;
+    if (in_flight.exists(int'(record.event_id))) begin
+      in_flight[int'(record.event_id)]++;
+    end else begin
+      in_flight[int'(record.event_id)] = 1;
+    end
     sent++;
     @(negedge clk_core);
     dsp_valid = 1'b1;
@@ -320,10 +418,27 @@ module tb_partition;
     end
   endtask
 
+  task automatic run_cases();
+    foreach (cases[index]) begin
+      int lane;
+      lane = -1;
+      while (lane < 0) begin
+        int pick;
+        pick = $urandom_range(0, LANES - 1);
+        if (credits[pick] > 0) begin
+          lane = pick;
+        end else begin
+          @(negedge clk_core);
+        end
+      end
+      send_case(lane, cases[index]);
+    end
+  endtask
+
   task automatic wait_drained(input int limit);
     int waited;
     waited = 0;
-    while (((expected_sum.size() > 0) || (results < sent) || part_busy) && (waited < limit)) begin
+    while (((in_flight.size() > 0) || part_busy) && (waited < limit)) begin
       @(negedge clk_core);
       waited++;
     end
@@ -331,23 +446,26 @@ module tb_partition;
   endtask
 
   // configuration traffic beside the tracks
-  bit background = 1'b0;
+  // 1: reads and rewrites of the same value, which leave the tracks exact; 2: new map words
+  int background = 0;
 
   initial begin
     forever begin
       @(negedge clk_core);
-      if (background) begin
+      if (background != 0) begin
         int layer;
         int y;
         int z;
+        int table_index;
         layer = $urandom_range(0, 7);
         y = $urandom_range(0, 15);
         z = $urandom_range(0, 7);
+        table_index = $urandom_range(0, table_addresses.size() - 1);
         case ($urandom_range(0, 3))
-          0: cfg_write_word(map_address(layer, y, z), $urandom());
+          0: cfg_write_word(map_address(layer, y, z), (background == 2) ? $urandom() : model_cell(layer, y, z));
           1: cfg_read_check(map_address(layer, y, z), model_cell(layer, y, z));
           2: cfg_read_check(12'h7F0, {8'(LANES), 8'd4, 16'h4B46});
-          default: cfg_read_check(12'h401, 32'h0000_A5A5);
+          default: cfg_read_check(table_addresses[table_index], table_model[table_addresses[table_index]]);
         endcase
       end
     end
@@ -365,7 +483,8 @@ module tb_partition;
       credits[lane] = 0;
       lane_queue[lane].delete();
     end
-    expected_sum.delete();
+    in_flight.delete();
+    expected_track.delete();
     result_queue = 0;
     results = 0;
     sent = 0;
@@ -406,17 +525,32 @@ module tb_partition;
     cfg_read_check(12'h400, 32'h0000_0005);
     cfg_read_check(12'h401, 32'h0000_A5A5);
 
-    // map load and read-back
-    load_map();
+    // generated configuration, then every case track against its expected track word
+    begin
+      string directory;
+      if (!$value$plusargs("cases=%s", directory)) directory = "tests/cases";
+      read_cases(directory);
+      check((cases.size() > 100) && (config_entries > 1024),
+        $sformatf("only %0d case tracks and %0d configuration words read", cases.size(), config_entries));
+    end
+    load_config(0);
     check_map_sample(64);
-    $display("map loaded, cycle %0d", cycle);
+    $display("configuration loaded, %0d table words, cycle %0d", table_addresses.size(), cycle);
+    background = 1;
+    run_cases();
+    wait_drained(5000);
+    background = 0;
+    $display("cases: sent %0d, results %0d, exact %0d", sent, results, exact_results);
+    check(exact_results == cases.size(), "a case track was not returned exactly");
+    $display("lane reads by corner parity {z, y}: %0d %0d %0d %0d", parity_seen[0], parity_seen[1], parity_seen[2], parity_seen[3]);
+    foreach (parity_seen[index]) check(parity_seen[index] > 0, "a corner parity was never read");
 
-    // tracks with configuration traffic beside them
-    background = 1'b1;
+    // new map words beside the tracks, every lane read checked against the map model
+    background = 2;
     run_tracks(60);
-    background = 1'b0;
+    background = 0;
     wait_drained(3000);
-    $display("tracks: sent %0d, results %0d, lane reads %0d, reads right after a map write %0d",
+    $display("tracks with map writes: sent %0d, results %0d, lane reads %0d, reads right after a map write %0d",
       sent, results, reads, read_after_write);
     check(read_after_write > 0, "no lane read fell in the cycle after a map write");
 
@@ -477,12 +611,14 @@ module tb_partition;
     check(mbist_fail == 4'b0000, "BIST failed a bank");
     cfg_read_check(12'h7F1, 32'h0000_0100);
 
-    // reload, then tracks again
-    load_map();
+    // reload, then the cases again
+    exact_results = 0;
+    load_config(0);
     check_map_sample(16);
-    run_tracks(20);
-    wait_drained(3000);
-    $display("after BIST: sent %0d, results %0d", sent, results);
+    run_cases();
+    wait_drained(5000);
+    $display("after BIST: exact %0d of %0d", exact_results, cases.size());
+    check(exact_results == cases.size(), "a case track was not returned exactly after BIST");
 
     // reset in mid-traffic, with accesses in the first cycle after it
     fork
@@ -496,11 +632,15 @@ module tb_partition;
     while (!u_dut.rst_n) @(negedge clk_core);
     cfg_read_check(12'h7F0, {8'(LANES), 8'd4, 16'h4B46});
     check_map_sample(16);
-    cfg_read_check(12'h401, 32'h0);
-    run_tracks(20);
-    wait_drained(3000);
-    $display("after reset: sent %0d, results %0d", sent, results);
-    check(results == 20, "tracks lost after reset");
+    cfg_read_check(table_addresses[0], 32'h0);
+
+    // the map is kept through the reset, so the table alone is loaded again
+    exact_results = 0;
+    load_config(1024);
+    run_cases();
+    wait_drained(5000);
+    $display("after reset: exact %0d of %0d", exact_results, cases.size());
+    check(exact_results == cases.size(), "a case track was not returned exactly after reset");
 
     if (errors == 0) begin
       $display("PASS tb_partition");
