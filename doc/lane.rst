@@ -293,10 +293,10 @@ Fixed stages
      - index M[21:16] selects a line (base, slope)
    * - 8
      - product
-     - slope x M[15:0]
+     - slope x M[15:4], as two partial products
    * - 9
      - subtraction
-     - base - (product >> 16)
+     - base - (product >> 12)
    * - 10
      - result
      - w (unsigned, about 2\ :sup:`22+n` / S) and -w. Both are 0 on a layer without an update or with S <= 0
@@ -310,7 +310,7 @@ Fixed stages
      - write-back
      - C\ :sub:`11` += SCAT, C\ :sub:`33` += SCAT, q += DQ, saturated
 
-Line i of the reciprocal table (i = 0 to 63) has start = round(2\ :sup:`28` / (64 + i)), end = round(2\ :sup:`28` / (65 + i)), slope = start - end and base = start - round(2\ :sup:`26` / ((129 + 2i)(64 + i)(65 + i))). The last term lowers the chord by half its largest error, so the relative error of w stays below 3.1 x 10\ :sup:`-5`. Because w is about 2\ :sup:`22+n`/S and the products P\ :sub:`i` P\ :sub:`j`, P\ :sub:`i` r and r\ :sup:`2` are shifted by n + 1, the update operations use the fixed shift 21 for every S.
+Line i of the reciprocal table (i = 0 to 63) has start = round(2\ :sup:`28` / (64 + i)), end = round(2\ :sup:`28` / (65 + i)), slope = start - end and base = start - round(2\ :sup:`26` / ((129 + 2i)(64 + i)(65 + i))). The last term lowers the chord by half its largest error, so the relative error of w, with the fraction cut to 12 bits, stays below 3.5 x 10\ :sup:`-5`. Because w is about 2\ :sup:`22+n`/S and the products P\ :sub:`i` P\ :sub:`j`, P\ :sub:`i` r and r\ :sup:`2` are shifted by n + 1, the update operations use the fixed shift 21 for every S.
 
 Map crossing and clamp
 ----------------------
@@ -407,7 +407,7 @@ The datapath registers are clocked through ``kf_clock_gate``, enabled while the 
 Precision
 ---------
 
-The fixed-point update loses precision when the propagated variance of the measured coordinate is much larger than the measurement variance, because C' - w P P then cancels. The error of w is below 3.1 x 10\ :sup:`-5` of its value, so at C'\ :sub:`mm` = 1000 V the updated variance of the measured coordinate is still within 3% of its exact value, while at 30,000 V (several layers in a row without a hit of that coordinate) it can leave the positive range and the following steps saturate. The position variance also reaches its 32 mm\ :sup:`2` limit after about 500 mm without a hit of that coordinate at a slope uncertainty of 0.01. In the workload case set, where at most one hit of each coordinate is missing in a row, no value saturates, while several tracks of the missing-layer set saturate and are flagged.
+The fixed-point update loses precision when the propagated variance of the measured coordinate is much larger than the measurement variance, because C' - w P P then cancels. The error of w is below 3.5 x 10\ :sup:`-5` of its value, so at C'\ :sub:`mm` = 1000 V the updated variance of the measured coordinate is still within 4% of its exact value, while at 30,000 V (several layers in a row without a hit of that coordinate) it can leave the positive range and the following steps saturate. The position variance also reaches its 32 mm\ :sup:`2` limit after about 500 mm without a hit of that coordinate at a slope uncertainty of 0.01. In the workload case set, where at most one hit of each coordinate is missing in a row, no value saturates, while several tracks of the missing-layer set saturate and are flagged.
 
 Reference model and test cases
 ------------------------------

@@ -411,9 +411,9 @@ def reciprocal(s_value, update):
     msb = s_value.bit_length() - 1
     normal = s_value << (22 - msb)
     index = (normal >> 16) & 63
-    fraction = normal & 0xFFFF
+    fraction = (normal >> 4) & 0xFFF
     base, slope = RECIPROCAL_TABLE[index]
-    weight = base - ((slope * fraction) >> 16)
+    weight = base - ((slope * fraction) >> 12)
     if not update:
         weight = 0
     return weight, -weight, msb + 1, False

@@ -70,6 +70,7 @@ module kf_lane (
   logic holding;
   logic alive;
   logic [4:0] cycle;
+  logic [19:0] phase;
   logic [2:0] layer;
   logic held_valid;
   kf_pkg::record_t held_record;
@@ -104,6 +105,7 @@ module kf_lane (
       holding <= 1'b0;
       alive <= 1'b0;
       cycle <= 5'd0;
+      phase <= '0;
       layer <= 3'd0;
       held_valid <= 1'b0;
       credit <= 1'b0;
@@ -116,6 +118,7 @@ module kf_lane (
       holding <= holding_next;
       alive <= 1'b1;
       cycle <= cycle_next;
+      phase <= running_next ? 20'd1 << cycle_next : '0;
       if (load) begin
         layer <= 3'd0;
       end else if (step_end) begin
@@ -168,13 +171,11 @@ module kf_lane (
   kf_pkg::record_hit_t next_hit;
   logic next_mask;
   logic [1:0] next_hypothesis;
-  logic [1:0] constant_index;
 
   assign next_layer = load ? 3'd0 : layer + 3'd1;
   assign next_hit = load ? held_record.hit[0] : track_hits[next_layer];
   assign next_mask = load ? held_record.layer_mask[0] : track_mask[next_layer];
   assign next_hypothesis = load ? held_record.hypothesis : track_hypothesis;
-  assign constant_index = (next_hypothesis == kf_pkg::HYP_RESERVED) ? kf_pkg::HYP_PION : next_hypothesis;
 
   logic signed [W-1:0] step_dx;
   logic signed [W-1:0] step_a;
@@ -205,8 +206,20 @@ module kf_lane (
       step_inv_z <= cfg.layer[next_layer].inv_z;
       step_offset_z <= cfg.layer[next_layer].offset_z;
       step_measure_z <= cfg.layer[next_layer].measure_z;
-      step_scatter <= cfg.scatter[constant_index];
-      step_eloss <= cfg.eloss[constant_index];
+      case (next_hypothesis)
+        kf_pkg::HYP_ELECTRON: begin
+          step_scatter <= cfg.scatter[0];
+          step_eloss <= cfg.eloss[0];
+        end
+        kf_pkg::HYP_MUON: begin
+          step_scatter <= cfg.scatter[1];
+          step_eloss <= cfg.eloss[1];
+        end
+        default: begin
+          step_scatter <= cfg.scatter[2];
+          step_eloss <= cfg.eloss[2];
+        end
+      endcase
       step_hit <= next_hit.coord;
       step_update <= next_mask && (next_hit.width < 5'(kf_pkg::WIDTH_CLASSES));
       step_variance <= (next_hit.width < 5'(kf_pkg::WIDTH_CLASSES)) ? cfg.variance[next_hit.width] : 16'd0;
@@ -337,134 +350,133 @@ module kf_lane (
     .invalid(reciprocal_invalid)
   );
 
-  // issue slots of the step
+  // issue slots of the step, selected by the one-hot step phase to keep the decode off the
+  // operand paths
   operation_t issue [UNITS];
 
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
       issue[unit] = operation('0, '0, '0, SHIFT_PROPAGATE, FLAG_NEVER);
     end
-    if (running) begin
-      case (cycle)
-        5'd0: begin
-          issue[0] = operation(step_dx, ty, 25'(y), SHIFT_PROPAGATE, FLAG_ALWAYS);
-          issue[1] = operation(step_inv_a_y, q, 25'(step_offset_y), SHIFT_PROPAGATE, FLAG_NEVER);
-          issue[2] = operation(step_dx, tz, 25'(z), SHIFT_PROPAGATE, FLAG_ALWAYS);
-          issue[3] = operation(step_dx, c11, {c01, 1'b0}, SHIFT_PROPAGATE, FLAG_ALWAYS);
-          issue[4] = operation(step_a, c44, {c04, 1'b0}, SHIFT_PROPAGATE, FLAG_ALWAYS);
-          issue[5] = operation(step_dx, c33, {c23, 1'b0}, SHIFT_PROPAGATE, FLAG_ALWAYS);
-        end
-        5'd1: begin
-          issue[0] = operation(step_a, c14, 25'(c01), SHIFT_PROPAGATE, FLAG_ALWAYS);
-          issue[1] = operation(step_a, c24, 25'(c02), SHIFT_PROPAGATE, FLAG_ALWAYS);
-          issue[2] = operation(step_a, c34, 25'(c03), SHIFT_PROPAGATE, FLAG_ALWAYS);
-          issue[3] = operation(step_b, c24, 25'(c12), SHIFT_PROPAGATE, FLAG_ALWAYS);
-          issue[4] = operation(step_a, c44, 25'(c04), SHIFT_PROPAGATE, FLAG_ALWAYS);
-          issue[5] = operation(step_b, c34, 25'(c13), SHIFT_PROPAGATE, FLAG_ALWAYS);
-        end
-        5'd2: begin
-          issue[0] = operation(step_dx_double, c14, 25'(h40), SHIFT_PROPAGATE, FLAG_ALWAYS);
-          issue[1] = operation(step_a, q, 25'(h00), SHIFT_PROPAGATE, FLAG_ALWAYS);
-          issue[2] = operation(step_inv_y, h00, 25'(h10), SHIFT_PROPAGATE, FLAG_NEVER);
-          issue[3] = operation(step_dx, h30, 25'(c00), SHIFT_PROPAGATE, FLAG_ALWAYS);
-          issue[4] = operation(step_inv_z, z, 25'(step_offset_z), SHIFT_PROPAGATE, FLAG_NEVER);
-          issue[5] = operation(step_dx, h50, 25'(c22), SHIFT_PROPAGATE, FLAG_ALWAYS);
-        end
-        5'd3: begin
-          issue[0] = operation(step_dx, c14, 25'(h40), SHIFT_PROPAGATE, FLAG_ALWAYS);
-          issue[1] = operation(step_dx, c12, 25'(h10), SHIFT_PROPAGATE, FLAG_ALWAYS);
-          issue[2] = operation(step_dx, c13, 25'(h20), SHIFT_PROPAGATE, FLAG_ALWAYS);
-          issue[3] = operation(step_dx, c11, 25'(h00), SHIFT_PROPAGATE, FLAG_ALWAYS);
-          issue[4] = operation(step_dx, h50, 25'(h30), SHIFT_PROPAGATE, FLAG_ALWAYS);
-          issue[5] = operation(step_dx, c33, 25'(c23), SHIFT_PROPAGATE, FLAG_ALWAYS);
-        end
-        5'd4: begin
-          issue[0] = operation(step_a, h00, 25'(h30), SHIFT_PROPAGATE, FLAG_ALWAYS);
-          issue[1] = operation(step_scatter, q, '0, SHIFT_FACTOR, FLAG_ALWAYS);
-          issue[2] = operation(step_dx, c34, 25'(c24), SHIFT_PROPAGATE, FLAG_ALWAYS);
-          issue[3] = operation(step_b, c44, 25'(c14), SHIFT_PROPAGATE, FLAG_ALWAYS);
-          issue[4] = operation(step_b, c44, {c14, 1'b0}, SHIFT_PROPAGATE, FLAG_ALWAYS);
-          issue[5] = operation(step_eloss, q, '0, SHIFT_ELOSS, FLAG_ALWAYS);
-        end
-        5'd5: begin
-          issue[0] = operation(step_dx, c03, 25'(h10), SHIFT_PROPAGATE, FLAG_ALWAYS);
-          issue[1] = operation(fraction_y, fraction_z, '0, SHIFT_FRACTION, FLAG_ALWAYS);
-          issue[3] = operation(step_b, c04, 25'(h30), SHIFT_PROPAGATE, FLAG_ALWAYS);
-          issue[5] = operation(step_b, q, 25'(ty), SHIFT_PROPAGATE, FLAG_ALWAYS);
-        end
-        5'd6: begin
-          issue[0] = operation(column[3], column[3], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-          issue[1] = operation(column[3], column[4], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-          issue[2] = operation(column[4], column[4], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-          issue[3] = operation(column[3], residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
-          issue[4] = operation(column[4], residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
-          issue[5] = operation(residual, residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
-        end
-        5'd7: begin
-          issue[0] = operation(column[0], column[0], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-          issue[1] = operation(column[0], column[1], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-          issue[2] = operation(column[0], column[2], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-          issue[3] = operation(column[1], column[1], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-          issue[4] = operation(column[1], column[2], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-          issue[5] = operation(column[2], column[2], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-        end
-        5'd8: begin
-          issue[0] = operation(column[0], column[3], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-          issue[1] = operation(column[0], column[4], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-          issue[2] = operation(column[1], column[4], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-          issue[3] = operation(column[3], column[1], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-          issue[4] = operation(column[4], column[2], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-          issue[5] = operation(column[2], column[3], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-        end
-        5'd9: begin
-          issue[0] = operation(fraction_y, radiation_10, 25'(radiation_00), SHIFT_FRACTION, FLAG_ALWAYS);
-          issue[1] = operation(radiation_01, fraction_z, '0, SHIFT_FRACTION, FLAG_ALWAYS);
-          issue[2] = operation(h11, radiation_11, '0, SHIFT_FRACTION, FLAG_ALWAYS);
-          issue[3] = operation(fraction_y, eloss_10, 25'(eloss_00), SHIFT_FRACTION, FLAG_ALWAYS);
-          issue[4] = operation(fraction_z, eloss_01, '0, SHIFT_FRACTION, FLAG_ALWAYS);
-          issue[5] = operation(h11, eloss_11, '0, SHIFT_FRACTION, FLAG_ALWAYS);
-        end
-        5'd10: begin
-          issue[0] = operation(column[0], residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
-          issue[1] = operation(h10, q, '0, SHIFT_FACTOR, FLAG_ALWAYS);
-          issue[3] = operation(column[1], residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
-          issue[4] = operation(step_b, h40, 25'(c11), SHIFT_PROPAGATE, FLAG_ALWAYS);
-          issue[5] = operation(column[2], residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
-        end
-        5'd11: begin
-          issue[0] = operation(negative_inverse, h00, 25'(c33), SHIFT_UPDATE, FLAG_ALWAYS);
-          issue[1] = operation(negative_inverse, h12, 25'(c34), SHIFT_UPDATE, FLAG_ALWAYS);
-          issue[2] = operation(negative_inverse, h20, 25'(c44), SHIFT_UPDATE, FLAG_ALWAYS);
-          issue[3] = operation(inverse, h30, 25'(tz), SHIFT_UPDATE, FLAG_ALWAYS);
-          issue[4] = operation(inverse, h41, 25'(q), SHIFT_UPDATE, FLAG_ALWAYS);
-          issue[5] = operation(inverse, h52, 25'(chi), SHIFT_UPDATE, FLAG_ALWAYS);
-        end
-        5'd12: begin
-          issue[0] = operation(negative_inverse, h01, 25'(c00), SHIFT_UPDATE, FLAG_ALWAYS);
-          issue[1] = operation(negative_inverse, h13, 25'(c01), SHIFT_UPDATE, FLAG_ALWAYS);
-          issue[2] = operation(negative_inverse, h21, 25'(c02), SHIFT_UPDATE, FLAG_ALWAYS);
-          issue[3] = operation(h10, radiation, '0, SHIFT_UPDATE, FLAG_ALWAYS);
-          issue[4] = operation(h51, eloss, '0, SHIFT_ELOSS, FLAG_ALWAYS);
-          issue[5] = operation(negative_inverse, h02, 25'(c03), SHIFT_UPDATE, FLAG_ALWAYS);
-        end
-        5'd13: begin
-          issue[0] = operation(negative_inverse, h11, 25'(c04), SHIFT_UPDATE, FLAG_ALWAYS);
-          issue[1] = operation(negative_inverse, h31, 25'(c11), SHIFT_UPDATE, FLAG_ALWAYS);
-          issue[2] = operation(negative_inverse, h42, 25'(c12), SHIFT_UPDATE, FLAG_ALWAYS);
-          issue[3] = operation(negative_inverse, h32, 25'(h50), SHIFT_UPDATE, FLAG_ALWAYS);
-          issue[4] = operation(negative_inverse, h22, 25'(c14), SHIFT_UPDATE, FLAG_ALWAYS);
-          issue[5] = operation(negative_inverse, h53, 25'(c22), SHIFT_UPDATE, FLAG_ALWAYS);
-        end
-        5'd14: begin
-          issue[0] = operation(negative_inverse, h54, 25'(c23), SHIFT_UPDATE, FLAG_ALWAYS);
-          issue[1] = operation(negative_inverse, h43, 25'(c24), SHIFT_UPDATE, FLAG_ALWAYS);
-          issue[3] = operation(inverse, h00, 25'(y), SHIFT_UPDATE, FLAG_ALWAYS);
-          issue[4] = operation(inverse, h30, 25'(ty), SHIFT_UPDATE, FLAG_ALWAYS);
-          issue[5] = operation(inverse, h52, 25'(z), SHIFT_UPDATE, FLAG_ALWAYS);
-        end
-        default: ;
-      endcase
-    end
+    unique case (1'b1)
+      phase[0]: begin
+        issue[0] = operation(step_dx, ty, 25'(y), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[1] = operation(step_inv_a_y, q, 25'(step_offset_y), SHIFT_PROPAGATE, FLAG_NEVER);
+        issue[2] = operation(step_dx, tz, 25'(z), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[3] = operation(step_dx, c11, {c01, 1'b0}, SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[4] = operation(step_a, c44, {c04, 1'b0}, SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[5] = operation(step_dx, c33, {c23, 1'b0}, SHIFT_PROPAGATE, FLAG_ALWAYS);
+      end
+      phase[1]: begin
+        issue[0] = operation(step_a, c14, 25'(c01), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[1] = operation(step_a, c24, 25'(c02), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[2] = operation(step_a, c34, 25'(c03), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[3] = operation(step_b, c24, 25'(c12), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[4] = operation(step_a, c44, 25'(c04), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[5] = operation(step_b, c34, 25'(c13), SHIFT_PROPAGATE, FLAG_ALWAYS);
+      end
+      phase[2]: begin
+        issue[0] = operation(step_dx_double, c14, 25'(h40), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[1] = operation(step_a, q, 25'(h00), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[2] = operation(step_inv_y, h00, 25'(h10), SHIFT_PROPAGATE, FLAG_NEVER);
+        issue[3] = operation(step_dx, h30, 25'(c00), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[4] = operation(step_inv_z, z, 25'(step_offset_z), SHIFT_PROPAGATE, FLAG_NEVER);
+        issue[5] = operation(step_dx, h50, 25'(c22), SHIFT_PROPAGATE, FLAG_ALWAYS);
+      end
+      phase[3]: begin
+        issue[0] = operation(step_dx, c14, 25'(h40), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[1] = operation(step_dx, c12, 25'(h10), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[2] = operation(step_dx, c13, 25'(h20), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[3] = operation(step_dx, c11, 25'(h00), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[4] = operation(step_dx, h50, 25'(h30), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[5] = operation(step_dx, c33, 25'(c23), SHIFT_PROPAGATE, FLAG_ALWAYS);
+      end
+      phase[4]: begin
+        issue[0] = operation(step_a, h00, 25'(h30), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[1] = operation(step_scatter, q, '0, SHIFT_FACTOR, FLAG_ALWAYS);
+        issue[2] = operation(step_dx, c34, 25'(c24), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[3] = operation(step_b, c44, 25'(c14), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[4] = operation(step_b, c44, {c14, 1'b0}, SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[5] = operation(step_eloss, q, '0, SHIFT_ELOSS, FLAG_ALWAYS);
+      end
+      phase[5]: begin
+        issue[0] = operation(step_dx, c03, 25'(h10), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[1] = operation(fraction_y, fraction_z, '0, SHIFT_FRACTION, FLAG_ALWAYS);
+        issue[3] = operation(step_b, c04, 25'(h30), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[5] = operation(step_b, q, 25'(ty), SHIFT_PROPAGATE, FLAG_ALWAYS);
+      end
+      phase[6]: begin
+        issue[0] = operation(column[3], column[3], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+        issue[1] = operation(column[3], column[4], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+        issue[2] = operation(column[4], column[4], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+        issue[3] = operation(column[3], residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
+        issue[4] = operation(column[4], residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
+        issue[5] = operation(residual, residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
+      end
+      phase[7]: begin
+        issue[0] = operation(column[0], column[0], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+        issue[1] = operation(column[0], column[1], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+        issue[2] = operation(column[0], column[2], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+        issue[3] = operation(column[1], column[1], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+        issue[4] = operation(column[1], column[2], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+        issue[5] = operation(column[2], column[2], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+      end
+      phase[8]: begin
+        issue[0] = operation(column[0], column[3], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+        issue[1] = operation(column[0], column[4], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+        issue[2] = operation(column[1], column[4], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+        issue[3] = operation(column[3], column[1], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+        issue[4] = operation(column[4], column[2], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+        issue[5] = operation(column[2], column[3], '0, SHIFT_VARIABLE, FLAG_UPDATE);
+      end
+      phase[9]: begin
+        issue[0] = operation(fraction_y, radiation_10, 25'(radiation_00), SHIFT_FRACTION, FLAG_ALWAYS);
+        issue[1] = operation(radiation_01, fraction_z, '0, SHIFT_FRACTION, FLAG_ALWAYS);
+        issue[2] = operation(h11, radiation_11, '0, SHIFT_FRACTION, FLAG_ALWAYS);
+        issue[3] = operation(fraction_y, eloss_10, 25'(eloss_00), SHIFT_FRACTION, FLAG_ALWAYS);
+        issue[4] = operation(fraction_z, eloss_01, '0, SHIFT_FRACTION, FLAG_ALWAYS);
+        issue[5] = operation(h11, eloss_11, '0, SHIFT_FRACTION, FLAG_ALWAYS);
+      end
+      phase[10]: begin
+        issue[0] = operation(column[0], residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
+        issue[1] = operation(h10, q, '0, SHIFT_FACTOR, FLAG_ALWAYS);
+        issue[3] = operation(column[1], residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
+        issue[4] = operation(step_b, h40, 25'(c11), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[5] = operation(column[2], residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
+      end
+      phase[11]: begin
+        issue[0] = operation(negative_inverse, h00, 25'(c33), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[1] = operation(negative_inverse, h12, 25'(c34), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[2] = operation(negative_inverse, h20, 25'(c44), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[3] = operation(inverse, h30, 25'(tz), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[4] = operation(inverse, h41, 25'(q), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[5] = operation(inverse, h52, 25'(chi), SHIFT_UPDATE, FLAG_ALWAYS);
+      end
+      phase[12]: begin
+        issue[0] = operation(negative_inverse, h01, 25'(c00), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[1] = operation(negative_inverse, h13, 25'(c01), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[2] = operation(negative_inverse, h21, 25'(c02), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[3] = operation(h10, radiation, '0, SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[4] = operation(h51, eloss, '0, SHIFT_ELOSS, FLAG_ALWAYS);
+        issue[5] = operation(negative_inverse, h02, 25'(c03), SHIFT_UPDATE, FLAG_ALWAYS);
+      end
+      phase[13]: begin
+        issue[0] = operation(negative_inverse, h11, 25'(c04), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[1] = operation(negative_inverse, h31, 25'(c11), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[2] = operation(negative_inverse, h42, 25'(c12), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[3] = operation(negative_inverse, h32, 25'(h50), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[4] = operation(negative_inverse, h22, 25'(c14), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[5] = operation(negative_inverse, h53, 25'(c22), SHIFT_UPDATE, FLAG_ALWAYS);
+      end
+      phase[14]: begin
+        issue[0] = operation(negative_inverse, h54, 25'(c23), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[1] = operation(negative_inverse, h43, 25'(c24), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[3] = operation(inverse, h00, 25'(y), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[4] = operation(inverse, h30, 25'(ty), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[5] = operation(inverse, h52, 25'(z), SHIFT_UPDATE, FLAG_ALWAYS);
+      end
+      default: ;
+    endcase
   end
 
   // multiply-add units
@@ -556,6 +568,17 @@ module kf_lane (
   logic residual_overflow;
 
   assign {residual_overflow, residual_next} = saturate(((W+2)'(step_hit) <<< 7) - (W+2)'(step_measure_z ? z : y));
+
+  // map differences
+  logic signed [17:0] radiation_difference [3];
+  logic signed [17:0] eloss_difference [3];
+
+  assign radiation_difference[0] = 18'(map_data[1].radiation) - 18'(map_data[0].radiation);
+  assign radiation_difference[1] = 18'(map_data[2].radiation) - 18'(map_data[0].radiation);
+  assign radiation_difference[2] = (18'(map_data[3].radiation) + 18'(map_data[0].radiation)) - (18'(map_data[2].radiation) + 18'(map_data[1].radiation));
+  assign eloss_difference[0] = 18'(map_data[1].eloss) - 18'(map_data[0].eloss);
+  assign eloss_difference[1] = 18'(map_data[2].eloss) - 18'(map_data[0].eloss);
+  assign eloss_difference[2] = (18'(map_data[3].eloss) + 18'(map_data[0].eloss)) - (18'(map_data[2].eloss) + 18'(map_data[1].eloss));
 
   // interpolation sums, limited below at 0
   logic signed [W+1:0] radiation_sum;
@@ -739,13 +762,13 @@ module kf_lane (
         end
         if (cycle == 5'd8) begin
           radiation_00 <= W'(map_data[0].radiation);
-          radiation_10 <= W'(map_data[1].radiation) - W'(map_data[0].radiation);
-          radiation_01 <= W'(map_data[2].radiation) - W'(map_data[0].radiation);
-          radiation_11 <= W'(map_data[3].radiation) - W'(map_data[2].radiation) - W'(map_data[1].radiation) + W'(map_data[0].radiation);
+          radiation_10 <= W'(radiation_difference[0]);
+          radiation_01 <= W'(radiation_difference[1]);
+          radiation_11 <= W'(radiation_difference[2]);
           eloss_00 <= W'(map_data[0].eloss);
-          eloss_10 <= W'(map_data[1].eloss) - W'(map_data[0].eloss);
-          eloss_01 <= W'(map_data[2].eloss) - W'(map_data[0].eloss);
-          eloss_11 <= W'(map_data[3].eloss) - W'(map_data[2].eloss) - W'(map_data[1].eloss) + W'(map_data[0].eloss);
+          eloss_10 <= W'(eloss_difference[0]);
+          eloss_01 <= W'(eloss_difference[1]);
+          eloss_11 <= W'(eloss_difference[2]);
         end
         if (cycle == 5'd11) begin
           radiation <= radiation_sum[W+1] ? '0 : radiation_sum[W-1:0];

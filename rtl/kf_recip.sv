@@ -75,32 +75,37 @@ module kf_recip (
   // table
   logic [22:0] base_q;
   logic [15:0] slope_q;
-  logic [15:0] fraction_q;
+  logic [11:0] fraction_q;
 
   always_ff @(posedge clk) begin
     if (stage_enable[1]) begin
       base_q <= BASE[mantissa[21:16]];
       slope_q <= SLOPE[mantissa[21:16]][15:0];
-      fraction_q <= mantissa[15:0];
+      fraction_q <= mantissa[15:4];
     end
   end
 
-  // interpolation
-  logic [31:0] correction_q;
+  // interpolation, the product in two halves of the fraction
+  logic [21:0] correction_high_q;
+  logic [21:0] correction_low_q;
   logic [22:0] line_base_q;
 
   always_ff @(posedge clk) begin
     if (stage_enable[2]) begin
-      correction_q <= slope_q * fraction_q;
+      correction_high_q <= slope_q * fraction_q[11:6];
+      correction_low_q <= slope_q * fraction_q[5:0];
       line_base_q <= base_q;
     end
   end
 
+  logic [27:0] correction;
   logic [22:0] interpolated_q;
+
+  assign correction = {correction_high_q, 6'd0} + 28'(correction_low_q);
 
   always_ff @(posedge clk) begin
     if (stage_enable[3]) begin
-      interpolated_q <= line_base_q - 23'(correction_q >> 16);
+      interpolated_q <= line_base_q - 23'(correction >> 12);
     end
   end
 
