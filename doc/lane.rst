@@ -160,7 +160,7 @@ Cycle  Unit 0  Unit 1  Unit 2  Unit 3  Unit 4  Unit 5  Other stages
 4      C'00    T1      C'24    C'14    h       FE      crossing address, residual r
 5      C'02    W11             C'01            TY'     map request
 6      PP33    PP34    PP44    PR3     PR4     RR      S and its normalisation, shift count SV
-7      PP00    PP01    PP02    PP11    PP12    PP22    reciprocal table
+7      PP00    PP01    PP02    PP11    PP12    PP22    reciprocal table, weight W10
 8      PP03    PP04    PP14    PP13    PP24    PP23    map data and differences, reciprocal product
 9      MX0     MX1     MX2     ME0     ME1     ME2     reciprocal subtraction
 10     PR0     FS              PR1     C'11    PR2     reciprocal result w
@@ -233,7 +233,7 @@ The operations are listed below. P\ :sub:`i` is C'\ :sub:`i0` on a layer that me
      - 12
      - H11
    * - MX0, MX1, MX2
-     - fy dX\ :sub:`10` + X\ :sub:`00`, fz dX\ :sub:`01`, W11 dX\ :sub:`11`
+     - W10 dX\ :sub:`10` + X\ :sub:`00`, fz dX\ :sub:`01`, W11 dX\ :sub:`11`
      - 12
      - H03, H10, H23
    * - ME0, ME1, ME2
@@ -300,9 +300,12 @@ Fixed stages
    * - 10
      - result
      - w (unsigned, about 2\ :sup:`22+n` / S) and -w. Both are 0 on a layer without an update or with S <= 0
+   * - 7
+     - weight
+     - W10 = fy - W11
    * - 8
      - map differences
-     - X\ :sub:`00`, dX\ :sub:`10` = X\ :sub:`10` - X\ :sub:`00`, dX\ :sub:`01` = X\ :sub:`01` - X\ :sub:`00`, dX\ :sub:`11` = X\ :sub:`11` - X\ :sub:`10` - X\ :sub:`01` + X\ :sub:`00` from the four map words, and the same for E
+     - X\ :sub:`00`, dX\ :sub:`10` = X\ :sub:`10` - X\ :sub:`00`, dX\ :sub:`01` = X\ :sub:`01` - X\ :sub:`00` and dX\ :sub:`11` = X\ :sub:`11` - X\ :sub:`01` from the four map words, and the same for E
    * - 11
      - interpolation sums
      - X = MX0 + MX1 + MX2 and E = ME0 + ME1 + ME2, each limited below at 0
@@ -315,13 +318,13 @@ Line i of the reciprocal table (i = 0 to 63) has start = round(2\ :sup:`28` / (6
 Map crossing and clamp
 ----------------------
 
-The crossing in cells has 12 fraction bits. Its integer part c is the lower corner of the 2 x 2 neighbourhood, and the fraction f the weight of the upper neighbour. In y, c < 0 gives cell 0 with weight 0, and c > 14 gives cell 14 with weight 4096 (1.0). In z the limits are 0 and 6. Either case sets ``FLAG_CLAMPED`` for the track. The lower corner therefore always lies in cells 0 to 14 in y and 0 to 6 in z, so the four neighbours are four distinct cells in four banks, and the interpolated value at a clamped crossing is that of the nearest edge of the grid. The four words return in step cycle 8, in the order (y0, z0), (y0 + 1, z0), (y0, z0 + 1), (y0 + 1, z0 + 1). W11 = fy fz >> 12 is formed during the read, and the interpolation
+The crossing in cells has 12 fraction bits. Its integer part c is the lower corner of the 2 x 2 neighbourhood, and the fraction f the weight of the upper neighbour. In y, c < 0 gives cell 0 with weight 0, and c > 14 gives cell 14 with weight 4096 (1.0). In z the limits are 0 and 6. Either case sets ``FLAG_CLAMPED`` for the track. The lower corner therefore always lies in cells 0 to 14 in y and 0 to 6 in z, so the four neighbours are four distinct cells in four banks, and the interpolated value at a clamped crossing is that of the nearest edge of the grid. The four words return in step cycle 8, in the order (y0, z0), (y0 + 1, z0), (y0, z0 + 1), (y0 + 1, z0 + 1). W11 = fy fz >> 12 and W10 = fy - W11 are formed during the read, and the interpolation
 
 .. math::
 
-   X = X_{00} + f_y\,dX_{10} + f_z\,dX_{01} + f_y f_z\,dX_{11}
+   X = X_{00} + (f_y - f_y f_z)(X_{10} - X_{00}) + f_z (X_{01} - X_{00}) + f_y f_z (X_{11} - X_{01})
 
-is the bilinear interpolation between the four cell positions, each term rounded down after its shift by 12.
+is the bilinear interpolation between the four cell positions, each product rounded down after its shift by 12. Each difference is a single subtraction of two map words, so the words can be taken from the port in cycle 8 with one adder in front of their registers.
 
 Layers without an update
 ------------------------

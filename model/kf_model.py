@@ -110,10 +110,10 @@ SCHEDULE = [
     (8, 3, "PP13", "P3", "P1", "0", "SV", "H32"),
     (8, 4, "PP24", "P4", "P2", "0", "SV", "H43"),
     (8, 5, "PP23", "P2", "P3", "0", "SV", "H54"),
-    (9, 0, "MX0", "FY", "XD10", "X00", 12, "H03"),
+    (9, 0, "MX0", "W10", "XD10", "X00", 12, "H03"),
     (9, 1, "MX1", "XD01", "FZ", "0", 12, "H10"),
     (9, 2, "MX2", "W11", "XD11", "0", 12, "H23"),
-    (9, 3, "ME0", "FY", "ED10", "E00", 12, "H33"),
+    (9, 3, "ME0", "W10", "ED10", "E00", 12, "H33"),
     (9, 4, "ME1", "FZ", "ED01", "0", 12, "H40"),
     (9, 5, "ME2", "W11", "ED11", "0", 12, "H55"),
     (10, 0, "PR0", "P0", "R", "0", "SV", "H00"),
@@ -163,6 +163,7 @@ STAGES = [
     (4, "address", ["CY", "CZ"], ["FY", "FZ"]),
     (4, "residual", ["Y'", "Z'"], ["R"]),
     (6, "normalise", ["PM"], ["SV"]),
+    (7, "weight", ["FY", "W11"], ["W10"]),
     (8, "difference", [], ["X00", "XD10", "XD01", "XD11", "E00", "ED10", "ED01", "ED11"]),
     (10, "denormalise", [], ["WP", "WN"]),
     (11, "sum", ["MX0", "MX1", "MX2", "ME0", "ME1", "ME2"], ["XI", "EI"]),
@@ -542,6 +543,8 @@ class Lane:
                     saturated = True
                 writes.append(("SV", shift))
                 recip_result = (weight, negative)
+            if cycle == 7:
+                writes.append(("W10", regs["FY"] - regs[location["W11"]]))
             if cycle == MAP_DATA_CYCLE:
                 radiation = [word.radiation for word in map_words]
                 eloss = [word.eloss for word in map_words]
@@ -549,7 +552,7 @@ class Lane:
                     writes.append((prefix + "00", field[0]))
                     writes.append((prefix + "D10", field[1] - field[0]))
                     writes.append((prefix + "D01", field[2] - field[0]))
-                    writes.append((prefix + "D11", field[3] - field[2] - field[1] + field[0]))
+                    writes.append((prefix + "D11", field[3] - field[2]))
             if cycle == 10:
                 writes.append(("WP", recip_result[0]))
                 writes.append(("WN", recip_result[1]))

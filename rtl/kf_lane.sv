@@ -70,7 +70,7 @@ module kf_lane (
   logic holding;
   logic alive;
   logic [4:0] cycle;
-  logic [19:0] phase;
+  logic [14:0] phase;
   logic [2:0] layer;
   logic held_valid;
   kf_pkg::record_t held_record;
@@ -118,7 +118,7 @@ module kf_lane (
       holding <= holding_next;
       alive <= 1'b1;
       cycle <= cycle_next;
-      phase <= running_next ? 20'd1 << cycle_next : '0;
+      phase <= (running_next && (cycle_next < 5'd15)) ? 15'd1 << cycle_next : '0;
       if (load) begin
         layer <= 3'd0;
       end else if (step_end) begin
@@ -140,6 +140,9 @@ module kf_lane (
       held_record <= rec_data;
     end
   end
+
+  // the credit scheme never sends a record to a lane whose slot is full
+  record_into_empty_slot: assert property (@(posedge clk) disable iff (!rst_n) rec_load |-> (!held_valid || load));
 
   // datapath clock, running or loading a record
   logic datapath_clk;
@@ -307,6 +310,7 @@ module kf_lane (
   // fixed-stage registers
   logic signed [W-1:0] fraction_y;
   logic signed [W-1:0] fraction_z;
+  logic signed [W-1:0] weight_10;
   logic signed [W-1:0] residual;
   logic signed [W-1:0] radiation_00;
   logic signed [W-1:0] radiation_10;
@@ -430,10 +434,10 @@ module kf_lane (
         issue[5] = operation(column[2], column[3], '0, SHIFT_VARIABLE, FLAG_UPDATE);
       end
       phase[9]: begin
-        issue[0] = operation(fraction_y, radiation_10, 25'(radiation_00), SHIFT_FRACTION, FLAG_ALWAYS);
+        issue[0] = operation(weight_10, radiation_10, 25'(radiation_00), SHIFT_FRACTION, FLAG_ALWAYS);
         issue[1] = operation(radiation_01, fraction_z, '0, SHIFT_FRACTION, FLAG_ALWAYS);
         issue[2] = operation(h11, radiation_11, '0, SHIFT_FRACTION, FLAG_ALWAYS);
-        issue[3] = operation(fraction_y, eloss_10, 25'(eloss_00), SHIFT_FRACTION, FLAG_ALWAYS);
+        issue[3] = operation(weight_10, eloss_10, 25'(eloss_00), SHIFT_FRACTION, FLAG_ALWAYS);
         issue[4] = operation(fraction_z, eloss_01, '0, SHIFT_FRACTION, FLAG_ALWAYS);
         issue[5] = operation(h11, eloss_11, '0, SHIFT_FRACTION, FLAG_ALWAYS);
       end
@@ -575,10 +579,10 @@ module kf_lane (
 
   assign radiation_difference[0] = 18'(map_data[1].radiation) - 18'(map_data[0].radiation);
   assign radiation_difference[1] = 18'(map_data[2].radiation) - 18'(map_data[0].radiation);
-  assign radiation_difference[2] = (18'(map_data[3].radiation) + 18'(map_data[0].radiation)) - (18'(map_data[2].radiation) + 18'(map_data[1].radiation));
+  assign radiation_difference[2] = 18'(map_data[3].radiation) - 18'(map_data[2].radiation);
   assign eloss_difference[0] = 18'(map_data[1].eloss) - 18'(map_data[0].eloss);
   assign eloss_difference[1] = 18'(map_data[2].eloss) - 18'(map_data[0].eloss);
-  assign eloss_difference[2] = (18'(map_data[3].eloss) + 18'(map_data[0].eloss)) - (18'(map_data[2].eloss) + 18'(map_data[1].eloss));
+  assign eloss_difference[2] = 18'(map_data[3].eloss) - 18'(map_data[2].eloss);
 
   // interpolation sums, limited below at 0
   logic signed [W+1:0] radiation_sum;
@@ -759,6 +763,9 @@ module kf_lane (
           if (clamp_y || clamp_z) begin
             flags[kf_pkg::FLAG_CLAMPED] <= 1'b1;
           end
+        end
+        if (cycle == 5'd7) begin
+          weight_10 <= fraction_y - h11;
         end
         if (cycle == 5'd8) begin
           radiation_00 <= W'(map_data[0].radiation);

@@ -44,8 +44,8 @@ module kf_recip (
   // normalise
   logic [4:0] leading;
   logic positive;
-  logic [22:0] normal;
-  logic [21:0] mantissa;
+  logic [21:4] normal;
+  logic [21:4] mantissa;
   logic valid_q;
   logic update_q;
 
@@ -59,11 +59,12 @@ module kf_recip (
   end
 
   assign positive = !sum[23] && (sum != 24'sd0);
-  assign normal = 23'(sum[22:0] << (5'd22 - leading));
+  // the leading one moves to bit 22 and is dropped with the four bits below the fraction
+  assign normal = 18'((sum[22:0] << (5'd22 - leading)) >> 4);
 
   always_ff @(posedge clk) begin
     if (stage_enable[0]) begin
-      mantissa <= normal[21:0];
+      mantissa <= normal;
       shift <= positive ? leading + 5'd1 : 5'd1;
       valid_q <= positive;
       update_q <= update;

@@ -6,6 +6,6 @@ cd "$(dirname "$0")/../.."
 build=build/lane/bench
 mkdir -p "$build"
 
-verilator --binary --timing -Wno-fatal -Wno-UNUSEDPARAM -Wno-WIDTHEXPAND -Wno-TIMESCALEMOD \
+verilator --binary --timing --assert -Wno-fatal -Wno-UNUSEDPARAM -Wno-WIDTHEXPAND -Wno-TIMESCALEMOD \
   --top-module tb_kf_lane -Mdir "$build" -f tests/lane/files.f -j 4 > "$build/build.log"
-"$build/Vtb_kf_lane"
+"$build/Vtb_kf_lane" "$@"

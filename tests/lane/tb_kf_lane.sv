@@ -371,6 +371,18 @@ module tb_kf_lane;
       failures++;
     end
     run_set("workload", 0, 0, 0, 0);
+    // a second record without a credit must trip the lane's slot assertion
+    if ($test$plusargs("overload")) begin
+      for (int index = 0; index < 3; index++) begin
+        @(negedge clk);
+        rec_data = build_record(cases[index]);
+        rec_load = 1'b1;
+        @(negedge clk);
+        rec_load = 1'b0;
+      end
+      repeat (4) @(negedge clk);
+      $display("overload sent without an assertion");
+    end
     if (map_requests != 8 * (1 + 10 + 8 + 8 + 6 + 96 + 96)) begin
       $error("%0d map requests", map_requests);
       failures++;
