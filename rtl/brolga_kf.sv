@@ -73,8 +73,15 @@ module brolga_kf (
     .rst_out_n(fabric_rst_n)
   );
 
+  // The TAP's reset is released on the falling edge of tck, so that the controller is out of
+  // reset by the rising edge after the second falling edge that follows trst_n, as a tester
+  // that moves to Run-Test/Idle right after the reset expects.
+  logic tck_inverted;
+
+  assign tck_inverted = !tck;
+
   kf_reset_sync u_tck_reset (
-    .clk(tck),
+    .clk(tck_inverted),
     .rst_in_n(trst_n),
     .test_mode(test_mode),
     .rst_out_n(tck_rst_n)
@@ -216,6 +223,7 @@ module brolga_kf (
   kf_ahb_bridge u_bridge (
     .clk_fabric(clk_fabric),
     .rst_fabric_n(fabric_rst_n),
+    .rst_fabric_pin_n(rst_fabric_n),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),

@@ -67,6 +67,7 @@ module tb_bridge;
   kf_ahb_bridge u_bridge (
     .clk_fabric(clk_fabric),
     .rst_fabric_n(rst_fabric_n),
+    .rst_fabric_pin_n(rst_fabric_pin),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),
@@ -153,6 +154,30 @@ module tb_bridge;
           cfg_rdata[partition] = '0;
           model_busy[partition] = 1'b0;
         end
+      end
+    end
+  end
+
+  // hreadyout stays high in the fabric reset and outside data phases
+  int reset_edges = 0;
+  bit data_phase = 1'b0;
+
+  always @(posedge clk_fabric) begin
+    if (!rst_fabric_pin) begin
+      reset_edges++;
+      if (reset_edges > 1 && ahb_hreadyout !== 1'b1) begin
+        $error("hreadyout low during the fabric reset");
+        errors++;
+      end
+      data_phase = 1'b0;
+    end else begin
+      reset_edges = 0;
+      if (!data_phase && ahb_hreadyout !== 1'b1) begin
+        $error("wait state outside a data phase");
+        errors++;
+      end
+      if (ahb_hreadyout) begin
+        data_phase = ahb_hsel && ahb_htrans[1];
       end
     end
   end

@@ -24,8 +24,9 @@ module tb_tap;
 
   always #20 tck = ~tck;
 
+  // released on the falling edge, as at the top
   kf_reset_sync u_reset (
-    .clk(tck),
+    .clk(!tck),
     .rst_in_n(trst_pin),
     .test_mode(1'b0),
     .rst_out_n(rst_n)
@@ -200,10 +201,10 @@ module tb_tap;
     #50;
     check("request dropped by trst_n", {63'd0, mbist_request}, 64'h0);
     trst_pin = 1'b1;
-    repeat (3) @(posedge tck);
+    step(1'b0);
     step(1'b0);
     shift_dr(32, 64'h0, captured);
-    check("IDCODE after trst_n", captured, {32'd0, IDCODE_VALUE});
+    check("IDCODE right after trst_n", captured, {32'd0, IDCODE_VALUE});
 
     if (errors == 0) begin
       $display("PASS tb_tap");
