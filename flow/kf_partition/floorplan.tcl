@@ -40,7 +40,9 @@ if {$halo_left != $halo_right || $halo_bottom != $halo_top} {
   error "the row cut takes one halo a direction, so the map banks' halos must be symmetric"
 }
 set keepout_area [expr {4 * ($map_width + $halo_left) * ($map_height + $halo_bottom)}]
-set core_width [expr {($cell_area / $target_utilisation + $keepout_area) / $core_height}]
+# Electrical repair in the placement stage adds buffers, so the allowance keeps the placed
+# layout, which the floorplan check reads, at the target.
+set core_width [expr {($cell_area * (1 + $repair_allowance) / $target_utilisation + $keepout_area) / $core_height}]
 set core_width [expr {ceil($core_width / $site_width - 1e-9) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 puts [format "floorplan: cell area %.0f um2 as scan flops, core %.2f x %.2f um, die %.2f x %.2f um" \

@@ -7,33 +7,34 @@ load_stage 3_pdn
 setup_timing $::env(SDC)
 set_routing_layers -signal [join $signal_layers -]
 
-# The placer starts with each lane's cells at the middle of its own share of the core width,
-# lane 0 to the west, and the rest at the middle, so that the lanes keep their order without
-# a fence.
+# Lane registers are held at the middle of their lane's share of the core width, lane 0 to
+# the west, while the first, wire-length placement draws the logic around them. They are then
+# set free, so that the lanes keep their order without a fence that repairs would have to obey.
 set core [[block] getCoreArea]
 set lane_count 0
 foreach inst [[block] getInsts] {
-  if {[regexp $lane_pattern [$inst getName]]} {
-    regexp $lane_pattern [$inst getName] -> lane
+  if {[regexp $lane_pattern [$inst getName] -> lane]} {
     set lane_count [expr {max($lane_count, $lane + 1)}]
   }
 }
 if {$lane_count == 0} {
-  error "no lane cells match $lane_pattern"
+  error "no lane registers match $lane_pattern"
 }
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set anchors {}
 foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} {
-    continue
-  }
-  set share 0.5
   if {[regexp $lane_pattern [$inst getName] -> lane]} {
     set share [expr {($lane + 0.5) / $lane_count}]
+    $inst setLocation [expr {int([$core xMin] + $share * [$core dx])}] $middle_y
+    $inst setPlacementStatus FIRM
+    lappend anchors $inst
   }
-  $inst setLocation [expr {int([$core xMin] + $share * [$core dx])}] $middle_y
+}
+puts "placement: [llength $anchors] cells of $lane_count lanes held west to east"
+global_placement -skip_nesterov_place
+foreach inst $anchors {
   $inst setPlacementStatus PLACED
 }
-puts "placement: $lane_count lanes seeded west to east"
 
 # Placement is weighted by timing but leaves the netlist alone, so that the report shows the
 # paths as synthesized.

@@ -3,6 +3,7 @@ set design kf_partition
 # floorplan
 set die_height 860.0
 set target_utilisation 0.62
+set repair_allowance 0.045
 set core_margin_x 4.8
 set core_margin_y 3.78
 set site CoreSite
