@@ -1,5 +1,6 @@
 # floorplan, scan swap, power grid and placement of each level
 OPENROAD ?= openroad
+MAGICK ?= magick
 PNR_LEVELS = $(if $(LEVEL),$(LEVEL),kf_partition brolga_kf)
 
 pnr_dir = $(BUILD)/$(1)/pnr
@@ -41,6 +42,12 @@ $(call pnr_dir,$(1))/$(1)_placed.png: $(BUILD)/$(1)/placed.def flow/common/image
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/$(1)/placed.def IMAGE_PNG=$$@ IMAGE_WIDTH=2400 \
 	  BLOCK_LEFS="$(call block_lefs,$(1))" $(OPENROAD) -no_init -exit flow/common/image.tcl \
 	  > $(call pnr_dir,$(1))/image.log 2>&1 || { tail -25 $(call pnr_dir,$(1))/image.log; exit 1; }
+
+# a small copy for the README, in 16 colours to stay under 200 kB
+doc/images/$(1)_placed.png: $(call pnr_dir,$(1))/$(1)_placed.png
+	mkdir -p doc/images
+	$(MAGICK) $$< -resize 1200x -colors 16 -define png:compression-level=9 $$@
+	test $$$$(stat -c %s $$@) -lt 200000
 endef
 $(foreach level,kf_partition brolga_kf,$(eval $(call pnr_rules,$(level))))
 
@@ -50,12 +57,14 @@ $(call pnr_dir,kf_partition)/kf_partition.lef: $(call pnr_dir,kf_partition)/5_pl
 
 $(call pnr_dir,kf_partition)/kf_partition_slow.lib: $(call pnr_dir,kf_partition)/kf_partition.lef
 
-.PHONY: picture check-floorplan test-check-floorplan
+.PHONY: picture readme-picture check-floorplan test-check-floorplan
 
 floorplan: $(foreach level,$(PNR_LEVELS),$(call pnr_dir,$(level))/2_scan.odb)
 pdn: $(foreach level,$(PNR_LEVELS),$(call pnr_dir,$(level))/3_pdn.odb)
 place: $(foreach level,$(PNR_LEVELS),$(BUILD)/$(level)/placed.def $(call pnr_dir,$(level))/$(level)_placed.png)
 picture: $(foreach level,$(PNR_LEVELS),$(call pnr_dir,$(level))/$(level)_placed.png)
+
+readme-picture: $(foreach level,$(PNR_LEVELS),doc/images/$(level)_placed.png)
 
 check-floorplan: $(foreach level,$(PNR_LEVELS),$(BUILD)/$(level)/placed.def)
 	$(foreach level,$(PNR_LEVELS),python3 scripts/check_floorplan.py --level $(level) &&) true
