@@ -19,25 +19,25 @@ The width is set from the synthesized netlist when the floorplan is made. The fo
 
    W_{core} = \frac{A (1 + r) / u + 4 (w + h_x)(h + h_y)}{H}
 
-rounded up to a whole site, and the die is 9.60 um wider. The keep-out term is 4 x 436.64 x 158.78 = 277,320 um2. Utilisation is counted as standard-cell area over the rows that remain once the rows under the banks and their halos are cut, which is the core less macros and halos, and it is 62% on the placed layout. The allowance is the growth that repair gave on the first full netlist (7,657 buffers and 2,356 resized cells, 4.3% of the cell area).
+rounded up to a whole site, and the die is 9.60 um wider. The keep-out term is 4 x 436.64 x 158.78 = 277,320 um2. Utilisation is counted as standard-cell area over the rows that remain once the rows under the banks and their halos are cut, which is the core less macros and halos, and it is 62% on the placed layout. The allowance is the growth that repair gave on the first full netlist (7,657 buffers and 2,356 resized cells, 4.3% of the cell area), and the current netlist grew by 5.1%.
 
-.. list-table:: Partition outline for the first full netlist (107,684 cells, 9,964 flops)
+.. list-table:: Partition outline for the current netlist (108,046 cells, 10,024 flops)
    :header-rows: 1
 
    * - Quantity
      - Value
    * - Cell area with scan flops
-     - 1,580,527 um2
+     - 1,588,993 um2
    * - Core
-     - 3,458.40 x 850.50 um
+     - 3,475.20 x 850.50 um
    * - Die
-     - 3,468.00 x 860.00 um
+     - 3,484.80 x 860.00 um
    * - Rows after the bank cut
-     - 2,657,379 um2
+     - 2,671,668 um2
    * - Placed cell area and utilisation
-     - 1,655,422 um2, 62.3%
+     - 1,669,771 um2, 62.5%
 
-The plan allows about 1,400 um for a partition. At 3,468 um the partition row would need 14.0 mm against the top's 5.8 mm, so the top's floorplan stops with an error until the partition's area comes down to its share or the number of lanes per partition is reduced.
+The plan allows about 1,400 um for a partition. At 3,484.80 um the partition row would need 14.06 mm against the top's 5.8 mm, so the top's floorplan stops with an error until the partition's area comes down to its share or the number of lanes per partition is reduced.
 
 Map banks
 ~~~~~~~~~
