@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed level to its floorplan and scan targets.
-
-Prints one line a check (PASS, MISS or SKIP with its figure) and exits 1 on any miss,
-or 2 when an input is missing or cannot be read.
-"""
+"""Hold a placed level to its floorplan and scan targets; exit 1 on a miss, 2 on an input that cannot be read."""
 import argparse
 import fnmatch
 import os

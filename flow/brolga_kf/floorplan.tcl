@@ -48,8 +48,8 @@ set partition_top [expr {$partition_y + $partition_height}]
 puts [format "floorplan: die %.2f x %.2f um, partitions %.2f x %.2f um at y %.2f, channels %.2f um, die ends %.2f um" \
   $die_width $die_height $partition_width $partition_height $partition_y $channel $die_end]
 
-# The top's TopMetal1 straps repeat at a pitch that divides the partition pitch, centred on the
-# channels, so that every channel, both die ends and every gap between hit buffers holds a pair.
+# the top's TopMetal1 straps repeat at a pitch that divides the partition pitch, centred on the
+# channels, so that every channel and every gap between hit buffers holds a pair
 set channel_centre [expr {$die_end + $partition_width + $channel / 2}]
 set strap_count [expr {round($partition_pitch / $strap_topmetal1_target_pitch)}]
 set strap_pitch [expr {$partition_pitch / $strap_count}]
@@ -85,8 +85,8 @@ foreach buffer $buffers {
     [expr {[dbu [$box xMax]] + $halo_right}] [expr {[dbu [$box yMax]] + $halo_top}]]
 }
 
-# Channels and die ends in the partition row get soft blockages: the placer keeps logic out,
-# and spare cells can still be legalised there later.
+# soft blockages over the channels and die ends keep the placer's logic out of them, while
+# spare cells can still be legalised there later
 set strips [list [list $core_margin_x $die_end]]
 for {set index 1} {$index < $partition_count} {incr index} {
   set left [expr {$die_end + $index * $partition_pitch - $channel}]

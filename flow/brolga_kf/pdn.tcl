@@ -16,7 +16,7 @@ set pair_left [expr {$channel_centre - $strap_topmetal1_spacing / 2 - $strap_top
 set strap_offset [expr {$pair_left - floor($pair_left / $strap_pitch + 1e-6) * $strap_pitch}]
 puts [format "grid: TopMetal1 pairs every %.3f um from %.3f um" $strap_pitch [expr {$strap_offset + $core_left}]]
 
-# The die ends are narrower than a channel, so they get a pair of their own at their middle.
+# the die ends are narrower than a channel, so each gets a pair of its own at its middle
 set die_width [dbu [[[block] getDieArea] xMax]]
 set die_end [dbu [$first xMin]]
 set pair_width [expr {2 * $strap_topmetal1_width + $strap_topmetal1_spacing}]
@@ -54,8 +54,8 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Each rail is fed on its outermost TopMetal2 straps at the three channels, where the pair of
-# TopMetal1 straps below joins them.
+# each rail is fed on its outermost TopMetal2 straps at the three channels, where the
+# channel's TopMetal1 strap of that rail joins them
 set taps [open $::out_dir/supply_taps.txt w]
 foreach net {VDD VSS} {
   set lowest {}

@@ -7,7 +7,7 @@ load_stage 3_pdn
 setup_timing $::env(SDC)
 set_routing_layers -signal [join $signal_layers -]
 
-# Placement is weighted by timing but leaves the netlist alone, so that the report shows the
-# paths as synthesized.
+# placement is weighted by timing but leaves the netlist alone, so that the report shows the
+# paths as synthesized
 global_placement -timing_driven -density $placement_density -keep_resize_below_overflow 0
 save_stage 4_global_place

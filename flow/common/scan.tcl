@@ -10,10 +10,10 @@ proc is_scan_flop {master_name} {
   return [regexp {^sg13g2_sdf} $master_name]
 }
 
-# Each flop is rebuilt from its twin under the same name, since the masters' pin lists differ.
-# SCE joins the scan enable net, and SCD takes the flop's own Q until the chains are stitched
+# each flop is rebuilt from its twin under the same name, since the masters' pin lists differ;
+# SCE joins the scan enable net and SCD takes the flop's own Q until the chains are stitched
 # after the first global placement, so that no input floats and the loads stay near their
-# final value.
+# final value
 proc swap_scan_flops {scan_enable_port} {
   set db [ord::get_db]
   set enable [[[block] findBTerm $scan_enable_port] getNet]

@@ -16,7 +16,7 @@ set map_master_db [[lindex $maps 0] getMaster]
 set map_width [dbu [$map_master_db getWidth]]
 set map_height [dbu [$map_master_db getHeight]]
 
-# Flops are counted at their scan twin's size, because the swap follows the floorplan.
+# flops are counted at their scan twin's size, because the swap follows the floorplan
 set cell_area 0.0
 set db [ord::get_db]
 foreach inst [[block] getInsts] {
@@ -34,14 +34,14 @@ foreach inst [[block] getInsts] {
 set row_height 3.78
 set site_width 0.48
 set core_height [expr {[snap [expr {$die_height - 2 * $core_margin_y}] $row_height]}]
-# The banks sit in the core's corners, so each has a halo on its two inner sides only.
+# the banks sit in the core's corners, so each has a halo on its two inner sides only
 lassign $macro_halo halo_left halo_bottom halo_right halo_top
 if {$halo_left != $halo_right || $halo_bottom != $halo_top} {
   error "the row cut takes one halo a direction, so the map banks' halos must be symmetric"
 }
 set keepout_area [expr {4 * ($map_width + $halo_left) * ($map_height + $halo_bottom)}]
-# Electrical repair in the placement stage adds buffers, so the allowance keeps the placed
-# layout, which the floorplan check reads, at the target.
+# electrical repair in the placement stage adds buffers, so the allowance keeps the placed
+# layout, which the floorplan check reads, at the target
 set core_width [expr {($cell_area * (1 + $repair_allowance) / $target_utilisation + $keepout_area) / $core_height}]
 set core_width [expr {ceil($core_width / $site_width - 1e-9) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]

@@ -7,12 +7,12 @@ connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails and straps
-# Over the logic the rails climb straight to TopMetal1, which leaves Metal5 to the signals.
+# over the logic the rails climb straight to TopMetal1, which leaves Metal5 to the signals
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_topmetal1_width -pitch $strap_topmetal1_pitch \
   -offset $strap_topmetal1_offset -spacing [expr {$strap_topmetal1_pitch / 2 - $strap_topmetal1_width}]
-# Narrow stacks keep most vertical tracks on Metal2 and Metal4 free under the wide straps.
+# narrow stacks keep most vertical tracks on Metal2 and Metal4 free under the wide straps
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 
 # map banks: Metal5 straps across their Metal4 supply pins

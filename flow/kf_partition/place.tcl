@@ -7,9 +7,9 @@ load_stage 3_pdn
 setup_timing $::env(SDC)
 set_routing_layers -signal [join $signal_layers -]
 
-# Lane registers are held at the middle of their lane's share of the core width, lane 0 to
-# the west, while the first, wire-length placement draws the logic around them. They are then
-# set free, so that the lanes keep their order without a fence that repairs would have to obey.
+# lane registers are held at the middle of their lane's share of the core width, lane 0 to
+# the west, while the first, wire-length placement draws the logic around them, and are then
+# set free, so that the lanes keep their order without a fence that repairs would have to obey
 set core [[block] getCoreArea]
 set lane_count 0
 foreach inst [[block] getInsts] {
@@ -36,7 +36,7 @@ foreach inst $anchors {
   $inst setPlacementStatus PLACED
 }
 
-# Placement is weighted by timing but leaves the netlist alone, so that the report shows the
-# paths as synthesized.
+# placement is weighted by timing but leaves the netlist alone, so that the report shows the
+# paths as synthesized
 global_placement -skip_initial_place -timing_driven -density $placement_density -keep_resize_below_overflow 0
 save_stage 4_global_place

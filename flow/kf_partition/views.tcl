@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/kf_partition/settings.tcl
 read_timing_views
 load_stage 5_place
 
-# The view leaves the port drivers out, which would otherwise count into every arc.
+# the view leaves the port drivers out, which would otherwise count into every arc
 set ::without_port_drivers 1
 setup_timing $::env(SDC)
 estimate_parasitics -placement
