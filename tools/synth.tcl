@@ -68,7 +68,8 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-synthesize -stages $out/stages
+# high effort meets the partition's clock, which medium effort missed by 0.11 ns, for five times the run time
+synthesize -effort high -stages $out/stages
 
 # results
 report_results > $out/synth_results.txt
