@@ -11,11 +11,14 @@
     "rtl/kf_map.sv",
     "rtl/kf_part_ingress.sv",
     "rtl/kf_part_egress.sv",
+    "rtl/kf_mac.sv",
+    "rtl/kf_recip.sv",
     "rtl/kf_lane.sv",
     "rtl/kf_partition.sv",
     "rtl/kf_hit_intake.sv",
     "rtl/kf_hit_buffer.sv",
     "rtl/kf_dispatcher.sv",
+    "rtl/kf_merge_stage.sv",
     "rtl/kf_result_merge.sv",
     "rtl/kf_ahb_bridge.sv",
     "rtl/kf_regs.sv",
