@@ -23,7 +23,7 @@ The material terms are added after the update. The slope variances C\ :sub:`11` 
 Number formats
 --------------
 
-Every value in the lane is a 24-bit two's-complement integer. The state and covariance units are chosen so that the unit of C\ :sub:`ij` is 16 times the product of the units of x\ :sub:`i` and x\ :sub:`j`. With this relation a single set of propagation constants serves the state and the covariance, and the chi-square increment r\ :sup:`2`/S comes out in units of 2\ :sup:`-8`.
+Every register of the state, the covariance and the intermediate results holds a 24-bit two's-complement integer. The state and covariance units are chosen so that the unit of C\ :sub:`ij` is 16 times the product of the units of x\ :sub:`i` and x\ :sub:`j`. With this relation a single set of propagation constants serves the state and the covariance, and the chi-square increment r\ :sup:`2`/S comes out in units of 2\ :sup:`-8`.
 
 .. list-table::
    :header-rows: 1
@@ -71,12 +71,14 @@ Every value in the lane is a 24-bit two's-complement integer. The state and cova
      - 2\ :sup:`-20` of the momentum, unsigned
      - 0.0625
 
-A multiply-add unit forms a x b + c from two 24-bit operands and a 24-bit addend. The product is shifted right by the operation's shift count, which rounds it towards minus infinity, then added to the addend, and the sum is saturated to 24 bits. The addends written 2C\ :sub:`ij` are the doubled register value (25 bits). Shift counts are fixed per operation, except for the products formed during the reciprocal, which use the count SV from the reciprocal's normalise stage.
+A multiply-add unit forms a x b + c with a 16 x 16 multiplier, a 24-bit addend and a 24-bit result. Each operand is taken from its 24-bit value as a 16-bit window at offset 0, 4 or 8 bits, the lowest offset whose window holds the value. Bits below the window are dropped, which rounds the operand towards minus infinity, so a value of 2\ :sup:`11` or more keeps at least 12 significant bits and a smaller one is exact. The product of the windows, moved back by the two offsets, is shifted right by the operation's shift count, which rounds it towards minus infinity, then added to the addend, and the sum is saturated to 24 bits. The addends written 2C\ :sub:`ij` are the doubled register value (25 bits). Shift counts are fixed per operation, except for the products formed during the reciprocal, which use the count SV from the reciprocal's normalise stage.
+
+The windows follow the values, so the covariance keeps its precision from the loose starting values (C'\ :sub:`00` of about 2\ :sup:`20` on the second y layer) down to the few hundred counts of a fitted track, which a fixed choice of 16 bits could not cover. The table constants are stored with 16 bits where they are multiplier operands, in units that keep them within a single window.
 
 Configuration table
 -------------------
 
-The table occupies word offsets 0x000 to 0x3EF of partition region 01 (partition word addresses 0x400 to 0x7EF). Each word stores only the bits listed, and the other bits read 0 and ignore writes. Offsets not listed read 0. The core reset clears every word. A 24-bit field is a two's-complement value.
+The table occupies word offsets 0x000 to 0x3EF of partition region 01 (partition word addresses 0x400 to 0x7EF). Each word stores only the bits listed, and the other bits read 0 and ignore writes. Offsets not listed read 0. The core reset clears every word. A 24-bit field and a 16-bit field other than ``variance`` are two's-complement values.
 
 .. list-table::
    :header-rows: 1
@@ -86,19 +88,19 @@ The table occupies word offsets 0x000 to 0x3EF of partition region 01 (partition
      - Field
      - Value stored
    * - 16L + 0
-     - 23:0
+     - 15:0
      - ``dx`` of layer L
-     - distance from the previous plane (for layer 0, from the plane of the starting state) x 2\ :sup:`13` per mm, 0 to 2\ :sup:`22` - 1
+     - distance from the previous plane (for layer 0, from the plane of the starting state) x 2\ :sup:`8` per mm, 0 to 2\ :sup:`15` - 1
    * - 16L + 1
-     - 23:0
+     - 15:0
      - ``a``
-     - a x 2\ :sup:`16`, a in mm per GeV\ :sup:`-1`
+     - a x 2\ :sup:`13`, a in mm per GeV\ :sup:`-1`
    * - 16L + 2
-     - 23:0
+     - 15:0
      - ``b``
-     - b x 2\ :sup:`23`, b in GeV
+     - b x 2\ :sup:`19`, b in GeV
    * - 16L + 3
-     - 23:0
+     - 15:0
      - ``inv_y``
      - 2\ :sup:`19` / (y cell pitch in mm)
    * - 16L + 4
@@ -106,11 +108,11 @@ The table occupies word offsets 0x000 to 0x3EF of partition region 01 (partition
      - ``offset_y``
      - -(y grid origin) / (y cell pitch) x 2\ :sup:`12`
    * - 16L + 5
-     - 23:0
+     - 15:0
      - ``inv_a_y``
      - a / (y cell pitch) x 2\ :sup:`15`
    * - 16L + 6
-     - 23:0
+     - 15:0
      - ``inv_z``
      - 2\ :sup:`19` / (z cell pitch in mm)
    * - 16L + 7
@@ -130,15 +132,15 @@ The table occupies word offsets 0x000 to 0x3EF of partition region 01 (partition
      - ``start_var``
      - starting C\ :sub:`00`, C\ :sub:`11`, C\ :sub:`22`, C\ :sub:`33`, C\ :sub:`44` in the covariance units
    * - 0x0B0 + 2h
-     - 23:0
+     - 15:0
      - ``scatter`` of hypothesis h = 0 to 2
-     - K\ :sub:`h` x 2\ :sup:`35`, K\ :sub:`h` in GeV\ :sup:`2` per radiation length
+     - K\ :sub:`h` x 2\ :sup:`27`, K\ :sub:`h` in GeV\ :sup:`2` per radiation length
    * - 0x0B1 + 2h
-     - 23:0
+     - 15:0
      - ``eloss``
-     - E\ :sub:`h` x 2\ :sup:`20`
+     - E\ :sub:`h` x 2\ :sup:`14`
 
-The grid origin is the position of cell 0. The map word of a cell holds the material at the cell's position, and the lane interpolates between cell positions. The lane samples a layer's constants, the variance of its hit and the hypothesis constants in the cycle before that layer's step begins, so a table write takes effect for every step that starts after it. ``inv_a_y`` must equal ``inv_y`` x ``a`` / 2\ :sup:`20` for the map to be read at the predicted crossing. A different value moves only the material lookup.
+The grid origin is the position of cell 0. The map word of a cell holds the material at the cell's position, and the lane interpolates between cell positions. The table gives each lane only the eight constants of the layer after the lane's ``map_layer`` and the variance of the width class on its ``hit_width``, and every lane reads ``measure_z``, ``start_var`` and the hypothesis constants whole. The lane samples a layer's constants and the hypothesis constants in the cycle before that layer's step begins and the variance in step cycle 1, so a table write takes effect for every step that starts after it, unless it changes the variance of that step's own hit during its first two cycles. ``inv_a_y`` must equal ``inv_y`` x ``a`` / 2\ :sup:`20` for the map to be read at the predicted crossing. A different value moves only the material lookup.
 
 Starting state
 --------------
@@ -182,15 +184,15 @@ The operations are listed below. P\ :sub:`i` is C'\ :sub:`i0` on a layer that me
      - Register
    * - AY, Y'
      - dx ty + y, then a q + AY
-     - 20
+     - 15, 17
      - H00, y
    * - TY'
      - b q + ty
-     - 20
+     - 16
      - ty
    * - Z'
      - dx tz + z
-     - 20
+     - 15
      - z
    * - BY, CY
      - ``inv_a_y`` q + ``offset_y``, then ``inv_y`` AY + BY
@@ -201,32 +203,32 @@ The operations are listed below. P\ :sub:`i` is C'\ :sub:`i0` on a layer that me
      - 20
      - H40
    * - u, t, v1, v, C'00
-     - dx C11 + 2C01, dx u + C00, a C44 + 2C04, 2dx C14 + v1, a v + t
-     - 20
+     - dx C11 + 2C01, dx u + C00, a C44 + 2C04, dx C14 + v1, a v + t
+     - 15, 15, 17, 14, 17
      - H30, H30, H40, H00, C00
    * - e1, D01, e2, C'04, C'01
      - a C14 + C01, dx C11 + e1, a C44 + C04, dx C14 + e2, b C'04 + D01
-     - 20
+     - 17, 15, 17, 15, 16
      - H00, H30, H40, C04, C01
    * - e3, D02, e4, C'03, C'02
      - a C24 + C02, dx C12 + e3, a C34 + C03, dx C13 + e4, dx C'03 + D02
-     - 20
+     - 17, 15, 17, 15, 15
      - H10, H10, H20, C03, C02
    * - D12, C'13, C'12
      - b C24 + C12, b C34 + C13, dx C'13 + D12
-     - 20
+     - 16, 16, 15
      - H30, H50, C12
    * - h, C'11, C'14
      - b C44 + 2C14, b h + C11, b C44 + C14
-     - 20
+     - 16
      - H40, C11, C14
    * - g, C'22, C'23, C'24
      - dx C33 + 2C23, dx g + C22, dx C33 + C23, dx C34 + C24
-     - 20
+     - 15
      - H50, C22, C23, C24
    * - T1, FS, FE
      - K\ :sub:`h` q, T1 q, E\ :sub:`h` q
-     - 17, 17, 20
+     - 9, 17, 14
      - H10, H10, H51
    * - W11
      - fy fz
@@ -250,15 +252,15 @@ The operations are listed below. P\ :sub:`i` is C'\ :sub:`i0` on a layer that me
      - H00 to H52
    * - Nij
      - -w PPij + C'\ :sub:`ij`
-     - 21
+     - 14
      - C\ :sub:`ij`
    * - NY, NTY, NZ, NTZ, NQ
      - w PRi + x'\ :sub:`i`
-     - 21
+     - 14
      - x\ :sub:`i`
    * - NCHI
      - w RR + chi-square
-     - 21
+     - 14
      - chi-square
    * - SCAT, DQ
      - FS X, FE E
@@ -293,13 +295,13 @@ Fixed stages
      - index M[21:16] selects a line (base, slope)
    * - 8
      - product
-     - slope x M[15:4], as two partial products
+     - slope x M[15:8]
    * - 9
      - subtraction
-     - base - (product >> 12)
+     - base - (product >> 8)
    * - 10
      - result
-     - w (unsigned, about 2\ :sup:`22+n` / S) and -w. Both are 0 on a layer without an update or with S <= 0
+     - w (unsigned, 16 bits, about 2\ :sup:`15+n` / S) and -w. Both are 0 on a layer without an update or with S <= 0
    * - 7
      - weight
      - W10 = fy - W11
@@ -313,7 +315,7 @@ Fixed stages
      - write-back
      - C\ :sub:`11` += SCAT, C\ :sub:`33` += SCAT, q += DQ, saturated
 
-Line i of the reciprocal table (i = 0 to 63) has start = round(2\ :sup:`28` / (64 + i)), end = round(2\ :sup:`28` / (65 + i)), slope = start - end and base = start - round(2\ :sup:`26` / ((129 + 2i)(64 + i)(65 + i))). The last term lowers the chord by half its largest error, so the relative error of w, with the fraction cut to 12 bits, stays below 3.5 x 10\ :sup:`-5`. Because w is about 2\ :sup:`22+n`/S and the products P\ :sub:`i` P\ :sub:`j`, P\ :sub:`i` r and r\ :sup:`2` are shifted by n + 1, the update operations use the fixed shift 21 for every S.
+Line i of the reciprocal table (i = 0 to 63) has start = round(2\ :sup:`21` / (64 + i)), end = round(2\ :sup:`21` / (65 + i)), slope = start - end and base = start - round(2\ :sup:`19` / ((129 + 2i)(64 + i)(65 + i))). The last term lowers the chord by half its largest error. The slope fits 9 bits and the base 15, and the relative error of w, with the fraction cut to 8 bits, stays below 1.4 x 10\ :sup:`-4`. Because w is about 2\ :sup:`15+n`/S and the products P\ :sub:`i` P\ :sub:`j`, P\ :sub:`i` r and r\ :sup:`2` are shifted by n + 1, the update operations use the fixed shift 14 for every S. The value w is a single window, so it enters the multiplier whole.
 
 Map crossing and clamp
 ----------------------
@@ -389,7 +391,19 @@ Lane control
      - high in step cycle 19 of every step while the lane runs
    * - ``map_req``, ``map_layer``, ``map_cell_y``, ``map_cell_z``
      - out
-     - high in step cycle 5 with the clamped lower corner
+     - high in step cycle 5 with the clamped lower corner. ``map_layer`` is the current layer, and 7 while the lane is idle or holds a finished track
+   * - ``hit_width``
+     - out
+     - width class of the current layer's hit, from the cycle after the step begins
+   * - ``cfg``
+     - in
+     - ``measure_z`` of every layer, ``start_var`` and the hypothesis constants
+   * - ``layer_cfg``
+     - in
+     - the eight constants of layer ``map_layer`` + 1 (modulo 8)
+   * - ``variance``
+     - in
+     - the variance of width class ``hit_width``, 0 for classes 30 and 31
    * - ``map_data``
      - in
      - the four map words, read in step cycle 8
@@ -407,10 +421,71 @@ Every output comes from a flop. The record moves into the working state at the e
 
 The datapath registers are clocked through ``kf_clock_gate``, enabled while the lane runs and in the cycle that loads a record, with ``scan_en`` on the gate's test enable.
 
+Size
+----
+
+Two lanes and the table must fit the partition's share of the outline, which leaves each lane about 0.17 mm\ :sup:`2` of synthesized standard cells, so the datapath is sized by area first. The multiply-add units take most of it. A 16 x 16 multiplier needs about half the cells of a 24 x 24 one, and the three window offsets keep 12 or more significant bits of any operand, so the 24-bit registers and addends keep the range of the covariance while only the products are narrowed. The reciprocal needs no more than 16 bits of w, because w enters the multiplier as one window. The table stores 16 bits for every multiplier constant and selects one layer's constants and one variance for each lane, so a lane receives 145 bits of layer constants, 16 of variance and 224 shared bits in place of the whole table. Each table word has its own clock gate, which opens only for a write to that word, so the words need no hold multiplexers.
+
+The figures below come from synthesis at the slow corner (1.08 V, 125 C) with the technology LEF, an estimate of the layout and 1 ns of input and output delay. The clock is 6.4 ns with 0.5 ns of setup uncertainty, 0.3 ns more than the constraints, so the slack against the constraints is the reported slack plus 0.3 ns. The table figures include the selection for two lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Cells
+     - Registers
+     - Area (um\ :sup:`2`)
+     - Slack (ns)
+   * - lane with 24 x 24 multipliers
+     - 43,931
+     - 3,059
+     - 559,738
+     - 0.36
+   * - lane with 16-bit operand windows
+     - 30,502
+     - 2,746
+     - 407,836
+     - 0.32
+   * - table with 24-bit fields
+     - 10,191
+     - 2,313
+     - 183,428
+     - 0.40
+   * - table with 16-bit fields, clock gates and lane selection
+     - 6,680
+     - 1,881
+     - 141,416
+     - 0.31
+
+In the new lane each multiply-add unit takes about 2,200 cells, of which the multiplier is about half and the 48-bit shifter that undoes the window offsets and applies the shift count is the next largest part. The reciprocal takes about 1,200 cells. The rest of the lane, about 13,500 cells, is the registers (the 24-bit state, covariance and intermediate results, the record slot and the copy of the running record, 390 bits, and the 128-bit result) and the selection of the three operands of each unit among 6 to 12 sources. That part sets what the lane can still lose.
+
 Precision
 ---------
 
-The fixed-point update loses precision when the propagated variance of the measured coordinate is much larger than the measurement variance, because C' - w P P then cancels. The error of w is below 3.5 x 10\ :sup:`-5` of its value, so at C'\ :sub:`mm` = 1000 V the updated variance of the measured coordinate is still within 4% of its exact value, while at 30,000 V (several layers in a row without a hit of that coordinate) it can leave the positive range and the following steps saturate. The position variance also reaches its 32 mm\ :sup:`2` limit after about 500 mm without a hit of that coordinate at a slope uncertainty of 0.01. In the workload case set, where at most one hit of each coordinate is missing in a row, no value saturates, while several tracks of the missing-layer set saturate and are flagged.
+The fixed-point update loses precision when the propagated variance of the measured coordinate is much larger than the measurement variance, because C' - w P P then cancels. The error of w is below 1.4 x 10\ :sup:`-4` of its value and an operand window keeps at least 12 significant bits, so at C'\ :sub:`mm` = 300 V the updated variance of the measured coordinate is within about 10% of its exact value, while at 10,000 V (the second layer of either coordinate with the loose starting covariance, or several layers in a row without a hit of that coordinate) it can be far off or leave the positive range. The gain errors that follow are of second order in the fitted parameters. The position variance also reaches its 32 mm\ :sup:`2` limit after about 500 mm without a hit of that coordinate at a slope uncertainty of 0.01. In the workload case set, where at most one hit of each coordinate is missing in a row, no value saturates, while several tracks of the missing-layer set saturate and are flagged.
+
+``python3 model/gen_cases.py --quality`` compares the fitted tracks with the generated truth. The figures below are for the 48 workload tracks with all eight hits, for the lane with 16-bit operands and for the 24 x 24 multipliers and 23-bit reciprocal that it replaced. The flag counts of every case set are the same for both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Datapath
+     - rms y (mm)
+     - rms z (mm)
+     - rms ty
+     - mean chi-square
+   * - 24 x 24 products, 23-bit w
+     - 0.0973
+     - 0.0267
+     - 0.00139
+     - 4.93
+   * - 16-bit operand windows, 16-bit w
+     - 0.0958
+     - 0.0268
+     - 0.00137
+     - 4.68
+
+The lower chi-square comes from rounding the operands of r r down.
 
 Reference model and test cases
 ------------------------------

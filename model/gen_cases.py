@@ -42,9 +42,9 @@ def build_config():
         a = 0.5 * FIELD_CURVATURE * dx * dx
         b = FIELD_CURVATURE * dx
         entry = config.layers[layer]
-        entry.dx = round(dx * (1 << 13))
-        entry.a = round(a * (1 << 16))
-        entry.b = round(b * (1 << 23))
+        entry.dx = round(dx * (1 << 8))
+        entry.a = round(a * (1 << 13))
+        entry.b = round(b * (1 << 19))
         entry.inv_y = round((1 << 19) / GRID_PITCH)
         entry.offset_y = round(-GRID_ORIGIN_Y / GRID_PITCH * 4096)
         entry.inv_a_y = round(a / GRID_PITCH * (1 << 15))
@@ -55,8 +55,8 @@ def build_config():
     position = round(START_SIGMA_POSITION ** 2 * (1 << 18))
     slope = round(START_SIGMA_SLOPE ** 2 * (1 << 32))
     config.start = [position, slope, position, slope, round(START_SIGMA_QOP ** 2 * (1 << 26))]
-    config.scatter = [round(SCATTER_CONSTANT * factor * (1 << 35)) for factor in SCATTER_FACTOR]
-    config.eloss = [round(factor * (1 << 20)) for factor in ELOSS_FACTOR]
+    config.scatter = [round(SCATTER_CONSTANT * factor * (1 << 27)) for factor in SCATTER_FACTOR]
+    config.eloss = [round(factor * (1 << 14)) for factor in ELOSS_FACTOR]
     config.check()
     return config
 

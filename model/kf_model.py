@@ -25,12 +25,24 @@ FLAG_HYPOTHESIS = 3
 GRID_Y = 16
 GRID_Z = 8
 FRACTION_BITS = 12
-UPDATE_SHIFT = 21
+UPDATE_SHIFT = 14
+
+# multiplier operands are 16 bits, taken from a 24-bit value at one of these offsets
+OPERAND_W = 16
+OPERAND_STEP = 4
+OPERAND_STEPS = 3
+
+# stored widths of the configuration table fields
+CONSTANT_W = 16
+OFFSET_W = 24
+VARIANCE_W = 16
+HYPOTHESIS_W = 16
 
 COVARIANCE = ["C00", "C01", "C02", "C03", "C04", "C11", "C12", "C13", "C14",
               "C22", "C23", "C24", "C33", "C34", "C44"]
 STATE = ["Y", "TY", "Z", "TZ", "Q"]
 LAYER_CONSTANTS = ["DX", "A", "B", "IY", "OY", "IAY", "IZ", "OZ"]
+LAYER_WIDTHS = [CONSTANT_W, CONSTANT_W, CONSTANT_W, CONSTANT_W, OFFSET_W, CONSTANT_W, CONSTANT_W, OFFSET_W]
 
 
 class ScheduleError(Exception):
@@ -47,6 +59,16 @@ def saturate(value, bits=WIDTH):
     return value, False
 
 
+def operand(value):
+    """Operand as the multiplier sees it: the 16-bit window at the lowest offset that holds it."""
+    for step in range(OPERAND_STEPS):
+        offset = OPERAND_STEP * step
+        window = value >> offset
+        if -(1 << (OPERAND_W - 1)) <= window < (1 << (OPERAND_W - 1)) or step == OPERAND_STEPS - 1:
+            return window << offset
+    return value
+
+
 def to_signed(value, bits):
     value &= (1 << bits) - 1
     if value >> (bits - 1):
@@ -58,40 +80,40 @@ def to_signed(value, bits):
 # P0..P4 stand for the propagated covariance column of the measured coordinate,
 # SV for the shift that the reciprocal's normalise stage derives from S
 SCHEDULE = [
-    (0, 0, "AY", "DX", "TY", "Y", 20, "H00"),
+    (0, 0, "AY", "DX", "TY", "Y", 15, "H00"),
     (0, 1, "BY", "IAY", "Q", "OY", 20, "H10"),
-    (0, 2, "Z'", "DX", "TZ", "Z", 20, "Z"),
-    (0, 3, "u", "DX", "C11", "2C01", 20, "H30"),
-    (0, 4, "v1", "A", "C44", "2C04", 20, "H40"),
-    (0, 5, "g", "DX", "C33", "2C23", 20, "H50"),
-    (1, 0, "e1", "A", "C14", "C01", 20, "H00"),
-    (1, 1, "e3", "A", "C24", "C02", 20, "H10"),
-    (1, 2, "e4", "A", "C34", "C03", 20, "H20"),
-    (1, 3, "D12", "B", "C24", "C12", 20, "H30"),
-    (1, 4, "e2", "A", "C44", "C04", 20, "H40"),
-    (1, 5, "C'13", "B", "C34", "C13", 20, "H50"),
-    (2, 0, "v", "DX2", "C14", "v1", 20, "H00"),
-    (2, 1, "Y'", "A", "Q", "AY", 20, "Y"),
+    (0, 2, "Z'", "DX", "TZ", "Z", 15, "Z"),
+    (0, 3, "u", "DX", "C11", "2C01", 15, "H30"),
+    (0, 4, "v1", "A", "C44", "2C04", 17, "H40"),
+    (0, 5, "g", "DX", "C33", "2C23", 15, "H50"),
+    (1, 0, "e1", "A", "C14", "C01", 17, "H00"),
+    (1, 1, "e3", "A", "C24", "C02", 17, "H10"),
+    (1, 2, "e4", "A", "C34", "C03", 17, "H20"),
+    (1, 3, "D12", "B", "C24", "C12", 16, "H30"),
+    (1, 4, "e2", "A", "C44", "C04", 17, "H40"),
+    (1, 5, "C'13", "B", "C34", "C13", 16, "H50"),
+    (2, 0, "v", "DX", "C14", "v1", 14, "H00"),
+    (2, 1, "Y'", "A", "Q", "AY", 17, "Y"),
     (2, 2, "CY", "IY", "AY", "BY", 20, "H20"),
-    (2, 3, "t", "DX", "u", "C00", 20, "H30"),
+    (2, 3, "t", "DX", "u", "C00", 15, "H30"),
     (2, 4, "CZ", "IZ", "Z'", "OZ", 20, "H40"),
-    (2, 5, "C'22", "DX", "g", "C22", 20, "C22"),
-    (3, 0, "C'04", "DX", "C14", "e2", 20, "C04"),
-    (3, 1, "D02", "DX", "C12", "e3", 20, "H10"),
-    (3, 2, "C'03", "DX", "C13", "e4", 20, "C03"),
-    (3, 3, "D01", "DX", "C11", "e1", 20, "H30"),
-    (3, 4, "C'12", "DX", "C'13", "D12", 20, "C12"),
-    (3, 5, "C'23", "DX", "C33", "C23", 20, "C23"),
-    (4, 0, "C'00", "A", "v", "t", 20, "C00"),
-    (4, 1, "T1", "KS", "Q", "0", 17, "H10"),
-    (4, 2, "C'24", "DX", "C34", "C24", 20, "C24"),
-    (4, 3, "C'14", "B", "C44", "C14", 20, "C14"),
-    (4, 4, "h", "B", "C44", "2C14", 20, "H40"),
-    (4, 5, "FE", "CE", "Q", "0", 20, "H51"),
-    (5, 0, "C'02", "DX", "C'03", "D02", 20, "C02"),
+    (2, 5, "C'22", "DX", "g", "C22", 15, "C22"),
+    (3, 0, "C'04", "DX", "C14", "e2", 15, "C04"),
+    (3, 1, "D02", "DX", "C12", "e3", 15, "H10"),
+    (3, 2, "C'03", "DX", "C13", "e4", 15, "C03"),
+    (3, 3, "D01", "DX", "C11", "e1", 15, "H30"),
+    (3, 4, "C'12", "DX", "C'13", "D12", 15, "C12"),
+    (3, 5, "C'23", "DX", "C33", "C23", 15, "C23"),
+    (4, 0, "C'00", "A", "v", "t", 17, "C00"),
+    (4, 1, "T1", "KS", "Q", "0", 9, "H10"),
+    (4, 2, "C'24", "DX", "C34", "C24", 15, "C24"),
+    (4, 3, "C'14", "B", "C44", "C14", 16, "C14"),
+    (4, 4, "h", "B", "C44", "2C14", 16, "H40"),
+    (4, 5, "FE", "CE", "Q", "0", 14, "H51"),
+    (5, 0, "C'02", "DX", "C'03", "D02", 15, "C02"),
     (5, 1, "W11", "FY", "FZ", "0", 12, "H11"),
-    (5, 3, "C'01", "B", "C'04", "D01", 20, "C01"),
-    (5, 5, "TY'", "B", "Q", "TY", 20, "TY"),
+    (5, 3, "C'01", "B", "C'04", "D01", 16, "C01"),
+    (5, 5, "TY'", "B", "Q", "TY", 16, "TY"),
     (6, 0, "PP33", "P3", "P3", "0", "SV", "H00"),
     (6, 1, "PP34", "P3", "P4", "0", "SV", "H12"),
     (6, 2, "PP44", "P4", "P4", "0", "SV", "H20"),
@@ -119,31 +141,31 @@ SCHEDULE = [
     (10, 0, "PR0", "P0", "R", "0", "SV", "H00"),
     (10, 1, "FS", "T1", "Q", "0", 17, "H10"),
     (10, 3, "PR1", "P1", "R", "0", "SV", "H30"),
-    (10, 4, "C'11", "B", "h", "C11", 20, "C11"),
+    (10, 4, "C'11", "B", "h", "C11", 16, "C11"),
     (10, 5, "PR2", "P2", "R", "0", "SV", "H52"),
-    (11, 0, "N33", "WN", "PP33", "C33", 21, "C33"),
-    (11, 1, "N34", "WN", "PP34", "C34", 21, "C34"),
-    (11, 2, "N44", "WN", "PP44", "C44", 21, "C44"),
-    (11, 3, "NTZ", "WP", "PR3", "TZ", 21, "TZ"),
-    (11, 4, "NQ", "WP", "PR4", "Q", 21, "Q"),
-    (11, 5, "NCHI", "WP", "RR", "CHI", 21, "CHI"),
-    (12, 0, "N00", "WN", "PP00", "C'00", 21, "C00"),
-    (12, 1, "N01", "WN", "PP01", "C'01", 21, "C01"),
-    (12, 2, "N02", "WN", "PP02", "C'02", 21, "C02"),
+    (11, 0, "N33", "WN", "PP33", "C33", 14, "C33"),
+    (11, 1, "N34", "WN", "PP34", "C34", 14, "C34"),
+    (11, 2, "N44", "WN", "PP44", "C44", 14, "C44"),
+    (11, 3, "NTZ", "WP", "PR3", "TZ", 14, "TZ"),
+    (11, 4, "NQ", "WP", "PR4", "Q", 14, "Q"),
+    (11, 5, "NCHI", "WP", "RR", "CHI", 14, "CHI"),
+    (12, 0, "N00", "WN", "PP00", "C'00", 14, "C00"),
+    (12, 1, "N01", "WN", "PP01", "C'01", 14, "C01"),
+    (12, 2, "N02", "WN", "PP02", "C'02", 14, "C02"),
     (12, 3, "SCAT", "FS", "XI", "0", 21, "H31"),
     (12, 4, "DQ", "FE", "EI", "0", 20, "H40"),
-    (12, 5, "N03", "WN", "PP03", "C'03", 21, "C03"),
-    (13, 0, "N04", "WN", "PP04", "C'04", 21, "C04"),
-    (13, 1, "N11", "WN", "PP11", "C'11", 21, "C11"),
-    (13, 2, "N12", "WN", "PP12", "C'12", 21, "C12"),
-    (13, 3, "N13", "WN", "PP13", "C'13", 21, "C13"),
-    (13, 4, "N14", "WN", "PP14", "C'14", 21, "C14"),
-    (13, 5, "N22", "WN", "PP22", "C'22", 21, "C22"),
-    (14, 0, "N23", "WN", "PP23", "C'23", 21, "C23"),
-    (14, 1, "N24", "WN", "PP24", "C'24", 21, "C24"),
-    (14, 3, "NY", "WP", "PR0", "Y'", 21, "Y"),
-    (14, 4, "NTY", "WP", "PR1", "TY'", 21, "TY"),
-    (14, 5, "NZ", "WP", "PR2", "Z'", 21, "Z"),
+    (12, 5, "N03", "WN", "PP03", "C'03", 14, "C03"),
+    (13, 0, "N04", "WN", "PP04", "C'04", 14, "C04"),
+    (13, 1, "N11", "WN", "PP11", "C'11", 14, "C11"),
+    (13, 2, "N12", "WN", "PP12", "C'12", 14, "C12"),
+    (13, 3, "N13", "WN", "PP13", "C'13", 14, "C13"),
+    (13, 4, "N14", "WN", "PP14", "C'14", 14, "C14"),
+    (13, 5, "N22", "WN", "PP22", "C'22", 14, "C22"),
+    (14, 0, "N23", "WN", "PP23", "C'23", 14, "C23"),
+    (14, 1, "N24", "WN", "PP24", "C'24", 14, "C24"),
+    (14, 3, "NY", "WP", "PR0", "Y'", 14, "Y"),
+    (14, 4, "NTY", "WP", "PR1", "TY'", 14, "TY"),
+    (14, 5, "NZ", "WP", "PR2", "Z'", 14, "Z"),
 ]
 
 # results of the crossing do not set the saturation flag, because the clamp covers them
@@ -183,17 +205,17 @@ MAP_CHAIN_LIMIT = 15
 
 
 def reciprocal_table():
-    """Line of 1/x on each of 64 intervals of [1, 2), as (base, slope) in units of 2^-22.
+    """Line of 1/x on each of 64 intervals of [1, 2), as (base, slope) in units of 2^-15.
 
     Each line is the chord lowered by half of its largest error, which is
-    2^27 / ((129 + 2i)(64 + i)(65 + i)) units in interval i.
+    2^20 / ((129 + 2i)(64 + i)(65 + i)) units in interval i.
     """
     table = []
     for index in range(64):
-        start = ((1 << 28) + (64 + index) // 2) // (64 + index)
-        end = ((1 << 28) + (65 + index) // 2) // (65 + index)
+        start = ((1 << 21) + (64 + index) // 2) // (64 + index)
+        end = ((1 << 21) + (65 + index) // 2) // (65 + index)
         spread = (129 + 2 * index) * (64 + index) * (65 + index)
-        half = ((1 << 27) + spread) // (2 * spread)
+        half = ((1 << 20) + spread) // (2 * spread)
         table.append((start - half, start - end))
     return table
 
@@ -255,7 +277,7 @@ def trace_tags(schedule, measure_z):
             location[value] = STAGE_REGISTER.get(value, value)
     for name in COVARIANCE + STATE + ["CHI"]:
         location[name] = name
-    constants = set(LAYER_CONSTANTS + ["DX2", "KS", "CE", "0"])
+    constants = set(LAYER_CONSTANTS + ["KS", "CE", "0"])
     doubled = {"2C01": "C01", "2C04": "C04", "2C14": "C14", "2C23": "C23"}
     pm = "C'22" if measure_z else "C'00"
 
@@ -322,32 +344,38 @@ class LaneConfig:
         """(offset, data) for every stored word of region 01."""
         words = []
         mask24 = (1 << WIDTH) - 1
+        hypothesis_mask = (1 << HYPOTHESIS_W) - 1
         for layer, entry in enumerate(self.layers):
             base = 16 * layer
             fields = [entry.dx, entry.a, entry.b, entry.inv_y, entry.offset_y,
                       entry.inv_a_y, entry.inv_z, entry.offset_z]
             for index, value in enumerate(fields):
-                words.append((base + index, value & mask24))
+                words.append((base + index, value & ((1 << LAYER_WIDTHS[index]) - 1)))
             words.append((base + 8, 1 if entry.measure_z else 0))
         for width, value in enumerate(self.variance):
-            words.append((0x080 + width, value & 0xFFFF))
+            words.append((0x080 + width, value & ((1 << VARIANCE_W) - 1)))
         for index, value in enumerate(self.start):
             words.append((0x0A0 + index, value & mask24))
         for hypothesis in range(3):
-            words.append((0x0B0 + 2 * hypothesis, self.scatter[hypothesis] & mask24))
-            words.append((0x0B1 + 2 * hypothesis, self.eloss[hypothesis] & mask24))
+            words.append((0x0B0 + 2 * hypothesis, self.scatter[hypothesis] & hypothesis_mask))
+            words.append((0x0B1 + 2 * hypothesis, self.eloss[hypothesis] & hypothesis_mask))
         return words
 
     def check(self):
         for entry in self.layers:
-            if not 0 <= entry.dx < (1 << (WIDTH - 2)):
-                raise ValueError("dx must lie in 0 .. 2^22 - 1 so that 2 dx fits")
-            for value in (entry.a, entry.b, entry.inv_y, entry.offset_y, entry.inv_a_y, entry.inv_z, entry.offset_z):
-                if not VALUE_MIN <= value <= VALUE_MAX:
+            if not 0 <= entry.dx < (1 << (CONSTANT_W - 1)):
+                raise ValueError("dx must lie in 0 .. 2^15 - 1")
+            fields = [entry.dx, entry.a, entry.b, entry.inv_y, entry.offset_y,
+                      entry.inv_a_y, entry.inv_z, entry.offset_z]
+            for value, bits in zip(fields, LAYER_WIDTHS):
+                if not -(1 << (bits - 1)) <= value < (1 << (bits - 1)):
                     raise ValueError("layer constant out of range")
         for value in self.variance:
-            if not 0 <= value < (1 << 16):
+            if not 0 <= value < (1 << VARIANCE_W):
                 raise ValueError("variance out of range")
+        for value in self.scatter + self.eloss:
+            if not -(1 << (HYPOTHESIS_W - 1)) <= value < (1 << (HYPOTHESIS_W - 1)):
+                raise ValueError("hypothesis constant out of range")
 
 
 def read_table(words, offset):
@@ -355,14 +383,14 @@ def read_table(words, offset):
     stored = {}
     for layer in range(LAYERS):
         for index in range(8):
-            stored[16 * layer + index] = (1 << WIDTH) - 1
+            stored[16 * layer + index] = (1 << LAYER_WIDTHS[index]) - 1
         stored[16 * layer + 8] = 1
     for width in range(WIDTH_CLASSES):
-        stored[0x080 + width] = 0xFFFF
+        stored[0x080 + width] = (1 << VARIANCE_W) - 1
     for index in range(5):
         stored[0x0A0 + index] = (1 << WIDTH) - 1
     for index in range(6):
-        stored[0x0B0 + index] = (1 << WIDTH) - 1
+        stored[0x0B0 + index] = (1 << HYPOTHESIS_W) - 1
     value = 0
     for address, data in words:
         if address == offset:
@@ -412,9 +440,9 @@ def reciprocal(s_value, update):
     msb = s_value.bit_length() - 1
     normal = s_value << (22 - msb)
     index = (normal >> 16) & 63
-    fraction = (normal >> 4) & 0xFFF
+    fraction = (normal >> 8) & 0xFF
     base, slope = RECIPROCAL_TABLE[index]
-    weight = base - ((slope * fraction) >> 12)
+    weight = base - ((slope * fraction) >> 8)
     if not update:
         weight = 0
     return weight, -weight, msb + 1, False
@@ -473,10 +501,10 @@ class Lane:
         variance = cfg.variance[record.widths[layer]] if record.widths[layer] < WIDTH_CLASSES else 0
         regs = self.registers
         constants = {
-            "DX": entry.dx, "DX2": 2 * entry.dx, "A": entry.a, "B": entry.b,
+            "DX": entry.dx, "A": entry.a, "B": entry.b,
             "IY": entry.inv_y, "OY": entry.offset_y, "IAY": entry.inv_a_y,
             "IZ": entry.inv_z, "OZ": entry.offset_z,
-            "KS": to_signed(cfg.scatter[hypothesis], WIDTH), "CE": to_signed(cfg.eloss[hypothesis], WIDTH),
+            "KS": to_signed(cfg.scatter[hypothesis], HYPOTHESIS_W), "CE": to_signed(cfg.eloss[hypothesis], HYPOTHESIS_W),
             "0": 0,
         }
         location = {row[2]: row[7] for row in SCHEDULE}
@@ -518,7 +546,7 @@ class Lane:
                 if row[0] != cycle:
                     continue
                 _, unit, value, a, b, c, shift, register = row
-                in_flight[unit] = (value, fetch(a) * fetch(b), fetch(c), shift, register)
+                in_flight[unit] = (value, operand(fetch(a)) * operand(fetch(b)), fetch(c), shift, register)
             # fixed stages
             if cycle == 4:
                 cell_y, fraction_y, clamp_y = address_stage(regs[location["CY"]], GRID_Y)

@@ -14,6 +14,9 @@ module kf_lane (
   output logic [2:0] map_cell_z,
   input  kf_pkg::map_word_t [3:0] map_data,
   input  kf_pkg::lane_cfg_t cfg,
+  input  kf_pkg::layer_cfg_t layer_cfg,
+  input  logic [kf_pkg::VARIANCE_W-1:0] variance,
+  output logic [4:0] hit_width,
   input  logic res_free,
   output logic res_valid,
   output kf_pkg::track_t res_data,
@@ -23,12 +26,22 @@ module kf_lane (
   localparam int W = kf_pkg::LANE_W;
   localparam int UNITS = 6;
 
+  localparam int C = kf_pkg::CONSTANT_W;
+
+  // product shifts, from the formats of the operands and the result
   localparam logic [4:0] SHIFT_VARIABLE = 5'd0;
+  localparam logic [4:0] SHIFT_SCATTER = 5'd9;
   localparam logic [4:0] SHIFT_FRACTION = 5'd12;
+  localparam logic [4:0] SHIFT_DX_DOUBLE = 5'd14;
+  localparam logic [4:0] SHIFT_ELOSS_FACTOR = 5'd14;
+  localparam logic [4:0] SHIFT_UPDATE = 5'd14;
+  localparam logic [4:0] SHIFT_DX = 5'd15;
+  localparam logic [4:0] SHIFT_B = 5'd16;
+  localparam logic [4:0] SHIFT_A = 5'd17;
   localparam logic [4:0] SHIFT_FACTOR = 5'd17;
-  localparam logic [4:0] SHIFT_PROPAGATE = 5'd20;
+  localparam logic [4:0] SHIFT_GRID = 5'd20;
   localparam logic [4:0] SHIFT_ELOSS = 5'd20;
-  localparam logic [4:0] SHIFT_UPDATE = 5'd21;
+  localparam logic [4:0] SHIFT_SCATTER_TERM = 5'd21;
 
   localparam logic [1:0] FLAG_NEVER = 2'd0;
   localparam logic [1:0] FLAG_ALWAYS = 2'd1;
@@ -106,7 +119,7 @@ module kf_lane (
       alive <= 1'b0;
       cycle <= 5'd0;
       phase <= '0;
-      layer <= 3'd0;
+      layer <= 3'd7;
       held_valid <= 1'b0;
       credit <= 1'b0;
       start_req <= 1'b0;
@@ -121,7 +134,7 @@ module kf_lane (
       phase <= (running_next && (cycle_next < 5'd15)) ? 15'd1 << cycle_next : '0;
       if (load) begin
         layer <= 3'd0;
-      end else if (step_end) begin
+      end else if (step_end && !track_end) begin
         layer <= layer + 3'd1;
       end
       held_valid <= held_valid_next;
@@ -133,6 +146,8 @@ module kf_lane (
     end
   end
 
+  // the table presents the constants of the layer after map_layer, so an idle lane rests at
+  // layer 7 to be given those of layer 0
   assign map_layer = layer;
 
   always_ff @(posedge clk) begin
@@ -180,35 +195,32 @@ module kf_lane (
   assign next_mask = load ? held_record.layer_mask[0] : track_mask[next_layer];
   assign next_hypothesis = load ? held_record.hypothesis : track_hypothesis;
 
-  logic signed [W-1:0] step_dx;
-  logic signed [W-1:0] step_a;
-  logic signed [W-1:0] step_b;
-  logic signed [W-1:0] step_inv_y;
+  logic signed [C-1:0] step_dx;
+  logic signed [C-1:0] step_a;
+  logic signed [C-1:0] step_b;
+  logic signed [C-1:0] step_inv_y;
   logic signed [W-1:0] step_offset_y;
-  logic signed [W-1:0] step_inv_a_y;
-  logic signed [W-1:0] step_inv_z;
+  logic signed [C-1:0] step_inv_a_y;
+  logic signed [C-1:0] step_inv_z;
   logic signed [W-1:0] step_offset_z;
-  logic signed [W-1:0] step_scatter;
-  logic signed [W-1:0] step_eloss;
-  logic [15:0] step_variance;
+  logic signed [C-1:0] step_scatter;
+  logic signed [C-1:0] step_eloss;
+  logic [kf_pkg::VARIANCE_W-1:0] step_variance;
   logic signed [15:0] step_hit;
   logic step_measure_z;
   logic step_update;
-  logic signed [W-1:0] step_dx_double;
-
-  assign step_dx_double = step_dx <<< 1;
 
   always_ff @(posedge datapath_clk) begin
     if (step_begin) begin
-      step_dx <= cfg.layer[next_layer].dx;
-      step_a <= cfg.layer[next_layer].a;
-      step_b <= cfg.layer[next_layer].b;
-      step_inv_y <= cfg.layer[next_layer].inv_y;
-      step_offset_y <= cfg.layer[next_layer].offset_y;
-      step_inv_a_y <= cfg.layer[next_layer].inv_a_y;
-      step_inv_z <= cfg.layer[next_layer].inv_z;
-      step_offset_z <= cfg.layer[next_layer].offset_z;
-      step_measure_z <= cfg.layer[next_layer].measure_z;
+      step_dx <= layer_cfg.dx;
+      step_a <= layer_cfg.a;
+      step_b <= layer_cfg.b;
+      step_inv_y <= layer_cfg.inv_y;
+      step_offset_y <= layer_cfg.offset_y;
+      step_inv_a_y <= layer_cfg.inv_a_y;
+      step_inv_z <= layer_cfg.inv_z;
+      step_offset_z <= layer_cfg.offset_z;
+      step_measure_z <= cfg.measure_z[next_layer];
       case (next_hypothesis)
         kf_pkg::HYP_ELECTRON: begin
           step_scatter <= cfg.scatter[0];
@@ -225,7 +237,14 @@ module kf_lane (
       endcase
       step_hit <= next_hit.coord;
       step_update <= next_mask && (next_hit.width < 5'(kf_pkg::WIDTH_CLASSES));
-      step_variance <= (next_hit.width < 5'(kf_pkg::WIDTH_CLASSES)) ? cfg.variance[next_hit.width] : 16'd0;
+      hit_width <= next_hit.width;
+    end
+  end
+
+  // the table answers the hit width with its variance, which is first needed in step cycle 6
+  always_ff @(posedge datapath_clk) begin
+    if (running && (cycle == 5'd1)) begin
+      step_variance <= variance;
     end
   end
 
@@ -238,7 +257,7 @@ module kf_lane (
     first_z = 16'sd0;
     for (int index = kf_pkg::LAYERS - 1; index >= 0; index--) begin
       if (held_record.layer_mask[index] && (held_record.hit[index].width < 5'(kf_pkg::WIDTH_CLASSES))) begin
-        if (cfg.layer[index].measure_z) begin
+        if (cfg.measure_z[index]) begin
           first_z = held_record.hit[index].coord;
         end else begin
           first_y = held_record.hit[index].coord;
@@ -308,20 +327,20 @@ module kf_lane (
   logic signed [W-1:0] h55;
 
   // fixed-stage registers
-  logic signed [W-1:0] fraction_y;
-  logic signed [W-1:0] fraction_z;
-  logic signed [W-1:0] weight_10;
+  logic [12:0] fraction_y;
+  logic [12:0] fraction_z;
+  logic [12:0] weight_10;
   logic signed [W-1:0] residual;
-  logic signed [W-1:0] radiation_00;
-  logic signed [W-1:0] radiation_10;
-  logic signed [W-1:0] radiation_01;
-  logic signed [W-1:0] radiation_11;
-  logic signed [W-1:0] eloss_00;
-  logic signed [W-1:0] eloss_10;
-  logic signed [W-1:0] eloss_01;
-  logic signed [W-1:0] eloss_11;
-  logic signed [W-1:0] radiation;
-  logic signed [W-1:0] eloss;
+  logic [15:0] radiation_00;
+  logic signed [17:0] radiation_10;
+  logic signed [17:0] radiation_01;
+  logic signed [17:0] radiation_11;
+  logic [15:0] eloss_00;
+  logic signed [17:0] eloss_10;
+  logic signed [17:0] eloss_01;
+  logic signed [17:0] eloss_11;
+  logic signed [17:0] radiation;
+  logic signed [17:0] eloss;
 
   // propagated covariance column of the measured coordinate
   logic signed [W-1:0] column [5];
@@ -360,54 +379,54 @@ module kf_lane (
 
   always_comb begin
     for (int unit = 0; unit < UNITS; unit++) begin
-      issue[unit] = operation('0, '0, '0, SHIFT_PROPAGATE, FLAG_NEVER);
+      issue[unit] = operation('0, '0, '0, SHIFT_GRID, FLAG_NEVER);
     end
     unique case (1'b1)
       phase[0]: begin
-        issue[0] = operation(step_dx, ty, 25'(y), SHIFT_PROPAGATE, FLAG_ALWAYS);
-        issue[1] = operation(step_inv_a_y, q, 25'(step_offset_y), SHIFT_PROPAGATE, FLAG_NEVER);
-        issue[2] = operation(step_dx, tz, 25'(z), SHIFT_PROPAGATE, FLAG_ALWAYS);
-        issue[3] = operation(step_dx, c11, {c01, 1'b0}, SHIFT_PROPAGATE, FLAG_ALWAYS);
-        issue[4] = operation(step_a, c44, {c04, 1'b0}, SHIFT_PROPAGATE, FLAG_ALWAYS);
-        issue[5] = operation(step_dx, c33, {c23, 1'b0}, SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[0] = operation(step_dx, ty, 25'(y), SHIFT_DX, FLAG_ALWAYS);
+        issue[1] = operation(step_inv_a_y, q, 25'(step_offset_y), SHIFT_GRID, FLAG_NEVER);
+        issue[2] = operation(step_dx, tz, 25'(z), SHIFT_DX, FLAG_ALWAYS);
+        issue[3] = operation(step_dx, c11, {c01, 1'b0}, SHIFT_DX, FLAG_ALWAYS);
+        issue[4] = operation(step_a, c44, {c04, 1'b0}, SHIFT_A, FLAG_ALWAYS);
+        issue[5] = operation(step_dx, c33, {c23, 1'b0}, SHIFT_DX, FLAG_ALWAYS);
       end
       phase[1]: begin
-        issue[0] = operation(step_a, c14, 25'(c01), SHIFT_PROPAGATE, FLAG_ALWAYS);
-        issue[1] = operation(step_a, c24, 25'(c02), SHIFT_PROPAGATE, FLAG_ALWAYS);
-        issue[2] = operation(step_a, c34, 25'(c03), SHIFT_PROPAGATE, FLAG_ALWAYS);
-        issue[3] = operation(step_b, c24, 25'(c12), SHIFT_PROPAGATE, FLAG_ALWAYS);
-        issue[4] = operation(step_a, c44, 25'(c04), SHIFT_PROPAGATE, FLAG_ALWAYS);
-        issue[5] = operation(step_b, c34, 25'(c13), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[0] = operation(step_a, c14, 25'(c01), SHIFT_A, FLAG_ALWAYS);
+        issue[1] = operation(step_a, c24, 25'(c02), SHIFT_A, FLAG_ALWAYS);
+        issue[2] = operation(step_a, c34, 25'(c03), SHIFT_A, FLAG_ALWAYS);
+        issue[3] = operation(step_b, c24, 25'(c12), SHIFT_B, FLAG_ALWAYS);
+        issue[4] = operation(step_a, c44, 25'(c04), SHIFT_A, FLAG_ALWAYS);
+        issue[5] = operation(step_b, c34, 25'(c13), SHIFT_B, FLAG_ALWAYS);
       end
       phase[2]: begin
-        issue[0] = operation(step_dx_double, c14, 25'(h40), SHIFT_PROPAGATE, FLAG_ALWAYS);
-        issue[1] = operation(step_a, q, 25'(h00), SHIFT_PROPAGATE, FLAG_ALWAYS);
-        issue[2] = operation(step_inv_y, h00, 25'(h10), SHIFT_PROPAGATE, FLAG_NEVER);
-        issue[3] = operation(step_dx, h30, 25'(c00), SHIFT_PROPAGATE, FLAG_ALWAYS);
-        issue[4] = operation(step_inv_z, z, 25'(step_offset_z), SHIFT_PROPAGATE, FLAG_NEVER);
-        issue[5] = operation(step_dx, h50, 25'(c22), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[0] = operation(step_dx, c14, 25'(h40), SHIFT_DX_DOUBLE, FLAG_ALWAYS);
+        issue[1] = operation(step_a, q, 25'(h00), SHIFT_A, FLAG_ALWAYS);
+        issue[2] = operation(step_inv_y, h00, 25'(h10), SHIFT_GRID, FLAG_NEVER);
+        issue[3] = operation(step_dx, h30, 25'(c00), SHIFT_DX, FLAG_ALWAYS);
+        issue[4] = operation(step_inv_z, z, 25'(step_offset_z), SHIFT_GRID, FLAG_NEVER);
+        issue[5] = operation(step_dx, h50, 25'(c22), SHIFT_DX, FLAG_ALWAYS);
       end
       phase[3]: begin
-        issue[0] = operation(step_dx, c14, 25'(h40), SHIFT_PROPAGATE, FLAG_ALWAYS);
-        issue[1] = operation(step_dx, c12, 25'(h10), SHIFT_PROPAGATE, FLAG_ALWAYS);
-        issue[2] = operation(step_dx, c13, 25'(h20), SHIFT_PROPAGATE, FLAG_ALWAYS);
-        issue[3] = operation(step_dx, c11, 25'(h00), SHIFT_PROPAGATE, FLAG_ALWAYS);
-        issue[4] = operation(step_dx, h50, 25'(h30), SHIFT_PROPAGATE, FLAG_ALWAYS);
-        issue[5] = operation(step_dx, c33, 25'(c23), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[0] = operation(step_dx, c14, 25'(h40), SHIFT_DX, FLAG_ALWAYS);
+        issue[1] = operation(step_dx, c12, 25'(h10), SHIFT_DX, FLAG_ALWAYS);
+        issue[2] = operation(step_dx, c13, 25'(h20), SHIFT_DX, FLAG_ALWAYS);
+        issue[3] = operation(step_dx, c11, 25'(h00), SHIFT_DX, FLAG_ALWAYS);
+        issue[4] = operation(step_dx, h50, 25'(h30), SHIFT_DX, FLAG_ALWAYS);
+        issue[5] = operation(step_dx, c33, 25'(c23), SHIFT_DX, FLAG_ALWAYS);
       end
       phase[4]: begin
-        issue[0] = operation(step_a, h00, 25'(h30), SHIFT_PROPAGATE, FLAG_ALWAYS);
-        issue[1] = operation(step_scatter, q, '0, SHIFT_FACTOR, FLAG_ALWAYS);
-        issue[2] = operation(step_dx, c34, 25'(c24), SHIFT_PROPAGATE, FLAG_ALWAYS);
-        issue[3] = operation(step_b, c44, 25'(c14), SHIFT_PROPAGATE, FLAG_ALWAYS);
-        issue[4] = operation(step_b, c44, {c14, 1'b0}, SHIFT_PROPAGATE, FLAG_ALWAYS);
-        issue[5] = operation(step_eloss, q, '0, SHIFT_ELOSS, FLAG_ALWAYS);
+        issue[0] = operation(step_a, h00, 25'(h30), SHIFT_A, FLAG_ALWAYS);
+        issue[1] = operation(step_scatter, q, '0, SHIFT_SCATTER, FLAG_ALWAYS);
+        issue[2] = operation(step_dx, c34, 25'(c24), SHIFT_DX, FLAG_ALWAYS);
+        issue[3] = operation(step_b, c44, 25'(c14), SHIFT_B, FLAG_ALWAYS);
+        issue[4] = operation(step_b, c44, {c14, 1'b0}, SHIFT_B, FLAG_ALWAYS);
+        issue[5] = operation(step_eloss, q, '0, SHIFT_ELOSS_FACTOR, FLAG_ALWAYS);
       end
       phase[5]: begin
-        issue[0] = operation(step_dx, c03, 25'(h10), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[0] = operation(step_dx, c03, 25'(h10), SHIFT_DX, FLAG_ALWAYS);
         issue[1] = operation(fraction_y, fraction_z, '0, SHIFT_FRACTION, FLAG_ALWAYS);
-        issue[3] = operation(step_b, c04, 25'(h30), SHIFT_PROPAGATE, FLAG_ALWAYS);
-        issue[5] = operation(step_b, q, 25'(ty), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[3] = operation(step_b, c04, 25'(h30), SHIFT_B, FLAG_ALWAYS);
+        issue[5] = operation(step_b, q, 25'(ty), SHIFT_B, FLAG_ALWAYS);
       end
       phase[6]: begin
         issue[0] = operation(column[3], column[3], '0, SHIFT_VARIABLE, FLAG_UPDATE);
@@ -445,7 +464,7 @@ module kf_lane (
         issue[0] = operation(column[0], residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
         issue[1] = operation(h10, q, '0, SHIFT_FACTOR, FLAG_ALWAYS);
         issue[3] = operation(column[1], residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
-        issue[4] = operation(step_b, h40, 25'(c11), SHIFT_PROPAGATE, FLAG_ALWAYS);
+        issue[4] = operation(step_b, h40, 25'(c11), SHIFT_B, FLAG_ALWAYS);
         issue[5] = operation(column[2], residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
       end
       phase[11]: begin
@@ -460,7 +479,7 @@ module kf_lane (
         issue[0] = operation(negative_inverse, h01, 25'(c00), SHIFT_UPDATE, FLAG_ALWAYS);
         issue[1] = operation(negative_inverse, h13, 25'(c01), SHIFT_UPDATE, FLAG_ALWAYS);
         issue[2] = operation(negative_inverse, h21, 25'(c02), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[3] = operation(h10, radiation, '0, SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[3] = operation(h10, radiation, '0, SHIFT_SCATTER_TERM, FLAG_ALWAYS);
         issue[4] = operation(h51, eloss, '0, SHIFT_ELOSS, FLAG_ALWAYS);
         issue[5] = operation(negative_inverse, h02, 25'(c03), SHIFT_UPDATE, FLAG_ALWAYS);
       end
@@ -757,29 +776,29 @@ module kf_lane (
 
         // fixed stages
         if (cycle == 5'd4) begin
-          fraction_y <= W'(weight_y);
-          fraction_z <= W'(weight_z);
+          fraction_y <= weight_y;
+          fraction_z <= weight_z;
           residual <= residual_next;
           if (clamp_y || clamp_z) begin
             flags[kf_pkg::FLAG_CLAMPED] <= 1'b1;
           end
         end
         if (cycle == 5'd7) begin
-          weight_10 <= fraction_y - h11;
+          weight_10 <= fraction_y - h11[12:0];
         end
         if (cycle == 5'd8) begin
-          radiation_00 <= W'(map_data[0].radiation);
-          radiation_10 <= W'(radiation_difference[0]);
-          radiation_01 <= W'(radiation_difference[1]);
-          radiation_11 <= W'(radiation_difference[2]);
-          eloss_00 <= W'(map_data[0].eloss);
-          eloss_10 <= W'(eloss_difference[0]);
-          eloss_01 <= W'(eloss_difference[1]);
-          eloss_11 <= W'(eloss_difference[2]);
+          radiation_00 <= map_data[0].radiation;
+          radiation_10 <= radiation_difference[0];
+          radiation_01 <= radiation_difference[1];
+          radiation_11 <= radiation_difference[2];
+          eloss_00 <= map_data[0].eloss;
+          eloss_10 <= eloss_difference[0];
+          eloss_01 <= eloss_difference[1];
+          eloss_11 <= eloss_difference[2];
         end
         if (cycle == 5'd11) begin
-          radiation <= radiation_sum[W+1] ? '0 : radiation_sum[W-1:0];
-          eloss <= eloss_sum[W+1] ? '0 : eloss_sum[W-1:0];
+          radiation <= radiation_sum[W+1] ? '0 : radiation_sum[17:0];
+          eloss <= eloss_sum[W+1] ? '0 : eloss_sum[17:0];
         end
         if (cycle == 5'd16) begin
           c11 <= c11_material;

@@ -1,16 +1,24 @@
-module kf_layer_table (
+module kf_layer_table #(
+  parameter int LANES = kf_pkg::LANES
+) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic cfg_valid,
   input  logic cfg_write,
   input  logic [9:0] cfg_offset,
   input  logic [31:0] cfg_wdata,
   output logic cfg_ack,
   output logic [31:0] cfg_rdata,
+  input  logic [LANES-1:0][2:0] lane_layer,
+  input  logic [LANES-1:0][4:0] lane_width,
+  output kf_pkg::layer_cfg_t [LANES-1:0] lane_layer_cfg,
+  output logic [LANES-1:0][kf_pkg::VARIANCE_W-1:0] lane_variance,
   output kf_pkg::lane_cfg_t cfg
 );
 
   localparam int W = kf_pkg::LANE_W;
+  localparam int C = kf_pkg::CONSTANT_W;
 
   // address decode
   logic layer_word;
@@ -35,43 +43,161 @@ module kf_layer_table (
   assign hypothesis_index = cfg_offset[2:1];
   assign eloss_field = cfg_offset[0];
 
-  // stored words
+  // stored words, each on a clock gate of its own that opens for its write
+  kf_pkg::layer_cfg_t [kf_pkg::LAYERS-1:0] layer;
+  logic [kf_pkg::VARIANCE_W-1:0] variance [32];
+  logic [W-1:0] start_var [8];
+  logic [C-1:0] scatter [4];
+  logic [C-1:0] eloss [4];
+  logic [kf_pkg::LAYERS-1:0] measure_z;
   logic write;
 
   assign write = cfg_valid && cfg_write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg <= '0;
-    end else if (write) begin
-      if (layer_word) begin
-        case (layer_field)
-          4'd0: cfg.layer[layer_index].dx <= cfg_wdata[W-1:0];
-          4'd1: cfg.layer[layer_index].a <= cfg_wdata[W-1:0];
-          4'd2: cfg.layer[layer_index].b <= cfg_wdata[W-1:0];
-          4'd3: cfg.layer[layer_index].inv_y <= cfg_wdata[W-1:0];
-          4'd4: cfg.layer[layer_index].offset_y <= cfg_wdata[W-1:0];
-          4'd5: cfg.layer[layer_index].inv_a_y <= cfg_wdata[W-1:0];
-          4'd6: cfg.layer[layer_index].inv_z <= cfg_wdata[W-1:0];
-          4'd7: cfg.layer[layer_index].offset_z <= cfg_wdata[W-1:0];
-          4'd8: cfg.layer[layer_index].measure_z <= cfg_wdata[0];
-          default: ;
-        endcase
-      end
-      if (variance_word) begin
-        cfg.variance[variance_index] <= cfg_wdata[15:0];
-      end
-      if (start_word) begin
-        cfg.start_var[start_index] <= cfg_wdata[W-1:0];
-      end
-      if (hypothesis_word) begin
-        if (eloss_field) begin
-          cfg.eloss[hypothesis_index] <= cfg_wdata[W-1:0];
+  for (genvar index = 0; index < kf_pkg::LAYERS; index++) begin : g_layer
+    logic [7:0][W-1:0] field_value;
+
+    for (genvar field = 0; field < 8; field++) begin : g_field
+      localparam int FIELD_W = ((field == 4) || (field == 7)) ? W : C;
+      logic field_clk;
+
+      kf_clock_gate u_gate (
+        .clk(clk),
+        .enable(write && layer_word && (layer_index == 3'(index)) && (layer_field == 4'(field))),
+        .test_enable(scan_en),
+        .gated_clk(field_clk)
+      );
+
+      always_ff @(posedge field_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          field_value[field][FIELD_W-1:0] <= '0;
         end else begin
-          cfg.scatter[hypothesis_index] <= cfg_wdata[W-1:0];
+          field_value[field][FIELD_W-1:0] <= cfg_wdata[FIELD_W-1:0];
         end
       end
+
+      if (FIELD_W < W) begin : g_unused
+        assign field_value[field][W-1:FIELD_W] = '0;
+      end
     end
+
+    assign layer[index].dx = field_value[0][C-1:0];
+    assign layer[index].a = field_value[1][C-1:0];
+    assign layer[index].b = field_value[2][C-1:0];
+    assign layer[index].inv_y = field_value[3][C-1:0];
+    assign layer[index].offset_y = field_value[4];
+    assign layer[index].inv_a_y = field_value[5][C-1:0];
+    assign layer[index].inv_z = field_value[6][C-1:0];
+    assign layer[index].offset_z = field_value[7];
+  end
+
+  for (genvar width = 0; width < kf_pkg::WIDTH_CLASSES; width++) begin : g_variance
+    logic variance_clk;
+
+    kf_clock_gate u_gate (
+      .clk(clk),
+      .enable(write && variance_word && (variance_index == 5'(width))),
+      .test_enable(scan_en),
+      .gated_clk(variance_clk)
+    );
+
+    always_ff @(posedge variance_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        variance[width] <= '0;
+      end else begin
+        variance[width] <= cfg_wdata[kf_pkg::VARIANCE_W-1:0];
+      end
+    end
+  end
+
+  for (genvar index = 0; index < 5; index++) begin : g_start
+    logic start_clk;
+
+    kf_clock_gate u_gate (
+      .clk(clk),
+      .enable(write && start_word && (start_index == 3'(index))),
+      .test_enable(scan_en),
+      .gated_clk(start_clk)
+    );
+
+    always_ff @(posedge start_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        start_var[index] <= '0;
+      end else begin
+        start_var[index] <= cfg_wdata[W-1:0];
+      end
+    end
+  end
+
+  for (genvar hypothesis = 0; hypothesis < kf_pkg::HYPOTHESES; hypothesis++) begin : g_hypothesis
+    logic scatter_clk;
+    logic eloss_clk;
+
+    kf_clock_gate u_scatter_gate (
+      .clk(clk),
+      .enable(write && hypothesis_word && (hypothesis_index == 2'(hypothesis)) && !eloss_field),
+      .test_enable(scan_en),
+      .gated_clk(scatter_clk)
+    );
+
+    kf_clock_gate u_eloss_gate (
+      .clk(clk),
+      .enable(write && hypothesis_word && (hypothesis_index == 2'(hypothesis)) && eloss_field),
+      .test_enable(scan_en),
+      .gated_clk(eloss_clk)
+    );
+
+    always_ff @(posedge scatter_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        scatter[hypothesis] <= '0;
+      end else begin
+        scatter[hypothesis] <= cfg_wdata[C-1:0];
+      end
+    end
+
+    always_ff @(posedge eloss_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        eloss[hypothesis] <= '0;
+      end else begin
+        eloss[hypothesis] <= cfg_wdata[C-1:0];
+      end
+    end
+  end
+
+  // one bit a layer, written with an enable
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      measure_z <= '0;
+    end else if (write && layer_word && (layer_field == 4'd8)) begin
+      measure_z[layer_index] <= cfg_wdata[0];
+    end
+  end
+
+  // width classes 30 and 31, the start words past 4 and the fourth hypothesis read 0
+  assign variance[30] = '0;
+  assign variance[31] = '0;
+  assign start_var[5] = '0;
+  assign start_var[6] = '0;
+  assign start_var[7] = '0;
+  assign scatter[3] = '0;
+  assign eloss[3] = '0;
+
+  assign cfg.measure_z = measure_z;
+
+  for (genvar index = 0; index < 5; index++) begin : g_start_out
+    assign cfg.start_var[index] = start_var[index];
+  end
+
+  for (genvar hypothesis = 0; hypothesis < kf_pkg::HYPOTHESES; hypothesis++) begin : g_hypothesis_out
+    assign cfg.scatter[hypothesis] = scatter[hypothesis];
+    assign cfg.eloss[hypothesis] = eloss[hypothesis];
+  end
+
+  // each lane gets the constants of the layer after its current one, and the variance of its
+  // current hit
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    assign lane_layer_cfg[lane] = layer[lane_layer[lane] + 3'd1];
+    assign lane_variance[lane] = variance[lane_width[lane]];
   end
 
   // read data, 0 outside the stored bits
@@ -81,26 +207,26 @@ module kf_layer_table (
     read_value = 32'd0;
     if (layer_word) begin
       case (layer_field)
-        4'd0: read_value = 32'(unsigned'(cfg.layer[layer_index].dx));
-        4'd1: read_value = 32'(unsigned'(cfg.layer[layer_index].a));
-        4'd2: read_value = 32'(unsigned'(cfg.layer[layer_index].b));
-        4'd3: read_value = 32'(unsigned'(cfg.layer[layer_index].inv_y));
-        4'd4: read_value = 32'(unsigned'(cfg.layer[layer_index].offset_y));
-        4'd5: read_value = 32'(unsigned'(cfg.layer[layer_index].inv_a_y));
-        4'd6: read_value = 32'(unsigned'(cfg.layer[layer_index].inv_z));
-        4'd7: read_value = 32'(unsigned'(cfg.layer[layer_index].offset_z));
-        4'd8: read_value = 32'(cfg.layer[layer_index].measure_z);
+        4'd0: read_value = 32'(unsigned'(layer[layer_index].dx));
+        4'd1: read_value = 32'(unsigned'(layer[layer_index].a));
+        4'd2: read_value = 32'(unsigned'(layer[layer_index].b));
+        4'd3: read_value = 32'(unsigned'(layer[layer_index].inv_y));
+        4'd4: read_value = 32'(unsigned'(layer[layer_index].offset_y));
+        4'd5: read_value = 32'(unsigned'(layer[layer_index].inv_a_y));
+        4'd6: read_value = 32'(unsigned'(layer[layer_index].inv_z));
+        4'd7: read_value = 32'(unsigned'(layer[layer_index].offset_z));
+        4'd8: read_value = 32'(cfg.measure_z[layer_index]);
         default: read_value = 32'd0;
       endcase
     end
     if (variance_word) begin
-      read_value = 32'(cfg.variance[variance_index]);
+      read_value = 32'(variance[variance_index]);
     end
     if (start_word) begin
-      read_value = 32'(cfg.start_var[start_index]);
+      read_value = 32'(start_var[start_index]);
     end
     if (hypothesis_word) begin
-      read_value = eloss_field ? 32'(cfg.eloss[hypothesis_index]) : 32'(cfg.scatter[hypothesis_index]);
+      read_value = eloss_field ? 32'(eloss[hypothesis_index]) : 32'(scatter[hypothesis_index]);
     end
   end
 

@@ -10,38 +10,72 @@ module kf_mac (
   output logic overflow
 );
 
-  // first stage: two partial products on the halves of operand b, and the addend aligned to
-  // the shift; operations with the variable shift have no addend, so the fixed count serves
-  logic signed [36:0] low_product;
-  logic signed [35:0] high_product;
-  logic signed [45:0] aligned_addend;
-  logic [4:0] shift_q;
+  // operand windows: the 16 bits at offset 0, 4 or 8, whichever is lowest and still holds the
+  // value; bits below the window are dropped, which rounds the operand towards minus infinity
+  function automatic logic [17:0] window(input logic signed [23:0] value);
+    if ((value[23:15] == 9'h000) || (value[23:15] == 9'h1FF)) begin
+      return {2'd0, value[15:0]};
+    end
+    if ((value[23:19] == 5'h00) || (value[23:19] == 5'h1F)) begin
+      return {2'd1, value[19:4]};
+    end
+    return {2'd2, value[23:8]};
+  endfunction
+
+  logic [17:0] window_a;
+  logic [17:0] window_b;
+
+  assign window_a = window(operand_a);
+  assign window_b = window(operand_b);
+
+  // first stage: two partial products on the halves of window b, and the shift less the window
+  // offsets
+  logic signed [24:0] low_product;
+  logic signed [23:0] high_product;
+  logic signed [24:0] addend_q;
+  logic [4:0] offset;
+  logic [5:0] fixed_right_q;
+  logic [5:0] variable_right_q;
   logic use_variable_q;
 
+  assign offset = {window_a[17:16], 2'd0} + {window_b[17:16], 2'd0};
+
   always_ff @(posedge clk) begin
-    low_product <= operand_a * $signed({1'b0, operand_b[11:0]});
-    high_product <= operand_a * $signed(operand_b[23:12]);
-    aligned_addend <= 46'(addend) <<< shift;
-    shift_q <= shift;
+    low_product <= $signed(window_a[15:0]) * $signed({1'b0, window_b[7:0]});
+    high_product <= $signed(window_a[15:0]) * $signed(window_b[15:8]);
+    addend_q <= addend;
+    fixed_right_q <= 6'd16 + 6'(shift) - 6'(offset);
+    variable_right_q <= 6'd16 - 6'(offset);
     use_variable_q <= use_variable_shift;
   end
 
-  // second stage: sum, shift and saturate, captured by the destination register
-  logic signed [48:0] total;
-  logic signed [48:0] shifted;
-  logic [4:0] shift_count;
+  // second stage: the product moves left by the window offsets and right by the shift, both in
+  // one right shift of the product placed 16 bits up
+  logic signed [31:0] product;
+  logic [5:0] right;
+  logic signed [47:0] shifted;
+  logic far;
+  logic signed [27:0] total;
 
-  assign shift_count = use_variable_q ? variable_shift : shift_q;
-  assign total = (49'(high_product) <<< 12) + 49'(low_product) + 49'(aligned_addend);
-  assign shifted = total >>> shift_count;
+  assign product = (32'(high_product) <<< 8) + 32'(low_product);
+  assign right = use_variable_q ? variable_right_q + 6'(variable_shift) : fixed_right_q;
+  assign shifted = $signed({product, 16'd0}) >>> right;
+
+  // a product beyond 26 bits saturates the sum whatever the addend, so that test runs beside
+  // the adder
+  assign far = (shifted[47:26] != {22{1'b0}}) && (shifted[47:26] != {22{1'b1}});
+  assign total = 28'($signed(shifted[26:0])) + 28'(addend_q);
 
   always_comb begin
     overflow = 1'b0;
-    result = shifted[23:0];
-    if (shifted > 49'sd8388607) begin
+    result = total[23:0];
+    if (far) begin
+      overflow = 1'b1;
+      result = shifted[47] ? -24'sh800000 : 24'sh7FFFFF;
+    end else if (total > 28'sd8388607) begin
       overflow = 1'b1;
       result = 24'sh7FFFFF;
-    end else if (shifted < -49'sd8388608) begin
+    end else if (total < -28'sd8388608) begin
       overflow = 1'b1;
       result = -24'sh800000;
     end

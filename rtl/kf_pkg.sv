@@ -113,6 +113,8 @@ package kf_pkg;
 
   // lane configuration table, partition region 01
   localparam int LANE_W = 24;
+  localparam int CONSTANT_W = 16;
+  localparam int VARIANCE_W = 16;
   localparam int WIDTH_CLASSES = 30;
   localparam int HYPOTHESES = 3;
   localparam logic [9:0] TABLE_VARIANCE = 10'h080;
@@ -120,23 +122,23 @@ package kf_pkg;
   localparam logic [9:0] TABLE_HYPOTHESIS = 10'h0B0;
 
   typedef struct packed {
-    logic signed [LANE_W-1:0] dx;
-    logic signed [LANE_W-1:0] a;
-    logic signed [LANE_W-1:0] b;
-    logic signed [LANE_W-1:0] inv_y;
+    logic signed [CONSTANT_W-1:0] dx;
+    logic signed [CONSTANT_W-1:0] a;
+    logic signed [CONSTANT_W-1:0] b;
+    logic signed [CONSTANT_W-1:0] inv_y;
     logic signed [LANE_W-1:0] offset_y;
-    logic signed [LANE_W-1:0] inv_a_y;
-    logic signed [LANE_W-1:0] inv_z;
+    logic signed [CONSTANT_W-1:0] inv_a_y;
+    logic signed [CONSTANT_W-1:0] inv_z;
     logic signed [LANE_W-1:0] offset_z;
-    logic measure_z;
   } layer_cfg_t;
 
+  // fields that every lane reads whole; a lane's layer constants and hit variance are selected
+  // for it in the table
   typedef struct packed {
-    layer_cfg_t [LAYERS-1:0] layer;
-    logic [WIDTH_CLASSES-1:0][15:0] variance;
+    logic [LAYERS-1:0] measure_z;
     logic [4:0][LANE_W-1:0] start_var;
-    logic [HYPOTHESES-1:0][LANE_W-1:0] scatter;
-    logic [HYPOTHESES-1:0][LANE_W-1:0] eloss;
+    logic [HYPOTHESES-1:0][CONSTANT_W-1:0] scatter;
+    logic [HYPOTHESES-1:0][CONSTANT_W-1:0] eloss;
   } lane_cfg_t;
 
 endpackage

@@ -9,7 +9,7 @@ module kf_recip (
   output logic invalid
 );
 
-  typedef logic [63:0][22:0] line_table_t;
+  typedef logic [63:0][15:0] line_table_t;
 
   // line i is the chord of 1/x over [1 + i/64, 1 + (i+1)/64], lowered by half its largest error
   function automatic line_table_t make_base();
@@ -18,10 +18,10 @@ module kf_recip (
       int start;
       int spread;
       int half;
-      start = ((1 << 28) + (64 + index) / 2) / (64 + index);
+      start = ((1 << 21) + (64 + index) / 2) / (64 + index);
       spread = (129 + 2 * index) * (64 + index) * (65 + index);
-      half = ((1 << 27) + spread) / (2 * spread);
-      table_value[index] = 23'(start - half);
+      half = ((1 << 20) + spread) / (2 * spread);
+      table_value[index] = 16'(start - half);
     end
     return table_value;
   endfunction
@@ -31,9 +31,9 @@ module kf_recip (
     for (int index = 0; index < 64; index++) begin
       int start;
       int finish;
-      start = ((1 << 28) + (64 + index) / 2) / (64 + index);
-      finish = ((1 << 28) + (65 + index) / 2) / (65 + index);
-      table_value[index] = 23'(start - finish);
+      start = ((1 << 21) + (64 + index) / 2) / (64 + index);
+      finish = ((1 << 21) + (65 + index) / 2) / (65 + index);
+      table_value[index] = 16'(start - finish);
     end
     return table_value;
   endfunction
@@ -44,8 +44,8 @@ module kf_recip (
   // normalise
   logic [4:0] leading;
   logic positive;
-  logic [21:4] normal;
-  logic [21:4] mantissa;
+  logic [13:0] normal;
+  logic [13:0] mantissa;
   logic valid_q;
   logic update_q;
 
@@ -59,8 +59,8 @@ module kf_recip (
   end
 
   assign positive = !sum[23] && (sum != 24'sd0);
-  // the leading one moves to bit 22 and is dropped with the four bits below the fraction
-  assign normal = 18'((sum[22:0] << (5'd22 - leading)) >> 4);
+  // the leading one moves to bit 22 and is dropped with the eight bits below the fraction
+  assign normal = 14'((sum[22:0] << (5'd22 - leading)) >> 8);
 
   always_ff @(posedge clk) begin
     if (stage_enable[0]) begin
@@ -74,39 +74,34 @@ module kf_recip (
   assign invalid = update_q && !valid_q;
 
   // table
-  logic [22:0] base_q;
-  logic [15:0] slope_q;
-  logic [11:0] fraction_q;
+  logic [15:0] base_q;
+  logic [8:0] slope_q;
+  logic [7:0] fraction_q;
 
   always_ff @(posedge clk) begin
     if (stage_enable[1]) begin
-      base_q <= BASE[mantissa[21:16]];
-      slope_q <= SLOPE[mantissa[21:16]][15:0];
-      fraction_q <= mantissa[15:4];
+      base_q <= BASE[mantissa[13:8]];
+      slope_q <= SLOPE[mantissa[13:8]][8:0];
+      fraction_q <= mantissa[7:0];
     end
   end
 
-  // interpolation, the product in two halves of the fraction
-  logic [21:0] correction_high_q;
-  logic [21:0] correction_low_q;
-  logic [22:0] line_base_q;
+  // interpolation
+  logic [16:0] correction_q;
+  logic [15:0] line_base_q;
 
   always_ff @(posedge clk) begin
     if (stage_enable[2]) begin
-      correction_high_q <= slope_q * fraction_q[11:6];
-      correction_low_q <= slope_q * fraction_q[5:0];
+      correction_q <= slope_q * fraction_q;
       line_base_q <= base_q;
     end
   end
 
-  logic [27:0] correction;
-  logic [22:0] interpolated_q;
-
-  assign correction = {correction_high_q, 6'd0} + 28'(correction_low_q);
+  logic [15:0] interpolated_q;
 
   always_ff @(posedge clk) begin
     if (stage_enable[3]) begin
-      interpolated_q <= line_base_q - 23'(correction >> 12);
+      interpolated_q <= line_base_q - 16'(correction_q >> 8);
     end
   end
 
@@ -114,8 +109,8 @@ module kf_recip (
   always_ff @(posedge clk) begin
     if (stage_enable[4]) begin
       if (update_q && valid_q) begin
-        weight <= $signed({1'b0, interpolated_q});
-        negative_weight <= -$signed({1'b0, interpolated_q});
+        weight <= 24'($signed({1'b0, interpolated_q}));
+        negative_weight <= -24'($signed({1'b0, interpolated_q}));
       end else begin
         weight <= 24'sd0;
         negative_weight <= 24'sd0;

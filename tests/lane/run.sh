@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# lane unit bench in Verilator, built under build/lane
+# lane unit bench in Verilator, built under build/lane unless LANE_BUILD names another folder
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
-build=build/lane/bench
+build=${LANE_BUILD:-build/lane}/bench
 mkdir -p "$build"
 
 verilator --binary --timing --assert -Wno-fatal -Wno-UNUSEDPARAM -Wno-WIDTHEXPAND -Wno-TIMESCALEMOD \

@@ -21,16 +21,25 @@ module tb_kf_lane;
   logic cfg_ack;
   logic [31:0] cfg_rdata;
   kf_pkg::lane_cfg_t lane_cfg;
+  kf_pkg::layer_cfg_t layer_cfg;
+  logic [kf_pkg::VARIANCE_W-1:0] variance;
+  logic [2:0] map_layer;
+  logic [4:0] hit_width;
 
-  kf_layer_table u_table (
+  kf_layer_table #(.LANES(1)) u_table (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .cfg_valid(cfg_valid),
     .cfg_write(cfg_write),
     .cfg_offset(cfg_offset),
     .cfg_wdata(cfg_wdata),
     .cfg_ack(cfg_ack),
     .cfg_rdata(cfg_rdata),
+    .lane_layer(map_layer),
+    .lane_width(hit_width),
+    .lane_layer_cfg(layer_cfg),
+    .lane_variance(variance),
     .cfg(lane_cfg)
   );
 
@@ -42,7 +51,6 @@ module tb_kf_lane;
   logic start_grant;
   logic step_last;
   logic map_req;
-  logic [2:0] map_layer;
   logic [3:0] map_cell_y;
   logic [2:0] map_cell_z;
   kf_pkg::map_word_t [3:0] map_data;
@@ -67,6 +75,9 @@ module tb_kf_lane;
     .map_cell_z(map_cell_z),
     .map_data(map_data),
     .cfg(lane_cfg),
+    .layer_cfg(layer_cfg),
+    .variance(variance),
+    .hit_width(hit_width),
     .res_free(res_free),
     .res_valid(res_valid),
     .res_data(res_data),
@@ -267,11 +278,16 @@ module tb_kf_lane;
     end
     $display("configuration: %0d table words written", table_writes);
     // read back one word of each kind, with the unstored bits reading 0
-    read_table(10'h010, {8'd0, lane_cfg.layer[1].dx});
-    read_table(10'h018, 32'(lane_cfg.layer[1].measure_z));
-    read_table(10'h09D, 32'(lane_cfg.variance[29]));
+    read_table(10'h010, 32'(unsigned'(u_table.layer[1].dx)));
+    read_table(10'h014, 32'(unsigned'(u_table.layer[1].offset_y)));
+    read_table(10'h018, 32'(lane_cfg.measure_z[1]));
+    read_table(10'h09D, 32'(u_table.variance[29]));
     read_table(10'h0A4, 32'(lane_cfg.start_var[4]));
     read_table(10'h0B5, 32'(lane_cfg.eloss[2]));
+    if (u_table.layer[1].dx == '0 || lane_cfg.start_var[4] == '0) begin
+      $error("layer table holds no configuration");
+      failures++;
+    end
     read_table(10'h0A7, 32'd0);
     read_table(10'h3EF, 32'd0);
     write_table(10'h09E, 32'hFFFF_FFFF, 1'b1);
