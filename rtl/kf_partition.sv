@@ -102,18 +102,27 @@ module kf_partition (
 
   // layer table
   kf_pkg::lane_cfg_t lane_cfg;
+  kf_pkg::layer_cfg_t [LANES-1:0] lane_layer_cfg;
+  logic [LANES-1:0][kf_pkg::VARIANCE_W-1:0] lane_variance;
+  logic [LANES-1:0][4:0] lane_width;
+  logic [LANES-1:0][2:0] map_layer;
   logic table_ack;
   logic [31:0] table_rdata;
 
   kf_layer_table u_layer_table (
     .clk(clk_core),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .cfg_valid(access_valid && table_select),
     .cfg_write(access_write),
     .cfg_offset(access_offset),
     .cfg_wdata(access_wdata),
     .cfg_ack(table_ack),
     .cfg_rdata(table_rdata),
+    .lane_layer(map_layer),
+    .lane_width(lane_width),
+    .lane_layer_cfg(lane_layer_cfg),
+    .lane_variance(lane_variance),
     .cfg(lane_cfg)
   );
 
@@ -122,7 +131,6 @@ module kf_partition (
   logic [LANES-1:0] start_grant;
   logic [LANES-1:0] step_last;
   logic [LANES-1:0] map_req;
-  logic [LANES-1:0][2:0] map_layer;
   logic [LANES-1:0][3:0] map_cell_y;
   logic [LANES-1:0][2:0] map_cell_z;
   kf_pkg::map_word_t [3:0] map_data;
@@ -137,6 +145,9 @@ module kf_partition (
       .rst_n(rst_n),
       .scan_en(scan_en),
       .cfg(lane_cfg),
+      .layer_cfg(lane_layer_cfg[lane]),
+      .variance(lane_variance[lane]),
+      .hit_width(lane_width[lane]),
       .rec_load(rec_load[lane]),
       .rec_data(rec_data),
       .credit(credit[lane]),
