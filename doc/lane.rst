@@ -419,7 +419,7 @@ Lane control
 
 Every output comes from a flop. The record moves into the working state at the edge that ends the granting cycle, or, for a lane that is running, at the edge that ends step cycle 19 of the last step of its current track. In that cycle the lane sends its result if ``res_free`` is high, then starts the held record with no gap and keeps its step phase. With ``res_free`` low the lane holds at that step boundary with its finished track and returns no credit. When ``res_free`` rises it sends the result one cycle later, and a held record then starts through ``start_req``. From ``rec_load`` in an idle lane to ``res_valid`` takes 162 cycles when the start is granted at once.
 
-The datapath registers are clocked through ``kf_clock_gate``, enabled while the lane runs and in the cycle that loads a record, with ``scan_en`` on the gate's test enable.
+The datapath registers are clocked through ``kf_clock_gate`` instances, each enabled in the cycles that write its registers (Size), with ``scan_en`` on the gate's test enable. The flags and the count of updated layers are clocked while the lane runs and in the cycle that loads a record.
 
 Size
 ----
@@ -441,11 +441,11 @@ The figures below come from synthesis at the slow corner (1.08 V, 125 C) with th
      - 3,059
      - 559,738
      - 0.36
-   * - lane with 16-bit operand windows
-     - 30,502
-     - 2,746
-     - 407,836
-     - 0.32
+   * - lane with 16-bit operand windows and register clock gates
+     - 26,643
+     - 2,763
+     - 370,642
+     - 0.31
    * - table with 24-bit fields
      - 10,191
      - 2,313
@@ -457,7 +457,9 @@ The figures below come from synthesis at the slow corner (1.08 V, 125 C) with th
      - 141,416
      - 0.31
 
-In the new lane each multiply-add unit takes about 2,200 cells, of which the multiplier is about half and the 48-bit shifter that undoes the window offsets and applies the shift count is the next largest part. The reciprocal takes about 1,200 cells. The rest of the lane, about 13,500 cells, is the registers (the 24-bit state, covariance and intermediate results, the record slot and the copy of the running record, 390 bits, and the 128-bit result) and the selection of the three operands of each unit among 6 to 12 sources. That part sets what the lane can still lose.
+Every register group of the lane that is written in only some cycles (each state and covariance register, each result register of a unit, the fixed-stage registers, the record slot, the running record, the step constants and the result word) has its own clock gate, which opens in exactly the cycles that write it, so none of them needs a hold multiplexer.
+
+In the new lane each multiply-add unit takes about 2,500 cells, of which the multiplier takes the largest part and the 48-bit shifter that undoes the window offsets and applies the shift count is the next largest part. The reciprocal takes about 1,200 cells. The rest of the lane, about 10,500 cells, holds 2,090 registers (the 24-bit state, covariance and unit results, 1,130 bits, the record slot and the copy of the running record, 390 bits, the step constants, 230 bits, the 128-bit result and the fixed stages) and the selection of the three operands of each unit among 6 to 12 sources. Those registers alone take about 0.1 mm\ :sup:`2`, which is why the lane stays above its share. A search that moves operations between units within their cycles lowers the count of operand and write selection inputs by only about 7%, so the schedule keeps its assignment of units.
 
 Precision
 ---------

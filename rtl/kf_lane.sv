@@ -150,10 +150,22 @@ module kf_lane (
   // layer 7 to be given those of layer 0
   assign map_layer = layer;
 
-  always_ff @(posedge clk) begin
-    if (rec_load) begin
-      held_record <= rec_data;
-    end
+  // the record slot, the running track and the step constants have clock gates of their own
+  logic record_clk;
+  logic track_clk;
+  logic step_clk;
+  logic variance_clk;
+  logic result_clk;
+
+  kf_clock_gate u_record_gate (
+    .clk(clk),
+    .enable(rec_load),
+    .test_enable(scan_en),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    held_record <= rec_data;
   end
 
   // the credit scheme never sends a record to a lane whose slot is full
@@ -175,13 +187,18 @@ module kf_lane (
   logic [kf_pkg::LAYERS-1:0] track_mask;
   kf_pkg::record_hit_t [kf_pkg::LAYERS-1:0] track_hits;
 
-  always_ff @(posedge datapath_clk) begin
-    if (load) begin
-      track_event <= held_record.event_id;
-      track_hypothesis <= held_record.hypothesis;
-      track_mask <= held_record.layer_mask;
-      track_hits <= held_record.hit;
-    end
+  kf_clock_gate u_track_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(scan_en),
+    .gated_clk(track_clk)
+  );
+
+  always_ff @(posedge track_clk) begin
+    track_event <= held_record.event_id;
+    track_hypothesis <= held_record.hypothesis;
+    track_mask <= held_record.layer_mask;
+    track_hits <= held_record.hit;
   end
 
   // step constants, sampled in the cycle before the step begins
@@ -210,42 +227,60 @@ module kf_lane (
   logic step_measure_z;
   logic step_update;
 
-  always_ff @(posedge datapath_clk) begin
-    if (step_begin) begin
-      step_dx <= layer_cfg.dx;
-      step_a <= layer_cfg.a;
-      step_b <= layer_cfg.b;
-      step_inv_y <= layer_cfg.inv_y;
-      step_offset_y <= layer_cfg.offset_y;
-      step_inv_a_y <= layer_cfg.inv_a_y;
-      step_inv_z <= layer_cfg.inv_z;
-      step_offset_z <= layer_cfg.offset_z;
-      step_measure_z <= cfg.measure_z[next_layer];
-      case (next_hypothesis)
-        kf_pkg::HYP_ELECTRON: begin
-          step_scatter <= cfg.scatter[0];
-          step_eloss <= cfg.eloss[0];
-        end
-        kf_pkg::HYP_MUON: begin
-          step_scatter <= cfg.scatter[1];
-          step_eloss <= cfg.eloss[1];
-        end
-        default: begin
-          step_scatter <= cfg.scatter[2];
-          step_eloss <= cfg.eloss[2];
-        end
-      endcase
-      step_hit <= next_hit.coord;
-      step_update <= next_mask && (next_hit.width < 5'(kf_pkg::WIDTH_CLASSES));
+  kf_clock_gate u_step_gate (
+    .clk(clk),
+    .enable(step_begin),
+    .test_enable(scan_en),
+    .gated_clk(step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    step_dx <= layer_cfg.dx;
+    step_a <= layer_cfg.a;
+    step_b <= layer_cfg.b;
+    step_inv_y <= layer_cfg.inv_y;
+    step_offset_y <= layer_cfg.offset_y;
+    step_inv_a_y <= layer_cfg.inv_a_y;
+    step_inv_z <= layer_cfg.inv_z;
+    step_offset_z <= layer_cfg.offset_z;
+    step_measure_z <= cfg.measure_z[next_layer];
+    case (next_hypothesis)
+      kf_pkg::HYP_ELECTRON: begin
+        step_scatter <= cfg.scatter[0];
+        step_eloss <= cfg.eloss[0];
+      end
+      kf_pkg::HYP_MUON: begin
+        step_scatter <= cfg.scatter[1];
+        step_eloss <= cfg.eloss[1];
+      end
+      default: begin
+        step_scatter <= cfg.scatter[2];
+        step_eloss <= cfg.eloss[2];
+      end
+    endcase
+    step_hit <= next_hit.coord;
+    step_update <= next_mask && (next_hit.width < 5'(kf_pkg::WIDTH_CLASSES));
+  end
+
+  // the table reads its variance with this, so it is defined from reset on
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_width <= 5'd0;
+    end else begin
       hit_width <= next_hit.width;
     end
   end
 
   // the table answers the hit width with its variance, which is first needed in step cycle 6
-  always_ff @(posedge datapath_clk) begin
-    if (running && (cycle == 5'd1)) begin
-      step_variance <= variance;
-    end
+  kf_clock_gate u_variance_gate (
+    .clk(clk),
+    .enable(running && (cycle == 5'd1)),
+    .test_enable(scan_en),
+    .gated_clk(variance_clk)
+  );
+
+  always_ff @(posedge variance_clk) begin
+    step_variance <= variance;
   end
 
   // starting coordinates: the first valid hit of each coordinate
@@ -299,32 +334,7 @@ module kf_lane (
   logic signed [W-1:0] c33;
   logic signed [W-1:0] c34;
   logic signed [W-1:0] c44;
-  logic signed [W-1:0] h00;
-  logic signed [W-1:0] h01;
-  logic signed [W-1:0] h02;
-  logic signed [W-1:0] h03;
-  logic signed [W-1:0] h10;
-  logic signed [W-1:0] h11;
-  logic signed [W-1:0] h12;
-  logic signed [W-1:0] h13;
-  logic signed [W-1:0] h20;
-  logic signed [W-1:0] h21;
-  logic signed [W-1:0] h22;
-  logic signed [W-1:0] h23;
-  logic signed [W-1:0] h30;
-  logic signed [W-1:0] h31;
-  logic signed [W-1:0] h32;
-  logic signed [W-1:0] h33;
-  logic signed [W-1:0] h40;
-  logic signed [W-1:0] h41;
-  logic signed [W-1:0] h42;
-  logic signed [W-1:0] h43;
-  logic signed [W-1:0] h50;
-  logic signed [W-1:0] h51;
-  logic signed [W-1:0] h52;
-  logic signed [W-1:0] h53;
-  logic signed [W-1:0] h54;
-  logic signed [W-1:0] h55;
+  logic signed [W-1:0] hold [UNITS][6];
 
   // fixed-stage registers
   logic [12:0] fraction_y;
@@ -399,23 +409,23 @@ module kf_lane (
         issue[5] = operation(step_b, c34, 25'(c13), SHIFT_B, FLAG_ALWAYS);
       end
       phase[2]: begin
-        issue[0] = operation(step_dx, c14, 25'(h40), SHIFT_DX_DOUBLE, FLAG_ALWAYS);
-        issue[1] = operation(step_a, q, 25'(h00), SHIFT_A, FLAG_ALWAYS);
-        issue[2] = operation(step_inv_y, h00, 25'(h10), SHIFT_GRID, FLAG_NEVER);
-        issue[3] = operation(step_dx, h30, 25'(c00), SHIFT_DX, FLAG_ALWAYS);
+        issue[0] = operation(step_dx, c14, 25'(hold[4][0]), SHIFT_DX_DOUBLE, FLAG_ALWAYS);
+        issue[1] = operation(step_a, q, 25'(hold[0][0]), SHIFT_A, FLAG_ALWAYS);
+        issue[2] = operation(step_inv_y, hold[0][0], 25'(hold[1][0]), SHIFT_GRID, FLAG_NEVER);
+        issue[3] = operation(step_dx, hold[3][0], 25'(c00), SHIFT_DX, FLAG_ALWAYS);
         issue[4] = operation(step_inv_z, z, 25'(step_offset_z), SHIFT_GRID, FLAG_NEVER);
-        issue[5] = operation(step_dx, h50, 25'(c22), SHIFT_DX, FLAG_ALWAYS);
+        issue[5] = operation(step_dx, hold[5][0], 25'(c22), SHIFT_DX, FLAG_ALWAYS);
       end
       phase[3]: begin
-        issue[0] = operation(step_dx, c14, 25'(h40), SHIFT_DX, FLAG_ALWAYS);
-        issue[1] = operation(step_dx, c12, 25'(h10), SHIFT_DX, FLAG_ALWAYS);
-        issue[2] = operation(step_dx, c13, 25'(h20), SHIFT_DX, FLAG_ALWAYS);
-        issue[3] = operation(step_dx, c11, 25'(h00), SHIFT_DX, FLAG_ALWAYS);
-        issue[4] = operation(step_dx, h50, 25'(h30), SHIFT_DX, FLAG_ALWAYS);
+        issue[0] = operation(step_dx, c14, 25'(hold[4][0]), SHIFT_DX, FLAG_ALWAYS);
+        issue[1] = operation(step_dx, c12, 25'(hold[1][0]), SHIFT_DX, FLAG_ALWAYS);
+        issue[2] = operation(step_dx, c13, 25'(hold[2][0]), SHIFT_DX, FLAG_ALWAYS);
+        issue[3] = operation(step_dx, c11, 25'(hold[0][0]), SHIFT_DX, FLAG_ALWAYS);
+        issue[4] = operation(step_dx, hold[5][0], 25'(hold[3][0]), SHIFT_DX, FLAG_ALWAYS);
         issue[5] = operation(step_dx, c33, 25'(c23), SHIFT_DX, FLAG_ALWAYS);
       end
       phase[4]: begin
-        issue[0] = operation(step_a, h00, 25'(h30), SHIFT_A, FLAG_ALWAYS);
+        issue[0] = operation(step_a, hold[0][0], 25'(hold[3][0]), SHIFT_A, FLAG_ALWAYS);
         issue[1] = operation(step_scatter, q, '0, SHIFT_SCATTER, FLAG_ALWAYS);
         issue[2] = operation(step_dx, c34, 25'(c24), SHIFT_DX, FLAG_ALWAYS);
         issue[3] = operation(step_b, c44, 25'(c14), SHIFT_B, FLAG_ALWAYS);
@@ -423,9 +433,9 @@ module kf_lane (
         issue[5] = operation(step_eloss, q, '0, SHIFT_ELOSS_FACTOR, FLAG_ALWAYS);
       end
       phase[5]: begin
-        issue[0] = operation(step_dx, c03, 25'(h10), SHIFT_DX, FLAG_ALWAYS);
+        issue[0] = operation(step_dx, c03, 25'(hold[1][0]), SHIFT_DX, FLAG_ALWAYS);
         issue[1] = operation(fraction_y, fraction_z, '0, SHIFT_FRACTION, FLAG_ALWAYS);
-        issue[3] = operation(step_b, c04, 25'(h30), SHIFT_B, FLAG_ALWAYS);
+        issue[3] = operation(step_b, c04, 25'(hold[3][0]), SHIFT_B, FLAG_ALWAYS);
         issue[5] = operation(step_b, q, 25'(ty), SHIFT_B, FLAG_ALWAYS);
       end
       phase[6]: begin
@@ -455,48 +465,48 @@ module kf_lane (
       phase[9]: begin
         issue[0] = operation(weight_10, radiation_10, 25'(radiation_00), SHIFT_FRACTION, FLAG_ALWAYS);
         issue[1] = operation(radiation_01, fraction_z, '0, SHIFT_FRACTION, FLAG_ALWAYS);
-        issue[2] = operation(h11, radiation_11, '0, SHIFT_FRACTION, FLAG_ALWAYS);
+        issue[2] = operation(hold[1][1], radiation_11, '0, SHIFT_FRACTION, FLAG_ALWAYS);
         issue[3] = operation(weight_10, eloss_10, 25'(eloss_00), SHIFT_FRACTION, FLAG_ALWAYS);
         issue[4] = operation(fraction_z, eloss_01, '0, SHIFT_FRACTION, FLAG_ALWAYS);
-        issue[5] = operation(h11, eloss_11, '0, SHIFT_FRACTION, FLAG_ALWAYS);
+        issue[5] = operation(hold[1][1], eloss_11, '0, SHIFT_FRACTION, FLAG_ALWAYS);
       end
       phase[10]: begin
         issue[0] = operation(column[0], residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
-        issue[1] = operation(h10, q, '0, SHIFT_FACTOR, FLAG_ALWAYS);
+        issue[1] = operation(hold[1][0], q, '0, SHIFT_FACTOR, FLAG_ALWAYS);
         issue[3] = operation(column[1], residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
-        issue[4] = operation(step_b, h40, 25'(c11), SHIFT_B, FLAG_ALWAYS);
+        issue[4] = operation(step_b, hold[4][0], 25'(c11), SHIFT_B, FLAG_ALWAYS);
         issue[5] = operation(column[2], residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
       end
       phase[11]: begin
-        issue[0] = operation(negative_inverse, h00, 25'(c33), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[1] = operation(negative_inverse, h12, 25'(c34), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[2] = operation(negative_inverse, h20, 25'(c44), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[3] = operation(inverse, h30, 25'(tz), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[4] = operation(inverse, h41, 25'(q), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[5] = operation(inverse, h52, 25'(chi), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[0] = operation(negative_inverse, hold[0][0], 25'(c33), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[1] = operation(negative_inverse, hold[1][2], 25'(c34), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[2] = operation(negative_inverse, hold[2][0], 25'(c44), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[3] = operation(inverse, hold[3][0], 25'(tz), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[4] = operation(inverse, hold[4][1], 25'(q), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[5] = operation(inverse, hold[5][2], 25'(chi), SHIFT_UPDATE, FLAG_ALWAYS);
       end
       phase[12]: begin
-        issue[0] = operation(negative_inverse, h01, 25'(c00), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[1] = operation(negative_inverse, h13, 25'(c01), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[2] = operation(negative_inverse, h21, 25'(c02), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[3] = operation(h10, radiation, '0, SHIFT_SCATTER_TERM, FLAG_ALWAYS);
-        issue[4] = operation(h51, eloss, '0, SHIFT_ELOSS, FLAG_ALWAYS);
-        issue[5] = operation(negative_inverse, h02, 25'(c03), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[0] = operation(negative_inverse, hold[0][1], 25'(c00), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[1] = operation(negative_inverse, hold[1][3], 25'(c01), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[2] = operation(negative_inverse, hold[2][1], 25'(c02), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[3] = operation(hold[1][0], radiation, '0, SHIFT_SCATTER_TERM, FLAG_ALWAYS);
+        issue[4] = operation(hold[5][1], eloss, '0, SHIFT_ELOSS, FLAG_ALWAYS);
+        issue[5] = operation(negative_inverse, hold[0][2], 25'(c03), SHIFT_UPDATE, FLAG_ALWAYS);
       end
       phase[13]: begin
-        issue[0] = operation(negative_inverse, h11, 25'(c04), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[1] = operation(negative_inverse, h31, 25'(c11), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[2] = operation(negative_inverse, h42, 25'(c12), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[3] = operation(negative_inverse, h32, 25'(h50), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[4] = operation(negative_inverse, h22, 25'(c14), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[5] = operation(negative_inverse, h53, 25'(c22), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[0] = operation(negative_inverse, hold[1][1], 25'(c04), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[1] = operation(negative_inverse, hold[3][1], 25'(c11), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[2] = operation(negative_inverse, hold[4][2], 25'(c12), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[3] = operation(negative_inverse, hold[3][2], 25'(hold[5][0]), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[4] = operation(negative_inverse, hold[2][2], 25'(c14), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[5] = operation(negative_inverse, hold[5][3], 25'(c22), SHIFT_UPDATE, FLAG_ALWAYS);
       end
       phase[14]: begin
-        issue[0] = operation(negative_inverse, h54, 25'(c23), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[1] = operation(negative_inverse, h43, 25'(c24), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[3] = operation(inverse, h00, 25'(y), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[4] = operation(inverse, h30, 25'(ty), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[5] = operation(inverse, h52, 25'(z), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[0] = operation(negative_inverse, hold[5][4], 25'(c23), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[1] = operation(negative_inverse, hold[4][3], 25'(c24), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[3] = operation(inverse, hold[0][0], 25'(y), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[4] = operation(inverse, hold[3][0], 25'(ty), SHIFT_UPDATE, FLAG_ALWAYS);
+        issue[5] = operation(inverse, hold[5][2], 25'(z), SHIFT_UPDATE, FLAG_ALWAYS);
       end
       default: ;
     endcase
@@ -546,8 +556,8 @@ module kf_lane (
   logic clamp_y;
   logic clamp_z;
 
-  assign cell_y = h20[23:12];
-  assign cell_z = h40[23:12];
+  assign cell_y = hold[2][0][23:12];
+  assign cell_z = hold[4][0][23:12];
 
   always_comb begin
     clamp_y = 1'b1;
@@ -559,7 +569,7 @@ module kf_lane (
       weight_y = 13'd4096;
     end else begin
       corner_y = cell_y[3:0];
-      weight_y = {1'b0, h20[11:0]};
+      weight_y = {1'b0, hold[2][0][11:0]};
       clamp_y = 1'b0;
     end
     clamp_z = 1'b1;
@@ -571,7 +581,7 @@ module kf_lane (
       weight_z = 13'd4096;
     end else begin
       corner_z = cell_z[2:0];
-      weight_z = {1'b0, h40[11:0]};
+      weight_z = {1'b0, hold[4][0][11:0]};
       clamp_z = 1'b0;
     end
   end
@@ -607,8 +617,8 @@ module kf_lane (
   logic signed [W+1:0] radiation_sum;
   logic signed [W+1:0] eloss_sum;
 
-  assign radiation_sum = (W+2)'(h03) + (W+2)'(h10) + (W+2)'(h23);
-  assign eloss_sum = (W+2)'(h33) + (W+2)'(h40) + (W+2)'(h55);
+  assign radiation_sum = (W+2)'(hold[0][3]) + (W+2)'(hold[1][0]) + (W+2)'(hold[2][3]);
+  assign eloss_sum = (W+2)'(hold[3][3]) + (W+2)'(hold[4][0]) + (W+2)'(hold[5][5]);
 
   // write-back of the material terms
   logic signed [W-1:0] c11_material;
@@ -618,213 +628,361 @@ module kf_lane (
   logic c33_overflow;
   logic q_overflow;
 
-  assign {c11_overflow, c11_material} = saturate((W+2)'(c11) + (W+2)'(h31));
-  assign {c33_overflow, c33_material} = saturate((W+2)'(c33) + (W+2)'(h31));
-  assign {q_overflow, q_material} = saturate((W+2)'(q) + (W+2)'(h40));
+  assign {c11_overflow, c11_material} = saturate((W+2)'(c11) + (W+2)'(hold[3][1]));
+  assign {c33_overflow, c33_material} = saturate((W+2)'(c33) + (W+2)'(hold[3][1]));
+  assign {q_overflow, q_material} = saturate((W+2)'(q) + (W+2)'(hold[4][0]));
 
   // register writes
   logic [3:0] flags;
   logic [3:0] updated;
 
+  logic signed [W-1:0] y_next;
+  logic y_write;
+
+  assign y_next = load ? W'(first_y) <<< 7 : (cycle == 5'd3) ? result[1] : result[3];
+  assign y_write = load || (running && ((cycle == 5'd3) || (cycle == 5'd15)));
+
+  logic signed [W-1:0] ty_next;
+  logic ty_write;
+
+  assign ty_next = load ? '0 : (cycle == 5'd6) ? result[5] : result[4];
+  assign ty_write = load || (running && ((cycle == 5'd6) || (cycle == 5'd15)));
+
+  logic signed [W-1:0] z_next;
+  logic z_write;
+
+  assign z_next = load ? W'(first_z) <<< 7 : (cycle == 5'd1) ? result[2] : result[5];
+  assign z_write = load || (running && ((cycle == 5'd1) || (cycle == 5'd15)));
+
+  logic signed [W-1:0] tz_next;
+  logic tz_write;
+
+  assign tz_next = load ? '0 : result[3];
+  assign tz_write = load || (running && ((cycle == 5'd12)));
+
+  logic signed [W-1:0] q_next;
+  logic q_write;
+
+  assign q_next = load ? W'(held_record.qop) <<< 9 : (cycle == 5'd12) ? result[4] : q_material;
+  assign q_write = load || (running && ((cycle == 5'd12) || (cycle == 5'd16)));
+
+  logic signed [W-1:0] chi_next;
+  logic chi_write;
+
+  assign chi_next = load ? '0 : result[5];
+  assign chi_write = load || (running && ((cycle == 5'd12)));
+
+  logic signed [W-1:0] c00_next;
+  logic c00_write;
+
+  assign c00_next = load ? cfg.start_var[0] : result[0];
+  assign c00_write = load || (running && ((cycle == 5'd5) || (cycle == 5'd13)));
+
+  logic signed [W-1:0] c01_next;
+  logic c01_write;
+
+  assign c01_next = load ? '0 : (cycle == 5'd6) ? result[3] : result[1];
+  assign c01_write = load || (running && ((cycle == 5'd6) || (cycle == 5'd13)));
+
+  logic signed [W-1:0] c02_next;
+  logic c02_write;
+
+  assign c02_next = load ? '0 : (cycle == 5'd6) ? result[0] : result[2];
+  assign c02_write = load || (running && ((cycle == 5'd6) || (cycle == 5'd13)));
+
+  logic signed [W-1:0] c03_next;
+  logic c03_write;
+
+  assign c03_next = load ? '0 : (cycle == 5'd4) ? result[2] : result[5];
+  assign c03_write = load || (running && ((cycle == 5'd4) || (cycle == 5'd13)));
+
+  logic signed [W-1:0] c04_next;
+  logic c04_write;
+
+  assign c04_next = load ? '0 : result[0];
+  assign c04_write = load || (running && ((cycle == 5'd4) || (cycle == 5'd14)));
+
+  logic signed [W-1:0] c11_next;
+  logic c11_write;
+
+  assign c11_next = load ? cfg.start_var[1] : (cycle == 5'd11) ? result[4] : (cycle == 5'd14) ? result[1] : c11_material;
+  assign c11_write = load || (running && ((cycle == 5'd11) || (cycle == 5'd14) || (cycle == 5'd16)));
+
+  logic signed [W-1:0] c12_next;
+  logic c12_write;
+
+  assign c12_next = load ? '0 : (cycle == 5'd4) ? result[4] : result[2];
+  assign c12_write = load || (running && ((cycle == 5'd4) || (cycle == 5'd14)));
+
+  logic signed [W-1:0] c13_next;
+  logic c13_write;
+
+  assign c13_next = load ? '0 : result[3];
+  assign c13_write = load || (running && ((cycle == 5'd14)));
+
+  logic signed [W-1:0] c14_next;
+  logic c14_write;
+
+  assign c14_next = load ? '0 : (cycle == 5'd5) ? result[3] : result[4];
+  assign c14_write = load || (running && ((cycle == 5'd5) || (cycle == 5'd14)));
+
+  logic signed [W-1:0] c22_next;
+  logic c22_write;
+
+  assign c22_next = load ? cfg.start_var[2] : result[5];
+  assign c22_write = load || (running && ((cycle == 5'd3) || (cycle == 5'd14)));
+
+  logic signed [W-1:0] c23_next;
+  logic c23_write;
+
+  assign c23_next = load ? '0 : (cycle == 5'd4) ? result[5] : result[0];
+  assign c23_write = load || (running && ((cycle == 5'd4) || (cycle == 5'd15)));
+
+  logic signed [W-1:0] c24_next;
+  logic c24_write;
+
+  assign c24_next = load ? '0 : (cycle == 5'd5) ? result[2] : result[1];
+  assign c24_write = load || (running && ((cycle == 5'd5) || (cycle == 5'd15)));
+
+  logic signed [W-1:0] c33_next;
+  logic c33_write;
+
+  assign c33_next = load ? cfg.start_var[3] : (cycle == 5'd12) ? result[0] : c33_material;
+  assign c33_write = load || (running && ((cycle == 5'd12) || (cycle == 5'd16)));
+
+  logic signed [W-1:0] c34_next;
+  logic c34_write;
+
+  assign c34_next = load ? '0 : result[1];
+  assign c34_write = load || (running && ((cycle == 5'd12)));
+
+  logic signed [W-1:0] c44_next;
+  logic c44_write;
+
+  assign c44_next = load ? cfg.start_var[4] : result[2];
+  assign c44_write = load || (running && ((cycle == 5'd12)));
+
+  // each register of the state and covariance is clocked only in the cycles that write it, which
+  // spares it a hold multiplexer
+  logic [20:0] state_write;
+  logic [20:0] state_clk;
+
+  assign state_write = {c44_write, c34_write, c33_write, c24_write, c23_write, c22_write, c14_write, c13_write, c12_write, c11_write, c04_write, c03_write, c02_write, c01_write, c00_write, chi_write, q_write, tz_write, z_write, ty_write, y_write};
+
+  for (genvar index = 0; index < 21; index++) begin : g_state_gate
+    kf_clock_gate u_gate (
+      .clk(clk),
+      .enable(state_write[index]),
+      .test_enable(scan_en),
+      .gated_clk(state_clk[index])
+    );
+  end
+
+  always_ff @(posedge state_clk[0]) begin
+    y <= y_next;
+  end
+
+  always_ff @(posedge state_clk[1]) begin
+    ty <= ty_next;
+  end
+
+  always_ff @(posedge state_clk[2]) begin
+    z <= z_next;
+  end
+
+  always_ff @(posedge state_clk[3]) begin
+    tz <= tz_next;
+  end
+
+  always_ff @(posedge state_clk[4]) begin
+    q <= q_next;
+  end
+
+  always_ff @(posedge state_clk[5]) begin
+    chi <= chi_next;
+  end
+
+  always_ff @(posedge state_clk[6]) begin
+    c00 <= c00_next;
+  end
+
+  always_ff @(posedge state_clk[7]) begin
+    c01 <= c01_next;
+  end
+
+  always_ff @(posedge state_clk[8]) begin
+    c02 <= c02_next;
+  end
+
+  always_ff @(posedge state_clk[9]) begin
+    c03 <= c03_next;
+  end
+
+  always_ff @(posedge state_clk[10]) begin
+    c04 <= c04_next;
+  end
+
+  always_ff @(posedge state_clk[11]) begin
+    c11 <= c11_next;
+  end
+
+  always_ff @(posedge state_clk[12]) begin
+    c12 <= c12_next;
+  end
+
+  always_ff @(posedge state_clk[13]) begin
+    c13 <= c13_next;
+  end
+
+  always_ff @(posedge state_clk[14]) begin
+    c14 <= c14_next;
+  end
+
+  always_ff @(posedge state_clk[15]) begin
+    c22 <= c22_next;
+  end
+
+  always_ff @(posedge state_clk[16]) begin
+    c23 <= c23_next;
+  end
+
+  always_ff @(posedge state_clk[17]) begin
+    c24 <= c24_next;
+  end
+
+  always_ff @(posedge state_clk[18]) begin
+    c33 <= c33_next;
+  end
+
+  always_ff @(posedge state_clk[19]) begin
+    c34 <= c34_next;
+  end
+
+  always_ff @(posedge state_clk[20]) begin
+    c44 <= c44_next;
+  end
+
+  // result registers of the units, units and registers from the highest down: bit t of a mask is
+  // set when the register takes its unit's result at the end of step cycle t
+  localparam logic [UNITS-1:0][5:0][19:0] HOLD_WRITES = {
+    {20'h00400, 20'h00200, 20'h00100, 20'h00880, 20'h00020, 20'h00006},
+    {20'h00000, 20'h00000, 20'h00200, 20'h00100, 20'h00080, 20'h0242E},
+    {20'h00000, 20'h00000, 20'h00400, 20'h00200, 20'h02100, 20'h0089E},
+    {20'h00000, 20'h00000, 20'h00400, 20'h00200, 20'h00100, 20'h0008C},
+    {20'h00000, 20'h00000, 20'h00100, 20'h00080, 20'h00240, 20'h00C36},
+    {20'h00000, 20'h00000, 20'h00400, 20'h00200, 20'h00100, 20'h0088E}
+  };
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_hold
+    for (genvar index = 0; index < 6; index++) begin : g_register
+      if (HOLD_WRITES[unit][index] != 20'h0) begin : g_used
+        logic hold_clk;
+
+        kf_clock_gate u_gate (
+          .clk(clk),
+          .enable(running && HOLD_WRITES[unit][index][cycle]),
+          .test_enable(scan_en),
+          .gated_clk(hold_clk)
+        );
+
+        always_ff @(posedge hold_clk) begin
+          hold[unit][index] <= result[unit];
+        end
+      end else begin : g_unused
+        assign hold[unit][index] = '0;
+      end
+    end
+  end
+
+  // fixed stages
+  logic crossing_clk;
+  logic weight_clk;
+  logic map_clk;
+  logic material_clk;
+
+  kf_clock_gate u_crossing_gate (
+    .clk(clk),
+    .enable(running && (cycle == 5'd4)),
+    .test_enable(scan_en),
+    .gated_clk(crossing_clk)
+  );
+
+  kf_clock_gate u_weight_gate (
+    .clk(clk),
+    .enable(running && (cycle == 5'd7)),
+    .test_enable(scan_en),
+    .gated_clk(weight_clk)
+  );
+
+  kf_clock_gate u_map_gate (
+    .clk(clk),
+    .enable(running && (cycle == 5'd8)),
+    .test_enable(scan_en),
+    .gated_clk(map_clk)
+  );
+
+  kf_clock_gate u_material_gate (
+    .clk(clk),
+    .enable(running && (cycle == 5'd11)),
+    .test_enable(scan_en),
+    .gated_clk(material_clk)
+  );
+
+  always_ff @(posedge crossing_clk) begin
+    fraction_y <= weight_y;
+    fraction_z <= weight_z;
+    residual <= residual_next;
+  end
+
+  always_ff @(posedge weight_clk) begin
+    weight_10 <= fraction_y - hold[1][1][12:0];
+  end
+
+  always_ff @(posedge map_clk) begin
+    radiation_00 <= map_data[0].radiation;
+    radiation_10 <= radiation_difference[0];
+    radiation_01 <= radiation_difference[1];
+    radiation_11 <= radiation_difference[2];
+    eloss_00 <= map_data[0].eloss;
+    eloss_10 <= eloss_difference[0];
+    eloss_01 <= eloss_difference[1];
+    eloss_11 <= eloss_difference[2];
+  end
+
+  always_ff @(posedge material_clk) begin
+    radiation <= radiation_sum[W+1] ? '0 : radiation_sum[17:0];
+    eloss <= eloss_sum[W+1] ? '0 : eloss_sum[17:0];
+  end
+
+  // flags and the count of updated layers
   always_ff @(posedge datapath_clk) begin
     if (load) begin
-      y <= W'(first_y) <<< 7;
-      ty <= '0;
-      z <= W'(first_z) <<< 7;
-      tz <= '0;
-      q <= W'(held_record.qop) <<< 9;
-      chi <= '0;
-      c00 <= cfg.start_var[0];
-      c01 <= '0;
-      c02 <= '0;
-      c03 <= '0;
-      c04 <= '0;
-      c11 <= cfg.start_var[1];
-      c12 <= '0;
-      c13 <= '0;
-      c14 <= '0;
-      c22 <= cfg.start_var[2];
-      c23 <= '0;
-      c24 <= '0;
-      c33 <= cfg.start_var[3];
-      c34 <= '0;
-      c44 <= cfg.start_var[4];
       flags <= '0;
       flags[kf_pkg::FLAG_MISMATCH] <= record_mismatch;
       flags[kf_pkg::FLAG_HYPOTHESIS] <= held_record.hypothesis == kf_pkg::HYP_RESERVED;
       updated <= '0;
     end else if (running) begin
-      case (cycle)
-          5'd1: begin
-            h00 <= result[0];
-            h10 <= result[1];
-            z <= result[2];
-            h30 <= result[3];
-            h40 <= result[4];
-            h50 <= result[5];
-          end
-          5'd2: begin
-            h00 <= result[0];
-            h10 <= result[1];
-            h20 <= result[2];
-            h30 <= result[3];
-            h40 <= result[4];
-            h50 <= result[5];
-          end
-          5'd3: begin
-            h00 <= result[0];
-            y <= result[1];
-            h20 <= result[2];
-            h30 <= result[3];
-            h40 <= result[4];
-            c22 <= result[5];
-          end
-          5'd4: begin
-            c04 <= result[0];
-            h10 <= result[1];
-            c03 <= result[2];
-            h30 <= result[3];
-            c12 <= result[4];
-            c23 <= result[5];
-          end
-          5'd5: begin
-            c00 <= result[0];
-            h10 <= result[1];
-            c24 <= result[2];
-            c14 <= result[3];
-            h40 <= result[4];
-            h51 <= result[5];
-          end
-          5'd6: begin
-            c02 <= result[0];
-            h11 <= result[1];
-            c01 <= result[3];
-            ty <= result[5];
-          end
-          5'd7: begin
-            h00 <= result[0];
-            h12 <= result[1];
-            h20 <= result[2];
-            h30 <= result[3];
-            h41 <= result[4];
-            h52 <= result[5];
-          end
-          5'd8: begin
-            h01 <= result[0];
-            h13 <= result[1];
-            h21 <= result[2];
-            h31 <= result[3];
-            h42 <= result[4];
-            h53 <= result[5];
-          end
-          5'd9: begin
-            h02 <= result[0];
-            h11 <= result[1];
-            h22 <= result[2];
-            h32 <= result[3];
-            h43 <= result[4];
-            h54 <= result[5];
-          end
-          5'd10: begin
-            h03 <= result[0];
-            h10 <= result[1];
-            h23 <= result[2];
-            h33 <= result[3];
-            h40 <= result[4];
-            h55 <= result[5];
-          end
-          5'd11: begin
-            h00 <= result[0];
-            h10 <= result[1];
-            h30 <= result[3];
-            c11 <= result[4];
-            h52 <= result[5];
-          end
-          5'd12: begin
-            c33 <= result[0];
-            c34 <= result[1];
-            c44 <= result[2];
-            tz <= result[3];
-            q <= result[4];
-            chi <= result[5];
-          end
-          5'd13: begin
-            c00 <= result[0];
-            c01 <= result[1];
-            c02 <= result[2];
-            h31 <= result[3];
-            h40 <= result[4];
-            c03 <= result[5];
-          end
-          5'd14: begin
-            c04 <= result[0];
-            c11 <= result[1];
-            c12 <= result[2];
-            c13 <= result[3];
-            c14 <= result[4];
-            c22 <= result[5];
-          end
-          5'd15: begin
-            c23 <= result[0];
-            c24 <= result[1];
-            y <= result[3];
-            ty <= result[4];
-            z <= result[5];
-          end
-          default: ;
-        endcase
-
-        // fixed stages
-        if (cycle == 5'd4) begin
-          fraction_y <= weight_y;
-          fraction_z <= weight_z;
-          residual <= residual_next;
-          if (clamp_y || clamp_z) begin
-            flags[kf_pkg::FLAG_CLAMPED] <= 1'b1;
-          end
-        end
-        if (cycle == 5'd7) begin
-          weight_10 <= fraction_y - h11[12:0];
-        end
-        if (cycle == 5'd8) begin
-          radiation_00 <= map_data[0].radiation;
-          radiation_10 <= radiation_difference[0];
-          radiation_01 <= radiation_difference[1];
-          radiation_11 <= radiation_difference[2];
-          eloss_00 <= map_data[0].eloss;
-          eloss_10 <= eloss_difference[0];
-          eloss_01 <= eloss_difference[1];
-          eloss_11 <= eloss_difference[2];
-        end
-        if (cycle == 5'd11) begin
-          radiation <= radiation_sum[W+1] ? '0 : radiation_sum[17:0];
-          eloss <= eloss_sum[W+1] ? '0 : eloss_sum[17:0];
-        end
-        if (cycle == 5'd16) begin
-          c11 <= c11_material;
-          c33 <= c33_material;
-          q <= q_material;
-          if (step_update) begin
-            updated <= updated + 4'd1;
-          end
-        end
-
-        // saturation
-        if (unit_saturated) begin
-          flags[kf_pkg::FLAG_SATURATED] <= 1'b1;
-        end
-        if ((cycle == 5'd4) && residual_overflow && step_update) begin
-          flags[kf_pkg::FLAG_SATURATED] <= 1'b1;
-        end
-        if ((cycle == 5'd6) && sum_overflow && step_update) begin
-          flags[kf_pkg::FLAG_SATURATED] <= 1'b1;
-        end
-        if ((cycle == 5'd7) && reciprocal_invalid) begin
-          flags[kf_pkg::FLAG_SATURATED] <= 1'b1;
-        end
-        if ((cycle == 5'd16) && (c11_overflow || c33_overflow || q_overflow)) begin
-          flags[kf_pkg::FLAG_SATURATED] <= 1'b1;
-        end
+      if ((cycle == 5'd4) && (clamp_y || clamp_z)) begin
+        flags[kf_pkg::FLAG_CLAMPED] <= 1'b1;
+      end
+      if ((cycle == 5'd16) && step_update) begin
+        updated <= updated + 4'd1;
+      end
+      if (unit_saturated) begin
+        flags[kf_pkg::FLAG_SATURATED] <= 1'b1;
+      end
+      if ((cycle == 5'd4) && residual_overflow && step_update) begin
+        flags[kf_pkg::FLAG_SATURATED] <= 1'b1;
+      end
+      if ((cycle == 5'd6) && sum_overflow && step_update) begin
+        flags[kf_pkg::FLAG_SATURATED] <= 1'b1;
+      end
+      if ((cycle == 5'd7) && reciprocal_invalid) begin
+        flags[kf_pkg::FLAG_SATURATED] <= 1'b1;
+      end
+      if ((cycle == 5'd16) && (c11_overflow || c33_overflow || q_overflow)) begin
+        flags[kf_pkg::FLAG_SATURATED] <= 1'b1;
+      end
     end
   end
 
@@ -875,12 +1033,23 @@ module kf_lane (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
-      res_data <= '0;
     end else begin
       res_valid <= send;
-      if (send) begin
-        res_data <= track;
-      end
+    end
+  end
+
+  kf_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(send),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_data <= '0;
+    end else begin
+      res_data <= track;
     end
   end
 
