@@ -32,8 +32,9 @@ $(BUILD)/%/synth.v: $$(call rtl_files,$$*) $$(call design_json,$$*) constraints/
 # floorplan, power grid and placement have their recipes in flow/pnr.mk
 floorplan pdn place:
 
-# constraints and taps before routing, on the placed layout where there is one
+# constraints and taps before routing, on the placed layout where it is newer than the netlist
 early: $(if $(LEVEL),early-$(LEVEL),$(addprefix early-,$(LEVELS)))
 
-$(addprefix early-,$(LEVELS)): early-%: $$(if $$(wildcard $(BUILD)/$$*/placed.def),,$(BUILD)/$$*/synth.v)
-	signoff run signoff/$*.toml --early $(firstword $(wildcard $(BUILD)/$*/placed.def) $(BUILD)/$*/synth.v)
+$(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/synth.v
+	layout=$(BUILD)/$*/placed.def; test $$layout -nt $< || layout=$<; \
+	signoff run signoff/$*.toml --early $$layout
