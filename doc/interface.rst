@@ -22,7 +22,7 @@ Clocks and resets
      - 40 ns
      - TAP controller and its data registers
 
-The three clocks are asynchronous. Each reset (``rst_core_n``, ``rst_fabric_n``, ``trst_n``) is active low, asserted asynchronously and released through a two-flop synchroniser of its own domain. With ``test_mode`` high the synchronisers are bypassed, which is used only in scan shift. ``test_mode`` and ``scan_en`` are held low in mission mode and during memory BIST.
+The three clocks are asynchronous. Each reset (``rst_core_n``, ``rst_fabric_n``, ``trst_n``) is active low, asserted asynchronously and released through a two-flop synchroniser of its own domain, so the logic behind a port leaves reset on the second rising edge of its clock after the pin rises. That edge ends the reset for the port. Until then ``hitN_ready``, ``seed_ready`` and ``trk_valid`` stay low and ``ahb_hreadyout`` stays high, and the AHB-Lite master must keep ``ahb_htrans`` at IDLE. A transfer may start in the first cycle after the reset ends. With ``test_mode`` high the synchronisers are bypassed, which is used only in scan shift. ``test_mode`` and ``scan_en`` are held low in mission mode and during memory BIST.
 
 Top ports
 ---------
@@ -300,9 +300,9 @@ While the core is in reset ``hitN_ready``, ``seed_ready`` and ``trk_valid`` are 
    * - Reset alone
      - Effect
    * - ``rst_core_n``
-     - Every seed, hit and track in flight is dropped, the registers, counts, lane tables and BIST engines are cleared, and SRAM contents are kept. A transfer on the AHB waiting for the core ends with ERROR. The first cycle after the release that the synchroniser passes may take a hit or a seed as soon as its ready is high.
+     - Every seed, hit and track in flight is dropped, the registers, counts, lane tables and BIST engines are cleared, and SRAM contents are kept. A transfer on the AHB waiting for the core ends with ERROR. A hit or a seed may be taken in the first cycle after the reset ends, as soon as its ready is high.
    * - ``rst_fabric_n``
-     - The AHB slave and the fabric side of the bridge are cleared. A core-side access already started is completed with the address and data it was given, and its answer is dropped. The first transfer after the release waits in wait states until the core side is idle, and is then performed normally.
+     - The AHB slave and the fabric side of the bridge are cleared. A core-side access already started is completed with the address and data it was given, and its answer is dropped. A transfer started in the first cycle after the reset ends waits in wait states until the core side is idle, and is then performed normally.
    * - ``trst_n``
      - The TAP goes to Test-Logic-Reset and its registers are cleared. A BIST run in progress continues, and a start request that the reset drops starts nothing.
 
