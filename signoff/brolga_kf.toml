@@ -99,5 +99,5 @@ reason = "the fail bits do not change while done is set, and the TAP reads them 
 # core state seen by the other domains
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist_sequencer.core_up", "u_mbist_sequencer.ports_open"]
+from = ["u_bridge.core_up", "u_mbist_sequencer.core_up", "u_mbist_sequencer.ports_open"]
 reason = "core-reset and port-closed indicators, levels into the fabric and test domains"
