@@ -63,5 +63,6 @@ set_input_delay {*}$core -max 18.0 [get_ports scan_in*]
 set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core -max 18.0 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
-# scan_en is held at 0 in this mode, so every scan flop loads its functional input and the chains carry nothing; shifting is timed in the scan-shift mode
+# scan_en is held at 0 in this mode, so every scan flop loads its functional input and the scan inputs reach nothing;
+# the equivalence check with scan_en held at 0 proves it, and shifting is timed in the scan-shift mode
 set_false_path -from [get_ports scan_in*]
