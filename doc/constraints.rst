@@ -222,3 +222,8 @@ Timing views
 ------------
 
 A timing view of the partition is written from the mode file with ``::without_port_drivers`` set to 1, which leaves out ``kf_partition.drivers.sdc``. The abstract would otherwise count the slow driver into every arc. Each corner's view is written in a session of its own, so that no view takes another corner's clock to output.
+
+Checks
+------
+
+``make early`` runs the early sign-off of each level on its placed layout, or on its synthesized netlist before placement, and holds the constraints to the limits in every mode and corner. On the synthesized netlists the partition passes the ``sdc`` and ``constrained`` checks and gives every exception its reason. Its false path from the scan inputs matches no path until the chains are stitched, which the pending list records. The top's run needs the partition's timing views at all three corners and cannot run while only the slow view is written. With that view standing in for every corner, the top passed all but the derate rule, which a view of one corner given for all three breaks by itself. The crossings entries of both configurations are checked only in a full run on a routed layout.
