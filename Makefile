@@ -2,12 +2,12 @@ LEVELS = kf_partition brolga_kf
 LEVEL ?=
 BUILD = build
 
+all: synth
+
 include tools/tools.mk
 include flow/pnr.mk
 
 .PHONY: all synth early floorplan pdn place $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS))
-
-all: synth
 
 # design descriptions
 design_json = designs/$(1).json
