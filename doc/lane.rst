@@ -424,7 +424,7 @@ The datapath registers are clocked through ``kf_clock_gate`` instances, each ena
 Size
 ----
 
-Two lanes and the table must fit the partition's share of the outline, which leaves each lane about 0.17 mm\ :sup:`2` of synthesized standard cells, so the datapath is sized by area first. The multiply-add units take most of it. A 16 x 16 multiplier needs about half the cells of a 24 x 24 one, and the three window offsets keep 12 or more significant bits of any operand, so the 24-bit registers and addends keep the range of the covariance while only the products are narrowed. The reciprocal needs no more than 16 bits of w, because w enters the multiplier as one window. The table stores 16 bits for every multiplier constant and selects one layer's constants and one variance for each lane, so a lane receives 145 bits of layer constants, 16 of variance and 224 shared bits in place of the whole table. Each table word has its own clock gate, which opens only for a write to that word, so the words need no hold multiplexers.
+Two lanes and the table must fit the partition's share of the outline, which leaves each lane about 0.17 mm\ :sup:`2` of synthesized standard cells, so the datapath is sized by area first. The multiply-add units take most of it. A 16 x 16 multiplier needs about half the cells of a 24 x 24 one, and the three window offsets keep 12 or more significant bits of any operand, so the 24-bit registers and addends keep the range of the covariance while only the products are narrowed. The reciprocal needs no more than 16 bits of w, because w enters the multiplier as one window. The table stores 16 bits for every multiplier constant and selects one layer's constants and one variance for each lane, so a lane receives 144 bits of layer constants, 16 of variance and 224 shared bits in place of the whole table. Each table word has its own clock gate, which opens only for a write to that word, so the words need no hold multiplexers.
 
 The figures below come from synthesis at the slow corner (1.08 V, 125 C) with the technology LEF, an estimate of the layout and 1 ns of input and output delay. The clock is 6.4 ns with 0.5 ns of setup uncertainty, 0.3 ns more than the constraints, so the slack against the constraints is the reported slack plus 0.3 ns. The table figures include the selection for two lanes.
 
@@ -459,7 +459,7 @@ The figures below come from synthesis at the slow corner (1.08 V, 125 C) with th
 
 Every register group of the lane that is written in only some cycles (each state and covariance register, each result register of a unit, the fixed-stage registers, the record slot, the running record, the step constants and the result word) has its own clock gate, which opens in exactly the cycles that write it, so none of them needs a hold multiplexer.
 
-In the new lane each multiply-add unit takes about 2,500 cells, of which the multiplier takes the largest part and the 48-bit shifter that undoes the window offsets and applies the shift count is the next largest part. The reciprocal takes about 1,200 cells. The rest of the lane, about 10,500 cells, holds 2,090 registers (the 24-bit state, covariance and unit results, 1,130 bits, the record slot and the copy of the running record, 390 bits, the step constants, 230 bits, the 128-bit result and the fixed stages) and the selection of the three operands of each unit among 6 to 12 sources. Those registers alone take about 0.1 mm\ :sup:`2`, which is why the lane stays above its share. A search that moves operations between units within their cycles lowers the count of operand and write selection inputs by only about 7%, so the schedule keeps its assignment of units.
+In the new lane each multiply-add unit takes about 2,500 cells, of which the multiplier takes the largest part and the 48-bit shifter that undoes the window offsets and applies the shift count is the next largest part. The reciprocal takes about 1,200 cells. The rest of the lane, about 10,500 cells, holds 2,090 registers (the 24-bit state, covariance and unit results, 1,130 bits, the record slot and the copy of the running record, 390 bits, the step constants, 230 bits, the 128-bit result and the fixed stages) and the selection of the three operands of each unit among 6 to 12 sources. Those registers alone take about 0.1 mm\ :sup:`2`, which is why the lane stays above its share. With two such lanes the partition synthesizes to 62,600 cells and about 0.95 mm\ :sup:`2` of standard cells, against the 0.49 mm\ :sup:`2` that its share of the outline allows. A search that moves operations between units within their cycles lowers the count of operand and write selection inputs by only about 7%, so the schedule keeps its assignment of units.
 
 Precision
 ---------
