@@ -1,7 +1,7 @@
 package kf_pkg;
 
   // sizing
-  localparam int LANES = 2;
+  localparam int LANES = 1;
   localparam int PARTITIONS = 4;
   localparam int TOTAL_LANES = PARTITIONS * LANES;
   localparam int LAYERS = 8;
