@@ -6,6 +6,8 @@ all: synth
 
 include tools/tools.mk
 include flow/pnr.mk
+include tb/bench.mk
+include ci.mk
 
 .PHONY: all synth early floorplan pdn place $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 

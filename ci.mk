@@ -19,6 +19,7 @@ ci-steps:
 	@$(call ci_step,partition_synthesis,$(MAKE) synth LEVEL=kf_partition)
 	@$(call ci_step,partition_placement,$(MAKE) place LEVEL=kf_partition)
 	@$(call ci_step,partition_early,signoff run signoff/kf_partition.toml --early $(BUILD)/kf_partition/placed.def --out $(CI_DIR)/signoff_kf_partition_early)
+	@$(call ci_step,floorplan_check_rejects_bad_input,$(MAKE) test-check-floorplan)
 	@$(call ci_step,partition_floorplan_targets,python3 scripts/check_floorplan.py --level kf_partition)
 	@$(call ci_step,top_synthesis,$(MAKE) synth LEVEL=brolga_kf)
 	@$(call ci_step,top_placement,$(MAKE) place LEVEL=brolga_kf)
