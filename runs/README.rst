@@ -1,0 +1,63 @@
+Runs
+====
+
+One line per run that decided something. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and the clock uncertainty, in ns. Overflow is the global router's, and DRC counts the router's violations. The records below the table give the reports and the reasoning.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (mm2)
+   * - Trial synthesis, two 24-bit lanes
+     - 9cad70f
+     - ``kf_partition``
+     - synthesis
+     - +0.05 (estimate)
+     - 
+     - not run
+     - not run
+     - not run
+     - 1.537 with SRAMs
+   * - First partition placement
+     - 9cad70f
+     - ``kf_partition``
+     - placement
+     - -1.195
+     - -1,027
+     - not run
+     - not run
+     - not run
+     - 3.00 die
+   * - Top trial on stand-in partitions
+     - 638086b
+     - ``brolga_kf``
+     - placement
+     - -4.73
+     - -437
+     - not run
+     - not run
+     - not run
+     - 6.73 die
+   * - One-lane synthesis
+     - 708c98b
+     - ``kf_partition``
+     - synthesis
+     - +0.002 (estimate)
+     - 
+     - not run
+     - not run
+     - not run
+     - 0.771 with SRAMs
+
+Records:
+
+- Trial synthesis and the number of lanes (``trial_synthesis.rst``)
+- Placement of the first partition netlist (``first_partition_placement.rst``)
