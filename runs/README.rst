@@ -59,5 +59,5 @@ One line per run that decided something. Slack is at the slow corner (1.08 V, 12
 
 Records:
 
-- Trial synthesis and the number of lanes (``trial_synthesis.rst``)
-- Placement of the first partition netlist (``first_partition_placement.rst``)
+- Trial synthesis and the number of lanes
+- Placement of the first partition netlist
