@@ -73,7 +73,8 @@ module tb_partition;
 
   // dispatch and expected results
   int credits [LANES];
-  int lane_queue [LANES][$];
+  // keyed by lane, because the simulator loses the contents of a one-entry array of queues
+  int lane_queue [int][$];
   int lane_event [LANES];
   logic [1:0] sent_hypothesis [int];
   int in_flight [int];
