@@ -374,9 +374,9 @@ Lane control
    * - Port
      - Direction
      - Behaviour
-   * - ``rec_load``, ``rec_data``
+   * - ``rec_first``, ``rec_load``, ``rec_data``
      - in
-     - the record is written into the lane's record slot, which must be empty
+     - the two 100-bit beats of a record on consecutive cycles, record bits 199:100 with ``rec_first`` and bits 99:0 with ``rec_load``, written into the lane's record slot, which must be empty from the first beat on
    * - ``credit``
      - out
      - one-cycle pulse, in the first cycle after the first clock edge after reset, and one cycle after each move of the held record into the working state
@@ -409,10 +409,10 @@ Lane control
      - the four map words, read in step cycle 8
    * - ``res_free``
      - in
-     - the lane's result register in the partition is empty
+     - the partition has sent the lane's previous track word
    * - ``res_valid``, ``res_data``
      - out
-     - one-cycle pulse with the track word
+     - one-cycle pulse, with the track word held in ``res_data`` until the next pulse
    * - ``busy``
      - out
      - running, holding a record or holding a finished track

@@ -2,8 +2,9 @@ module kf_lane (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
+  input  logic rec_first,
   input  logic rec_load,
-  input  kf_pkg::record_t rec_data,
+  input  logic [kf_pkg::BEAT_W-1:0] rec_data,
   output logic credit,
   output logic start_req,
   input  logic start_grant,
@@ -151,11 +152,23 @@ module kf_lane (
   assign map_layer = layer;
 
   // the record slot, the running track and the step constants have clock gates of their own
+  logic first_clk;
   logic record_clk;
   logic track_clk;
   logic step_clk;
   logic variance_clk;
   logic result_clk;
+
+  // the slot takes the two beats of a record straight from the partition's pin flops
+  logic [kf_pkg::BEAT_W-1:0] held_first;
+  logic [kf_pkg::BEAT_W-1:0] held_second;
+
+  kf_clock_gate u_first_gate (
+    .clk(clk),
+    .enable(rec_first),
+    .test_enable(scan_en),
+    .gated_clk(first_clk)
+  );
 
   kf_clock_gate u_record_gate (
     .clk(clk),
@@ -164,12 +177,20 @@ module kf_lane (
     .gated_clk(record_clk)
   );
 
-  always_ff @(posedge record_clk) begin
-    held_record <= rec_data;
+  always_ff @(posedge first_clk) begin
+    held_first <= rec_data;
   end
 
-  // the credit scheme never sends a record to a lane whose slot is full
-  record_into_empty_slot: assert property (@(posedge clk) disable iff (!rst_n) rec_load |-> (!held_valid || load));
+  always_ff @(posedge record_clk) begin
+    held_second <= rec_data;
+  end
+
+  assign held_record = {held_first, held_second};
+
+  // A credit leaves only after the held record has moved into the working state, so the slot is
+  // empty from the first beat on and its upper half can be written a cycle ahead of the load.
+  record_into_empty_slot: assert property (@(posedge clk) disable iff (!rst_n) (rec_first || rec_load) |-> !held_valid);
+  second_beat_follows_first: assert property (@(posedge clk) disable iff (!rst_n) rec_first |=> rec_load);
 
   // datapath clock, running or loading a record
   logic datapath_clk;
@@ -181,11 +202,11 @@ module kf_lane (
     .gated_clk(datapath_clk)
   );
 
-  // current track
+  // current track; layer 0 is read from the slot as the track moves in, so it is not kept
   logic [kf_pkg::EVENT_W-1:0] track_event;
   logic [1:0] track_hypothesis;
-  logic [kf_pkg::LAYERS-1:0] track_mask;
-  kf_pkg::record_hit_t [kf_pkg::LAYERS-1:0] track_hits;
+  logic [kf_pkg::LAYERS-1:1] track_mask;
+  kf_pkg::record_hit_t [kf_pkg::LAYERS-1:1] track_hits;
 
   kf_clock_gate u_track_gate (
     .clk(clk),
@@ -197,8 +218,8 @@ module kf_lane (
   always_ff @(posedge track_clk) begin
     track_event <= held_record.event_id;
     track_hypothesis <= held_record.hypothesis;
-    track_mask <= held_record.layer_mask;
-    track_hits <= held_record.hit;
+    track_mask <= held_record.layer_mask[kf_pkg::LAYERS-1:1];
+    track_hits <= held_record.hit[kf_pkg::LAYERS-1:1];
   end
 
   // step constants, sampled in the cycle before the step begins
@@ -208,9 +229,18 @@ module kf_lane (
   logic [1:0] next_hypothesis;
 
   assign next_layer = load ? 3'd0 : layer + 3'd1;
-  assign next_hit = load ? held_record.hit[0] : track_hits[next_layer];
-  assign next_mask = load ? held_record.layer_mask[0] : track_mask[next_layer];
   assign next_hypothesis = load ? held_record.hypothesis : track_hypothesis;
+
+  always_comb begin
+    next_hit = held_record.hit[0];
+    next_mask = held_record.layer_mask[0];
+    for (int index = 1; index < kf_pkg::LAYERS; index++) begin
+      if (!load && (next_layer == 3'(index))) begin
+        next_hit = track_hits[index];
+        next_mask = track_mask[index];
+      end
+    end
+  end
 
   logic signed [C-1:0] step_dx;
   logic signed [C-1:0] step_a;

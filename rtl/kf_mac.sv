@@ -34,8 +34,7 @@ module kf_mac (
   logic signed [23:0] high_product;
   logic signed [24:0] addend_q;
   logic [4:0] offset;
-  logic [5:0] fixed_right_q;
-  logic [5:0] variable_right_q;
+  logic [5:0] right_q;
   logic use_variable_q;
 
   assign offset = {window_a[17:16], 2'd0} + {window_b[17:16], 2'd0};
@@ -44,8 +43,7 @@ module kf_mac (
     low_product <= $signed(window_a[15:0]) * $signed({1'b0, window_b[7:0]});
     high_product <= $signed(window_a[15:0]) * $signed(window_b[15:8]);
     addend_q <= addend;
-    fixed_right_q <= 6'd16 + 6'(shift) - 6'(offset);
-    variable_right_q <= 6'd16 - 6'(offset);
+    right_q <= use_variable_shift ? 6'd16 - 6'(offset) : 6'd16 + 6'(shift) - 6'(offset);
     use_variable_q <= use_variable_shift;
   end
 
@@ -58,7 +56,7 @@ module kf_mac (
   logic signed [27:0] total;
 
   assign product = (32'(high_product) <<< 8) + 32'(low_product);
-  assign right = use_variable_q ? variable_right_q + 6'(variable_shift) : fixed_right_q;
+  assign right = use_variable_q ? right_q + 6'(variable_shift) : right_q;
   assign shifted = $signed({product, 16'd0}) >>> right;
 
   // a product beyond 26 bits saturates the sum whatever the addend, so that test runs beside

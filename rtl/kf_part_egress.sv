@@ -29,9 +29,9 @@ module kf_part_egress (
     end
   end
 
-  // result registers
+  // A lane's own result register holds its track word until the lane sees res_free again, so
+  // the egress keeps only the full bits and sends the word from the lane.
   logic [kf_pkg::LANES-1:0] full;
-  kf_pkg::track_t [kf_pkg::LANES-1:0] entry;
 
   // round-robin pick after the last lane served
   logic [LANE_INDEX_W-1:0] last_served;
@@ -80,15 +80,7 @@ module kf_part_egress (
       credits <= credits - 3'(send) + 3'(credit_returned);
       res_valid <= send;
       if (send) begin
-        res_data <= entry[chosen];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < kf_pkg::LANES; lane++) begin
-      if (res_write[lane]) begin
-        entry[lane] <= res_track[lane];
+        res_data <= res_track[chosen];
       end
     end
   end

@@ -8,8 +8,9 @@ module kf_part_ingress (
   input  logic [kf_pkg::BEAT_W-1:0] dsp_data,
   output logic [kf_pkg::LANES-1:0] lane_credit,
 
+  output logic [kf_pkg::LANES-1:0] rec_first,
   output logic [kf_pkg::LANES-1:0] rec_load,
-  output kf_pkg::record_t rec_data,
+  output logic [kf_pkg::BEAT_W-1:0] rec_data,
   input  logic [kf_pkg::LANES-1:0] credit,
 
   output logic busy
@@ -38,7 +39,6 @@ module kf_part_ingress (
   // first beat, one cycle behind
   logic first_valid;
   logic [1:0] first_lane;
-  logic [kf_pkg::BEAT_W-1:0] first_data;
   logic [kf_pkg::LANES-1:0] first_for_lane;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -53,17 +53,19 @@ module kf_part_ingress (
     end
   end
 
-  // beat 1 follows beat 0 in the next cycle, so the first beat needs no enable
   always_ff @(posedge clk) begin
     first_lane <= beat_lane;
-    first_data <= beat_data;
   end
 
-  // The load is taken from a flop, with the second beat assumed in the pin flops. The
-  // assertions below hold the dispatcher to that order, and the record enable then fans out
-  // to every record bit of the lane without logic in front.
+  // Each beat goes from the pin flops straight into the lane's record slot, the first under
+  // rec_first and the second under rec_load. The load is taken from a flop, with the second
+  // beat assumed in the pin flops, and the assertions below hold the dispatcher to that order.
+  for (genvar lane = 0; lane < kf_pkg::LANES; lane++) begin : g_first
+    assign rec_first[lane] = beat_valid && !beat_second && (beat_lane == 2'(lane));
+  end
+
   assign rec_load = first_for_lane;
-  assign rec_data = {first_data, beat_data};
+  assign rec_data = beat_data;
 
   // credits
   always_ff @(posedge clk or negedge rst_n) begin

@@ -48,8 +48,9 @@ module kf_partition (
   );
 
   // dispatch
+  logic [LANES-1:0] rec_first;
   logic [LANES-1:0] rec_load;
-  kf_pkg::record_t rec_data;
+  logic [kf_pkg::BEAT_W-1:0] rec_data;
   logic [LANES-1:0] credit;
   logic ingress_busy;
 
@@ -61,6 +62,7 @@ module kf_partition (
     .dsp_beat(dsp_beat),
     .dsp_data(dsp_data),
     .lane_credit(lane_credit),
+    .rec_first(rec_first),
     .rec_load(rec_load),
     .rec_data(rec_data),
     .credit(credit),
@@ -148,6 +150,7 @@ module kf_partition (
       .layer_cfg(lane_layer_cfg[lane]),
       .variance(lane_variance[lane]),
       .hit_width(lane_width[lane]),
+      .rec_first(rec_first[lane]),
       .rec_load(rec_load[lane]),
       .rec_data(rec_data),
       .credit(credit[lane]),

@@ -73,27 +73,24 @@ module kf_recip (
 
   assign invalid = update_q && !valid_q;
 
-  // table
+  // table; the mantissa and the line are held until the next step, so later stages read them
+  // in place
   logic [15:0] base_q;
   logic [8:0] slope_q;
-  logic [7:0] fraction_q;
 
   always_ff @(posedge clk) begin
     if (stage_enable[1]) begin
       base_q <= BASE[mantissa[13:8]];
       slope_q <= SLOPE[mantissa[13:8]][8:0];
-      fraction_q <= mantissa[7:0];
     end
   end
 
   // interpolation
   logic [16:0] correction_q;
-  logic [15:0] line_base_q;
 
   always_ff @(posedge clk) begin
     if (stage_enable[2]) begin
-      correction_q <= slope_q * fraction_q;
-      line_base_q <= base_q;
+      correction_q <= slope_q * mantissa[7:0];
     end
   end
 
@@ -101,21 +98,27 @@ module kf_recip (
 
   always_ff @(posedge clk) begin
     if (stage_enable[3]) begin
-      interpolated_q <= line_base_q - 16'(correction_q >> 8);
+      interpolated_q <= base_q - 16'(correction_q >> 8);
     end
   end
 
   // denormalise: the update operations shift by the count from the normalise stage
+  logic [15:0] weight_q;
+  logic signed [16:0] negative_weight_q;
+
   always_ff @(posedge clk) begin
     if (stage_enable[4]) begin
       if (update_q && valid_q) begin
-        weight <= 24'($signed({1'b0, interpolated_q}));
-        negative_weight <= -24'($signed({1'b0, interpolated_q}));
+        weight_q <= interpolated_q;
+        negative_weight_q <= -17'($signed({1'b0, interpolated_q}));
       end else begin
-        weight <= 24'sd0;
-        negative_weight <= 24'sd0;
+        weight_q <= 16'd0;
+        negative_weight_q <= 17'sd0;
       end
     end
   end
+
+  assign weight = 24'(weight_q);
+  assign negative_weight = 24'(negative_weight_q);
 
 endmodule

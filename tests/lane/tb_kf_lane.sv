@@ -44,8 +44,9 @@ module tb_kf_lane;
   );
 
   // lane under test
+  logic rec_first;
   logic rec_load;
-  kf_pkg::record_t rec_data;
+  logic [kf_pkg::BEAT_W-1:0] rec_data;
   logic credit;
   logic start_req;
   logic start_grant;
@@ -63,6 +64,7 @@ module tb_kf_lane;
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
+    .rec_first(rec_first),
     .rec_load(rec_load),
     .rec_data(rec_data),
     .credit(credit),
@@ -227,6 +229,18 @@ module tb_kf_lane;
     end
   end
 
+  // the record in two beats on consecutive cycles, as the partition's pin flops give it
+  task automatic send_record(input kf_pkg::record_t record);
+    rec_first = 1'b1;
+    rec_data = record[kf_pkg::RECORD_W-1:kf_pkg::BEAT_W];
+    @(negedge clk);
+    rec_first = 1'b0;
+    rec_load = 1'b1;
+    rec_data = record[kf_pkg::BEAT_W-1:0];
+    @(negedge clk);
+    rec_load = 1'b0;
+  endtask
+
   task automatic write_table(input logic [9:0] offset, input logic [31:0] data, input logic write);
     @(negedge clk);
     cfg_valid = 1'b1;
@@ -318,11 +332,8 @@ module tb_kf_lane;
     while (sent < case_count) begin
       @(negedge clk);
       if (credits > loads) begin
-        rec_data = build_record(cases[sent]);
-        rec_load = 1'b1;
-        load_time[sent] = now;
-        @(negedge clk);
-        rec_load = 1'b0;
+        send_record(build_record(cases[sent]));
+        load_time[sent] = now - 1;
         sent++;
         loads++;
         if (hold && sent == case_count / 2) begin
@@ -351,6 +362,7 @@ module tb_kf_lane;
 
   initial begin
     rst_n = 1'b0;
+    rec_first = 1'b0;
     rec_load = 1'b0;
     rec_data = '0;
     cfg_valid = 1'b0;
@@ -390,11 +402,7 @@ module tb_kf_lane;
     // a second record without a credit must trip the lane's slot assertion
     if ($test$plusargs("overload")) begin
       for (int index = 0; index < 3; index++) begin
-        @(negedge clk);
-        rec_data = build_record(cases[index]);
-        rec_load = 1'b1;
-        @(negedge clk);
-        rec_load = 1'b0;
+        send_record(build_record(cases[index]));
       end
       repeat (4) @(negedge clk);
       $display("overload sent without an assertion");
