@@ -60,7 +60,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 32,
     "plusargs": [
       "+test=workload",
       "+test=latency",
