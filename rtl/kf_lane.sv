@@ -30,7 +30,6 @@ module kf_lane (
   localparam int C = kf_pkg::CONSTANT_W;
 
   // product shifts, from the formats of the operands and the result
-  localparam logic [4:0] SHIFT_VARIABLE = 5'd0;
   localparam logic [4:0] SHIFT_SCATTER = 5'd9;
   localparam logic [4:0] SHIFT_FRACTION = 5'd12;
   localparam logic [4:0] SHIFT_DX_DOUBLE = 5'd14;
@@ -44,29 +43,8 @@ module kf_lane (
   localparam logic [4:0] SHIFT_ELOSS = 5'd20;
   localparam logic [4:0] SHIFT_SCATTER_TERM = 5'd21;
 
-  localparam logic [1:0] FLAG_NEVER = 2'd0;
   localparam logic [1:0] FLAG_ALWAYS = 2'd1;
   localparam logic [1:0] FLAG_UPDATE = 2'd2;
-
-  typedef struct packed {
-    logic signed [W-1:0] a;
-    logic signed [W-1:0] b;
-    logic signed [W:0] c;
-    logic [4:0] shift;
-    logic [1:0] flag;
-  } operation_t;
-
-  function automatic operation_t operation(input logic signed [W-1:0] a, input logic signed [W-1:0] b,
-                                           input logic signed [W:0] c, input logic [4:0] shift,
-                                           input logic [1:0] flag);
-    operation_t value;
-    value.a = a;
-    value.b = b;
-    value.c = c;
-    value.shift = shift;
-    value.flag = flag;
-    return value;
-  endfunction
 
   // saturation to W bits, with the overflow flag above the value
   function automatic logic [W:0] saturate(input logic signed [W+1:0] value);
@@ -382,15 +360,6 @@ module kf_lane (
   logic signed [17:0] radiation;
   logic signed [17:0] eloss;
 
-  // propagated covariance column of the measured coordinate
-  logic signed [W-1:0] column [5];
-
-  assign column[0] = step_measure_z ? c02 : c00;
-  assign column[1] = step_measure_z ? c12 : c01;
-  assign column[2] = step_measure_z ? c22 : c02;
-  assign column[3] = step_measure_z ? c23 : c03;
-  assign column[4] = step_measure_z ? c24 : c04;
-
   // reciprocal
   logic signed [W-1:0] sum_s;
   logic sum_overflow;
@@ -413,134 +382,287 @@ module kf_lane (
     .invalid(reciprocal_invalid)
   );
 
-  // issue slots of the step, selected by the one-hot step phase to keep the decode off the
-  // operand paths
-  operation_t issue [UNITS];
+  // Operands are picked per source, each source with the phases that read it, so a register
+  // read in several cycles costs one select. The one-hot step phase keeps the decode off the
+  // operand paths, and the measured coordinate's column is folded into the selects.
+  function automatic logic signed [W-1:0] pick(input logic signed [W-1:0] value, input logic select);
+    return select ? value : '0;
+  endfunction
 
-  always_comb begin
-    for (int unit = 0; unit < UNITS; unit++) begin
-      issue[unit] = operation('0, '0, '0, SHIFT_GRID, FLAG_NEVER);
-    end
-    unique case (1'b1)
-      phase[0]: begin
-        issue[0] = operation(step_dx, ty, 25'(y), SHIFT_DX, FLAG_ALWAYS);
-        issue[1] = operation(step_inv_a_y, q, 25'(step_offset_y), SHIFT_GRID, FLAG_NEVER);
-        issue[2] = operation(step_dx, tz, 25'(z), SHIFT_DX, FLAG_ALWAYS);
-        issue[3] = operation(step_dx, c11, {c01, 1'b0}, SHIFT_DX, FLAG_ALWAYS);
-        issue[4] = operation(step_a, c44, {c04, 1'b0}, SHIFT_A, FLAG_ALWAYS);
-        issue[5] = operation(step_dx, c33, {c23, 1'b0}, SHIFT_DX, FLAG_ALWAYS);
-      end
-      phase[1]: begin
-        issue[0] = operation(step_a, c14, 25'(c01), SHIFT_A, FLAG_ALWAYS);
-        issue[1] = operation(step_a, c24, 25'(c02), SHIFT_A, FLAG_ALWAYS);
-        issue[2] = operation(step_a, c34, 25'(c03), SHIFT_A, FLAG_ALWAYS);
-        issue[3] = operation(step_b, c24, 25'(c12), SHIFT_B, FLAG_ALWAYS);
-        issue[4] = operation(step_a, c44, 25'(c04), SHIFT_A, FLAG_ALWAYS);
-        issue[5] = operation(step_b, c34, 25'(c13), SHIFT_B, FLAG_ALWAYS);
-      end
-      phase[2]: begin
-        issue[0] = operation(step_dx, c14, 25'(hold[4][0]), SHIFT_DX_DOUBLE, FLAG_ALWAYS);
-        issue[1] = operation(step_a, q, 25'(hold[0][0]), SHIFT_A, FLAG_ALWAYS);
-        issue[2] = operation(step_inv_y, hold[0][0], 25'(hold[1][0]), SHIFT_GRID, FLAG_NEVER);
-        issue[3] = operation(step_dx, hold[3][0], 25'(c00), SHIFT_DX, FLAG_ALWAYS);
-        issue[4] = operation(step_inv_z, z, 25'(step_offset_z), SHIFT_GRID, FLAG_NEVER);
-        issue[5] = operation(step_dx, hold[5][0], 25'(c22), SHIFT_DX, FLAG_ALWAYS);
-      end
-      phase[3]: begin
-        issue[0] = operation(step_dx, c14, 25'(hold[4][0]), SHIFT_DX, FLAG_ALWAYS);
-        issue[1] = operation(step_dx, c12, 25'(hold[1][0]), SHIFT_DX, FLAG_ALWAYS);
-        issue[2] = operation(step_dx, c13, 25'(hold[2][0]), SHIFT_DX, FLAG_ALWAYS);
-        issue[3] = operation(step_dx, c11, 25'(hold[0][0]), SHIFT_DX, FLAG_ALWAYS);
-        issue[4] = operation(step_dx, hold[5][0], 25'(hold[3][0]), SHIFT_DX, FLAG_ALWAYS);
-        issue[5] = operation(step_dx, c33, 25'(c23), SHIFT_DX, FLAG_ALWAYS);
-      end
-      phase[4]: begin
-        issue[0] = operation(step_a, hold[0][0], 25'(hold[3][0]), SHIFT_A, FLAG_ALWAYS);
-        issue[1] = operation(step_scatter, q, '0, SHIFT_SCATTER, FLAG_ALWAYS);
-        issue[2] = operation(step_dx, c34, 25'(c24), SHIFT_DX, FLAG_ALWAYS);
-        issue[3] = operation(step_b, c44, 25'(c14), SHIFT_B, FLAG_ALWAYS);
-        issue[4] = operation(step_b, c44, {c14, 1'b0}, SHIFT_B, FLAG_ALWAYS);
-        issue[5] = operation(step_eloss, q, '0, SHIFT_ELOSS_FACTOR, FLAG_ALWAYS);
-      end
-      phase[5]: begin
-        issue[0] = operation(step_dx, c03, 25'(hold[1][0]), SHIFT_DX, FLAG_ALWAYS);
-        issue[1] = operation(fraction_y, fraction_z, '0, SHIFT_FRACTION, FLAG_ALWAYS);
-        issue[3] = operation(step_b, c04, 25'(hold[3][0]), SHIFT_B, FLAG_ALWAYS);
-        issue[5] = operation(step_b, q, 25'(ty), SHIFT_B, FLAG_ALWAYS);
-      end
-      phase[6]: begin
-        issue[0] = operation(column[3], column[3], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-        issue[1] = operation(column[3], column[4], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-        issue[2] = operation(column[4], column[4], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-        issue[3] = operation(column[3], residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
-        issue[4] = operation(column[4], residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
-        issue[5] = operation(residual, residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
-      end
-      phase[7]: begin
-        issue[0] = operation(column[0], column[0], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-        issue[1] = operation(column[0], column[1], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-        issue[2] = operation(column[0], column[2], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-        issue[3] = operation(column[1], column[1], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-        issue[4] = operation(column[1], column[2], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-        issue[5] = operation(column[2], column[2], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-      end
-      phase[8]: begin
-        issue[0] = operation(column[0], column[3], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-        issue[1] = operation(column[0], column[4], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-        issue[2] = operation(column[1], column[4], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-        issue[3] = operation(column[3], column[1], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-        issue[4] = operation(column[4], column[2], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-        issue[5] = operation(column[2], column[3], '0, SHIFT_VARIABLE, FLAG_UPDATE);
-      end
-      phase[9]: begin
-        issue[0] = operation(weight_10, radiation_10, 25'(radiation_00), SHIFT_FRACTION, FLAG_ALWAYS);
-        issue[1] = operation(radiation_01, fraction_z, '0, SHIFT_FRACTION, FLAG_ALWAYS);
-        issue[2] = operation(hold[1][1], radiation_11, '0, SHIFT_FRACTION, FLAG_ALWAYS);
-        issue[3] = operation(weight_10, eloss_10, 25'(eloss_00), SHIFT_FRACTION, FLAG_ALWAYS);
-        issue[4] = operation(fraction_z, eloss_01, '0, SHIFT_FRACTION, FLAG_ALWAYS);
-        issue[5] = operation(hold[1][1], eloss_11, '0, SHIFT_FRACTION, FLAG_ALWAYS);
-      end
-      phase[10]: begin
-        issue[0] = operation(column[0], residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
-        issue[1] = operation(hold[1][0], q, '0, SHIFT_FACTOR, FLAG_ALWAYS);
-        issue[3] = operation(column[1], residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
-        issue[4] = operation(step_b, hold[4][0], 25'(c11), SHIFT_B, FLAG_ALWAYS);
-        issue[5] = operation(column[2], residual, '0, SHIFT_VARIABLE, FLAG_UPDATE);
-      end
-      phase[11]: begin
-        issue[0] = operation(negative_inverse, hold[0][0], 25'(c33), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[1] = operation(negative_inverse, hold[1][2], 25'(c34), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[2] = operation(negative_inverse, hold[2][0], 25'(c44), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[3] = operation(inverse, hold[3][0], 25'(tz), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[4] = operation(inverse, hold[4][1], 25'(q), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[5] = operation(inverse, hold[5][2], 25'(chi), SHIFT_UPDATE, FLAG_ALWAYS);
-      end
-      phase[12]: begin
-        issue[0] = operation(negative_inverse, hold[0][1], 25'(c00), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[1] = operation(negative_inverse, hold[1][3], 25'(c01), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[2] = operation(negative_inverse, hold[2][1], 25'(c02), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[3] = operation(hold[1][0], radiation, '0, SHIFT_SCATTER_TERM, FLAG_ALWAYS);
-        issue[4] = operation(hold[5][1], eloss, '0, SHIFT_ELOSS, FLAG_ALWAYS);
-        issue[5] = operation(negative_inverse, hold[0][2], 25'(c03), SHIFT_UPDATE, FLAG_ALWAYS);
-      end
-      phase[13]: begin
-        issue[0] = operation(negative_inverse, hold[1][1], 25'(c04), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[1] = operation(negative_inverse, hold[3][1], 25'(c11), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[2] = operation(negative_inverse, hold[4][2], 25'(c12), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[3] = operation(negative_inverse, hold[3][2], 25'(hold[5][0]), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[4] = operation(negative_inverse, hold[2][2], 25'(c14), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[5] = operation(negative_inverse, hold[5][3], 25'(c22), SHIFT_UPDATE, FLAG_ALWAYS);
-      end
-      phase[14]: begin
-        issue[0] = operation(negative_inverse, hold[5][4], 25'(c23), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[1] = operation(negative_inverse, hold[4][3], 25'(c24), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[3] = operation(inverse, hold[0][0], 25'(y), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[4] = operation(inverse, hold[3][0], 25'(ty), SHIFT_UPDATE, FLAG_ALWAYS);
-        issue[5] = operation(inverse, hold[5][2], 25'(z), SHIFT_UPDATE, FLAG_ALWAYS);
-      end
-      default: ;
-    endcase
-  end
+  function automatic logic signed [W:0] pick_addend(input logic signed [W:0] value, input logic select);
+    return select ? value : '0;
+  endfunction
+
+  function automatic logic [4:0] pick_shift(input logic [4:0] value, input logic select);
+    return select ? value : '0;
+  endfunction
+
+  function automatic logic [1:0] pick_flag(input logic [1:0] value, input logic select);
+    return select ? value : '0;
+  endfunction
+
+  logic [14:0] phase_y;
+  logic [14:0] phase_z;
+
+  assign phase_y = phase & {15{!step_measure_z}};
+  assign phase_z = phase & {15{step_measure_z}};
+
+  logic signed [W-1:0] operand_a [UNITS];
+  logic signed [W-1:0] operand_b [UNITS];
+  logic signed [W:0] addend [UNITS];
+  logic [4:0] shift [UNITS];
+  logic variable [UNITS];
+  logic [1:0] flag [UNITS];
+
+  // unit 0
+  assign operand_a[0] = pick(W'(step_dx), phase[0] || phase[2] || phase[3] || phase[5])
+    | pick(W'(step_a), phase[1] || phase[4])
+    | pick(c03, phase_y[6])
+    | pick(c23, phase_z[6])
+    | pick(c00, phase_y[7] || phase_y[8] || phase_y[10])
+    | pick(c02, phase_z[7] || phase_z[8] || phase_z[10])
+    | pick(W'(weight_10), phase[9])
+    | pick(negative_inverse, phase[11] || phase[12] || phase[13] || phase[14]);
+  assign operand_b[0] = pick(ty, phase[0])
+    | pick(c14, phase[1] || phase[2] || phase[3])
+    | pick(hold[0][0], phase[4] || phase[11])
+    | pick(c03, phase[5] || phase_y[6] || phase_y[8])
+    | pick(c23, phase_z[6] || phase_z[8])
+    | pick(c00, phase_y[7])
+    | pick(c02, phase_z[7])
+    | pick(W'(radiation_10), phase[9])
+    | pick(residual, phase[10])
+    | pick(hold[0][1], phase[12])
+    | pick(hold[1][1], phase[13])
+    | pick(hold[5][4], phase[14]);
+  assign addend[0] = pick_addend(25'(y), phase[0])
+    | pick_addend(25'(c01), phase[1])
+    | pick_addend(25'(hold[4][0]), phase[2] || phase[3])
+    | pick_addend(25'(hold[3][0]), phase[4])
+    | pick_addend(25'(hold[1][0]), phase[5])
+    | pick_addend(25'(radiation_00), phase[9])
+    | pick_addend(25'(c33), phase[11])
+    | pick_addend(25'(c00), phase[12])
+    | pick_addend(25'(c04), phase[13])
+    | pick_addend(25'(c23), phase[14]);
+  assign shift[0] = pick_shift(SHIFT_DX, phase[0] || phase[3] || phase[5])
+    | pick_shift(SHIFT_A, phase[1] || phase[4])
+    | pick_shift(SHIFT_DX_DOUBLE, phase[2])
+    | pick_shift(SHIFT_FRACTION, phase[9])
+    | pick_shift(SHIFT_UPDATE, phase[11] || phase[12] || phase[13] || phase[14]);
+  assign variable[0] = phase[6] || phase[7] || phase[8] || phase[10];
+  assign flag[0] = pick_flag(FLAG_ALWAYS, phase[0] || phase[1] || phase[2] || phase[3] || phase[4] || phase[5] || phase[9] || phase[11] || phase[12] || phase[13] || phase[14])
+    | pick_flag(FLAG_UPDATE, phase[6] || phase[7] || phase[8] || phase[10]);
+
+  // unit 1
+  assign operand_a[1] = pick(W'(step_inv_a_y), phase[0])
+    | pick(W'(step_a), phase[1] || phase[2])
+    | pick(W'(step_dx), phase[3])
+    | pick(W'(step_scatter), phase[4])
+    | pick(W'(fraction_y), phase[5])
+    | pick(c03, phase_y[6])
+    | pick(c23, phase_z[6])
+    | pick(c00, phase_y[7] || phase_y[8])
+    | pick(c02, phase_z[7] || phase_z[8])
+    | pick(W'(radiation_01), phase[9])
+    | pick(hold[1][0], phase[10])
+    | pick(negative_inverse, phase[11] || phase[12] || phase[13] || phase[14]);
+  assign operand_b[1] = pick(q, phase[0] || phase[2] || phase[4] || phase[10])
+    | pick(c24, phase[1] || phase_z[6] || phase_z[8])
+    | pick(c12, phase[3] || phase_z[7])
+    | pick(W'(fraction_z), phase[5] || phase[9])
+    | pick(c04, phase_y[6] || phase_y[8])
+    | pick(c01, phase_y[7])
+    | pick(hold[1][2], phase[11])
+    | pick(hold[1][3], phase[12])
+    | pick(hold[3][1], phase[13])
+    | pick(hold[4][3], phase[14]);
+  assign addend[1] = pick_addend(25'(step_offset_y), phase[0])
+    | pick_addend(25'(c02), phase[1])
+    | pick_addend(25'(hold[0][0]), phase[2])
+    | pick_addend(25'(hold[1][0]), phase[3])
+    | pick_addend(25'(c34), phase[11])
+    | pick_addend(25'(c01), phase[12])
+    | pick_addend(25'(c11), phase[13])
+    | pick_addend(25'(c24), phase[14]);
+  assign shift[1] = pick_shift(SHIFT_GRID, phase[0])
+    | pick_shift(SHIFT_A, phase[1] || phase[2])
+    | pick_shift(SHIFT_DX, phase[3])
+    | pick_shift(SHIFT_SCATTER, phase[4])
+    | pick_shift(SHIFT_FRACTION, phase[5] || phase[9])
+    | pick_shift(SHIFT_FACTOR, phase[10])
+    | pick_shift(SHIFT_UPDATE, phase[11] || phase[12] || phase[13] || phase[14]);
+  assign variable[1] = phase[6] || phase[7] || phase[8];
+  assign flag[1] = pick_flag(FLAG_ALWAYS, phase[1] || phase[2] || phase[3] || phase[4] || phase[5] || phase[9] || phase[10] || phase[11] || phase[12] || phase[13] || phase[14])
+    | pick_flag(FLAG_UPDATE, phase[6] || phase[7] || phase[8]);
+
+  // unit 2
+  assign operand_a[2] = pick(W'(step_dx), phase[0] || phase[3] || phase[4])
+    | pick(W'(step_a), phase[1])
+    | pick(W'(step_inv_y), phase[2])
+    | pick(c04, phase_y[6])
+    | pick(c24, phase_z[6])
+    | pick(c00, phase_y[7])
+    | pick(c02, phase_z[7])
+    | pick(c01, phase_y[8])
+    | pick(c12, phase_z[8])
+    | pick(hold[1][1], phase[9])
+    | pick(negative_inverse, phase[11] || phase[12] || phase[13]);
+  assign operand_b[2] = pick(tz, phase[0])
+    | pick(c34, phase[1] || phase[4])
+    | pick(hold[0][0], phase[2])
+    | pick(c13, phase[3])
+    | pick(c04, phase_y[6] || phase_y[8])
+    | pick(c24, phase_z[6] || phase_z[8])
+    | pick(c02, phase_y[7])
+    | pick(c22, phase_z[7])
+    | pick(W'(radiation_11), phase[9])
+    | pick(hold[2][0], phase[11])
+    | pick(hold[2][1], phase[12])
+    | pick(hold[4][2], phase[13]);
+  assign addend[2] = pick_addend(25'(z), phase[0])
+    | pick_addend(25'(c03), phase[1])
+    | pick_addend(25'(hold[1][0]), phase[2])
+    | pick_addend(25'(hold[2][0]), phase[3])
+    | pick_addend(25'(c24), phase[4])
+    | pick_addend(25'(c44), phase[11])
+    | pick_addend(25'(c02), phase[12])
+    | pick_addend(25'(c12), phase[13]);
+  assign shift[2] = pick_shift(SHIFT_DX, phase[0] || phase[3] || phase[4])
+    | pick_shift(SHIFT_A, phase[1])
+    | pick_shift(SHIFT_GRID, phase[2])
+    | pick_shift(SHIFT_FRACTION, phase[9])
+    | pick_shift(SHIFT_UPDATE, phase[11] || phase[12] || phase[13]);
+  assign variable[2] = phase[6] || phase[7] || phase[8];
+  assign flag[2] = pick_flag(FLAG_ALWAYS, phase[0] || phase[1] || phase[3] || phase[4] || phase[9] || phase[11] || phase[12] || phase[13])
+    | pick_flag(FLAG_UPDATE, phase[6] || phase[7] || phase[8]);
+
+  // unit 3
+  assign operand_a[3] = pick(W'(step_dx), phase[0] || phase[2] || phase[3])
+    | pick(W'(step_b), phase[1] || phase[4] || phase[5])
+    | pick(c03, phase_y[6] || phase_y[8])
+    | pick(c23, phase_z[6] || phase_z[8])
+    | pick(c01, phase_y[7] || phase_y[10])
+    | pick(c12, phase_z[7] || phase_z[10])
+    | pick(W'(weight_10), phase[9])
+    | pick(inverse, phase[11] || phase[14])
+    | pick(hold[1][0], phase[12])
+    | pick(negative_inverse, phase[13]);
+  assign operand_b[3] = pick(c11, phase[0] || phase[3])
+    | pick(c24, phase[1])
+    | pick(hold[3][0], phase[2] || phase[11])
+    | pick(c44, phase[4])
+    | pick(c04, phase[5])
+    | pick(residual, phase[6] || phase[10])
+    | pick(c01, phase_y[7] || phase_y[8])
+    | pick(c12, phase_z[7] || phase_z[8])
+    | pick(W'(eloss_10), phase[9])
+    | pick(W'(radiation), phase[12])
+    | pick(hold[3][2], phase[13])
+    | pick(hold[0][0], phase[14]);
+  assign addend[3] = pick_addend({c01, 1'b0}, phase[0])
+    | pick_addend(25'(c12), phase[1])
+    | pick_addend(25'(c00), phase[2])
+    | pick_addend(25'(hold[0][0]), phase[3])
+    | pick_addend(25'(c14), phase[4])
+    | pick_addend(25'(hold[3][0]), phase[5])
+    | pick_addend(25'(eloss_00), phase[9])
+    | pick_addend(25'(tz), phase[11])
+    | pick_addend(25'(hold[5][0]), phase[13])
+    | pick_addend(25'(y), phase[14]);
+  assign shift[3] = pick_shift(SHIFT_DX, phase[0] || phase[2] || phase[3])
+    | pick_shift(SHIFT_B, phase[1] || phase[4] || phase[5])
+    | pick_shift(SHIFT_FRACTION, phase[9])
+    | pick_shift(SHIFT_UPDATE, phase[11] || phase[13] || phase[14])
+    | pick_shift(SHIFT_SCATTER_TERM, phase[12]);
+  assign variable[3] = phase[6] || phase[7] || phase[8] || phase[10];
+  assign flag[3] = pick_flag(FLAG_ALWAYS, phase[0] || phase[1] || phase[2] || phase[3] || phase[4] || phase[5] || phase[9] || phase[11] || phase[12] || phase[13] || phase[14])
+    | pick_flag(FLAG_UPDATE, phase[6] || phase[7] || phase[8] || phase[10]);
+
+  // unit 4
+  assign operand_a[4] = pick(W'(step_a), phase[0] || phase[1])
+    | pick(W'(step_inv_z), phase[2])
+    | pick(W'(step_dx), phase[3])
+    | pick(W'(step_b), phase[4] || phase[10])
+    | pick(c04, phase_y[6] || phase_y[8])
+    | pick(c24, phase_z[6] || phase_z[8])
+    | pick(c01, phase_y[7])
+    | pick(c12, phase_z[7])
+    | pick(W'(fraction_z), phase[9])
+    | pick(inverse, phase[11] || phase[14])
+    | pick(hold[5][1], phase[12])
+    | pick(negative_inverse, phase[13]);
+  assign operand_b[4] = pick(c44, phase[0] || phase[1] || phase[4])
+    | pick(z, phase[2])
+    | pick(hold[5][0], phase[3])
+    | pick(residual, phase[6])
+    | pick(c02, phase_y[7] || phase_y[8])
+    | pick(c22, phase_z[7] || phase_z[8])
+    | pick(W'(eloss_01), phase[9])
+    | pick(hold[4][0], phase[10])
+    | pick(hold[4][1], phase[11])
+    | pick(W'(eloss), phase[12])
+    | pick(hold[2][2], phase[13])
+    | pick(hold[3][0], phase[14]);
+  assign addend[4] = pick_addend({c04, 1'b0}, phase[0])
+    | pick_addend(25'(c04), phase[1])
+    | pick_addend(25'(step_offset_z), phase[2])
+    | pick_addend(25'(hold[3][0]), phase[3])
+    | pick_addend({c14, 1'b0}, phase[4])
+    | pick_addend(25'(c11), phase[10])
+    | pick_addend(25'(q), phase[11])
+    | pick_addend(25'(c14), phase[13])
+    | pick_addend(25'(ty), phase[14]);
+  assign shift[4] = pick_shift(SHIFT_A, phase[0] || phase[1])
+    | pick_shift(SHIFT_GRID, phase[2])
+    | pick_shift(SHIFT_DX, phase[3])
+    | pick_shift(SHIFT_B, phase[4] || phase[10])
+    | pick_shift(SHIFT_FRACTION, phase[9])
+    | pick_shift(SHIFT_UPDATE, phase[11] || phase[13] || phase[14])
+    | pick_shift(SHIFT_ELOSS, phase[12]);
+  assign variable[4] = phase[6] || phase[7] || phase[8];
+  assign flag[4] = pick_flag(FLAG_ALWAYS, phase[0] || phase[1] || phase[3] || phase[4] || phase[9] || phase[10] || phase[11] || phase[12] || phase[13] || phase[14])
+    | pick_flag(FLAG_UPDATE, phase[6] || phase[7] || phase[8]);
+
+  // unit 5
+  assign operand_a[5] = pick(W'(step_dx), phase[0] || phase[2] || phase[3])
+    | pick(W'(step_b), phase[1] || phase[5])
+    | pick(W'(step_eloss), phase[4])
+    | pick(residual, phase[6])
+    | pick(c02, phase_y[7] || phase_y[8] || phase_y[10])
+    | pick(c22, phase_z[7] || phase_z[8] || phase_z[10])
+    | pick(hold[1][1], phase[9])
+    | pick(inverse, phase[11] || phase[14])
+    | pick(negative_inverse, phase[12] || phase[13]);
+  assign operand_b[5] = pick(c33, phase[0] || phase[3])
+    | pick(c34, phase[1])
+    | pick(hold[5][0], phase[2])
+    | pick(q, phase[4] || phase[5])
+    | pick(residual, phase[6] || phase[10])
+    | pick(c02, phase_y[7])
+    | pick(c22, phase_z[7])
+    | pick(c03, phase_y[8])
+    | pick(c23, phase_z[8])
+    | pick(W'(eloss_11), phase[9])
+    | pick(hold[5][2], phase[11] || phase[14])
+    | pick(hold[0][2], phase[12])
+    | pick(hold[5][3], phase[13]);
+  assign addend[5] = pick_addend({c23, 1'b0}, phase[0])
+    | pick_addend(25'(c13), phase[1])
+    | pick_addend(25'(c22), phase[2] || phase[13])
+    | pick_addend(25'(c23), phase[3])
+    | pick_addend(25'(ty), phase[5])
+    | pick_addend(25'(chi), phase[11])
+    | pick_addend(25'(c03), phase[12])
+    | pick_addend(25'(z), phase[14]);
+  assign shift[5] = pick_shift(SHIFT_DX, phase[0] || phase[2] || phase[3])
+    | pick_shift(SHIFT_B, phase[1] || phase[5])
+    | pick_shift(SHIFT_ELOSS_FACTOR, phase[4])
+    | pick_shift(SHIFT_FRACTION, phase[9])
+    | pick_shift(SHIFT_UPDATE, phase[11] || phase[12] || phase[13] || phase[14]);
+  assign variable[5] = phase[6] || phase[7] || phase[8] || phase[10];
+  assign flag[5] = pick_flag(FLAG_ALWAYS, phase[0] || phase[1] || phase[2] || phase[3] || phase[4] || phase[5] || phase[9] || phase[11] || phase[12] || phase[13] || phase[14])
+    | pick_flag(FLAG_UPDATE, phase[6] || phase[7] || phase[8] || phase[10]);
 
   // multiply-add units
   logic signed [W-1:0] result [UNITS];
@@ -550,18 +672,18 @@ module kf_lane (
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
     kf_mac u_mac (
       .clk(datapath_clk),
-      .operand_a(issue[unit].a),
-      .operand_b(issue[unit].b),
-      .addend(issue[unit].c),
-      .shift(issue[unit].shift),
-      .use_variable_shift(issue[unit].shift == SHIFT_VARIABLE),
+      .operand_a(operand_a[unit]),
+      .operand_b(operand_b[unit]),
+      .addend(addend[unit]),
+      .shift(shift[unit]),
+      .use_variable_shift(variable[unit]),
       .variable_shift(variable_shift),
       .result(result[unit]),
       .overflow(overflow[unit])
     );
 
     always_ff @(posedge datapath_clk) begin
-      flag_mode[unit] <= issue[unit].flag;
+      flag_mode[unit] <= flag[unit];
     end
   end
 
