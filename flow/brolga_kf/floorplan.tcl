@@ -9,7 +9,6 @@ link_design $design
 
 set row_height 3.78
 set site_width 0.48
-set die_height [expr {2 * $edge_band + $hit_buffer_band + $top_logic_band + $partition_band + $north_band}]
 set die_width [expr {$aspect_ratio * $die_height}]
 set core_bottom [expr {ceil($edge_band / 0.42 - 1e-9) * 0.42}]
 set core_top [expr {$core_bottom + [snap [expr {$die_height - $edge_band - $core_bottom}] $row_height]}]
@@ -26,9 +25,6 @@ if {[llength $partitions] != $partition_count} {
 set partition_db [[lindex $partitions 0] getMaster]
 set partition_width [dbu [$partition_db getWidth]]
 set partition_height [dbu [$partition_db getHeight]]
-if {$partition_height > $partition_band} {
-  error "partition height $partition_height um exceeds its band of $partition_band um"
-}
 set channel [expr {ceil($channel_width / $site_width - 1e-9) * $site_width}]
 set die_end [snap [expr {($die_width - $partition_count * $partition_width - ($partition_count - 1) * $channel) / 2}] $site_width]
 set partition_y [expr {$core_bottom + round(($edge_band + $hit_buffer_band + $top_logic_band - $core_bottom) / $row_height) * $row_height}]
@@ -45,8 +41,13 @@ foreach partition $partitions {
   incr index
 }
 set partition_top [expr {$partition_y + $partition_height}]
+set north_rows [expr {$core_top - $partition_top}]
+if {$north_rows < $north_band} {
+  error [format "the north band keeps %.2f um of rows above the partitions, under its %.2f um" $north_rows $north_band]
+}
 puts [format "floorplan: die %.2f x %.2f um, partitions %.2f x %.2f um at y %.2f, channels %.2f um, die ends %.2f um" \
   $die_width $die_height $partition_width $partition_height $partition_y $channel $die_end]
+puts [format "floorplan: north band rows %.2f to %.2f um (%.2f um)" $partition_top $core_top $north_rows]
 
 # the top's TopMetal1 straps repeat at a pitch that divides the partition pitch, centred on the
 # channels, so that every channel and every gap between hit buffers holds a pair

@@ -16,12 +16,13 @@ set pair_left [expr {$channel_centre - $strap_topmetal1_spacing / 2 - $strap_top
 set strap_offset [expr {$pair_left - floor($pair_left / $strap_pitch + 1e-6) * $strap_pitch}]
 puts [format "grid: TopMetal1 pairs every %.3f um from %.3f um" $strap_pitch [expr {$strap_offset + $core_left}]]
 
-# the die ends are narrower than a channel, so each gets a pair of its own at its middle
+# each die end gets a pair of its own, centred on its rows
 set die_width [dbu [[[block] getDieArea] xMax]]
+set core_right [dbu [[[block] getCoreArea] xMax]]
 set die_end [dbu [$first xMin]]
 set pair_width [expr {2 * $strap_topmetal1_width + $strap_topmetal1_spacing}]
-set west_offset [expr {$die_end / 2 - $pair_width / 2 - $core_left}]
-set east_offset [expr {$die_width - $die_end / 2 - $pair_width / 2 - $core_left}]
+set west_offset [expr {($die_end - $core_left) / 2 - $pair_width / 2}]
+set east_offset [expr {($die_width - $die_end + $core_right) / 2 - $pair_width / 2 - $core_left}]
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 

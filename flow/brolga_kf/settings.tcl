@@ -1,12 +1,12 @@
 set design brolga_kf
 
-# outline, south to north
+# outline and bands, south to north; the partition row takes what the others leave
+set die_height 1180.0
+set aspect_ratio 5.0
 set edge_band 15.0
 set hit_buffer_band 135.0
 set top_logic_band 85.0
-set partition_band 860.0
-set north_band 50.0
-set aspect_ratio 5.0
+set north_band 100.0
 set core_margin_x 4.8
 set site CoreSite
 
@@ -15,7 +15,7 @@ set partition_master kf_partition
 set partition_count 4
 set channel_width 40.0
 set max_channel_width 50.0
-set min_die_end 30.0
+set min_die_end 35.0
 
 # hit buffers
 set buffer_master RM_IHPSG13_1P_256x32_c2_bm_bist

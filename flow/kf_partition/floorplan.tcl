@@ -7,7 +7,7 @@ read_timing_views
 read_verilog $::env(NETLIST)
 link_design $design
 
-# die size from the measured cell area
+# map banks
 set maps [instances_of $map_master]
 if {[llength $maps] != 4} {
   error "expected four map banks of $map_master, found [llength $maps]"
@@ -31,22 +31,22 @@ foreach inst [[block] getInsts] {
   set cell_area [expr {$cell_area + [dbu [$master getWidth]] * [dbu [$master getHeight]]}]
 }
 
+# the outline is fixed, so the utilisation follows from the netlist
 set row_height 3.78
 set site_width 0.48
-set core_height [expr {[snap [expr {$die_height - 2 * $core_margin_y}] $row_height]}]
-# the banks sit in the core's corners, so each has a halo on its two inner sides only
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [snap [expr {$die_height - 2 * $core_margin_y}] $row_height]
 lassign $macro_halo halo_left halo_bottom halo_right halo_top
 if {$halo_left != $halo_right || $halo_bottom != $halo_top} {
   error "the row cut takes one halo a direction, so the map banks' halos must be symmetric"
 }
+# the banks sit in the core's corners, so each has a halo on its two inner sides only
 set keepout_area [expr {4 * ($map_width + $halo_left) * ($map_height + $halo_bottom)}]
-# electrical repair in the placement stage adds buffers, so the allowance keeps the placed
-# layout, which the floorplan check reads, at the target
-set core_width [expr {($cell_area * (1 + $repair_allowance) / $target_utilisation + $keepout_area) / $core_height}]
-set core_width [expr {ceil($core_width / $site_width - 1e-9) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-puts [format "floorplan: cell area %.0f um2 as scan flops, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+set free_area [expr {$core_width * $core_height - $keepout_area}]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, %.0f um2 of rows outside the banks and halos" \
+  $die_width $die_height $core_width $core_height $free_area]
+puts [format "floorplan: cell area %.0f um2 as scan flops, utilisation %.1f%% against %.0f%%" \
+  $cell_area [expr {100 * $cell_area / $free_area}] [expr {100 * $target_utilisation}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

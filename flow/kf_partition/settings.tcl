@@ -1,13 +1,14 @@
 set design kf_partition
 
 # floorplan
-set die_height 860.0
+# the outline is the top's share of its fixed die, derived in the floorplan chapter
+set die_width 1424.64
+set die_height 827.82
 set target_utilisation 0.62
-set repair_allowance 0.045
 set core_margin_x 4.8
 set core_margin_y 3.78
 set site CoreSite
-set macro_halo {20.0 40.0 20.0 40.0}
+set macro_halo {10.0 20.0 10.0 20.0}
 set map_master RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # pins
@@ -32,7 +33,7 @@ set sram_strap_pitch 20.0
 set sram_strap_offset 5.0
 
 # placement
-set placement_density 0.70
+set placement_density 0.80
 set lane_pattern {^g_lane\\?\[([0-9]+)\\?\]\.}
 set scan_enable_port scan_en
 set scan_chains 8
