@@ -51,17 +51,22 @@ doc/images/$(1)_placed.png: $(call pnr_dir,$(1))/$(1)_placed.png
 endef
 $(foreach level,kf_partition brolga_kf,$(eval $(call pnr_rules,$(level))))
 
-# the partition's abstract and slow timing view, from its placed database
-$(call pnr_dir,kf_partition)/kf_partition.lef: $(call pnr_dir,kf_partition)/5_place.odb flow/kf_partition/views.tcl
-	$(call pnr_stage,kf_partition,views,6_views)
+# the partition's abstract and one timing view a corner, each from its placed database in a session of its own
+pnr_views_kf_partition = $(addprefix $(call pnr_dir,kf_partition)/kf_partition,.lef _slow.lib _typ.lib _fast.lib)
+pnr_views_brolga_kf =
 
-$(call pnr_dir,kf_partition)/kf_partition_slow.lib: $(call pnr_dir,kf_partition)/kf_partition.lef
+$(call pnr_dir,kf_partition)/kf_partition.lef: $(call pnr_dir,kf_partition)/5_place.odb flow/kf_partition/abstract.tcl
+	$(call pnr_stage,kf_partition,abstract,6_abstract)
+
+$(call pnr_dir,kf_partition)/kf_partition_%.lib: $(call pnr_dir,kf_partition)/5_place.odb flow/kf_partition/timing_view.tcl \
+  constraints/kf_partition.func.sdc
+	CORNER=$* $(call pnr_stage,kf_partition,timing_view,6_timing_$*)
 
 .PHONY: picture readme-picture check-floorplan test-check-floorplan
 
 floorplan: $(foreach level,$(PNR_LEVELS),$(call pnr_dir,$(level))/2_scan.odb)
 pdn: $(foreach level,$(PNR_LEVELS),$(call pnr_dir,$(level))/3_pdn.odb)
-place: $(foreach level,$(PNR_LEVELS),$(BUILD)/$(level)/placed.def $(call pnr_dir,$(level))/$(level)_placed.png)
+place: $(foreach level,$(PNR_LEVELS),$(BUILD)/$(level)/placed.def $(pnr_views_$(level)) $(call pnr_dir,$(level))/$(level)_placed.png)
 picture: $(foreach level,$(PNR_LEVELS),$(call pnr_dir,$(level))/$(level)_placed.png)
 
 readme-picture: $(foreach level,$(PNR_LEVELS),doc/images/$(level)_placed.png)

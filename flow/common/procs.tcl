@@ -12,9 +12,17 @@ proc read_physical_views {} {
   }
 }
 
-proc read_timing_views {} {
-  read_liberty $::platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty $::sram_dir/lib/${::sram_master}_slow_1p08V_125C.lib
+# the SRAM's fast view is characterised at -55 C, the cells' at -40 C
+set ::corner_suffixes {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+proc read_timing_views {{corner slow}} {
+  lassign [dict get $::corner_suffixes $corner] cell_suffix sram_suffix
+  read_liberty $::platform_dir/lib/sg13g2_stdcell_$cell_suffix.lib
+  read_liberty $::sram_dir/lib/${::sram_master}_$sram_suffix.lib
   foreach lib [block_libs] {
     read_liberty $lib
   }
