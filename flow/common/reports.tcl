@@ -14,6 +14,11 @@ proc row_area {} {
   return $area
 }
 
+proc report_slack {label} {
+  puts [format "%s: wns %.3f ns, tns %.3f ns" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+}
+
 proc report_placed {name} {
   set report $::out_dir/${name}_placed.rpt
   estimate_parasitics -placement

@@ -7,9 +7,14 @@ load_stage 4_global_place
 setup_timing $::env(SDC)
 set_routing_layers -signal [join $signal_layers -]
 
-# electrical limits only: slew, load and fanout
+# electrical limits first, then one setup repair on the estimated wires
 estimate_parasitics -placement
+report_slack "global placement"
 repair_design
+detailed_placement
+estimate_parasitics -placement
+report_slack "electrical repair"
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 save_stage 5_place
