@@ -229,7 +229,7 @@ PASS_THROUGH = {"sg13g2_buf_1": "A", "sg13g2_buf_2": "A", "sg13g2_buf_4": "A", "
 
 
 def trace_chains(layout, masters):
-    """Scan chains as flop counts, or None while every SCD still reads its own flop's Q."""
+    """Scan chains as flop counts, or None while no SCD is fed from a scan input or another flop."""
     components = layout["components"]
     flops = {name for name, component in components.items() if component["master"].startswith("sg13g2_sdf")}
     outputs = {master_name: {pin["name"] for pin in master["pins"] if pin["direction"] == "OUTPUT"}
@@ -264,7 +264,8 @@ def trace_chains(layout, masters):
         return None
 
     previous = {flop: source(flop, "SCD") for flop in flops}
-    if all(previous[flop] == flop for flop in flops):
+    # before stitching each SCD reads its own Q, which repairs may have buffered or inverted
+    if all(previous[flop] in (flop, None) for flop in flops):
         return None, flops
     following = {}
     for flop, before in previous.items():
