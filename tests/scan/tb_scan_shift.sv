@@ -1,0 +1,176 @@
+module tb_scan_shift;
+
+  timeunit 1ns;
+  timeprecision 10ps;
+
+  localparam time PERIOD = 40ns;
+  localparam int MARGIN = 64;
+`ifdef SCAN_TOP
+  localparam int CHAINS = kf_pkg::SCAN_CHAINS;
+`else
+  localparam int CHAINS = kf_pkg::PART_SCAN_CHAINS;
+`endif
+
+  // every clock comes from one tester source in shift
+  logic clock = 1'b0;
+  logic scan_en = 1'b1;
+  logic [CHAINS-1:0] scan_in = '0;
+  wire [CHAINS-1:0] scan_out;
+
+  always #(PERIOD / 2) clock = ~clock;
+
+`ifdef SCAN_TOP
+  brolga_kf dut (
+    .clk_core(clock),
+    .rst_core_n(1'b1),
+    .hit0_valid(1'b0),
+    .hit0_ready(),
+    .hit0_data('0),
+    .hit1_valid(1'b0),
+    .hit1_ready(),
+    .hit1_data('0),
+    .hit2_valid(1'b0),
+    .hit2_ready(),
+    .hit2_data('0),
+    .hit3_valid(1'b0),
+    .hit3_ready(),
+    .hit3_data('0),
+    .seed_valid(1'b0),
+    .seed_ready(),
+    .seed_data('0),
+    .trk_valid(),
+    .trk_ready(1'b0),
+    .trk_data(),
+    .clk_fabric(clock),
+    .rst_fabric_n(1'b1),
+    .ahb_hsel(1'b0),
+    .ahb_haddr('0),
+    .ahb_htrans('0),
+    .ahb_hwrite(1'b0),
+    .ahb_hsize('0),
+    .ahb_hburst('0),
+    .ahb_hprot('0),
+    .ahb_hwdata('0),
+    .ahb_hready(1'b1),
+    .ahb_hreadyout(),
+    .ahb_hresp(),
+    .ahb_hrdata(),
+    .tck(clock),
+    .trst_n(1'b1),
+    .tap_tms(1'b1),
+    .tap_tdi(1'b0),
+    .tap_tdo(),
+    .test_mode(1'b1),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+`else
+  kf_partition dut (
+    .clk_core(clock),
+    .rst_core_n(1'b1),
+    .test_mode(1'b1),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .dsp_valid(1'b0),
+    .dsp_lane('0),
+    .dsp_beat(1'b0),
+    .dsp_data('0),
+    .lane_credit(),
+    .cfg_valid(1'b0),
+    .cfg_write(1'b0),
+    .cfg_addr('0),
+    .cfg_wdata('0),
+    .cfg_ack(),
+    .cfg_rdata(),
+    .mbist_start(1'b0),
+    .mbist_done(),
+    .mbist_fail(),
+    .part_busy(),
+    .res_valid(),
+    .res_data(),
+    .res_credit(1'b0)
+  );
+`endif
+
+  // expected chain lengths, in scan_out order
+  int length [CHAINS];
+  int cycles;
+  bit sent [CHAINS][];
+  int checked [CHAINS];
+  int wrong [CHAINS];
+
+  initial begin
+    string path;
+    int file;
+    int longest;
+
+    if (!$value$plusargs("lengths=%s", path)) begin
+      $fatal(1, "no +lengths=FILE given");
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $fatal(1, "cannot read %s", path);
+    end
+    longest = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if ($fscanf(file, "%d", length[chain]) != 1) begin
+        $fatal(1, "%s holds fewer than %0d chain lengths", path, CHAINS);
+      end
+      longest = length[chain] > longest ? length[chain] : longest;
+    end
+    $fclose(file);
+
+    // a random pattern a chain, long enough to fill the longest chain and then leave it whole
+    cycles = 2 * longest + MARGIN;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      sent[chain] = new[cycles];
+      for (int t = 0; t < cycles; t++) begin
+        sent[chain][t] = $urandom_range(1);
+      end
+    end
+
+    // open the clock gates before the first shift
+    repeat (4) @(posedge clock);
+
+    // the input changes a quarter period after the rising edge and the output is taken just before the next one
+    for (int t = 0; t < cycles; t++) begin
+      #(PERIOD / 4);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        scan_in[chain] = sent[chain][t];
+      end
+      #(PERIOD * 3 / 4 - 1ns);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (t >= length[chain]) begin
+          checked[chain]++;
+          if (scan_out[chain] !== sent[chain][t - length[chain]]) begin
+            if (wrong[chain] < 3) begin
+              $display("chain %0d cycle %0d: scan_out %b, sent %b", chain, t, scan_out[chain], sent[chain][t - length[chain]]);
+            end
+            wrong[chain]++;
+          end
+        end
+      end
+      @(posedge clock);
+    end
+
+    // outside shift the scan outputs are held low
+    #(PERIOD / 4);
+    scan_en = 1'b0;
+    #1ns;
+    if (scan_out !== '0) begin
+      $error("scan_out %b with scan_en low", scan_out);
+    end
+
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      $display("chain %0d: %0d flops, %0d bits checked, %0d wrong", chain, length[chain], checked[chain], wrong[chain]);
+      if (wrong[chain] > 0 || checked[chain] < length[chain] + MARGIN) begin
+        $error("chain %0d does not shift its pattern intact", chain);
+      end
+    end
+    $display("scan shift: %0d chains, %0d cycles", CHAINS, cycles);
+    $finish;
+  end
+
+endmodule
