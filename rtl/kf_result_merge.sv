@@ -18,10 +18,16 @@ module kf_result_merge (
   import kf_pkg::*;
 
   // first stages at the inner partitions of each pair
-  logic [1:0] pair_valid;
-  track_t [1:0] pair_data;
-  logic [1:0] pair_ready;
-  logic [1:0] pair_empty;
+  logic [PARTITIONS-1:0] arrived;
+  logic [1:0] select_valid;
+  logic [1:0] take;
+  track_t [1:0] head;
+  logic [1:0] stage_empty;
+  logic grant_valid;
+  logic grant_pair;
+  logic grant_side;
+  logic [1:0] grant_index;
+  logic advance;
 
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
     kf_merge_stage u_stage (
@@ -31,132 +37,121 @@ module kf_result_merge (
       .res_valid(res_valid[2 * pair +: 2]),
       .res_data(res_data[2 * pair +: 2]),
       .res_credit(res_credit[2 * pair +: 2]),
-      .out_valid(pair_valid[pair]),
-      .out_data(pair_data[pair]),
-      .out_ready(pair_ready[pair]),
-      .empty(pair_empty[pair])
+      .arrived(arrived[2 * pair +: 2]),
+      .grant_valid(advance && (grant_pair == 1'(pair))),
+      .grant_side(grant_side),
+      .grant_index(grant_index),
+      .select_valid(select_valid[pair]),
+      .take(take[pair]),
+      .head(head[pair]),
+      .empty(stage_empty[pair])
     );
   end
 
-  // centre queues, two entries each so that ready can come from a flop
-  logic [1:0] pop;
-  logic [1:0] head_valid;
-  track_t [1:0] head;
-  logic [1:0] centre_empty;
+  // words queued and not yet granted, and the entry each partition grants next
+  logic [PARTITIONS-1:0][2:0] ungranted;
+  logic [PARTITIONS-1:0][1:0] next_index;
+  logic [PARTITIONS-1:0] queued;
+  logic [PARTITIONS-1:0] granted;
 
-  for (genvar pair = 0; pair < 2; pair++) begin : g_centre
-    logic push;
-    logic write_pointer;
-    logic read_pointer;
-    logic [1:0] fill;
-    logic [1:0] fill_next;
-    track_t [1:0] entry;
-
-    assign push = pair_valid[pair] && pair_ready[pair];
-    assign fill_next = fill + {1'b0, push} - {1'b0, pop[pair]};
+  for (genvar partition = 0; partition < PARTITIONS; partition++) begin : g_count
+    assign queued[partition] = ungranted[partition] != 3'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        write_pointer <= 1'b0;
-        read_pointer <= 1'b0;
-        fill <= 2'd0;
-        pair_ready[pair] <= 1'b0;
+        ungranted[partition] <= 3'd0;
+        next_index[partition] <= 2'd0;
       end else begin
-        write_pointer <= write_pointer ^ push;
-        read_pointer <= read_pointer ^ pop[pair];
-        fill <= fill_next;
-        pair_ready[pair] <= fill_next < 2'd2;
+        ungranted[partition] <= ungranted[partition] + {2'b00, arrived[partition]} - {2'b00, granted[partition]};
+        next_index[partition] <= next_index[partition] + {1'b0, granted[partition]};
       end
     end
 
-    for (genvar slot = 0; slot < 2; slot++) begin : g_entry
-      logic entry_clk;
-      track_t value;
-
-      kf_clock_gate u_gate (
-        .clk(clk),
-        .enable(push && (write_pointer == 1'(slot))),
-        .test_enable(scan_en),
-        .gated_clk(entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        value <= pair_data[pair];
-      end
-
-      assign entry[slot] = value;
-    end
-
-    assign head_valid[pair] = fill != 2'd0;
-    assign head[pair] = entry[read_pointer];
-    assign centre_empty[pair] = fill == 2'd0;
-
-    centre_never_overflows : assert property (
+    ungranted_within_credits : assert property (
       @(posedge clk) disable iff (!rst_n)
-      fill <= 2'd2
+      ungranted[partition] <= 3'd4
     );
   end
 
-  // second stage round robin into the output buffer
-  logic last;
-  logic choose;
-  logic in_ready;
-  logic load;
-  track_t incoming;
+  // round robin between the pairs and inside each, the side served last losing a tie
+  logic last_pair;
+  logic [1:0] last_side;
+  logic [1:0] pair_queued;
+  logic choose_pair;
+  logic [1:0] side_queued;
+  logic choose_side;
+  logic [1:0] chosen;
+  logic decide;
 
-  assign choose = (head_valid[0] && head_valid[1]) ? !last : head_valid[1];
-  assign load = in_ready && (|head_valid);
-  assign pop[0] = load && !choose;
-  assign pop[1] = load && choose;
-  assign incoming = head[choose];
+  assign pair_queued[0] = queued[0] || queued[1];
+  assign pair_queued[1] = queued[2] || queued[3];
+  assign choose_pair = (&pair_queued) ? !last_pair : pair_queued[1];
+  assign side_queued = queued[2 * choose_pair +: 2];
+  assign choose_side = (&side_queued) ? !last_side[choose_pair] : side_queued[1];
+  assign chosen = {choose_pair, choose_side};
+  assign decide = (|pair_queued) && (!grant_valid || advance);
+
+  always_comb begin
+    granted = '0;
+    granted[chosen] = decide;
+  end
+
+  // grant register: one word chosen ahead of the output, then held in its pair's select
+  // until the output register is free
+  assign advance = grant_valid && !(|select_valid && !(|take));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last <= 1'b1;
-    end else if (load) begin
-      last <= choose;
+      last_pair <= 1'b1;
+      last_side <= 2'b11;
+      grant_valid <= 1'b0;
+      grant_pair <= 1'b0;
+      grant_side <= 1'b0;
+      grant_index <= 2'd0;
+    end else begin
+      if (decide) begin
+        last_pair <= choose_pair;
+        last_side[choose_pair] <= choose_side;
+        grant_pair <= choose_pair;
+        grant_side <= choose_side;
+        grant_index <= next_index[chosen];
+      end
+      if (!grant_valid || advance) begin
+        grant_valid <= decide;
+      end
     end
   end
 
-  // output buffer: trk_ready only steers the load of the two entries, and the upstream
-  // sees a flop, so a registered ready loses nothing
-  logic skid_valid;
-  track_t skid;
-  logic take;
+  // output register; trk_ready reaches only trk_valid and the delivered pulse, and a word is
+  // loaded only into an empty register, so the pin sees no wide fan-out
+  logic load;
 
-  assign in_ready = !skid_valid;
-  assign take = trk_valid && trk_ready;
+  assign take[0] = select_valid[0] && !trk_valid;
+  assign take[1] = select_valid[1] && !trk_valid;
+  assign load = |take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trk_valid <= 1'b0;
-      skid_valid <= 1'b0;
       track_delivered <= 1'b0;
     end else begin
-      if (!trk_valid || take) begin
-        trk_valid <= skid_valid || load;
-        skid_valid <= 1'b0;
-      end else if (load) begin
-        skid_valid <= 1'b1;
-      end
-      track_delivered <= take;
+      trk_valid <= trk_valid ? !trk_ready : load;
+      track_delivered <= trk_valid && trk_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!trk_valid || take) begin
-      if (skid_valid) begin
-        trk_data <= skid;
-      end else if (load) begin
-        trk_data <= incoming;
-      end
-    end
-    if (load && trk_valid && !take) begin
-      skid <= incoming;
+    if (load) begin
+      trk_data <= select_valid[1] ? head[1] : head[0];
     end
   end
 
-  assign empty = (&pair_empty) && (&centre_empty) && !trk_valid && !skid_valid;
+  assign empty = (&stage_empty) && !(|queued) && !grant_valid && !trk_valid;
+
+  one_select_at_a_time : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(&select_valid)
+  );
 
   // the link rule at the pins
   track_held_until_taken : assert property (

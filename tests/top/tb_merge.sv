@@ -115,7 +115,7 @@ module tb_merge;
   task automatic drain();
     @(negedge clk);
     trk_ready = 1'b1;
-    repeat (40) @(negedge clk);
+    repeat (80) @(negedge clk);
     if (outstanding.size() != 0) begin
       $error("%0d tracks never delivered", outstanding.size());
       errors++;
@@ -165,6 +165,12 @@ module tb_merge;
     // full rate with no back-pressure, then random back-pressure, then a long stall
     run(2000, 100, 100);
     drain();
+    // a word is loaded only into an empty output register, so the link carries one every
+    // other cycle at most
+    if (delivered < 990) begin
+      $error("full rate gave %0d tracks in 2000 cycles, expected one every other cycle", delivered);
+      errors++;
+    end
     begin
       int low;
       int high;
@@ -183,9 +189,9 @@ module tb_merge;
     run(3000, 60, 50);
     drain();
     run(200, 100, 0);
-    // the four queues, the two pair registers, the two centre queues and the output buffer
-    if (outstanding.size() != PARTITIONS * CREDITS + 2 + 4 + 2) begin
-      $error("a stall of 200 cycles left %0d tracks in flight, expected %0d", outstanding.size(), PARTITIONS * CREDITS + 8);
+    // the four queues and the output register
+    if (outstanding.size() != PARTITIONS * CREDITS + 1) begin
+      $error("a stall of 200 cycles left %0d tracks in flight, expected %0d", outstanding.size(), PARTITIONS * CREDITS + 1);
       errors++;
     end
     drain();
