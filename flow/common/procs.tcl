@@ -133,3 +133,47 @@ proc connect_supplies {} {
   add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS!$}
   global_connect
 }
+
+# the flops that take an SRAM's read data stand just outside its halo, in front of their pins,
+# and are held there until the global placement is done, because the placer otherwise pulls
+# them towards their readers and the SRAM's late data then crosses the wire
+proc hold_sram_capture_flops {master_name halo_y} {
+  set held {}
+  foreach sram [instances_of $master_name] {
+    set box [$sram getBBox]
+    foreach iterm [$sram getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set below [expr {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]}]
+      foreach sink [[$iterm getNet] getITerms] {
+        set flop [$sink getInst]
+        if {$sink eq $iterm || ![is_flop [[$flop getMaster] getName]] || [[$sink getMTerm] getName] ne "D"} {
+          continue
+        }
+        set height [[$flop getMaster] getHeight]
+        if {$below} {
+          set y [expr {[$box yMin] - [um $halo_y] - $height}]
+        } else {
+          set y [expr {[$box yMax] + [um $halo_y]}]
+        }
+        $flop setLocation [expr {$x - [[$flop getMaster] getWidth] / 2}] $y
+        $flop setPlacementStatus FIRM
+        lappend held $flop
+      }
+    }
+  }
+  return $held
+}
+
+proc release {instances} {
+  foreach inst $instances {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc is_flop {master_name} {
+  return [regexp {^sg13g2_s?df} $master_name]
+}

@@ -31,12 +31,13 @@ foreach inst [[block] getInsts] {
   }
 }
 puts "placement: [llength $anchors] cells of $lane_count lanes held west to east"
+set captures [hold_sram_capture_flops $map_master [lindex $macro_halo 1]]
+puts "placement: [llength $captures] read data flops held at their map banks"
 global_placement -skip_nesterov_place
-foreach inst $anchors {
-  $inst setPlacementStatus PLACED
-}
+release $anchors
 
 # placement is weighted by timing but leaves the netlist alone, so that the report shows the
 # paths as synthesized
 global_placement -skip_initial_place -timing_driven -density $placement_density -keep_resize_below_overflow 0
+release $captures
 save_stage 4_global_place
