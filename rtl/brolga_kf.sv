@@ -223,7 +223,6 @@ module brolga_kf (
   kf_ahb_bridge u_bridge (
     .clk_fabric(clk_fabric),
     .rst_fabric_n(fabric_rst_n),
-    .rst_fabric_pin_n(rst_fabric_n),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),

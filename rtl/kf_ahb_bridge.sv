@@ -1,7 +1,6 @@
 module kf_ahb_bridge (
   input  logic clk_fabric,
   input  logic rst_fabric_n,
-  input  logic rst_fabric_pin_n,
 
   input  logic ahb_hsel,
   input  logic [15:0] ahb_haddr,
@@ -97,46 +96,10 @@ module kf_ahb_bridge (
     end
   end
 
-  // The master may start a transfer in the first cycle after rst_fabric_n rises, while the
-  // synchroniser still holds this side in reset and hreadyout must stay high. That address
-  // phase is kept in flops released straight from the pin, which also drive hreadyout, and is
-  // taken up in the first cycle out of reset. They load a value other than their reset value
-  // only once the master has left reset itself, so their release never meets such an edge.
-  logic raw_phase;
-  logic early_seen;
-  logic early_pending;
-  logic [15:0] early_haddr;
-  logic early_hwrite;
-  logic [2:0] early_hsize;
-
-  assign raw_phase = ahb_hsel && ahb_htrans[1] && ahb_hready;
-  assign early_pending = early_seen && !settle[0];
-
-  always_ff @(posedge clk_fabric or negedge rst_fabric_pin_n) begin
-    if (!rst_fabric_pin_n) begin
-      early_seen <= 1'b0;
-    end else if (settle[0]) begin
-      early_seen <= 1'b0;
-    end else if (raw_phase) begin
-      early_seen <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk_fabric) begin
-    if (!settle[0] && raw_phase) begin
-      early_haddr <= ahb_haddr;
-      early_hwrite <= ahb_hwrite;
-      early_hsize <= ahb_hsize;
-    end
-  end
-
   // address phase
   logic [2:0] fabric_state;
   logic [2:0] fabric_next;
   logic address_phase;
-  logic [15:0] phase_haddr;
-  logic phase_hwrite;
-  logic [2:0] phase_hsize;
   logic [2:0] target;
   logic bad_transfer;
   logic core_open;
@@ -144,15 +107,12 @@ module kf_ahb_bridge (
   logic [13:0] pending_addr;
   logic pending_write;
 
-  assign address_phase = (raw_phase || early_pending)
+  assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready
     && ((fabric_state == FABRIC_IDLE) || (fabric_state == FABRIC_ERROR_SECOND));
-  assign phase_haddr = early_pending ? early_haddr : ahb_haddr;
-  assign phase_hwrite = early_pending ? early_hwrite : ahb_hwrite;
-  assign phase_hsize = early_pending ? early_hsize : ahb_hsize;
-  assign target = phase_haddr[15:13];
+  assign target = ahb_haddr[15:13];
   assign core_open = core_up_fabric && open_fabric;
-  assign bad_transfer = (phase_hsize != 3'b010) || (phase_haddr[1:0] != 2'b00) || (target > 3'd5)
-    || ((target == AHB_TARGET_BROADCAST) && !phase_hwrite);
+  assign bad_transfer = (ahb_hsize != 3'b010) || (ahb_haddr[1:0] != 2'b00) || (target > 3'd5)
+    || ((target == AHB_TARGET_BROADCAST) && !ahb_hwrite);
   assign may_start = !busy_fabric && !ack_fabric;
 
   // the core's state is judged only once the synchronisers carry real samples
@@ -201,8 +161,8 @@ module kf_ahb_bridge (
       fabric_state <= fabric_next;
       ahb_hresp <= (fabric_next == FABRIC_ERROR_FIRST) || (fabric_next == FABRIC_ERROR_SECOND);
       if (address_phase) begin
-        pending_addr <= phase_haddr[15:2];
-        pending_write <= phase_hwrite;
+        pending_addr <= ahb_haddr[15:2];
+        pending_write <= ahb_hwrite;
       end
       if ((fabric_state == FABRIC_WAIT) && (fabric_next == FABRIC_REQUEST)) begin
         request <= 1'b1;
@@ -215,11 +175,9 @@ module kf_ahb_bridge (
     end
   end
 
-  always_ff @(posedge clk_fabric or negedge rst_fabric_pin_n) begin
-    if (!rst_fabric_pin_n) begin
+  always_ff @(posedge clk_fabric or negedge rst_fabric_n) begin
+    if (!rst_fabric_n) begin
       ahb_hreadyout <= 1'b1;
-    end else if (!settle[0]) begin
-      ahb_hreadyout <= !raw_phase && !early_seen;
     end else begin
       ahb_hreadyout <= (fabric_next == FABRIC_IDLE) || (fabric_next == FABRIC_ERROR_SECOND);
     end

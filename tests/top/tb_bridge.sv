@@ -67,7 +67,6 @@ module tb_bridge;
   kf_ahb_bridge u_bridge (
     .clk_fabric(clk_fabric),
     .rst_fabric_n(rst_fabric_n),
-    .rst_fabric_pin_n(rst_fabric_pin),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),
@@ -158,20 +157,25 @@ module tb_bridge;
     end
   end
 
-  // hreadyout stays high in the fabric reset and outside data phases
-  int reset_edges = 0;
+  // hreadyout stays high in the fabric reset and outside data phases, and the master keeps
+  // IDLE until the reset ends
   bit data_phase = 1'b0;
+  bit powered = 1'b0;
 
+  // the reset flops see no edge at power-up, so the first edge is passed over
   always @(posedge clk_fabric) begin
-    if (!rst_fabric_pin) begin
-      reset_edges++;
-      if (reset_edges > 1 && ahb_hreadyout !== 1'b1) begin
+    if (rst_fabric_n !== 1'b1) begin
+      if (powered && ahb_hreadyout !== 1'b1) begin
         $error("hreadyout low during the fabric reset");
         errors++;
       end
+      if (ahb_hsel && ahb_htrans[1]) begin
+        $error("the bench started a transfer before the fabric reset ended");
+        errors++;
+      end
       data_phase = 1'b0;
+      powered = 1'b1;
     end else begin
-      reset_edges = 0;
       if (!data_phase && ahb_hreadyout !== 1'b1) begin
         $error("wait state outside a data phase");
         errors++;
@@ -403,7 +407,20 @@ module tb_bridge;
           abort = 1'b0;
         end
       join
-      // first cycle after the reset ends
+      // the reset ends on the second rising edge after the pin rises, and the next transfer
+      // starts in the first cycle after it
+      @(posedge clk_fabric);
+      #1;
+      if (rst_fabric_n !== 1'b0) begin
+        $error("offset %0d: fabric reset ended on the first edge after the pin", offset);
+        errors++;
+      end
+      @(posedge clk_fabric);
+      #1;
+      if (rst_fabric_n !== 1'b1) begin
+        $error("offset %0d: fabric reset still held after the second edge", offset);
+        errors++;
+      end
       expect_write(partition_address(2, int'(next_word)), 32'hE000_0000 + offset);
       wait (!model_busy[3]);
       repeat (10) @(posedge clk_core);

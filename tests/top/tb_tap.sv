@@ -206,6 +206,21 @@ module tb_tap;
     shift_dr(32, 64'h0, captured);
     check("IDCODE right after trst_n", captured, {32'd0, IDCODE_VALUE});
 
+    // the reset ends on the second rising edge after trst_n rises, with the pin rising in
+    // either half of the tck cycle, and the TAP follows tms from the very next cycle
+    for (int phase = 0; phase < 2; phase++) begin
+      @(posedge tck);
+      #3 trst_pin = 1'b0;
+      repeat (2) @(posedge tck);
+      #(5 + 20 * phase) trst_pin = 1'b1;
+      repeat (2) @(posedge tck);
+      step(1'b0);
+      shift_ir(TAP_BYPASS, captured_ir);
+      check($sformatf("instruction capture right after trst_n, pin rising %0d ns after tck", 5 + 20 * phase),
+        {60'd0, captured_ir}, 64'h1);
+      shift_ir(TAP_IDCODE, captured_ir);
+    end
+
     if (errors == 0) begin
       $display("PASS tb_tap");
     end else begin
