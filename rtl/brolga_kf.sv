@@ -66,6 +66,27 @@ module brolga_kf (
     .rst_out_n(core_rst_n)
   );
 
+  // One registered copy of the core reset release for each band (the hit-buffer row, the
+  // dispatcher and the north band), placed in that band, so that no release path crosses the
+  // die in one cycle. The top's core logic leaves reset one cycle after the synchroniser, and in
+  // scan the copies follow the pin as the synchroniser does.
+  logic [2:0] band_release;
+  logic row_rst_n;
+  logic dispatch_rst_n;
+  logic north_rst_n;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      band_release <= 3'b000;
+    end else begin
+      band_release <= 3'b111;
+    end
+  end
+
+  assign row_rst_n = test_mode ? core_rst_n : band_release[0];
+  assign dispatch_rst_n = test_mode ? core_rst_n : band_release[1];
+  assign north_rst_n = test_mode ? core_rst_n : band_release[2];
+
   kf_reset_sync u_fabric_reset (
     .clk(clk_fabric),
     .rst_in_n(rst_fabric_n),
@@ -119,7 +140,7 @@ module brolga_kf (
     .COUNT_W(COUNT_W)
   ) u_intake (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(row_rst_n),
     .scan_en(scan_en),
     .ports_open(ports_open),
     .hit_valid(hit_valid),
@@ -136,7 +157,7 @@ module brolga_kf (
 
   kf_hit_buffer u_hit_buffer (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(row_rst_n),
     .scan_en(scan_en),
     .bank_read(bank_read),
     .bank_read_addr(bank_read_addr),
@@ -164,7 +185,7 @@ module brolga_kf (
     .COUNT_W(COUNT_W)
   ) u_dispatcher (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(dispatch_rst_n),
     .ports_open(ports_open),
     .seed_valid(seed_valid),
     .seed_ready(seed_ready),
@@ -193,7 +214,7 @@ module brolga_kf (
 
   kf_result_merge u_merge (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(north_rst_n),
     .scan_en(scan_en),
     .res_valid(res_valid),
     .res_data(res_data),
@@ -234,7 +255,7 @@ module brolga_kf (
     .ahb_hresp(ahb_hresp),
     .ahb_hrdata(ahb_hrdata),
     .clk_core(clk_core),
-    .rst_core_n(core_rst_n),
+    .rst_core_n(row_rst_n),
     .ports_open(ports_open),
     .reg_valid(reg_valid),
     .reg_write(reg_write),
@@ -265,7 +286,7 @@ module brolga_kf (
 
   kf_mbist_sequencer u_mbist_sequencer (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(row_rst_n),
     .request(mbist_request),
     .intake_empty(intake_empty),
     .dispatcher_idle(dispatcher_idle),
@@ -288,7 +309,7 @@ module brolga_kf (
 
   kf_regs u_regs (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(row_rst_n),
     .reg_valid(reg_valid),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
