@@ -41,7 +41,6 @@ module kf_regs (
   logic [31:0] seeds;
   logic [31:0] tracks;
   logic [31:0] mismatches;
-  logic [31:0] in_flight;
   logic map_stale;
   logic clear_stale;
 
@@ -52,19 +51,11 @@ module kf_regs (
       seed_event <= 1'b0;
       track_event <= 1'b0;
       mismatch_event <= '0;
-      seeds <= '0;
-      tracks <= '0;
-      mismatches <= '0;
-      in_flight <= '0;
       map_stale <= 1'b0;
     end else begin
       seed_event <= seed_accepted;
       track_event <= track_delivered;
       mismatch_event <= mismatch_count;
-      seeds <= seeds + 32'(seed_event);
-      tracks <= tracks + 32'(track_event);
-      mismatches <= mismatches + 32'(mismatch_event);
-      in_flight <= in_flight + 32'(seed_event) - 32'(track_event);
       if (map_stale_set) begin
         map_stale <= 1'b1;
       end else if (clear_stale) begin
@@ -72,6 +63,81 @@ module kf_regs (
       end
     end
   end
+
+  // The 32-bit counts are built of 4-bit segments. Each upper segment keeps a flag that it is
+  // all ones, so the carry into a segment is an AND of flags rather than a 32-bit carry chain.
+  localparam int SEGMENT_W = 4;
+  localparam int SEGMENTS = 32 / SEGMENT_W;
+
+  logic [2:0][3:0] count_step;
+  logic [2:0][31:0] count;
+
+  assign count_step[0] = {3'd0, seed_event};
+  assign count_step[1] = {3'd0, track_event};
+  assign count_step[2] = mismatch_event;
+
+  for (genvar counter = 0; counter < 3; counter++) begin : g_count
+    logic [SEGMENT_W:0] low_sum;
+    logic [SEGMENTS-1:1] carry;
+    logic [SEGMENTS-1:1] segment_full;
+
+    assign low_sum = {1'b0, count[counter][SEGMENT_W-1:0]} + {1'b0, count_step[counter]};
+    assign carry[1] = low_sum[SEGMENT_W];
+
+    for (genvar segment = 2; segment < SEGMENTS; segment++) begin : g_carry
+      assign carry[segment] = carry[segment - 1] && segment_full[segment - 1];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count[counter][SEGMENT_W-1:0] <= '0;
+      end else begin
+        count[counter][SEGMENT_W-1:0] <= low_sum[SEGMENT_W-1:0];
+      end
+    end
+
+    for (genvar segment = 1; segment < SEGMENTS; segment++) begin : g_segment
+      logic [SEGMENT_W-1:0] value;
+
+      assign value = count[counter][segment * SEGMENT_W +: SEGMENT_W];
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          count[counter][segment * SEGMENT_W +: SEGMENT_W] <= '0;
+          segment_full[segment] <= 1'b0;
+        end else begin
+          count[counter][segment * SEGMENT_W +: SEGMENT_W] <= value + SEGMENT_W'(carry[segment]);
+          segment_full[segment] <= carry[segment] ? (value == 4'hE) : (value == 4'hF);
+        end
+      end
+    end
+  end
+
+  assign seeds = count[0];
+  assign tracks = count[1];
+  assign mismatches = count[2];
+
+  // Tracks in flight are bounded by what the lanes, the dispatcher and the merge can hold,
+  // under 64 with three lanes a partition, so eight bits give SEEDS minus TRACKS exactly.
+  logic [7:0] in_flight;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+    end else begin
+      in_flight <= in_flight + 8'(seed_event) - 8'(track_event);
+    end
+  end
+
+  in_flight_never_wraps : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (seed_event && !track_event) |-> (in_flight != 8'hFF)
+  );
+
+  in_flight_never_negative : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (track_event && !seed_event) |-> (in_flight != 8'h00)
+  );
 
   // read port, answered in the next cycle
   logic [31:0] read_value;
@@ -84,7 +150,7 @@ module kf_regs (
       OFFSET_SEEDS: read_value = seeds;
       OFFSET_TRACKS: read_value = tracks;
       OFFSET_MISMATCHES: read_value = mismatches;
-      OFFSET_IN_FLIGHT: read_value = in_flight;
+      OFFSET_IN_FLIGHT: read_value = {24'd0, in_flight};
       default: read_value = '0;
     endcase
   end

@@ -38,6 +38,9 @@ module tb_bridge;
   logic core_idle;
   logic in_flight_zero;
   logic map_stale_set = 1'b0;
+  logic seed_accepted = 1'b0;
+  logic track_delivered = 1'b0;
+  logic [3:0] mismatch_count = '0;
 
   int errors = 0;
   bit fault = 1'b0;
@@ -104,9 +107,9 @@ module tb_bridge;
     .reg_wdata(reg_wdata),
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
-    .seed_accepted(1'b0),
-    .track_delivered(1'b0),
-    .mismatch_count(4'd0),
+    .seed_accepted(seed_accepted),
+    .track_delivered(track_delivered),
+    .mismatch_count(mismatch_count),
     .map_stale_set(map_stale_set),
     .bist_running(1'b0),
     .bist_done(1'b0),
@@ -325,6 +328,55 @@ module tb_bridge;
     expect_read(16'h0008, 32'h0);
     expect_read(16'h000C, 32'h0);
 
+    // counts across the segment boundaries of the counters, up to bit 19
+    begin
+      int seeds_sent;
+      int tracks_sent;
+      int mismatches_sent;
+      seeds_sent = 0;
+      tracks_sent = 0;
+      mismatches_sent = 0;
+      for (int cycle = 0; cycle < 70000; cycle++) begin
+        @(posedge clk_core);
+        #0.5;
+        seed_accepted = $urandom_range(0, 99) < 95;
+        track_delivered = cycle > 20 && $urandom_range(0, 99) < 97 && seeds_sent > tracks_sent;
+        mismatch_count = 4'($urandom_range(0, 15));
+        seeds_sent += int'(seed_accepted);
+        tracks_sent += int'(track_delivered);
+        mismatches_sent += int'(mismatch_count);
+        if (cycle % 10000 == 9999) begin
+          @(posedge clk_core);
+          #0.5;
+          seed_accepted = 1'b0;
+          track_delivered = 1'b0;
+          mismatch_count = '0;
+          expect_read(16'h0010, 32'(seeds_sent));
+          expect_read(16'h0014, 32'(tracks_sent));
+          expect_read(16'h0018, 32'(mismatches_sent));
+          expect_read(16'h001C, 32'(seeds_sent - tracks_sent));
+        end
+      end
+      if (in_flight_zero) begin
+        $error("in_flight_zero with %0d tracks in flight", seeds_sent - tracks_sent);
+        errors++;
+      end
+      for (int cycle = 0; cycle < seeds_sent - tracks_sent; cycle++) begin
+        @(posedge clk_core);
+        #0.5;
+        track_delivered = 1'b1;
+      end
+      @(posedge clk_core);
+      #0.5;
+      track_delivered = 1'b0;
+      repeat (3) @(posedge clk_core);
+      if (!in_flight_zero) begin
+        $error("in_flight_zero low with every track delivered");
+        errors++;
+      end
+      expect_read(16'h001C, 32'd0);
+    end
+
     // partitions, one at a time and broadcast
     for (int partition = 0; partition < PARTITIONS; partition++) begin
       expect_read(partition_address(partition, 5), 32'(partition * 4096 + 5));
@@ -442,7 +494,7 @@ module tb_bridge;
   end
 
   initial begin
-    #1ms;
+    #3ms;
     $error("timeout");
     $finish;
   end
