@@ -342,6 +342,36 @@ if {[llength $chains] != $chain_count} {
   error "scan: [llength $chains] chains cut for $chain_count scan inputs"
 }
 
+# the order can still end on a first stage: the nearest plain flop of the same clock and edge
+# that is neither a first stage nor the stage behind one moves to the end
+set behind [dict create]
+dict for {name stage} $partner {
+  dict set behind [$stage getName] 1
+}
+for {set index 0} {$index < $chain_count} {incr index} {
+  set chain [lindex $chains $index]
+  set tail [lindex $chain end]
+  if {![dict exists $first_stages [$tail getName]]} {
+    continue
+  }
+  set moved -1
+  for {set position [expr {[llength $chain] - 2}]} {$position >= 0} {incr position -1} {
+    set name [[lindex $chain $position] getName]
+    if {![dict exists $first_stages $name] && ![dict exists $behind $name]
+        && $::scan_domain($name) eq $::scan_domain([$tail getName])} {
+      set moved $position
+      break
+    }
+  }
+  if {$moved < 0} {
+    error "scan: chain $index ends on the first stage [$tail getName] and has no plain flop to end on"
+  }
+  set flop [lindex $chain $moved]
+  set chain [lreplace $chain $moved $moved]
+  lappend chain $flop
+  lset chains $index $chain
+}
+
 # stitch
 set tie_master [$db findMaster $scan_tie_master]
 set lockup_master [$db findMaster $scan_lockup_master]

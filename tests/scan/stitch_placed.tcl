@@ -18,19 +18,25 @@ check_placement -verbose
 # scan_en must reach its loads through a buffer tree
 set enable [[[block] findBTerm $scan_enable_port] getNet]
 set tree_buffers 0
+set sinks 0
 set pending [list $enable]
 while {[llength $pending] > 0} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
       incr tree_buffers
       lappend pending [[$inst findITerm X] getNet]
+    } else {
+      incr sinks
     }
   }
 }
-puts "scan: scan_en drives [$enable getITermCount] pins at its port and reaches its loads through $tree_buffers buffers"
+puts "scan: scan_en drives [$enable getITermCount] pins at its port and reaches $sinks loads through $tree_buffers buffers"
 
 write_db $::out_dir/stitched.odb
 write_def $::out_dir/stitched.def
