@@ -104,6 +104,7 @@ module kf_ahb_bridge (
   logic bad_transfer;
   logic core_open;
   logic may_start;
+  logic start_request;
   logic [13:0] pending_addr;
   logic pending_write;
 
@@ -114,6 +115,7 @@ module kf_ahb_bridge (
   assign bad_transfer = (ahb_hsize != 3'b010) || (ahb_haddr[1:0] != 2'b00) || (target > 3'd5)
     || ((target == AHB_TARGET_BROADCAST) && !ahb_hwrite);
   assign may_start = !busy_fabric && !ack_fabric;
+  assign start_request = (fabric_state == FABRIC_WAIT) && settle[2] && core_open && may_start;
 
   // the core's state is judged only once the synchronisers carry real samples
   always_comb begin
@@ -164,7 +166,7 @@ module kf_ahb_bridge (
         pending_addr <= ahb_haddr[15:2];
         pending_write <= ahb_hwrite;
       end
-      if ((fabric_state == FABRIC_WAIT) && (fabric_next == FABRIC_REQUEST)) begin
+      if (start_request) begin
         request <= 1'b1;
       end else if (fabric_state == FABRIC_REQUEST && fabric_next != FABRIC_REQUEST) begin
         request <= 1'b0;
@@ -186,7 +188,7 @@ module kf_ahb_bridge (
   // Not reset: a fabric reset in the middle of an access must leave the core side the
   // address and data it was given, and these are loaded only when a request starts.
   always_ff @(posedge clk_fabric) begin
-    if ((fabric_state == FABRIC_WAIT) && (fabric_next == FABRIC_REQUEST)) begin
+    if (start_request) begin
       request_addr <= pending_addr;
       request_write <= pending_write;
       request_wdata <= ahb_hwdata;

@@ -149,8 +149,10 @@ module kf_dispatcher #(
     end
   end
 
+  // loaded in every cycle that the register is free, so the wide enable comes from the
+  // seed_ready flop and not from the seed_valid pin; seed_full says whether a seed was taken
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (seed_ready) begin
       seed <= seed_data;
       seed_target <= credit_entry[credit_head];
       recorded <= accepted_next;

@@ -32,6 +32,7 @@ module kf_hit_intake #(
   logic [HIT_LINKS-1:0][DEPTH-1:0][31:0] entry;
   logic [HIT_LINKS-1:0] head_valid;
   hit_t [HIT_LINKS-1:0] head;
+  logic [HIT_LINKS-1:0][LAYERS-1:0] head_bank;
   logic [HIT_LINKS-1:0][COUNT_W-1:0] accepted;
 
   assign push = hit_valid & hit_ready;
@@ -86,6 +87,29 @@ module kf_hit_intake #(
 
     assign head_valid[stream] = fill[stream] != 3'd0;
     assign head[stream] = entry[stream][read_pointer[stream]];
+
+    // The bank of the head word is kept decoded in flops, loaded from the word behind the
+    // head or from the link, so that the arbiters start from a flop and not from the head mux.
+    logic [LAYERS-1:0] incoming_bank;
+    logic [LAYERS-1:0] following_bank;
+    hit_t following;
+
+    assign following = entry[stream][read_pointer[stream] + 2'd1];
+
+    always_comb begin
+      for (int bank = 0; bank < LAYERS; bank++) begin
+        incoming_bank[bank] = hit_data[stream].layer == 3'(bank);
+        following_bank[bank] = following.layer == 3'(bank);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pop[stream]) begin
+        head_bank[stream] <= (fill[stream] == 3'd1) ? incoming_bank : following_bank;
+      end else if (fill[stream] == 3'd0) begin
+        head_bank[stream] <= incoming_bank;
+      end
+    end
   end
 
   // bank arbiters, one write per bank per cycle
@@ -97,7 +121,7 @@ module kf_hit_intake #(
 
     always_comb begin
       for (int stream = 0; stream < HIT_LINKS; stream++) begin
-        request[stream] = head_valid[stream] && (head[stream].layer == 3'(bank));
+        request[stream] = head_valid[stream] && head_bank[stream][bank];
       end
     end
 
