@@ -19,26 +19,40 @@ BIST_FILES := $(WRAPPERS) $(RTL)/kf_sram_256x32.sv $(RTL)/kf_mbist.sv $(SRAM_FIL
   $(RTL)/kf_mbist_sequencer.sv $(RTL)/brolga_kf.sv partition_model.sv tb_bist.sv
 
 BENCHES := dispatch merge bridge tap bist
+dispatch_FILES := $(DISPATCH_FILES)
+merge_FILES := $(MERGE_FILES)
+bridge_FILES := $(BRIDGE_FILES)
+tap_FILES := $(TAP_FILES)
+bist_FILES := $(BIST_FILES)
 
-.PHONY: all $(BENCHES) faults $(addsuffix -fault,$(BENCHES))
+include $(ROOT)/tools/tools.mk
 
-all: $(BENCHES) faults
+.PHONY: all sim $(BENCHES) faults $(addsuffix -fault,$(BENCHES)) $(addsuffix -sim,$(BENCHES))
+
+all: $(BENCHES) faults sim
+
+sim: $(addsuffix -sim,$(BENCHES))
 
 faults: $(addsuffix -fault,$(BENCHES))
 
 $(BUILD)/dispatch/Vtb_dispatch: $(DISPATCH_FILES)
+	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --top-module tb_dispatch -Mdir $(@D) $(DISPATCH_FILES)
 
 $(BUILD)/merge/Vtb_merge: $(MERGE_FILES)
+	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --top-module tb_merge -Mdir $(@D) $(MERGE_FILES)
 
 $(BUILD)/bridge/Vtb_bridge: $(BRIDGE_FILES)
+	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --top-module tb_bridge -Mdir $(@D) $(BRIDGE_FILES)
 
 $(BUILD)/tap/Vtb_tap: $(TAP_FILES)
+	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --top-module tb_tap -Mdir $(@D) $(TAP_FILES)
 
 $(BUILD)/bist/Vtb_bist: $(BIST_FILES)
+	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --top-module tb_bist -Mdir $(@D) $(BIST_FILES)
 
 .SECONDEXPANSION:
@@ -50,3 +64,9 @@ $(BENCHES): %: $$(BUILD)/$$*/Vtb_$$*
 $(addsuffix -fault,$(BENCHES)): %-fault: $$(BUILD)/$$*/Vtb_$$*
 	! $< +fault > $(BUILD)/$*-fault.log 2>&1
 	grep -q -E "^FAIL tb_$*|Error" $(BUILD)/$*-fault.log
+
+# the same benches in the four-state simulator
+$(addsuffix -sim,$(BENCHES)): %-sim:
+	mkdir -p $(BUILD)
+	$(SIM) +define+FUNCTIONAL $($*_FILES) --top tb_$* --timescale 1ns/1ps > $(BUILD)/$*-sim.log 2>&1
+	grep -q "^PASS tb_$*" $(BUILD)/$*-sim.log
