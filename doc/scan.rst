@@ -1,0 +1,162 @@
+Scan
+====
+
+Every flop of the design is a scan flop, and the flops of each level are stitched into chains by their place on the die. The partition has ``PART_SCAN_CHAINS`` chains of its own and the top ``TOP_SCAN_CHAINS``, both set in ``kf_pkg``. The top's scan ports carry its own chains first, and partition ``p`` takes ``scan_in`` and ``scan_out`` bits ``TOP_SCAN_CHAINS + p * PART_SCAN_CHAINS`` upwards, which pass straight through to the partition's own ports. In shift (``test_mode`` and ``scan_en`` high, every clock from one tester source at 25 MHz) each chain moves one bit a cycle from its ``scan_in`` bit to its ``scan_out`` bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Use
+   * - ``test_mode``
+     - in
+     - takes every reset straight from its pin, past the synchronisers
+   * - ``scan_en``
+     - in
+     - selects ``SCD`` on every scan flop, opens every clock gate and lets the scan outputs through
+   * - ``scan_in[i]``
+     - in
+     - ``SCD`` of the first flop of chain ``i``
+   * - ``scan_out[i]``
+     - out
+     - ``Q`` of the last flop of chain ``i``, AND ``scan_en``, so it is 0 outside shift
+
+Chain counts
+------------
+
+The specification holds every chain of the design within 10% of the mean length over all chains, the top's and those of the four partitions together. With ``Np`` flops in a partition, ``Nt`` at the top, ``P`` chains in a partition and ``T`` at the top, the chains hold ``Np / P`` and ``Nt / T`` flops and the mean is ``(4 Np + Nt) / (4 P + T)``. The counts are therefore chosen so that ``T / P`` is close to ``Nt / Np``. Because the partition chains are four fifths of all chains, the mean follows them, and a top chain's distance from the mean is about 0.8 times the relative error of that ratio.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flops
+     - Chains
+     - Flops a chain
+     - Window for that level's flop count
+   * - partition
+     - 5,412
+     - 10
+     - 541 to 542
+     - 4,905 to 6,270
+   * - top
+     - 4,967
+     - 9
+     - 551 to 553
+     - 4,288 to 5,481
+
+The window is the range over which that level's flop count can move, with the other level held, before a chain leaves the 10% band. When a count leaves it, ``T`` is set again to the nearest whole number to ``P * Nt / Np``.
+
+Stitching
+---------
+
+Chains are stitched after the first global placement, once every flop has a place, and before electrical repair and legalisation, so that repair buffers the new scan wires and builds the ``scan_en`` tree. The flops were already swapped for their scan twins after the floorplan, with ``SCE`` on ``scan_en`` and ``SCD`` on their own ``Q``. ``flow/common/scan_stitch.tcl`` then works on the database of the placement stage and finds the level's own chains as the ``scan_in`` ports that reach no hardened block.
+
+Each flop's clock is traced back through buffers, inverters and clock gates to a clock port, so a flop on a gated clock belongs to its master clock. The number of inverters on the way gives its edge. A flop counts as a synchroniser's first stage if its name ends in ``stage`` inside a synchroniser (``kf_sync`` and ``kf_reset_sync``), or if the logic in front of its ``D`` holds a flop of another clock. A first stage whose ``Q`` feeds only one flop of its own clock is kept directly ahead of that flop in the chain, so it still drives nothing but its next stage.
+
+The order is built per clock and edge, falling-edge flops first within a clock, and the clocks are taken in name order (``clk_core``, ``clk_fabric``, ``tck``). The flops of one clock are ordered along a serpentine, in bands across the shorter side of their bounding box, with about ``sqrt(n * span / (2 * length))`` bands for ``n`` flops. The whole order is cut into chains of equal length, never right after a first stage, and a chain that would still end on one takes the nearest plain flop of the same clock and edge as its last flop. Its ``Q`` then reaches ``scan_out`` through a new ``sg13g2_and2_1`` with ``scan_en``, which replaces the tie that the RTL leaves there.
+
+The chain report is written to ``scan_chains.rpt`` in the stage's output folder. It has one header line a chain (index, ports, flop and lockup counts) and then each flop with its clock, its edge and ``first`` for a first stage, and each lockup latch, in shift order. ``scripts/scan_chains.py`` reads the reports of both levels, checks that each chain's lines agree with its header and that no chain ends on a first stage, and prints every chain's distance from the design's mean. It exits with 1 on a miss.
+
+Lockup latches
+--------------
+
+A lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied high) is placed beside the launching flop wherever the next flop could take the launched bit in the same edge. Its ``GATE_N`` is on the launching flop's own clock pin net, so it is transparent while that clock is low and holds the old bit through the high phase. It adds no stage to the chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Latch
+   * - rising edge
+     - rising edge, same clock
+     - none
+   * - rising edge
+     - rising edge of another clock, or a falling edge
+     - yes
+   * - falling edge
+     - rising edge of any clock
+     - none, half a period in hand
+   * - falling edge
+     - falling edge of another clock
+     - yes
+
+The partition has one clock and no lockup latch. The top needs two, both in its last chain, where the order passes from ``clk_core`` to ``clk_fabric`` and from ``clk_fabric`` to the three falling-edge flops of ``tck`` (``u_tap.tdo`` and the reset synchroniser on the inverted ``tck``). The falling-edge flops pass to the rising-edge ``tck`` flops without a latch.
+
+Scan enable
+-----------
+
+``scan_en`` drives every scan flop, every clock gate's test enable and the scan output gates. Electrical repair in the placement stage builds its tree, and the stitching test counts it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pins on the port's net
+     - Loads reached
+     - Buffers in the tree
+   * - partition
+     - 1
+     - 5,586
+     - 932
+   * - top
+     - 1
+     - 5,013
+     - 858
+
+Shift simulation
+----------------
+
+``tests/scan/tb_scan_shift.sv`` runs a stitched netlist with the PDK's cell and SRAM models, four-state and without timing. It holds ``test_mode`` and ``scan_en`` high and every reset released, drives one tester clock into every clock port, and reads each chain's expected length from a file in ``scan_out`` order. Each chain gets its own random pattern of twice the longest chain plus 64 bits. A bit is driven a quarter period after the rising edge and ``scan_out`` is taken 1 ns before the next, so every bit that leaves chain ``i`` after its first ``L[i]`` cycles must equal the bit driven ``L[i]`` cycles earlier, with no X. This proves the chain's order and length, and passes a bit of both values through every flop. Finally ``scan_en`` is lowered and every ``scan_out`` bit must read 0. At the top, the partitions run from their own stitched netlist.
+
+The cell models switch ``Q`` in the same instant as the clock, so a bit could race through to a flop whose clock passes one more gate. The run therefore uses a copy of the cell models, made in the build folder, with 50 ps on each flop's and latch's ``Q`` in place of its clock-to-output delay.
+
+.. code-block:: sh
+
+   make -f tests/scan/scan.mk scan-stitch BUILD=build      # stitch copies of both placements
+   make -f tests/scan/scan.mk scan-shift BUILD=build       # both levels and the two fault runs
+
+``scan-stitch`` stitches copies of ``build/LEVEL/pnr/4_global_place.odb`` under ``build/scan/stitch`` and legalises them, as the placement stage does, and writes the stitched DEF, database and Verilog netlist. ``scan-shift`` runs the partition and the top, and two runs that must fail: a partition netlist with the scan inputs of two flops swapped, and an unbalanced chain report ending on a first stage (``tests/cases/scan/unbalanced.rpt``), which must give exactly two misses. ``SCAN_PART_DIR`` and ``SCAN_TOP_DIR`` point the runs at other stitched netlists and reports.
+
+Results
+-------
+
+Taken on stitched copies of the global placements of both levels at commit ce80e40.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops a chain
+     - Lockup latches
+     - Cycles
+     - Bits checked a chain
+     - Result
+   * - partition
+     - 10
+     - 541 to 542
+     - 0
+     - 1,148
+     - 606 to 607
+     - every bit intact
+   * - top with four partitions
+     - 49
+     - 541 to 553
+     - 2
+     - 1,170
+     - 617 to 629
+     - every bit intact
+   * - partition, two scan inputs swapped
+     - 10
+     - 541 to 542
+     - 0
+     - 1,148
+     -
+     - fails, as it must
+
+All 49 chains lie within 1.81% of their mean of 543.2 flops. The early sign-off of the stitched partition finds paths under the false path from ``scan_in`` in the mission mode, so the pending row for that exception is no longer needed once the placement stage stitches.
+
+The runs are on the placed netlists, before the clock tree and routing, and the hand-off still needs the same run on each level's final netlist. Shift timing is judged by sign-off in the ``scan_shift`` mode, not here, and the simulation has not been run in Verilator.
