@@ -1015,7 +1015,8 @@ module kf_lane (
   end
 
   // result registers of the units, units and registers from the highest down: bit t of a mask is
-  // set when the register takes its unit's result at the end of step cycle t
+  // set when the register takes its unit's result at the end of step cycle t, which is never
+  // later than cycle 13, so the one-hot phase gives the enable
   localparam logic [UNITS-1:0][5:0][19:0] HOLD_WRITES = {
     {20'h00400, 20'h00200, 20'h00100, 20'h00880, 20'h00020, 20'h00006},
     {20'h00000, 20'h00000, 20'h00200, 20'h00100, 20'h00080, 20'h0242E},
@@ -1032,7 +1033,7 @@ module kf_lane (
 
         kf_clock_gate u_gate (
           .clk(clk),
-          .enable(running && HOLD_WRITES[unit][index][cycle]),
+          .enable(|(HOLD_WRITES[unit][index][14:0] & phase)),
           .test_enable(scan_en),
           .gated_clk(hold_clk)
         );

@@ -33,36 +33,48 @@ module kf_part_egress (
   // the egress keeps only the full bits and sends the word from the lane.
   logic [kf_pkg::LANES-1:0] full;
 
-  // round-robin pick after the last lane served
-  logic [LANE_INDEX_W-1:0] last_served;
+  // round-robin pick after the last lane served, which a single lane does without
   logic [LANE_INDEX_W-1:0] chosen;
   logic found;
-
-  always_comb begin
-    chosen = last_served;
-    found = 1'b0;
-    for (int step = 1; step <= kf_pkg::LANES; step++) begin
-      logic [LANE_INDEX_W:0] candidate;
-      candidate = (LANE_INDEX_W + 1)'(last_served) + (LANE_INDEX_W + 1)'(step);
-      if (candidate >= (LANE_INDEX_W + 1)'(kf_pkg::LANES)) begin
-        candidate = candidate - (LANE_INDEX_W + 1)'(kf_pkg::LANES);
-      end
-      if (!found && full[candidate[LANE_INDEX_W-1:0]]) begin
-        chosen = candidate[LANE_INDEX_W-1:0];
-        found = 1'b1;
-      end
-    end
-  end
-
   logic [2:0] credits;
   logic send;
+
+  if (kf_pkg::LANES > 1) begin : g_round_robin
+    logic [LANE_INDEX_W-1:0] last_served;
+
+    always_comb begin
+      chosen = last_served;
+      found = 1'b0;
+      for (int step = 1; step <= kf_pkg::LANES; step++) begin
+        logic [LANE_INDEX_W:0] candidate;
+        candidate = (LANE_INDEX_W + 1)'(last_served) + (LANE_INDEX_W + 1)'(step);
+        if (candidate >= (LANE_INDEX_W + 1)'(kf_pkg::LANES)) begin
+          candidate = candidate - (LANE_INDEX_W + 1)'(kf_pkg::LANES);
+        end
+        if (!found && full[candidate[LANE_INDEX_W-1:0]]) begin
+          chosen = candidate[LANE_INDEX_W-1:0];
+          found = 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        last_served <= '0;
+      end else if (send) begin
+        last_served <= chosen;
+      end
+    end
+  end else begin : g_single
+    assign chosen = '0;
+    assign found = full[0];
+  end
 
   assign send = found && (credits != 3'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       full <= '0;
-      last_served <= '0;
       credits <= CREDITS_AFTER_RESET;
       res_valid <= 1'b0;
       res_data <= '0;
@@ -73,9 +85,6 @@ module kf_part_egress (
         end else if (send && (chosen == LANE_INDEX_W'(lane))) begin
           full[lane] <= 1'b0;
         end
-      end
-      if (send) begin
-        last_served <= chosen;
       end
       credits <= credits - 3'(send) + 3'(credit_returned);
       res_valid <= send;
