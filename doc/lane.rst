@@ -457,9 +457,34 @@ The figures below come from synthesis at the slow corner (1.08 V, 125 C) with th
      - 141,416
      - 0.31
 
-Every register group of the lane that is written in only some cycles (each state and covariance register, each result register of a unit, the fixed-stage registers, the record slot, the running record, the step constants and the result word) has its own clock gate, which opens in exactly the cycles that write it, so none of them needs a hold multiplexer.
+Every register group of the lane that is written in only some cycles (each state and covariance register, each result register of a unit, the fixed-stage registers, each half of the record slot, the running record, the step constants and the result word) has its own clock gate, which opens in exactly the cycles that write it, so none of them needs a hold multiplexer.
 
-In the new lane each multiply-add unit takes about 2,500 cells, of which the multiplier takes the largest part and the 48-bit shifter that undoes the window offsets and applies the shift count is the next largest part. The reciprocal takes about 1,200 cells. The rest of the lane, about 10,500 cells, holds 2,090 registers (the 24-bit state, covariance and unit results, 1,130 bits, the record slot and the copy of the running record, 390 bits, the step constants, 230 bits, the 128-bit result and the fixed stages) and the selection of the three operands of each unit among 6 to 12 sources. Those registers alone take about 0.1 mm\ :sup:`2`, which is why the lane stays above its share. With two such lanes the partition synthesizes to 62,600 cells and about 0.95 mm\ :sup:`2` of standard cells, against the 0.49 mm\ :sup:`2` that its share of the outline allows. A search that moves operations between units within their cycles lowers the count of operand and write selection inputs by only about 7%, so the schedule keeps its assignment of units.
+In the new lane each multiply-add unit takes about 2,500 cells, of which the multiplier takes the largest part and the 48-bit shifter that undoes the window offsets and applies the shift count is the next largest part. The reciprocal takes about 1,200 cells. The rest of the lane, about 10,500 cells, holds 2,090 registers (the 24-bit state, covariance and unit results, 1,130 bits, the record slot and the copy of the running record, 369 bits, the step constants, 230 bits, the 128-bit result and the fixed stages) and the selection of the three operands of each unit among 6 to 12 sources. Those registers alone take about 0.1 mm\ :sup:`2`, which is why the lane stays above its share. With two such lanes the partition synthesizes to 62,600 cells and about 0.95 mm\ :sup:`2` of standard cells, against the 0.49 mm\ :sup:`2` that its share of the outline allows. A search that moves operations between units within their cycles lowers the count of operand and write selection inputs by only about 7%, so the schedule keeps its assignment of units.
+
+The partition now holds one lane. The figures below come from the project's synthesis of the whole partition, whose area includes the four map SRAMs (197,954 um\ :sup:`2`) and whose slack is the layout estimate against the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition at one lane
+     - Cells
+     - Registers
+     - Area (um\ :sup:`2`)
+     - Slack (ns)
+   * - first build
+     - 35,399
+     - 5,737
+     - 770,909
+     - 0.002
+   * - registers held once, operands picked per source
+     - 33,601
+     - 5,411
+     - 741,879
+     - 0.025
+
+No value is held twice. The egress keeps only a full bit for the lane, with no round-robin state at one lane, and sends the track word from the lane's own result register, which is not written again until the egress has sent it. The record slot takes each beat straight from the partition's pin flops, because the slot is empty from the first beat on, and the running record leaves out layer 0, whose hit is read from the slot as the record moves in. The reciprocal reads its mantissa and table line in place in its later stages, and its results keep only their significant bits. The operand multiplexers pick each source once, with the phases that read it, and fold the column of the measured coordinate into those selects, so ``measure_z`` enters the selects rather than a multiplexer in front of them.
+
+The synthesis aims at the whole period, so the estimated slack stays close to 0 while the operand selection, the windows and the 16 x 8 products of stage 1, and the product sum, shift and saturation of stage 2, are sized up to meet it.
 
 Precision
 ---------
