@@ -185,7 +185,7 @@ The AHB-Lite slave accepts word transfers only (``ahb_hsize`` = 3'b010, ``ahb_ha
      - none
      - ERROR
 
-A transfer also gets ERROR when the size or alignment is wrong, while the core is in reset, and while the ports are closed for memory BIST. An ERROR transfer has no effect.
+A transfer also gets ERROR when the size or alignment is wrong and while the core is in reset. While the ports are closed for memory BIST, every transfer but a read of the top registers gets ERROR, so STATUS can be polled during a run. An ERROR transfer has no effect. The fabric side learns of the core's reset through a synchroniser, so a transfer that starts within 8 ``clk_fabric`` cycles after the core's reset ends may still get ERROR, and later ones are performed.
 
 Top registers:
 
@@ -287,7 +287,7 @@ MBIST_STATUS: bit 0 core in reset, bit 1 running, bit 2 done, bit 3 start refuse
 Memory BIST
 -----------
 
-A run starts on a rising edge of the start request as seen in the core. A request that is already high when the core leaves reset starts nothing, nor does one that a TAP reset drops. A request raised while the core is in reset is refused and sets start refused. Once started, the hit, seed and configuration ports close (``hitN_ready`` and ``seed_ready`` low, configuration transfers ERROR), and the engines start only when every accepted seed has been delivered as a track and the intake, dispatch and result paths are empty. All 24 SRAMs are then tested at once with March C- followed by an address-line walking test (Memory BIST). At the end the ports open again, done is set with the fail bits, and STATUS bit 0 (map stale) is set.
+A run starts on a rising edge of the start request as seen in the core. A request that is already high when the core leaves reset starts nothing, nor does one that a TAP reset drops. A request raised while the core is in reset is refused and sets start refused. Once started, the hit, seed and configuration ports close (``hitN_ready`` and ``seed_ready`` low, configuration transfers ERROR except reads of the top registers), and the engines start only when every accepted seed has been delivered as a track and the intake, dispatch and result paths are empty. All 24 SRAMs are then tested at once with March C- followed by an address-line walking test (Memory BIST). At the end the ports open again, done is set with the fail bits, and STATUS bit 0 (map stale) is set.
 
 Resets
 ------
