@@ -47,3 +47,14 @@ $(BUILD)/partition/Vtb_partition: $(PARTITION_FILES)
 partition: $(BUILD)/partition/Vtb_partition
 	$< +cases=$(ROOT)/tests/cases | tee $(BUILD)/partition.log
 	grep -q "^PASS tb_partition" $(BUILD)/partition.log
+
+# the same bench in the second simulator, which runs four-state
+include $(ROOT)/tools/tools.mk
+
+.PHONY: partition-sim
+all: partition-sim
+
+partition-sim: $(PARTITION_FILES)
+	mkdir -p $(BUILD)
+	$(SIM) -DFUNCTIONAL --timescale 1ns/1ps --top tb_partition $(PARTITION_FILES) +cases=$(ROOT)/tests/cases > $(BUILD)/partition-sim.log 2>&1 || { tail -20 $(BUILD)/partition-sim.log; exit 1; }
+	grep -q "^PASS tb_partition" $(BUILD)/partition-sim.log
