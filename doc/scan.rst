@@ -157,6 +157,6 @@ Taken on stitched copies of the global placements of both levels at commit ce80e
      -
      - fails, as it must
 
-All 49 chains lie within 1.81% of their mean of 543.2 flops. The early sign-off of the stitched partition finds paths under the false path from ``scan_in`` in the mission mode, so the pending row for that exception is no longer needed once the placement stage stitches.
+All 49 chains lie within 1.81% of their mean of 543.2 flops. The same stitching sourced inside the placement stage, ahead of its electrical and setup repair, gave the same chains, and the netlists of both levels' legalised databases shifted every bit intact. Setup repair had rebuffered some scan wires there with pairs of inverters, which the simulation follows. The early sign-off of the stitched partition finds paths under the false path from ``scan_in`` in the mission mode, so the pending row for that exception is no longer needed once the placement stage stitches.
 
 The runs are on the placed netlists, before the clock tree and routing, and the hand-off still needs the same run on each level's final netlist. Shift timing is judged by sign-off in the ``scan_shift`` mode, not here, and the simulation has not been run in Verilator.
