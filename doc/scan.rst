@@ -118,7 +118,7 @@ The cell models switch ``Q`` in the same instant as the clock, so a bit could ra
    make -f tests/scan/scan.mk scan-stitch BUILD=build      # stitch copies of both placements
    make -f tests/scan/scan.mk scan-shift BUILD=build       # both levels and the two fault runs
 
-``scan-stitch`` stitches copies of ``build/LEVEL/pnr/4_global_place.odb`` under ``build/scan/stitch`` and legalises them, as the placement stage does, and writes the stitched DEF, database and Verilog netlist. ``scan-shift`` runs the partition and the top, and two runs that must fail: a partition netlist with the scan inputs of two flops swapped, and an unbalanced chain report ending on a first stage (``tests/cases/scan/unbalanced.rpt``), which must give exactly two misses. ``SCAN_PART_DIR`` and ``SCAN_TOP_DIR`` point the runs at other stitched netlists and reports.
+``scan-stitch`` stitches copies of ``build/LEVEL/pnr/4_global_place.odb`` under ``build/scan/stitch`` and legalises them, as the placement stage does, and writes the stitched DEF, database and Verilog netlist. ``scan-shift`` runs the partition and the top, and three runs that must fail: a partition netlist with the scan inputs of two flops swapped, the top with its lockup latches made buffers, and an unbalanced chain report ending on a first stage (``tests/cases/scan/unbalanced.rpt``), which must give exactly two misses. ``SCAN_PART_DIR`` and ``SCAN_TOP_DIR`` point the runs at other stitched netlists and reports.
 
 Results
 -------
@@ -154,8 +154,15 @@ Taken on stitched copies of the global placements of both levels at commit ce80e
      - 541 to 542
      - 0
      - 1,148
-     -
-     - fails, as it must
+     - 606 to 607
+     - chain 0 fails, as it must
+   * - top, lockup latches made buffers
+     - 49
+     - 541 to 553
+     - 0
+     - 1,170
+     - 617 to 629
+     - chain 8 fails, as it must
 
 All 49 chains lie within 1.81% of their mean of 543.2 flops. The same stitching sourced inside the placement stage, ahead of its electrical and setup repair, gave the same chains, and the netlists of both levels' legalised databases shifted every bit intact. Setup repair had rebuffered some scan wires there with pairs of inverters, which the simulation follows. The early sign-off of the stitched partition finds paths under the false path from ``scan_in`` in the mission mode, so the pending row for that exception is no longer needed once the placement stage stitches.
 

@@ -18,8 +18,10 @@ scan_files_kf_partition = rtl/kf_pkg.sv $(scan_models) $(SCAN_PART_DIR)/stitched
 scan_files_brolga_kf = rtl/kf_pkg.sv $(scan_models) $(SCAN_PART_DIR)/stitched.v $(SCAN_TOP_DIR)/stitched.v \
   +define+SCAN_TOP tests/scan/tb_scan_shift.sv
 scan_files_fault = rtl/kf_pkg.sv $(scan_models) $(SCAN_SIM_DIR)/broken.v tests/scan/tb_scan_shift.sv
+scan_files_lockup-fault = rtl/kf_pkg.sv $(scan_models) $(SCAN_PART_DIR)/stitched.v $(SCAN_SIM_DIR)/no_lockups.v \
+  +define+SCAN_TOP tests/scan/tb_scan_shift.sv
 
-.PHONY: scan-stitch scan-shift scan-shift-kf_partition scan-shift-brolga_kf scan-shift-fault scan-balance-fault
+.PHONY: scan-stitch scan-shift scan-shift-kf_partition scan-shift-brolga_kf scan-shift-fault scan-shift-lockup-fault scan-balance-fault
 
 # stitch a copy of each level's global placement and legalise it, as the placement stage does
 scan_placed_kf_partition = $(BUILD)/kf_partition/pnr/4_global_place.odb
@@ -40,7 +42,7 @@ $(SCAN_BUILD)/stitch/%/stitched.v: $$(scan_placed_$$*) flow/common/scan_stitch.t
 
 $(SCAN_BUILD)/stitch/%/scan_chains.rpt: $(SCAN_BUILD)/stitch/%/stitched.v ;
 
-scan-shift: scan-shift-kf_partition scan-shift-brolga_kf scan-shift-fault scan-balance-fault
+scan-shift: scan-shift-kf_partition scan-shift-brolga_kf scan-shift-fault scan-shift-lockup-fault scan-balance-fault
 
 # the kit's flops and latches switch Q in the same instant as their clock, so a bit can race
 # into a flop whose clock passes one more gate; 50 ps on Q stands in for clock-to-output
@@ -61,9 +63,16 @@ $(SCAN_SIM_DIR)/brolga_kf.lengths: $(SCAN_TOP_DIR)/scan_chains.rpt $(SCAN_PART_D
 $(SCAN_SIM_DIR)/fault.lengths: $(SCAN_SIM_DIR)/kf_partition.lengths
 	cp $< $@
 
+$(SCAN_SIM_DIR)/lockup-fault.lengths: $(SCAN_SIM_DIR)/brolga_kf.lengths
+	cp $< $@
+
 $(SCAN_SIM_DIR)/broken.v: $(SCAN_PART_DIR)/stitched.v tests/scan/break_netlist.py
 	mkdir -p $(@D)
-	python3 tests/scan/break_netlist.py $< $@
+	python3 tests/scan/break_netlist.py swap $< $@
+
+$(SCAN_SIM_DIR)/no_lockups.v: $(SCAN_TOP_DIR)/stitched.v tests/scan/break_netlist.py
+	mkdir -p $(@D)
+	python3 tests/scan/break_netlist.py lockups $< $@
 
 $(SCAN_SIM_DIR)/%.f: $(SCAN_SIM_DIR)/cells.v
 	echo $(scan_files_$*) | tr ' ' '\n' > $@
@@ -73,10 +82,13 @@ scan-shift-kf_partition scan-shift-brolga_kf: scan-shift-%: $(SCAN_SIM_DIR)/%.f 
 	  || { grep -E '^(chain|scan)|rror' $(SCAN_SIM_DIR)/$*.log | head -60; exit 1; }
 	grep -E '^(chain [0-9]+:|scan shift)' $(SCAN_SIM_DIR)/$*.log
 
-# the check must fail on a netlist whose chains are broken
-scan-shift-fault: $(SCAN_SIM_DIR)/fault.f $(SCAN_SIM_DIR)/fault.lengths $(SCAN_SIM_DIR)/broken.v
-	! $(call scan_simulate,tb_scan_shift,$<,+lengths=$(SCAN_SIM_DIR)/fault.lengths) > $(SCAN_SIM_DIR)/fault.log 2>&1
-	grep -E 'does not shift its pattern intact' $(SCAN_SIM_DIR)/fault.log
+# the check must fail on a netlist whose chains are broken, and on the top without its lockup latches
+scan-shift-fault scan-shift-lockup-fault: scan-shift-%: $(SCAN_SIM_DIR)/%.f $(SCAN_SIM_DIR)/%.lengths
+	! $(call scan_simulate,tb_scan_shift,$<,+lengths=$(SCAN_SIM_DIR)/$*.lengths) > $(SCAN_SIM_DIR)/$*.log 2>&1
+	grep -E 'does not shift its pattern intact' $(SCAN_SIM_DIR)/$*.log
+
+scan-shift-fault: $(SCAN_SIM_DIR)/broken.v
+scan-shift-lockup-fault: $(SCAN_SIM_DIR)/no_lockups.v
 
 # the balance check must reject chains of unequal length and a chain that ends on a synchroniser
 scan-balance-fault:
