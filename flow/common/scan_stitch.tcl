@@ -19,8 +19,8 @@ proc scan_output_iterm {inst} {
   return NULL
 }
 
-# clock root port and phase of a clock net; gated and buffered clocks belong to their master,
-# and each inverter on the way flips the phase
+# gated and buffered clocks belong to their master port, and each inverter on the way flips
+# the phase
 proc scan_clock_of {net} {
   if {[info exists ::scan_clock_cache([$net getName])]} {
     return $::scan_clock_cache([$net getName])
@@ -136,8 +136,8 @@ proc scan_connect {inst pin net} {
   $iterm connect $net
 }
 
-# a posedge launch into a later or opposite edge needs a latch that holds the launched bit
-# through the high phase of the launching clock; a negedge launch has half a period in hand
+# a rising-edge launch into another clock or a falling edge needs a latch that holds the bit
+# through the high phase of the launching clock, while a falling-edge launch has half a period in hand
 proc scan_needs_lockup {from to} {
   lassign $from from_root from_phase
   lassign $to to_root to_phase
@@ -231,8 +231,8 @@ foreach flop $flops {
   }
 }
 
-# serpentine order within each clock, in bands across the shorter side of the clock's flops;
-# the falling-edge flops of a clock go ahead of its rising-edge ones, which needs no latch
+# serpentine order within each clock, in bands across the shorter side of its flops, with the
+# falling-edge flops of a clock ahead of its rising-edge ones, which needs no latch
 set by_domain [dict create]
 foreach unit $units {
   dict lappend by_domain $::scan_domain([[lindex $unit 0] getName]) $unit
