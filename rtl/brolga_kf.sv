@@ -130,6 +130,7 @@ module brolga_kf (
   logic [LAYERS-1:0][31:0] bank_rdata;
   logic [HIT_LINKS-1:0][COUNT_W-1:0] accepted_next;
   logic [HIT_LINKS-1:0][COUNT_W-1:0] written;
+  logic [HIT_LINKS-1:0] wrote;
   logic intake_empty;
   logic mbist_start;
   logic hit_mbist_running;
@@ -152,6 +153,7 @@ module brolga_kf (
     .bank_write_data(bank_write_data),
     .accepted_next(accepted_next),
     .written(written),
+    .wrote(wrote),
     .empty(intake_empty)
   );
 
@@ -192,6 +194,7 @@ module brolga_kf (
     .seed_data(seed_data),
     .accepted_next(accepted_next),
     .written(written),
+    .wrote(wrote),
     .bank_read(bank_read),
     .bank_read_addr(bank_read_addr),
     .bank_rdata(bank_rdata),

@@ -11,6 +11,7 @@ module kf_dispatcher #(
 
   input  logic [kf_pkg::HIT_LINKS-1:0][COUNT_W-1:0] accepted_next,
   input  logic [kf_pkg::HIT_LINKS-1:0][COUNT_W-1:0] written,
+  input  logic [kf_pkg::HIT_LINKS-1:0] wrote,
 
   output logic [kf_pkg::LAYERS-1:0] bank_read,
   output logic [kf_pkg::LAYERS-1:0][7:0] bank_read_addr,
@@ -128,9 +129,34 @@ module kf_dispatcher #(
 
   assign accept = seed_valid && seed_ready;
 
+  // Both outcomes of the written-count compare are formed a cycle ahead, against the count
+  // before and after this cycle's write, so that the bank reads and the intake's pop that
+  // waits on them start from flops.
+  logic [HIT_LINKS-1:0][COUNT_W-1:0] recorded_next;
+  logic [HIT_LINKS-1:0] same_count;
+  logic [HIT_LINKS-1:0] one_behind;
+
   always_comb begin
     for (int stream = 0; stream < HIT_LINKS; stream++) begin
-      reached_now[stream] = reached[stream] || (written[stream] == recorded[stream]);
+      recorded_next[stream] = seed_ready ? accepted_next[stream] : recorded[stream];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      same_count <= '1;
+      one_behind <= '0;
+    end else begin
+      for (int stream = 0; stream < HIT_LINKS; stream++) begin
+        same_count[stream] <= written[stream] == recorded_next[stream];
+        one_behind[stream] <= (written[stream] + COUNT_W'(1)) == recorded_next[stream];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int stream = 0; stream < HIT_LINKS; stream++) begin
+      reached_now[stream] = reached[stream] || (wrote[stream] ? one_behind[stream] : same_count[stream]);
     end
   end
 

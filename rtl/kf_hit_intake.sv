@@ -17,6 +17,7 @@ module kf_hit_intake #(
 
   output logic [kf_pkg::HIT_LINKS-1:0][COUNT_W-1:0] accepted_next,
   output logic [kf_pkg::HIT_LINKS-1:0][COUNT_W-1:0] written,
+  output logic [kf_pkg::HIT_LINKS-1:0] wrote,
   output logic empty
 );
 
@@ -55,6 +56,7 @@ module kf_hit_intake #(
         hit_ready[stream] <= 1'b0;
         accepted[stream] <= '0;
         written[stream] <= '0;
+        wrote[stream] <= 1'b0;
       end else begin
         write_pointer[stream] <= write_pointer[stream] + {1'b0, push[stream]};
         read_pointer[stream] <= read_pointer[stream] + {1'b0, pop[stream]};
@@ -62,6 +64,7 @@ module kf_hit_intake #(
         hit_ready[stream] <= ports_open && !full_next;
         accepted[stream] <= accepted_next[stream];
         written[stream] <= written[stream] + COUNT_W'(pop[stream]);
+        wrote[stream] <= pop[stream];
       end
     end
 

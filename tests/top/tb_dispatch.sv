@@ -8,6 +8,7 @@ module tb_dispatch;
 
   localparam int COUNT_W = 4;
   localparam int WORK_CYCLES = 160;
+  localparam int SAME_CYCLE_LATENCY = 6;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -28,6 +29,7 @@ module tb_dispatch;
   logic [LAYERS-1:0][31:0] bank_rdata;
   logic [HIT_LINKS-1:0][COUNT_W-1:0] accepted_next;
   logic [HIT_LINKS-1:0][COUNT_W-1:0] written;
+  logic [HIT_LINKS-1:0] wrote;
   logic intake_empty;
   logic [PARTITIONS-1:0][LANES-1:0] lane_credit = '0;
   logic [PARTITIONS-1:0] dsp_valid;
@@ -61,6 +63,7 @@ module tb_dispatch;
     .bank_write_data(bank_write_data),
     .accepted_next(accepted_next),
     .written(written),
+    .wrote(wrote),
     .empty(intake_empty)
   );
 
@@ -89,6 +92,7 @@ module tb_dispatch;
     .seed_data(seed_data),
     .accepted_next(accepted_next),
     .written(written),
+    .wrote(wrote),
     .bank_read(bank_read),
     .bank_read_addr(bank_read_addr),
     .bank_rdata(bank_rdata),
@@ -387,6 +391,34 @@ module tb_dispatch;
     end
     wait (idle);
     idle_cycles(300);
+
+    // a seed and a hit on one of its layers taken in the same cycle: the reads wait for that
+    // hit's bank write and no longer
+    begin
+      latency_min = 1000;
+      latency_max = 0;
+      @(negedge clk);
+      hit_valid[0] = 1'b1;
+      hit_data[0] = make_hit(2, 4);
+      seed_valid = 1'b1;
+      seed_data = make_seed(event_id, 8'hFF);
+      @(posedge clk);
+      if (!(hit_ready[0] && seed_ready)) begin
+        $error("hit and seed not taken together from idle");
+        errors++;
+      end
+      event_id++;
+      @(negedge clk);
+      hit_valid = '0;
+      seed_valid = 1'b0;
+      idle_cycles(20);
+      if (latency_min != SAME_CYCLE_LATENCY || latency_max != SAME_CYCLE_LATENCY) begin
+        $error("with a hit in its own cycle, acceptance to first beat took %0d cycles, expected %0d",
+          latency_max, SAME_CYCLE_LATENCY);
+        errors++;
+      end
+      $display("hit in the seed's own cycle: first beat %0d cycles after acceptance", latency_max);
+    end
 
     // random traffic: hits on all streams, hits in the seed's own cycle, bank conflicts,
     // widths 30 and 31 from a faulty upstream, and short lane work times
