@@ -1026,6 +1026,8 @@ module kf_lane (
     {20'h00000, 20'h00000, 20'h00400, 20'h00200, 20'h00100, 20'h0088E}
   };
 
+  localparam logic [UNITS-1:0][5:0] INTERPOLATION_TERMS = {6'b100000, 6'b000000, 6'b001000, 6'b001000, 6'b000000, 6'b001000};
+
   for (genvar unit = 0; unit < UNITS; unit++) begin : g_hold
     for (genvar index = 0; index < 6; index++) begin : g_register
       if (HOLD_WRITES[unit][index] != 20'h0) begin : g_used
@@ -1038,9 +1040,16 @@ module kf_lane (
           .gated_clk(hold_clk)
         );
 
+        // The interpolation terms MX0, MX2, ME0 and ME2 lie within 18 bits, because their weights
+        // are at most 4096 and their map words and differences at most 16 bits.
+        localparam int WIDTH = (INTERPOLATION_TERMS[unit][index]) ? 18 : W;
+        logic signed [WIDTH-1:0] value;
+
         always_ff @(posedge hold_clk) begin
-          hold[unit][index] <= result[unit];
+          value <= result[unit][WIDTH-1:0];
         end
+
+        assign hold[unit][index] = W'(value);
       end else begin : g_unused
         assign hold[unit][index] = '0;
       end

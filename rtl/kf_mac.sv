@@ -30,7 +30,7 @@ module kf_mac (
 
   // first stage: two partial products on the halves of window b, and the shift less the window
   // offsets
-  logic signed [24:0] low_product;
+  logic signed [23:0] low_product;
   logic signed [23:0] high_product;
   logic signed [24:0] addend_q;
   logic [4:0] offset;

@@ -75,12 +75,13 @@ module kf_recip (
 
   // table; the mantissa and the line are held until the next step, so later stages read them
   // in place
-  logic [15:0] base_q;
+  // every line's base and every interpolated value stay below 2^15
+  logic [14:0] base_q;
   logic [8:0] slope_q;
 
   always_ff @(posedge clk) begin
     if (stage_enable[1]) begin
-      base_q <= BASE[mantissa[13:8]];
+      base_q <= BASE[mantissa[13:8]][14:0];
       slope_q <= SLOPE[mantissa[13:8]][8:0];
     end
   end
@@ -94,26 +95,26 @@ module kf_recip (
     end
   end
 
-  logic [15:0] interpolated_q;
+  logic [14:0] interpolated_q;
 
   always_ff @(posedge clk) begin
     if (stage_enable[3]) begin
-      interpolated_q <= base_q - 16'(correction_q >> 8);
+      interpolated_q <= base_q - 15'(correction_q >> 8);
     end
   end
 
   // denormalise: the update operations shift by the count from the normalise stage
-  logic [15:0] weight_q;
-  logic signed [16:0] negative_weight_q;
+  logic [14:0] weight_q;
+  logic signed [15:0] negative_weight_q;
 
   always_ff @(posedge clk) begin
     if (stage_enable[4]) begin
       if (update_q && valid_q) begin
         weight_q <= interpolated_q;
-        negative_weight_q <= -17'($signed({1'b0, interpolated_q}));
+        negative_weight_q <= -16'($signed({1'b0, interpolated_q}));
       end else begin
-        weight_q <= 16'd0;
-        negative_weight_q <= 17'sd0;
+        weight_q <= 15'd0;
+        negative_weight_q <= 16'sd0;
       end
     end
   end
