@@ -103,6 +103,7 @@ module kf_ahb_bridge (
   logic [2:0] target;
   logic bad_transfer;
   logic core_open;
+  logic pending_top_read;
   logic may_start;
   logic start_request;
   logic [13:0] pending_addr;
@@ -111,7 +112,8 @@ module kf_ahb_bridge (
   assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready
     && ((fabric_state == FABRIC_IDLE) || (fabric_state == FABRIC_ERROR_SECOND));
   assign target = ahb_haddr[15:13];
-  assign core_open = core_up_fabric && open_fabric;
+  assign pending_top_read = (pending_addr[13:11] == AHB_TARGET_TOP) && !pending_write;
+  assign core_open = core_up_fabric && (open_fabric || pending_top_read);
   assign bad_transfer = (ahb_hsize != 3'b010) || (ahb_haddr[1:0] != 2'b00) || (target > 3'd5)
     || ((target == AHB_TARGET_BROADCAST) && !ahb_hwrite);
   assign may_start = !busy_fabric && !ack_fabric;
@@ -221,6 +223,11 @@ module kf_ahb_bridge (
 
   assign request_edge = request_core && !request_seen;
 
+  // the top registers stay readable while the ports are closed for memory BIST
+  logic request_top_read;
+
+  assign request_top_read = (request_addr[13:11] == AHB_TARGET_TOP) && !request_write;
+
   // core up, held low for two cycles past the reset so that the fabric side always sees it
   logic [1:0] core_age;
 
@@ -295,7 +302,7 @@ module kf_ahb_bridge (
           if (request_edge) begin
             busy <= 1'b1;
             answer_rdata <= '0;
-            if (ports_open) begin
+            if (ports_open || request_top_read) begin
               answer_error <= 1'b0;
               core_state <= CORE_ISSUE;
             end else begin

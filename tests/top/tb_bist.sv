@@ -274,9 +274,15 @@ module tb_bist;
     repeat (2000) @(posedge clk_core);
     set_start(1'b1);
     repeat (20) @(posedge clk_core);
-    ahb_read(16'h0000, rdata, error);
+    ahb_read(16'h4000, rdata, error);
     if (!error) begin
-      $error("a configuration read during BIST answered OKAY");
+      $error("a partition read during BIST answered OKAY");
+      errors++;
+    end
+    // STATUS stays readable, with BIST running and the ports closed
+    ahb_read(16'h0008, rdata, error);
+    if (error || rdata[3:0] !== 4'b1010) begin
+      $error("STATUS read during BIST gave %h (error %0d), expected bits 3:0 = 1010", rdata, error);
       errors++;
     end
     expect_status("running", FIELDS, 32'b0010);

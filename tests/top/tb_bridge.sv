@@ -5,6 +5,8 @@ module tb_bridge;
 
   import kf_pkg::*;
 
+  localparam int CORE_ERROR_WINDOW = 8;
+
   logic clk_core = 1'b0;
   logic clk_fabric = 1'b0;
   logic rst_core_pin = 1'b0;
@@ -53,12 +55,26 @@ module tb_bridge;
     forever #5 clk_fabric = ~clk_fabric;
   end
 
+  logic core_released;
+  logic core_band_release;
+
   kf_reset_sync u_core_reset (
     .clk(clk_core),
     .rst_in_n(rst_core_pin),
     .test_mode(1'b0),
-    .rst_out_n(rst_core_n)
+    .rst_out_n(core_released)
   );
+
+  // the registered copy of the release that the top gives each band
+  always_ff @(posedge clk_core or negedge core_released) begin
+    if (!core_released) begin
+      core_band_release <= 1'b0;
+    end else begin
+      core_band_release <= 1'b1;
+    end
+  end
+
+  assign rst_core_n = core_band_release;
 
   kf_reset_sync u_fabric_reset (
     .clk(clk_fabric),
@@ -399,7 +415,10 @@ module tb_bridge;
     ports_open = 1'b0;
     repeat (10) @(posedge clk_core);
     expect_error(1'b1, partition_address(0, 7), 3'b010);
-    expect_error(1'b0, 16'h0000, 3'b010);
+    expect_error(1'b0, partition_address(2, 7), 3'b010);
+    expect_error(1'b1, 16'h000C, 3'b010);
+    expect_read(16'h0000, 32'h4B46_0100);
+    expect_read(16'h0008, 32'h8);
     ports_open = 1'b1;
     repeat (10) @(posedge clk_core);
     expect_read(partition_address(0, 7), 32'(7));
@@ -408,8 +427,12 @@ module tb_bridge;
     rst_core_pin = 1'b0;
     repeat (4) @(posedge clk_fabric);
     expect_error(1'b0, 16'h0000, 3'b010);
-    rst_core_pin = 1'b1;
-    repeat (10) @(posedge clk_fabric);
+    // the core reset ends on the second rising edge after the pin rises, and a transfer that
+    // starts more than 8 fabric cycles later is performed
+    @(posedge clk_core);
+    #1 rst_core_pin = 1'b1;
+    repeat (2) @(posedge clk_core);
+    repeat (CORE_ERROR_WINDOW) @(posedge clk_fabric);
     expect_read(16'h0000, 32'h4B46_0100);
     delay[3] = 40;
     fork
