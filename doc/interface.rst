@@ -22,7 +22,7 @@ Clocks and resets
      - 40 ns
      - TAP controller and its data registers
 
-The three clocks are asynchronous. Each reset (``rst_core_n``, ``rst_fabric_n``, ``trst_n``) is active low, asserted asynchronously and released through a two-flop synchroniser of its own domain, so the logic behind a port leaves reset on the second rising edge of its clock after the pin rises. That edge ends the reset for the port. Until then ``hitN_ready``, ``seed_ready`` and ``trk_valid`` stay low and ``ahb_hreadyout`` stays high, and the AHB-Lite master must keep ``ahb_htrans`` at IDLE. A transfer may start in the first cycle after the reset ends. With ``test_mode`` high the synchronisers are bypassed, which is used only in scan shift. ``test_mode`` and ``scan_en`` are held low in mission mode and during memory BIST.
+The three clocks are asynchronous. Each reset (``rst_core_n``, ``rst_fabric_n``, ``trst_n``) is active low, asserted asynchronously and released through a two-flop synchroniser of its own domain. The logic behind the fabric port leaves reset on the second rising edge of ``clk_fabric`` after ``rst_fabric_n`` rises, the TAP on the second falling edge of ``tck`` after ``trst_n`` rises, and the core ports on the third rising edge of ``clk_core`` after ``rst_core_n`` rises, because the core's released reset is registered once more in each band of the die. That edge ends the reset for the port. Until then ``hitN_ready``, ``seed_ready`` and ``trk_valid`` stay low and ``ahb_hreadyout`` stays high, and the AHB-Lite master must keep ``ahb_htrans`` at IDLE. A transfer may start in the first cycle after the reset ends. With ``test_mode`` high the synchronisers are bypassed, which is used only in scan shift. ``test_mode`` and ``scan_en`` are held low in mission mode and during memory BIST.
 
 Top ports
 ---------
