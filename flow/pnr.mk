@@ -43,10 +43,10 @@ $(call pnr_dir,$(1))/$(1)_placed.png: $(BUILD)/$(1)/placed.def flow/common/image
 	  BLOCK_LEFS="$(call block_lefs,$(1))" $(OPENROAD) -no_init -exit flow/common/image.tcl \
 	  > $(call pnr_dir,$(1))/image.log 2>&1 || { tail -25 $(call pnr_dir,$(1))/image.log; exit 1; }
 
-# a small copy for the README, in 16 colours to stay under 200 kB
+# a small copy for the README, in 8 colours to stay under 200 kB
 doc/images/$(1)_placed.png: $(call pnr_dir,$(1))/$(1)_placed.png
 	mkdir -p doc/images
-	$(MAGICK) $$< -resize 1200x -colors 16 -define png:compression-level=9 $$@
+	$(MAGICK) $$< -resize 1200x -colors 8 -define png:compression-level=9 $$@
 	test $$$$(stat -c %s $$@) -lt 200000
 endef
 $(foreach level,kf_partition brolga_kf,$(eval $(call pnr_rules,$(level))))
