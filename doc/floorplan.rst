@@ -1,9 +1,67 @@
 Floorplan
 =========
 
-The die is a strip five times longer than tall. Data enters at the south edge, is buffered in the hit-buffer row, crosses the top logic band to the four partitions and leaves from the north band. Each partition holds two lanes between its map banks, with its inputs on the south edge and its results at the middle of its north edge. The layout scripts find every macro, block and port by master or name pattern, and take the sizes below from the settings of each level and stage.
+The die is a strip five times longer than tall. Data enters at the south edge, is buffered in the hit-buffer row, crosses the top logic band to the four partitions and leaves from the north band. Each partition holds its lane between its map banks, with its inputs on the south edge and its results at the middle of its north edge. The outline is fixed, and every band, block and channel is derived from it. The layout scripts find every macro, block and port by master or name pattern, and take the sizes below from the settings of each level and stage.
 
 All coordinates are in microns from the lower left corner of the level's die. Rows are ``CoreSite`` rows (0.48 x 3.78 um), and the signal tracks on Metal1 to Metal5 have a pitch of 0.48 um in x and 0.42 um in y from the origin, which is the cells' pin grid. Every block and row origin is placed on that grid.
+
+Unless a figure names another run, the figures of this chapter come from the placement of commit 6976a51 (Placement of one lane per partition).
+
+Outline
+-------
+
+The outline is a 5:1 rectangle of at most 7 mm2, so its height is at most 1,183.2 um. The die is 5,900 x 1,180 um (6.962 mm2), which keeps 3.2 um of the height in hand. The height is shared by the bands below, from south to north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height
+     - y range as placed
+     - Contents
+   * - edge
+     - 15 um
+     - 0 to 15.12
+     - south pins, the outermost TopMetal2 straps
+   * - hit-buffer row
+     - 135 um
+     - 15.12 to 150
+     - eight hit-buffer SRAMs, intake logic between them, AHB slave, bridge and TAP at the west end
+   * - top logic band
+     - 85 um
+     - 150 to 234.36
+     - bank registers, dispatcher, dispatch and configuration buses
+   * - partition row
+     - 865.62 um
+     - 234.36 to 1,099.98
+     - ``u_part0`` to ``u_part3``, channels and die ends
+   * - north band
+     - 64.26 um
+     - 1,099.98 to 1,164.24
+     - result merge
+   * - edge
+     - 15.76 um
+     - 1,164.24 to 1,180
+     - north pins, the outermost TopMetal2 straps
+
+The core starts at y = 15.12 um, the first multiple of the 0.42 um track pitch above the edge band, and holds 304 rows up to y = 1,164.24 um. The partition row starts on the row boundary nearest to 235 um.
+
+The north band is sized for the result merge. Its first stage of each pair sits at the result pins of ``u_part1`` and ``u_part2``, its queues between those pins and the outer partitions' pins, and its last stage at the middle under the ``trk_*`` pins, so the merge spreads over the 4.4 mm between the result pins of ``u_part0`` and ``u_part3``. On the netlist of this run the merge holds 2,230 flops, and the placed north band holds 182,931 um2 of cells. A band of 64 um then fills 62% of its rows over that span, and 48% over the whole die width. The settings ask for at least 64 um (``north_band``), and the floorplan stops with an error if the rows above the partitions are fewer.
+
+The partition row takes the rest of the height. Its top is the last row boundary that leaves the north band its 64 um, so the partition is 229 rows (865.62 um) tall.
+
+Partition row
+~~~~~~~~~~~~~
+
+The partitions are placed R0 from west to east in name order. With channels ``c`` = 40.32 um (the nearest whole number of sites above 40 um) and die ends ``e`` of 40 um, so that a die end holds the same strap pair and spare groups as a channel, the partition width is
+
+.. math::
+
+   W_p = \frac{5900 - 3 c - 2 e}{4}
+
+rounded down to a whole site, which gives 1,424.64 um. The west die end is the half of what is left, rounded down to a whole site (39.84 um), and the east die end takes the rest (40.64 um). The floorplan stops with an error if a channel exceeds 50 um or a die end falls under 35 um, the least that holds the die end's TopMetal1 pair (26 um) inside the core, which starts 4.8 um from the die edge.
+
+Channels and die ends keep their rows for spare cells, and carry soft placement blockages over the height of the partition row, so that the placer keeps logic out of them while a later legalisation can still use them.
 
 Partition
 ---------
@@ -11,45 +69,68 @@ Partition
 Outline
 ~~~~~~~
 
-The partition is 860 um tall, the height of the partition row at the top. Its core is inset by 4.8 um (10 sites) on the west and east edges and by one row on the south edge, which leaves 225 rows (850.50 um) of core.
+The partition's die is the block that the top's partition row allots, 1,424.64 x 865.62 um. Its core is inset by 4.8 um (10 sites) on the west and east edges and by one row on the south and north edges, which leaves 1,415.04 x 858.06 um (227 rows).
 
-The width is set from the synthesized netlist when the floorplan is made. The four map banks (416.64 x 118.78 um) sit in the corners of the core, so each has a halo on its two inner sides only. With the cell area ``A`` (flops counted at the area of their scan twin, since the swap follows the floorplan), the allowance ``r`` = 0.045 for the buffers and resizing of electrical repair in the placement stage, the target utilisation ``u`` = 0.62, bank width ``w``, bank height ``h``, halos ``hx`` = 20 um and ``hy`` = 40 um and core height ``H`` = 850.50 um, the core width is
+The four map banks (416.64 x 118.78 um) sit in the corners of the core, so each has a halo on its two inner sides only. With halos ``hx`` and ``hy``, bank width ``w`` and height ``h``, the rows that remain for standard cells are
 
 .. math::
 
-   W_{core} = \frac{A (1 + r) / u + 4 (w + h_x)(h + h_y)}{H}
+   A_{rows} = W_{core} H_{core} - 4 (w + h_x)(h + h_y)
 
-rounded up to a whole site, and the die is 9.60 um wider. The keep-out term is 4 x 436.64 x 158.78 = 277,320 um2. Utilisation is counted as standard-cell area over the rows that remain once the rows under the banks and their halos are cut, which is the core less macros and halos, and it is 62% on the placed layout. The allowance is the growth that repair gave on the first full netlist (7,657 buffers and 2,356 resized cells, 4.3% of the cell area), and the current netlist grew by 5.1%.
+and the starting utilisation is the netlist's cell area over them, with every flop counted at the area of its scan twin, since the swap follows the floorplan. The target is 62%.
 
-.. list-table:: Partition outline for the current netlist (108,046 cells, 10,024 flops)
+.. list-table:: Partition utilisation
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - Cell area with scan flops
-     - 1,588,993 um2
    * - Core
-     - 3,475.20 x 850.50 um
-   * - Die
-     - 3,484.80 x 860.00 um
+     - 1,415.04 x 858.06 um (1,214,190 um2)
+   * - Banks and halos (``hx`` = 10 um, ``hy`` = 20 um)
+     - 236,836 um2
    * - Rows after the bank cut
-     - 2,671,668 um2
-   * - Placed cell area and utilisation
-     - 1,669,771 um2, 62.5%
+     - 977,353 um2
+   * - Cell area of the netlist, scan flops included
+     - 622,668 um2 (5,411 flops)
+   * - Starting utilisation
+     - 63.7%
+   * - Placed cell area and utilisation, after repair
+     - 681,006 um2, 69.8%
 
-The plan allows about 1,400 um for a partition. At 3,484.80 um the partition row would need 14.06 mm against the top's 5.8 mm, so the top's floorplan stops with an error until the partition's area comes down to its share or the number of lanes per partition is reduced.
+The starting utilisation misses the target of 62% by 1.7 points. The outline is fixed, so the partition's cell area must fall to 605,959 um2 (62% of its rows) for the target to hold. The band and halo choices that remain move it only a little:
+
+.. list-table:: Choices that lower the starting utilisation, against 63.7% as built
+   :header-rows: 1
+
+   * - Choice
+     - Rows (um2)
+     - Utilisation
+   * - map bank halos 10 um on the pin side and 5 um on the short side
+     - 996,994
+     - 62.5%
+   * - no halo on the short side and 10 um on the pin side
+     - 999,570
+     - 62.3%
+   * - north band of 50 um (a partition of 232 rows)
+     - 993,399
+     - 62.7%
+   * - channels of 30 um and die ends of 35 um
+     - 986,002
+     - 63.2%
+
+A narrower north band packs the merge to about 75% over its span and the channels of 30 um leave no room for two spare groups beside the TopMetal1 pair, so neither is taken.
 
 Map banks
 ~~~~~~~~~
 
-The banks' pins all lie on one long edge, the bottom edge in R0. The south pair is mirrored about the x axis (MX) so that its pins face north to the lanes, and the north pair stays R0 with its pins facing south. Banks are taken in name order: the first two go to the south-west and south-east corners, the other two to the north-west and north-east corners.
+The banks' pins all lie on one long edge, the bottom edge in R0. The south pair is mirrored about the x axis (MX) so that its pins face north to the lane, and the north pair stays R0 with its pins facing south. Banks are taken in name order: the first two go to the south-west and south-east corners, the other two to the north-west and north-east corners.
 
-The halo is 40 um on the pin side, where about 180 signal pins a bank need room for their capture flops and wires, and 20 um on the inner short side. The sides on the core's edge need none. Rows are cut under each bank and its halo, so the placer cannot put a cell there.
+The halo is 20 um on the pin side and 10 um on the inner short side. The sides on the core's edge need none. Each bank has 186 signal pins on Metal2 and Metal3 along its 416.64 um edge, of which the 64 bit-mask pins are tied, and the halo keeps cells off the first 20 um in front of them, which leaves 47 horizontal Metal3 tracks and every vertical track of the bank's width for the pins to escape. The short side has no pins, so 10 um is enough there. A trial global route of this run's placement, outside the flow, put the tightest spot of the partition at 106% of the routing capacity, in the lane logic at (806, 504) um, with 0.8% of the partition above 100% and none of it within 50 um of a bank's pins. The earlier 40 um on the pin side and 20 um on the short side would cost 40,482 um2 of rows (2.8 points of utilisation). Rows are cut under each bank and its halo, so the placer cannot put a cell there.
 
 Logic regions
 ~~~~~~~~~~~~~
 
-No placement region or fence is set, since the placer closes a region to every cell outside it, repair buffers included. The ingress and BIST logic is drawn under the south input pins by its ports and by the south banks' input pins, and the egress logic under the result pins. The lanes fill the middle in order: global placement starts with the cells of lane ``i`` of ``n`` (instances under ``g_lane[i]``) at ``(i + 0.5) / n`` of the core width, and every other cell at the middle, so that lane 0 settles to the west without a constraint that repairs would have to obey.
+No placement region or fence is set, since the placer closes a region to every cell outside it, repair buffers included. The ingress and BIST logic is drawn under the south input pins by its ports and by the south banks' input pins, and the egress logic under the result pins. The lanes fill the middle in order: global placement starts with the cells of lane ``i`` of ``n`` (instances under ``g_lane[i]``) at ``(i + 0.5) / n`` of the core width, and every other cell at the middle, so that lane 0 settles to the west without a constraint that repairs would have to obey. The flops that take a bank's read data are held in front of their pins (see Placement).
 
 Pins
 ~~~~
@@ -106,67 +187,16 @@ Signals route on Metal2 to Metal5. The supply is on Metal1 rails, TopMetal1 stra
 
 Over the logic the rails climb straight to TopMetal1, which leaves Metal5 to the signals. The stacks under a strap are limited to four cuts (1.7 um wide) so that most vertical tracks on Metal2 and Metal4 under the 8 um straps stay free. TopMetal1 covers 32% of the partition, inside the kit's global density window of 25 to 70%.
 
+
 Top
 ---
-
-Outline and bands
-~~~~~~~~~~~~~~~~~
-
-The die height is the sum of the bands, and the width is five times the height.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Band, south to north
-     - Planned height
-     - y range as placed
-     - Contents
-   * - edge
-     - 15 um
-     - 0 to 15.12
-     - south pins, the outermost TopMetal2 straps
-   * - hit-buffer row
-     - 135 um
-     - 15.12 to 150
-     - eight hit-buffer SRAMs, intake logic between them, AHB slave, bridge and TAP at the west end
-   * - top logic band
-     - 85 um
-     - 150 to 234.36
-     - bank registers, dispatcher, dispatch and configuration buses
-   * - partition row
-     - 860 um
-     - 234.36 to 1094.36
-     - ``u_part0`` to ``u_part3``, channels and die ends
-   * - north band
-     - 50 um
-     - 1094.36 to 1141.56
-     - result merge
-   * - edge
-     - 15 um
-     - 1141.56 to 1160
-     - north pins, the outermost TopMetal2 straps
-
-The die is 5,800 x 1,160 um (6.728 mm2). The core starts at y = 15.12 um, the first multiple of the 0.42 um track pitch above the edge band, and holds 298 rows. The partition row starts on the row boundary nearest to 235 um, at 234.36 um.
-
-Partition row
-~~~~~~~~~~~~~
-
-The partitions are placed R0 from west to east in name order. The channel is 40.32 um, the nearest whole number of sites above 40 um, and each die end takes half of what is left:
-
-.. math::
-
-   e = \frac{5800 - 4 W_p - 3 c}{2}
-
-rounded down to a whole site, with ``W_p`` the partition width and ``c`` the channel. The floorplan stops with an error if a channel exceeds 50 um or the partitions exceed their band. For a partition of 1,400.64 um the die ends are 37.92 um on the west and 38.56 um on the east.
-
-Channels and die ends keep their rows for spare cells, and carry soft placement blockages over the height of the partition row, so that the placer keeps logic out of them while a later legalisation can still use them.
 
 Hit buffers
 ~~~~~~~~~~~
 
-The top's TopMetal1 straps repeat at a pitch ``p`` that divides the partition pitch ``W_p + c`` into the whole number of parts nearest to 125 um, and pairs are centred on the channels. For ``W_p`` = 1,400.64 um this is 1,440.96 / 12 = 120.08 um. The hit buffers are placed at a pitch of ``4p`` (480.32 um), so that each of the six outer gaps (63.68 um) holds one pair centred in it, and the middle gap is ``4p - w + 2p`` (303.84 um) and holds three. The middle gap is centred on the middle channel (x = 2,899.68 um) and takes the hit and seed pins and the intake's input queues.
+The top's TopMetal1 straps repeat at a pitch ``p`` that divides the partition pitch ``W_p + c`` into the whole number of parts nearest to 125 um, and pairs are centred on the channels. For ``W_p`` = 1,424.64 um this is 1,464.96 / 12 = 122.08 um. The hit buffers are placed at a pitch of ``4p`` (488.32 um), so that each of the six outer gaps (71.68 um) holds one pair centred in it, and the middle gap is ``4p - w + 2p`` (315.84 um) and holds three. The middle gap is centred on the middle channel (x = 2,949.60 um) and takes the hit and seed pins and the intake's input queues.
 
-The buffers lie on the core's south edge, mirrored (MX) so that their pins face north to the top logic band. Their halos are 10 um on the west and east sides and 15 um on the north side, as hard placement blockages, and they extend from x = 890.16 to 4,909.20 um.
+The buffers lie on the core's south edge, mirrored (MX) so that their pins face north to the top logic band. Their halos are 10 um on the west and east sides and 15 um on the north side, as hard placement blockages, and they extend from x = 910.08 to 4,989.12 um.
 
 Pins
 ~~~~
@@ -222,7 +252,7 @@ Signals route on Metal2 to TopMetal1, and TopMetal2 carries the supply alone.
    * - TopMetal1
      - vertical pairs across the hit-buffer row and both bands, and at full height in the channels
      - 10 um, 6 um apart
-     - 120.08 um
+     - 122.08 um
      - TopMetal2
    * - TopMetal1
      - one pair at the middle of each die end
@@ -230,7 +260,7 @@ Signals route on Metal2 to TopMetal1, and TopMetal2 carries the supply alone.
      - single
      - TopMetal2
    * - TopMetal2
-     - horizontal straps over the whole die, VSS outermost at y = 15.12 and 1,135.12 um
+     - horizontal straps over the whole die, from VSS at y = 15.12 um to VDD at y = 1,155.12 um
      - 12 um
      - 40 um
      - the partitions' TopMetal1 pins, the top's TopMetal1 straps
@@ -242,12 +272,13 @@ Signals route on Metal2 to TopMetal1, and TopMetal2 carries the supply alone.
 
 The grid is cut where a partition stands, so the top's TopMetal1 straps never cross a partition's own TopMetal1 pins. Every rail segment of the top, including those between two hit buffers and in the channels and die ends, is crossed by a TopMetal1 pair. The Metal5 straps over the hit buffers are sparse, since the bank read and write buses run on Metal5 over the buffers. TopMetal2 covers 60% of the die, inside the kit's density window of 25 to 70%.
 
+
 Supply taps
 ~~~~~~~~~~~
 
-Each rail is fed at six taps from the chip's TopMetal2 straps, on the rail's outermost TopMetal2 strap at each long edge, at each of the three channels, on the x of the channel's TopMetal1 strap of that rail. The power stage writes them to ``supply_taps.txt`` beside its database, and the sign-off configuration lists them as the power sources.
+Each rail is fed at six taps from the chip's TopMetal2 straps, on the rail's outermost TopMetal2 strap at each long edge, at each of the three channels, on the x of the channel's TopMetal1 strap of that rail. The power stage writes them to ``supply_taps.txt`` beside its database.
 
-.. list-table:: Taps for a partition of 1,400.64 um
+.. list-table::
    :header-rows: 1
 
    * - Rail
@@ -257,12 +288,12 @@ Each rail is fed at six taps from the chip's TopMetal2 straps, on the rail's out
      - y north
    * - VDD
      - TopMetal2
-     - 1,450.72, 2,891.68 and 4,332.64
+     - 1,476.64, 2,941.60 and 4,406.56
      - 35.12
-     - 1,115.12
+     - 1,155.12
    * - VSS
      - TopMetal2
-     - 1,466.72, 2,907.68 and 4,348.64
+     - 1,492.64, 2,957.60 and 4,422.56
      - 15.12
      - 1,135.12
 
@@ -271,14 +302,35 @@ Scan
 
 Every flop is swapped for its scan twin after the floorplan and before the power grid (``sg13g2_dfrbp_N`` becomes ``sg13g2_sdfrbp_N`` and ``sg13g2_dfrbpq_N`` becomes ``sg13g2_sdfrbpq_N``). The order matters on this kit, where cell replacement under a finished grid is known to crash. The swap keeps each flop's name, place and connections, ties ``SCE`` to ``scan_en`` and feeds ``SCD`` from the flop's own ``Q``, so that no input floats and the loads are close to their final value. Clock gates (``sg13g2_slgcp_1``) are kept as synthesized.
 
-The chains are stitched by location after the first global placement, between the global placement stage and the legalisation stage, into 8 chains in a partition and 6 at the top, each within 10% of the mean length. Stitching is not implemented yet, and the checks report chain balance as skipped until it is.
+The chains are stitched by location after the first global placement, into as many chains as the RTL's scan ports give (10 in a partition and 9 at the top), each within 10% of the mean length. The placement stages do not stitch yet, so the checks report chain balance as skipped.
 
 Placement
 ---------
 
-Global placement is timing-driven at a target density of 0.70, without changes to the netlist, so that the placed timing report shows the paths as synthesized. Electrical repair then buffers and sizes for slew, capacitance and fanout limits, and detailed placement legalises. No timing repair runs at this stage. The placed timing report uses the mode ``func`` constraints (with their 5% derates and uncertainty), the slow-corner Liberty of the cells and the SRAM, and wire parasitics estimated from the layers' resistance and capacitance.
+Global placement is timing-driven at a target density of 0.80 in the partition and 0.70 at the top, without changes to the netlist. The flops that take an SRAM's read data are set just outside the SRAM's halo, in front of their pins, and held there until global placement ends. Without that, the placer draws a hit buffer's capture flops towards the dispatcher, and the SRAM's late read data crosses that wire: in a run of commit 6976a51 without the hold, the top placed at +0.190 ns against +0.439 ns with it. Electrical repair then buffers and sizes for the slew, capacitance and fanout limits, one setup repair follows on the estimated wires, and detailed placement legalises.
 
-The partition's abstract is written from its placed database, with every layer that it uses blocked over its outline except its pins, together with a slow-corner timing model made from constraints without the port drivers, which a model would otherwise count into every arc. The top places the partitions as blocks of that size and times its paths into them with that model.
+The placed timing report uses the mode ``func`` constraints (with their 5% derates and uncertainty), the slow-corner Liberty of the cells and the SRAM, ideal clocks and wire parasitics estimated from the layers' resistance and capacitance. The stage prints the slack after global placement, after electrical repair and at the end. The first figure counts the unbuffered nets of synthesis and is not a path delay.
+
+.. list-table:: Placed slack and size, commit 6976a51
+   :header-rows: 1
+
+   * - Level
+     - Cells placed
+     - Utilisation
+     - WNS after electrical repair
+     - WNS and TNS placed
+   * - ``kf_partition``
+     - 40,340
+     - 69.8% of the rows
+     - -1.500 ns
+     - +0.198 ns, 0.000 ns
+   * - ``brolga_kf``
+     - 20,902
+     - 34.4% of the rows
+     - -1.905 ns
+     - +0.439 ns, 0.000 ns
+
+The partition's abstract and timing views are written from its placed database, each in a session of its own, because with several corners loaded every view takes the slow corner's clock-to-output. The abstract blocks every layer that the partition uses over its outline except its pins. Each timing view is a model made from the ``func`` constraints without the port drivers, which a model would otherwise count into every arc, with only its own corner's Liberty loaded. The top places the partitions as blocks of the abstract's size and times its paths into them with the slow view. The views carry ideal clocks until the partition has a clock tree.
 
 Each stage writes a DEF and a database under ``build/LEVEL/pnr``, and the next stage starts from the database of the one before it.
 
@@ -295,10 +347,12 @@ Each stage writes a DEF and a database under ``build/LEVEL/pnr``, and the next s
      - ``3_pdn``, ``supply_taps.txt`` at the top
    * - global placement
      - ``4_global_place``
-   * - legalisation and reports
+   * - repair, legalisation and reports
      - ``5_place``, ``LEVEL_placed.rpt``, ``LEVEL_placed.png``
-   * - partition views
-     - ``kf_partition.lef``, ``kf_partition_slow.lib``
+   * - partition abstract
+     - ``kf_partition.lef``
+   * - partition timing views
+     - ``kf_partition_slow.lib``, ``kf_partition_typ.lib``, ``kf_partition_fast.lib``
 
 Checks
 ------
@@ -335,5 +389,7 @@ Checks
    * - chains within 10% of their mean, every scan flop on a chain
      - once stitched
      - once stitched
+
+The check reads the placed layout, whose cell area includes the buffers and resized cells of the repairs, so its utilisation runs about 6 points above the starting utilisation of the floorplan (69.8% against 63.7% in the run above), and the partition misses it.
 
 A partition layout that breaks each of these targets is kept with the tests, and ``make test-check-floorplan`` shows that the check fails on it with ten misses.
