@@ -56,8 +56,29 @@ One line per run that decided something. Slack is at the slow corner (1.08 V, 12
      - not run
      - not run
      - 0.771 with SRAMs
+   * - Placement of one lane per partition
+     - 6976a51
+     - ``kf_partition``
+     - placement
+     - +0.198
+     - 0
+     - not run
+     - 790 (trial route)
+     - not run
+     - 1.233 die
+   * - Placement of one lane per partition
+     - 6976a51
+     - ``brolga_kf``
+     - placement
+     - +0.439
+     - 0
+     - not run
+     - 94,213 (trial route)
+     - not run
+     - 6.962 die
 
 Records:
 
 - Trial synthesis and the number of lanes
 - Placement of the first partition netlist
+- Placement of one lane per partition
