@@ -325,7 +325,7 @@ Every partition input is captured by a flop and every output comes from one. No 
      - one beat a cycle, beat 0 = record bits 199:100, beat 1 = bits 99:0, on consecutive cycles to one lane
    * - ``lane_credit[LANES-1:0]``
      - out
-     - one-cycle pulse per freed record slot, the first after the partition's reset ends
+     - one-cycle pulse per freed record slot, the first in the fourth cycle after the partition's reset ends
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[11:0]``, ``cfg_wdata[31:0]``
      - in
      - one-cycle request, one access outstanding

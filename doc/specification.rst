@@ -57,7 +57,7 @@ A lane carries one track and starts a layer step every 20 cycles, so one lane fi
 
 A wait for a free map read phase adds at most ``LANES`` - 1 cycles, and a hit accepted in the same cycle as its seed adds up to 3, which leaves 3 cycles of the 180-cycle limit at ``LANES`` = 2.
 
-Lanes are handed out by credit. Each lane holds one next-track record and returns a credit when it moves that record into its working state, its first credit coming when its own reset ends. The dispatcher hands out credits in the order in which they were returned. A lane that has just started a track returns its credit at once, so with lowest-numbered-first a second seed would wait 160 cycles behind a busy lane while idle lanes stand by. Oldest-first gives every new seed the lane that has been free the longest, which is an idle lane whenever one exists.
+Lanes are handed out by credit. Each lane holds one next-track record and returns a credit when it moves that record into its working state, its first credit coming four cycles after its own reset ends. The delay covers the top's dispatcher, whose reset is synchronised separately and registered once more in its band, so it may end up to two cycles after a partition's. The dispatcher hands out credits in the order in which they were returned. A lane that has just started a track returns its credit at once, so with lowest-numbered-first a second seed would wait 160 cycles behind a busy lane while idle lanes stand by. Oldest-first gives every new seed the lane that has been free the longest, which is an idle lane whenever one exists.
 
 Data flow
 ---------

@@ -60,7 +60,7 @@ module kf_lane (
   // lane control
   logic running;
   logic holding;
-  logic alive;
+  logic [2:0] age;
   logic [4:0] cycle;
   logic [14:0] phase;
   logic [2:0] layer;
@@ -95,7 +95,7 @@ module kf_lane (
     if (!rst_n) begin
       running <= 1'b0;
       holding <= 1'b0;
-      alive <= 1'b0;
+      age <= 3'b000;
       cycle <= 5'd0;
       phase <= '0;
       layer <= 3'd7;
@@ -108,7 +108,7 @@ module kf_lane (
     end else begin
       running <= running_next;
       holding <= holding_next;
-      alive <= 1'b1;
+      age <= {age[1:0], 1'b1};
       cycle <= cycle_next;
       phase <= (running_next && (cycle_next < 5'd15)) ? 15'd1 << cycle_next : '0;
       if (load) begin
@@ -117,7 +117,9 @@ module kf_lane (
         layer <= layer + 3'd1;
       end
       held_valid <= held_valid_next;
-      credit <= !alive || load;
+      // the first credit leaves two cycles after the release, so the top's dispatcher, whose own
+      // reset may end a cycle or two later, still sees it
+      credit <= (age[1] && !age[2]) || load;
       start_req <= !running_next && !holding_next && held_valid_next;
       step_last <= running_next && (cycle_next == 5'd19);
       map_req <= running && (cycle == 5'd4);

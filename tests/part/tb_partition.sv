@@ -504,7 +504,7 @@ module tb_partition;
     repeat (4) @(negedge clk_core);
     rst_core_n = 1'b1;
     flushing = 1'b0;
-    repeat (6) @(negedge clk_core);
+    repeat (8) @(negedge clk_core);
     for (int lane = 0; lane < LANES; lane++) begin
       check(credits[lane] == 1, $sformatf("lane %0d gave no credit after reset", lane));
     end
