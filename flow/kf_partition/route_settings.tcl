@@ -1,0 +1,17 @@
+# clock tree
+# the liberty fanout limit of 8 holds on clock nets too
+set clock_cluster_size 8
+set sram_clock_buffers {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8}
+set sram_clock_lead 0.4
+
+# repair after the tree
+set hold_margin 0.1
+
+# global route
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set congestion_iterations 50
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# detailed route
+set routed_setup_margin 0.05
