@@ -1,5 +1,6 @@
 # continuous integration, one step after another; every step runs and the last line counts them
 CI_DIR = $(BUILD)/ci
+comma := ,
 CI_LOG = $(CI_DIR)/steps.log
 
 ci_step = { printf '%s ' '$(1)'; if $(2) > $(CI_DIR)/$(1).log 2>&1; then echo passed; else echo FAILED; tail -25 $(CI_DIR)/$(1).log; fi; } | tee -a $(CI_LOG)
@@ -14,8 +15,8 @@ ci:
 
 ci-steps:
 	@$(call ci_step,lock,signoff lock)
-	@$(call ci_step,partition_function,signoff run signoff/kf_partition.toml --only lock,design,bench --out $(CI_DIR)/signoff_kf_partition_function)
-	@$(call ci_step,top_function,signoff run signoff/brolga_kf.toml --only lock,design,bench --out $(CI_DIR)/signoff_brolga_kf_function)
+	@$(call ci_step,partition_function,signoff run signoff/kf_partition.toml --only lock$(comma)design$(comma)bench --out $(CI_DIR)/signoff_kf_partition_function)
+	@$(call ci_step,top_function,signoff run signoff/brolga_kf.toml --only lock$(comma)design$(comma)bench --out $(CI_DIR)/signoff_brolga_kf_function)
 	@$(call ci_step,partition_synthesis,$(MAKE) synth LEVEL=kf_partition)
 	@$(call ci_step,partition_placement,$(MAKE) place LEVEL=kf_partition)
 	@$(call ci_step,partition_early,signoff run signoff/kf_partition.toml --early $(BUILD)/kf_partition/placed.def --out $(CI_DIR)/signoff_kf_partition_early)

@@ -7,6 +7,9 @@ load_stage 4_global_place
 setup_timing $::env(SDC)
 set_routing_layers -signal [join $signal_layers -]
 
+# scan chains
+source $::env(FLOW_DIR)/common/scan_stitch.tcl
+
 # electrical limits first, then one setup repair on the estimated wires
 estimate_parasitics -placement
 report_slack "global placement"
