@@ -16,22 +16,22 @@ Units and sizes
      - Planned instances
      - SRAMs
    * - ``brolga_kf``
-     - ``kf_hit_intake``, ``kf_hit_buffer``, ``kf_dispatcher``, ``kf_result_merge``, ``kf_ahb_bridge``, ``kf_regs``, ``kf_tap``, ``kf_mbist_sequencer``, ``kf_mbist``, reset synchronisers
+     - ``kf_hit_intake``, ``kf_hit_buffer``, ``kf_dispatcher``, ``kf_result_merge`` with ``kf_merge_stage``, ``kf_ahb_bridge``, ``kf_regs``, ``kf_tap``, ``kf_mbist_sequencer``, ``kf_mbist``, reset synchronisers
      - 22,000
      - 8
    * - ``kf_partition`` (each of four)
-     - ``kf_lane`` (``LANES`` copies), ``kf_map``, ``kf_layer_table``, ``kf_mbist``, ``kf_part_ingress``, ``kf_part_egress``, reset synchroniser
+     - ``kf_lane`` (``LANES`` copies, with ``kf_mac`` and ``kf_recip``), ``kf_map``, ``kf_layer_table``, ``kf_mbist``, ``kf_part_ingress``, ``kf_part_egress``, reset synchroniser
      - 28,500
      - 4
 
 Every SRAM is ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (416.64 x 118.78 um) behind the wrapper ``kf_sram_256x32``. Clock gates, synchronisers and SRAMs are reached only through the wrappers ``kf_clock_gate``, ``kf_sync``, ``kf_reset_sync`` and ``kf_sram_256x32``.
 
-The sizing parameter ``LANES`` (in ``kf_pkg``) is 2, and may be 1 to 3. The partition is instantiated four times with no parameter override. With ``LANES`` = 1 the block fits a track every 40 cycles instead of 20. The value that is built, and the cell counts behind it, are recorded in the run records.
+The sizing parameter ``LANES`` (in ``kf_pkg``) may be 1 to 3, and is built at 1. The partition is instantiated four times with no parameter override. A two-lane partition needs about 1.6 mm2 at the starting utilisation, which the 7 mm2 outline cannot hold four times, so the block fits a track every 40 cycles instead of the 20 that two lanes would give. The cell counts behind the choice are in the run record Trial synthesis and the number of lanes.
 
 Throughput and latency
 ----------------------
 
-A lane carries one track and starts a layer step every 20 cycles, so one lane fits an eight-layer track in 160 cycles and eight lanes fit a track every 20 cycles. The seed-to-track latency of an eight-layer track without contention is budgeted as follows.
+A lane carries one track and starts a layer step every 20 cycles, so one lane fits an eight-layer track in 160 cycles, and the four lanes of the one-lane build fit a track every 40 cycles. The seed-to-track latency of an eight-layer track without contention is budgeted as follows.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +159,7 @@ Each SRAM group has a BIST engine (``kf_mbist``), eight banks at the top and fou
 Floorplan
 ---------
 
-The outline is a fixed 5:1 rectangle of at most 7 mm2, with the partitions in a row between the hit preprocessor to the south and the trigger output block to the north. The first floorplan is 5,800 x 1,160 um (6.73 mm2), and the measured areas set the final outline at RTL freeze. The bands, their derivation and the pin plan are in Floorplan.
+The outline is a fixed 5:1 rectangle of at most 7 mm2, with the partitions in a row between the hit preprocessor to the south and the trigger output block to the north. The die is 5,900 x 1,180 um (6.962 mm2). The bands, their derivation and the pin plan are in Floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -177,13 +177,13 @@ The outline is a fixed 5:1 rectangle of at most 7 mm2, with the partitions in a 
      - 85 um
      - bank registers, dispatcher at the centre, dispatch and configuration buses
    * - partition row
-     - 860 um
-     - ``u_part0`` to ``u_part3``, about 1,400 um wide each, channels of 40 um
+     - 865.62 um
+     - ``u_part0`` to ``u_part3``, 1,424.64 um wide each, channels of 40.32 um
    * - north band
-     - 50 um
+     - 64.26 um
      - result merge, its last stage under the ``trk_*`` pins
    * - edge
-     - 15 um
+     - 15.76 um
      - pins, north power strap
 
 Partitions start at 62% utilisation, counted as standard-cell area over the core less the macros and their halos.
