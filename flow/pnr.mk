@@ -77,6 +77,6 @@ check-floorplan: $(foreach level,$(PNR_LEVELS),$(BUILD)/$(level)/placed.def)
 # the check must reject a layout that breaks its targets
 test-check-floorplan:
 	mkdir -p $(call pnr_dir,kf_partition)
-	python3 scripts/check_floorplan.py --level kf_partition --def tests/cases/check_floorplan/bad_partition.def \
+	python3 scripts/check_floorplan.py --level kf_partition --def tests/cases/check_floorplan/bad_partition.def --pending /dev/null \
 	  > $(call pnr_dir,kf_partition)/check_floorplan_bad.log 2>&1; test $$? -eq 1
 	test $$(grep -c '^MISS' $(call pnr_dir,kf_partition)/check_floorplan_bad.log) -eq 10

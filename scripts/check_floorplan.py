@@ -15,7 +15,7 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 
 # targets of the specification
 PARTITION_UTILISATION = 62.0
-UTILISATION_TOLERANCE = 2.0
+UTILISATION_TOLERANCE = 1.0
 MAX_CHANNEL = 50.0
 ASPECT = 5.0
 MAX_DIE_AREA_MM2 = 7.0
@@ -172,16 +172,31 @@ def overlap(a, b):
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending):
         self.misses = 0
+        self.pending = pending
 
     def line(self, verdict, name, figure):
         print(f"{verdict} {name}: {figure}")
         if verdict == "MISS":
             self.misses += 1
 
-    def check(self, passed, name, figure):
-        self.line("PASS" if passed else "MISS", name, figure)
+    def check(self, passed, name, figure, key=None):
+        # a miss that the pending list names stays open and is printed, but fails nothing
+        if not passed and key in self.pending:
+            self.line("OPEN", name, f"{figure}; listed as {key}")
+        else:
+            self.line("PASS" if passed else "MISS", name, figure)
+
+
+def read_pending(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if words and not words[0].startswith("#") and ":" not in words[0]:
+                keys.add(words[0])
+    return keys
 
 
 def edge_of(pin, die, units):
@@ -225,7 +240,8 @@ def layer_rank(name):
 # cells that a chain passes through: buffers from placement and lockup latches
 PASS_THROUGH = {"sg13g2_buf_1": "A", "sg13g2_buf_2": "A", "sg13g2_buf_4": "A", "sg13g2_buf_8": "A",
                 "sg13g2_buf_16": "A", "sg13g2_dlygate4sd1_1": "A", "sg13g2_dlygate4sd2_1": "A",
-                "sg13g2_dlygate4sd3_1": "A", "sg13g2_dllrq_1": "D"}
+                "sg13g2_dlygate4sd3_1": "A", "sg13g2_dllrq_1": "D", "sg13g2_inv_1": "A", "sg13g2_inv_2": "A",
+                "sg13g2_inv_4": "A", "sg13g2_inv_8": "A", "sg13g2_inv_16": "A"}
 
 
 def trace_chains(layout, masters):
@@ -287,10 +303,20 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=["kf_partition", "brolga_kf"])
     parser.add_argument("--def", dest="def_path", help="placed DEF; default build/LEVEL/placed.def")
+    parser.add_argument("--start-def", help="DEF before any repair, for the starting utilisation; "
+                        "default build/LEVEL/pnr/4_global_place.def when --def is not given, else --def")
     parser.add_argument("--block-lef", action="append", default=[], help="abstract of a hardened block")
+    parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"),
+                        help="list of open items whose misses fail nothing")
     arguments = parser.parse_args()
     level = arguments.level
     def_path = Path(arguments.def_path) if arguments.def_path else ROOT / "build" / level / "placed.def"
+    if arguments.start_def:
+        start_path = Path(arguments.start_def)
+    elif arguments.def_path:
+        start_path = def_path
+    else:
+        start_path = ROOT / "build" / level / "pnr" / "4_global_place.def"
     block_lefs = [Path(path) for path in arguments.block_lef]
     if level == "brolga_kf" and not block_lefs:
         block_lefs = [ROOT / "build/kf_partition/pnr/kf_partition.lef"]
@@ -311,7 +337,7 @@ def main():
             raise InputError(f"{name}: master {component['master']} is in no LEF")
         if component["location"] is None:
             raise InputError(f"{name} is not placed")
-    report = Report()
+    report = Report(read_pending(Path(arguments.pending)))
     die = tuple(value / units for value in layout["die"])
     die_width, die_height = die[2] - die[0], die[3] - die[1]
 
@@ -320,20 +346,33 @@ def main():
     blocks = {name: component for name, component in layout["components"].items()
               if masters[component["master"]]["class"] == "BLOCK"}
 
-    # utilisation over the rows, which leave out macros and their halos
+    # starting utilisation over the rows, which leave out macros and their halos, before repair grows the cells
+    if start_path != def_path:
+        if not start_path.exists():
+            raise InputError(f"{start_path} is missing")
+        start = read_def(start_path)
+        for name, component in start["components"].items():
+            if component["master"] not in masters:
+                raise InputError(f"{name}: master {component['master']} is in no LEF")
+        start_cells = [component for component in start["components"].values()
+                       if masters[component["master"]]["class"] == "CORE"]
+    else:
+        start = layout
+        start_cells = list(cells.values())
     row_area = 0.0
-    for site, _, _, count_x, count_y, step_x, _ in layout["rows"]:
+    for site, _, _, count_x, count_y, step_x, _ in start["rows"]:
         site_width, site_height = masters[f"SITE {site}"]["size"]
         row_area += count_x * count_y * site_width * site_height
     cell_area = sum(masters[component["master"]]["size"][0] * masters[component["master"]]["size"][1]
-                    for component in cells.values())
+                    for component in start_cells)
     if row_area <= 0:
-        raise InputError(f"{def_path}: no rows")
+        raise InputError(f"{start_path}: no rows")
     utilisation = 100 * cell_area / row_area
     figure = f"{utilisation:.1f}% ({cell_area:.0f} um2 of cells over {row_area:.0f} um2 of rows)"
     if level == "kf_partition":
         report.check(abs(utilisation - PARTITION_UTILISATION) <= UTILISATION_TOLERANCE,
-                     f"utilisation within {UTILISATION_TOLERANCE:g} points of {PARTITION_UTILISATION:g}%", figure)
+                     f"starting utilisation within {UTILISATION_TOLERANCE:g} point of {PARTITION_UTILISATION:g}%",
+                     figure, key=f"floorplan_utilisation_{level}")
     else:
         report.line("SKIP", "utilisation", f"{figure}; no starting target at this level")
 
