@@ -21,7 +21,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A ninth seed in a burst reads its banks about 75 cycles after acceptance, after the upstream may have rewritten its slots.
      - high
      - ``seed_ready`` is high only with a free credit, so the reads are done within 24 cycles; the upstream reuses a slot no sooner than 64 cycles after acceptance.
-     - bench run backpressure (slots rewritten at exactly 64 cycles)
+     - bench run backpressure (slots rewritten at exactly 64 cycles, and 25 cycles after a seed that waited behind a full intake)
    * - R3
      - The update chain as first tabled needed 20 to 21 cycles, with no room for the material terms.
      - high
