@@ -4,7 +4,12 @@ set cts_options {-max_skew 0.1}
 # no buffering against crosstalk, which no limit of the design asks for
 set_signoff_parts -noise_cures 0
 
-proc repair_after_route {rules setup_margin hold_margin drc_report} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
-  detailed_route -check_only -output_drc $drc_report
+# late capacitance raised by the share, early lowered by half of it, straight into the timer
+proc extract_at_corner_share {rules share} {
+  extract_parasitics -ext_model_file $rules -for_timing -roughly $share
+}
+
+# on routed wires a few cells change at a time, and slack is worth far more than their area
+proc prepare_routed_repair {} {
+  set_opt_config -area_per_period 10
 }
