@@ -117,7 +117,7 @@ proc branch_error {sram target} {
 # each SRAM gets one buffer in front of its clock pins, fed from a trunk net of the tree so
 # that its clock comes the lead ahead of the mean of the flops around it; the likeliest
 # trunk nets and buffer sizes are each timed, and the nearest is kept
-proc hang_sram_clocks {master_name port_name buffer_cells lead halo max_fanout} {
+proc hang_sram_clocks {master_name port_name buffer_cells lead halo max_fanout reach} {
   set trunk [clock_trunk_nets $port_name]
   puts "clock: [llength $trunk] trunk nets to hang SRAM branches on"
   set branches {}
@@ -140,7 +140,7 @@ proc hang_sram_clocks {master_name port_name buffer_cells lead halo max_fanout} 
     } else {
       set y [expr {[$box yMax] + [um [expr {$halo + 2.0}]]}]
     }
-    set candidates [lrange [trunk_candidates $trunk $x $y $target 400.0 $max_fanout] 0 7]
+    set candidates [lrange [trunk_candidates $trunk $x $y $target $reach $max_fanout] 0 15]
 
     set load_pins {}
     foreach name $::sram_clock_pins {

@@ -8,6 +8,31 @@ proc read_timing_corners {corners} {
   }
 }
 
+# sign-off times the slow corner with the maximum wire RC and the fast corner with the minimum,
+# so each corner's estimates are the platform's values scaled by that corner's factor
+proc set_corner_wire_rc {scales} {
+  set channel [open $::platform_dir/setRC.tcl]
+  set lines [split [read $channel] \n]
+  close $channel
+  foreach {corner scale} $scales {
+    foreach line $lines {
+      if {![regexp {^(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command options]} {
+        continue
+      }
+      set scaled {}
+      set previous ""
+      foreach word $options {
+        if {$previous in {-resistance -capacitance}} {
+          set word [expr {$word * $scale}]
+        }
+        lappend scaled $word
+        set previous $word
+      }
+      $command {*}$scaled -corner $corner
+    }
+  }
+}
+
 proc report_corner_slack {label corners} {
   foreach corner $corners {
     puts [format "%s: %s setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns, tns %.3f ns" $label $corner \

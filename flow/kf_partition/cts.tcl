@@ -9,6 +9,7 @@ set corners {slow fast}
 read_timing_corners $corners
 read_db $::env(PLACED_DB)
 setup_timing $::env(SDC)
+set_corner_wire_rc $corner_rc_scales
 set_routing_layers -signal [join $signal_layers -]
 set cts_options {}
 if {[info exists ::env(ROUTE_HOOKS)]} {
@@ -24,7 +25,7 @@ detailed_placement
 # SRAM branches
 read_built_clock_constraints $::env(SDC)
 estimate_parasitics -placement
-hang_sram_clocks $map_master clk_core $sram_clock_buffers $sram_clock_lead [lindex $macro_halo 1] $clock_cluster_size
+hang_sram_clocks $map_master clk_core $sram_clock_buffers $sram_clock_lead [lindex $macro_halo 1] $clock_cluster_size $sram_clock_reach
 detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals "tree" $map_master

@@ -9,6 +9,7 @@ read_timing_corners $corners
 load_stage 6_cts
 set ::clock_tree_built 1
 setup_timing $::env(SDC)
+set_corner_wire_rc $corner_rc_scales
 set_routing_layers -signal [join $signal_layers -]
 if {[info exists ::env(ROUTE_HOOKS)]} {
   source $::env(ROUTE_HOOKS)

@@ -1,8 +1,12 @@
+# wire estimates at the slow and fast corners, against the nominal extraction
+set corner_rc_scales {slow 1.11 fast 0.89}
+
 # clock tree
 # the liberty fanout limit of 8 holds on clock nets too
 set clock_cluster_size 8
 set sram_clock_buffers {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8}
 set sram_clock_lead 0.4
+set sram_clock_reach 600.0
 
 # repair after the tree
 set hold_margin 0.1
@@ -15,3 +19,4 @@ set antenna_margin 10
 
 # detailed route
 set routed_setup_margin 0.05
+set routed_repair_rounds 6
