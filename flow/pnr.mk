@@ -80,3 +80,6 @@ test-check-floorplan:
 	python3 scripts/check_floorplan.py --level kf_partition --def tests/cases/check_floorplan/bad_partition.def --pending /dev/null \
 	  > $(call pnr_dir,kf_partition)/check_floorplan_bad.log 2>&1; test $$? -eq 1
 	test $$(grep -c '^MISS' $(call pnr_dir,kf_partition)/check_floorplan_bad.log) -eq 10
+
+# the top's placement holds its bank, intake and configuration registers
+$(call pnr_dir,brolga_kf)/4_global_place.odb: flow/common/anchors.tcl

@@ -49,3 +49,7 @@ set sram_strap_offset 10.0
 set placement_density 0.70
 set scan_enable_port scan_en
 set scan_chains 6
+set hit_links 4
+# share of a row that the held intake and configuration flops take, leaving the rest to their logic
+set intake_fill 0.6
+set request_fill 0.5
