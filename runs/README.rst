@@ -76,9 +76,20 @@ One line per run that decided something. Slack is at the slow corner (1.08 V, 12
      - 94,213 (trial route)
      - not run
      - 6.962 die
+   * - Routing of one lane per partition
+     - b0e9d9a
+     - ``kf_partition``
+     - detailed route
+     - +0.090
+     - 0
+     - +0.024
+     - 3,032 over the adjusted capacity, no edge short of tracks
+     - 0
+     - 1.233 die
 
 Records:
 
 - Trial synthesis and the number of lanes
 - Placement of the first partition netlist
 - Placement of one lane per partition
+- Routing of the partition
