@@ -6,6 +6,7 @@ all: synth
 
 include tools/tools.mk
 include flow/pnr.mk
+include flow/route.mk
 include tb/bench.mk
 include ci.mk
 
