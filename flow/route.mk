@@ -36,3 +36,13 @@ $(foreach level,$(ROUTE_LEVELS),$(eval $(call route_rules,$(level))))
 cts: $(foreach level,$(ROUTE_LEVELS),$(call route_dir,$(level))/6_cts.odb)
 global-route: $(foreach level,$(ROUTE_LEVELS),$(call route_dir,$(level))/7_global_route.odb)
 route: $(foreach level,$(ROUTE_LEVELS),$(call route_dir,$(level))/8_route.odb)
+
+# the top's stages take the partition's abstract and its timing view of each corner
+$(eval $(call route_rules,brolga_kf))
+$(call route_dir,brolga_kf)/6_cts.odb $(call route_dir,brolga_kf)/7_global_route.odb: export BLOCK_LEFS = $(call block_lefs,brolga_kf)
+$(call route_dir,brolga_kf)/6_cts.odb $(call route_dir,brolga_kf)/7_global_route.odb: export BLOCK_LIBS = $(call block_libs,brolga_kf)
+$(call route_dir,brolga_kf)/6_cts.odb: $(foreach corner,slow fast,$(call pnr_dir,kf_partition)/kf_partition_$(corner).lib)
+
+.PHONY: cts-brolga_kf global-route-brolga_kf
+cts-brolga_kf: $(call route_dir,brolga_kf)/6_cts.odb
+global-route-brolga_kf: $(call route_dir,brolga_kf)/7_global_route.odb
