@@ -309,6 +309,22 @@ Placement
 
 Global placement is timing-driven at a target density of 0.80 in the partition and 0.70 at the top, without changes to the netlist. The flops that take an SRAM's read data are set just outside the SRAM's halo, in front of their pins, and held there until global placement ends. Without that, the placer draws a hit buffer's capture flops towards the dispatcher, and the SRAM's late read data crosses that wire: in a run of commit 6976a51 without the hold, the top placed at +0.190 ns against +0.439 ns with it. Electrical repair then buffers and sizes for the slew, capacitance and fanout limits, one setup repair follows on the estimated wires, and detailed placement legalises.
 
+The top holds three more groups of registers through global placement, so that its south bands carry each bus once (Routing the top's south bands):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Held
+   * - each hit buffer's address, write data and enable flops
+     - one row beyond its read data flops, at the x of the pin that each drives
+   * - the intake queues (``u_intake.g_stream[k]``)
+     - in the middle gap, in four strips of equal width, link 0 to the west, from the core's south edge upwards, taking 60% of each row
+   * - each partition's configuration request registers
+     - packed downwards from 2 um under the partition's configuration pins, taking 50% of each row
+
+Without the second group the placer put three of the queues 400 to 1,300 um east of their pins, and without the third the bridge's four copies of the request bus all started at the west end. In a trial at commit 4f8f11e, releasing the bank flops raised the top's overflow from 82,107 to 158,522 tracks.
+
 The placed timing report uses the mode ``func`` constraints (with their 5% derates and uncertainty), the slow-corner Liberty of the cells and the SRAM, ideal clocks and wire parasitics estimated from the layers' resistance and capacitance. The stage prints the slack after global placement, after electrical repair and at the end. The first figure counts the unbuffered nets of synthesis and is not a path delay.
 
 .. list-table:: Placed slack and size, commit 6976a51
@@ -353,6 +369,15 @@ Each stage writes a DEF and a database under ``build/LEVEL/pnr``, and the next s
      - ``kf_partition.lef``
    * - partition timing views
      - ``kf_partition_slow.lib``, ``kf_partition_typ.lib``, ``kf_partition_fast.lib``
+
+Top routing
+-----------
+
+The top's signals route on Metal2 to TopMetal1. Over the hit buffers only Metal5 and TopMetal1 are free, so a cut across the south bands over a buffer has 522 horizontal Metal5 tracks and 238 Metal3 tracks above the buffer, 760 in all. Metal5 over a buffer can be reached only from the gaps beside it or through TopMetal1. The global router cuts Metal3 by 15% and Metal5 by 5%, because the bands' long buses run on them and Metal5 over the buffers has no pins to reach, and Metal2, Metal4 and TopMetal1 by 20%, 20% and 10%.
+
+Each hit buffer's clock pins are taken off the tree and hung on a branch of their own, 0.36 to 0.45 ns ahead of the flops around the buffer, as in the partition.
+
+At commit e379fd2 the global route stops with 33,178 tracks of overflow in the south bands, up to 507% of what detailed routing can fill at (3312, 101) um over the fifth hit buffer. The buses at the cut east of the middle gap need about 640 of its 760 tracks with every register where the plan puts it, so the band cannot be routed until the RTL removes some of them (Routing the top's south bands).
 
 Checks
 ------

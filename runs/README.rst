@@ -86,6 +86,16 @@ One line per run that decided something. Slack is at the slow corner (1.08 V, 12
      - 3,032 over the adjusted capacity, no edge short of tracks
      - 0
      - 1.233 die
+   * - Routing the top's south bands
+     - e379fd2
+     - ``brolga_kf``
+     - global route, stopped on congestion
+     - +0.102 (estimated wires, after the tree)
+     - 0
+     - +0.100
+     - 33,178
+     - not run
+     - 6.962 die
 
 Records:
 
@@ -93,3 +103,4 @@ Records:
 - Placement of the first partition netlist
 - Placement of one lane per partition
 - Routing of the partition
+- Routing the top's south bands

@@ -1,0 +1,122 @@
+Routing the top's south bands
+=============================
+
+The trial global route of the top at commit 6976a51 found 94,213 tracks of overflow, all of it in the hit-buffer row and the top logic band. This record follows the overflow from that trial to the first global route stage of the top, which still stops on congestion. Every figure is the global router's, on the slow-corner estimates, with the partitions as abstracts whose timing views carry ideal clocks.
+
+Cause
+-----
+
+A cut across the south bands over a hit buffer has 522 Metal5 tracks over its whole height (15.12 to 234.36 um) and 238 Metal3 tracks above the buffer, where Metal3 is free. That is 760 horizontal tracks before any derating, since Metal1 to Metal4 are blocked over the SRAMs and TopMetal1 is vertical. The trial route put 811 wires across the cut at x = 3,312 um over the fifth hit buffer, 531 on Metal5 and 280 on Metal3, against about 530 tracks that it allowed itself at 30% adjustment.
+
+::
+
+    GRT-9011 Tightest area (3312.0, 100.8) (3340.8, 129.6) um: 721% of what detailed routing can fill; 11.6% of the die is above 100%.
+
+Tracing each crossing through its repair buffers to the flops at its ends gave the buses at that cut:
+
+.. list-table:: Wires across x = 3,312 um in the trial route
+   :header-rows: 1
+
+   * - Bus
+     - Wires
+     - Note
+   * - write data from the intake queues to the west banks
+     - about 100
+     - queues for links 0 to 2 placed east of the fifth buffer, beyond their pins
+   * - hit link data from the pins to those queues
+     - 96
+     - pins in the middle gap, queues 400 to 1,300 um east
+   * - dispatch bus
+     - 92
+     - as planned
+   * - configuration requests
+     - 71
+     - the per-partition registers of the bridge all placed at the west end, so four copies ran along the band
+   * - configuration read data
+     - 56
+     - the four 32-bit buses meet at one four-input OR gate per bit near x = 2,080 um
+   * - read data of the east banks
+     - about 90
+     - as planned
+   * - partition scan chains
+     - 31
+     - from the west pins to the partitions' south pins
+
+Metal5 over the buffers can only be reached at the gaps between them and through TopMetal1, which has a 2.28 um pitch and loses a fifth of its tracks to the supply straps there. The congestion report shows this as vertical overflow in the gcells at the buffers' north edge (y 122 to 137 um), with 1 to 6 tracks of capacity against 10 to 15 wires.
+
+Fixes
+-----
+
+The placement stage now holds three groups of registers through global placement and then sets them free for legalisation:
+
+- each hit buffer's address and write data flops one row beyond its read data flops, in front of its pins,
+- the four intake queues in the middle gap, one strip a link from the west, from the core's south edge upwards at 60% of each row,
+- each partition's configuration request registers under its configuration pins, at 50% of each row.
+
+Releasing the address and write data flops instead raised the trial's overflow to 158,522 tracks. Starting the dispatcher and the BIST engine at the middle of the band for the first placement spread the dispatcher from x = 889 to 4,703 um and raised it to 164,821 tracks, so that start was dropped.
+
+The global route of the top cuts Metal3 by 15% and Metal5 by 5%, because the bands' buses run on them and Metal5 over the buffers has no pins to reach. Metal2 and Metal4 are cut by 20% and TopMetal1 by 10%. The clock tree stage hangs each hit buffer on its own branch 0.36 to 0.45 ns ahead of the flops around it, as the partition does for its map banks.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - Layer adjustments
+     - Overflow (tracks)
+     - Tightest area
+     - Die above 100%
+   * - trial, commit 6976a51
+     - free
+     - 30% on every layer
+     - 94,213
+     - 721% at (3312, 101)
+     - 11.6%
+   * - trial, held registers, netlist of the recorded placement
+     - held
+     - 30% on every layer
+     - 82,107
+     - 787% at (3283, 101)
+     - 9.3%
+   * - the same placement
+     - held
+     - the top's
+     - 21,045
+     - 625% at (3182, 101)
+     - 10.7%
+   * - the same, after the clock tree
+     - held
+     - the top's
+     - 14,910
+     - 460% at (3283, 101)
+     - 11.0%
+   * - flow, netlist synthesized at commit edbf512
+     - held
+     - the top's
+     - 33,178
+     - 507% at (3312, 101)
+     - 16.4%
+
+The flow run places at +0.219 ns and 36.6% of the rows. Its clock tree misses setup by 5.066 ns and hold by 0.334 ns before repair, and repairs to +0.102 ns setup at the slow corner and +0.100 ns hold at the fast corner. The global route stage then stops:
+
+::
+
+    GRT-9011 Tightest area (3312.0, 100.8) (3340.8, 129.6) um: 507% of what detailed routing can fill; 16.4% of the die is above 100%.
+    GRT-0116 Global routing finished with congestion.
+
+The same placements differ by a factor of two in overflow between the two netlists (14,910 and 33,178 tracks), so the figures above are not a trend to extrapolate. In the flow run 853 wires still cross x = 3,300 um, 524 of them on Metal5. Of those, 45 are seed bits whose dispatcher registers were placed east of that cut, although the seed pins lie west of the middle.
+
+What the band needs
+-------------------
+
+With every register where the plan puts it, the cut east of the middle gap still carries about 640 wires: the dispatch bus (106), one configuration request bus (46), the read data of two partitions on their way to the OR gates (64), the read data, read address and write bus of four banks (328), the BIST write data and address (40), the scan chains of two partitions (40) and a few status wires. That is 84% of the 760 tracks, more than the router can fill once pin access and the supply straps take their share. The RTL and the plan would have to remove about 150 of those wires:
+
+- the configuration read data as a chain that synthesis keeps, each partition's bits ORed with those from the east beside its own pins, which saves 32 wires east of the middle and 64 west of ``u_part1``,
+- the hit check at each bank, against the slot in that bank's own read address register, so that 22 bits come back a bank instead of 32,
+- the March data made beside each bank from its few control bits, in place of a 40-bit broadcast,
+- the partitions' scan ports on the south edge under each partition, in place of the west edge, which frees up to 80 wires at the west end.
+
+The floorplan check passes on the flow's placement with no miss. Not run: detailed routing, the antenna repair after global route, extraction and early sign-off on the new placement. The partition's timing views still have ideal clocks, so the top's tree does not balance to the partitions' insertion delay.
