@@ -29,6 +29,13 @@ for {set link 0} {$link < $hit_links} {incr link} {
 }
 puts "placement: [llength $queues] intake queue flops held in the middle gap"
 
+# the dispatcher's seed register sits over the middle gap, above the queues and under the
+# partitions, so that the seed bus climbs straight from its pins
+set partition_bottom [dbu [[[lindex [instances_of $partition_master] 0] getBBox] yMin]]
+set seeds [pack_in_rows [flops_under $seed_register] $gap_left $gap_right \
+  [expr {$partition_bottom - 2.0}] down $request_fill]
+puts "placement: [llength $seeds] seed register flops held over the middle gap"
+
 # each partition's configuration registers sit under its configuration pins
 set requests [hold_block_input_flops $partition_master cfg_* $request_fill]
 puts "placement: [llength $requests] configuration request flops held under their partitions"
@@ -36,5 +43,5 @@ puts "placement: [llength $requests] configuration request flops held under thei
 # placement is weighted by timing but leaves the netlist alone, so that the report shows the
 # paths as synthesized
 global_placement -timing_driven -density $placement_density -keep_resize_below_overflow 0
-release [concat $captures $inputs $queues $requests]
+release [concat $captures $inputs $queues $seeds $requests]
 save_stage 4_global_place

@@ -53,3 +53,4 @@ set hit_links 4
 # share of a row that the held intake and configuration flops take, leaving the rest to their logic
 set intake_fill 0.6
 set request_fill 0.5
+set seed_register "u_dispatcher.seed\["
