@@ -37,3 +37,4 @@ set placement_density 0.80
 set lane_pattern {^g_lane\\?\[([0-9]+)\\?\]\.}
 set scan_enable_port scan_en
 set scan_chains 8
+set port_buffer sg13g2_buf_2
