@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/common/procs.tcl
 source $::env(FLOW_DIR)/common/reports.tcl
 source $::env(FLOW_DIR)/common/corners.tcl
 source $::env(FLOW_DIR)/common/clock.tcl
+source $::env(FLOW_DIR)/common/physical.tcl
 source $::env(FLOW_DIR)/kf_partition/settings.tcl
 source $::env(FLOW_DIR)/kf_partition/route_settings.tcl
 
@@ -42,6 +43,23 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_arrivals "repair" $map_master
 report_corner_slack "repair" $corners
+
+# spare groups
+# they follow the tree, whose builder stops at a spare flop held by dont_touch and whose
+# reports would count the spare flops as sinks without a clock
+set spares [place_spare_groups $spare_cells $spare_pitch $spare_share $tie_cell $tie_fanout [lindex $macro_halo 1]]
+foreach inst $spares {
+  set_dont_touch [$inst getName]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      set_dont_touch [[$iterm getNet] getName]
+    }
+  }
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_corner_slack "spares" $corners
 save_stage 6_cts
 report_checks -path_delay max -group_path_count 10 -format end > $::out_dir/6_cts_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format end -corner fast > $::out_dir/6_cts_hold.rpt

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/procs.tcl
 source $::env(FLOW_DIR)/common/reports.tcl
 source $::env(FLOW_DIR)/common/corners.tcl
+source $::env(FLOW_DIR)/common/physical.tcl
 source $::env(FLOW_DIR)/kf_partition/settings.tcl
 source $::env(FLOW_DIR)/kf_partition/route_settings.tcl
 
@@ -44,6 +45,11 @@ check_antennas
 check_placement -verbose
 estimate_parasitics -global_routing
 report_corner_slack "antenna repair" $corners
+
+# decap
+insert_decap_cells $decap_cells $gap_fill_cells $decap_leave_every
+check_placement -verbose
+report_corner_slack "decap" $corners
 save_stage 7_global_route
 report_checks -path_delay max -group_path_count 10 -format end > $::out_dir/7_global_route_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format end -corner fast > $::out_dir/7_global_route_hold.rpt

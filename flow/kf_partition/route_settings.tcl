@@ -1,6 +1,15 @@
 # wire estimates at the slow and fast corners, against the nominal extraction
 set corner_rc_scales {slow 1.11 fast 0.89}
 
+# spare cells
+# 1.2% of the instances at the tree leaves room for the cells that the tree and repairs add
+set spare_cells {sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_buf_2 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1
+  sg13g2_xor2_1 sg13g2_sdfrbp_1 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a22oi_1 sg13g2_dfrbp_1}
+set spare_pitch 210.0
+set spare_share 0.012
+set tie_cell sg13g2_tielo
+set tie_fanout 6
+
 # clock tree
 # the liberty fanout limit of 8 holds on clock nets too
 set clock_cluster_size 8
@@ -17,6 +26,15 @@ set congestion_iterations 50
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
+# decap before detailed routing, one cell in four left out for the routed repair
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set gap_fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+set decap_leave_every 4
+
 # detailed route
 set routed_setup_margin 0.05
 set routed_repair_rounds 6
+
+# finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
