@@ -37,6 +37,54 @@ cts: $(foreach level,$(ROUTE_LEVELS),$(call route_dir,$(level))/6_cts.odb)
 global-route: $(foreach level,$(ROUTE_LEVELS),$(call route_dir,$(level))/7_global_route.odb)
 route: $(foreach level,$(ROUTE_LEVELS),$(call route_dir,$(level))/8_route.odb)
 
+# the partition's spares follow the tree and its decap the global route
+part_route = $(call route_dir,kf_partition)
+part_out = $(BUILD)/kf_partition
+part_views = $(part_out)/views
+KLAYOUT ?= klayout
+
+$(part_route)/6_cts.odb $(part_route)/7_global_route.odb: flow/common/physical.tcl
+
+# filler cells, metal fill and the final netlist
+$(part_route)/9_final.odb: $(part_route)/8_route.odb flow/kf_partition/finish.tcl $(call route_common,kf_partition)
+	$(call route_stage,kf_partition,finish,9_final)
+	grep -E '^(fill|final)' $(part_route)/9_final.log
+
+$(part_out)/final.def $(part_out)/final.odb $(part_out)/final.v &: $(part_route)/9_final.odb
+	cp $(part_route)/9_final.def $(part_out)/final.def
+	cp $(part_route)/9_final.odb $(part_out)/final.odb
+	cp $(part_route)/9_final.v $(part_out)/final.v
+
+$(part_out)/final.gds: $(part_out)/final.def flow/common/gds.py
+	$(KLAYOUT) -zz -r flow/common/gds.py -rd def_file=$< -rd gds_file=$@ > $(part_route)/10_gds.log 2>&1 \
+	  || { tail -25 $(part_route)/10_gds.log; exit 1; }
+	tail -1 $(part_route)/10_gds.log
+
+# the abstract and one timing view a corner from the finished layout, each in a session of its own
+$(part_views)/kf_partition.lef: $(part_route)/9_final.odb flow/kf_partition/abstract.tcl
+	mkdir -p $(part_views)
+	VIEW_STAGE=9_final VIEW_DIR=$(part_views) $(call pnr_stage,kf_partition,abstract,10_abstract)
+
+$(part_views)/kf_partition_%.lib: $(part_route)/9_final.odb flow/kf_partition/timing_view.tcl constraints/kf_partition.func.sdc
+	mkdir -p $(part_views)
+	VIEW_STAGE=9_final VIEW_DIR=$(part_views) CORNER=$* $(call pnr_stage,kf_partition,timing_view,10_timing_$*)
+
+.PHONY: finish gds partition-views check-physical test-check-physical
+
+finish: $(part_out)/final.def
+gds: $(part_out)/final.gds
+partition-views: $(addprefix $(part_views)/kf_partition,.lef _slow.lib _typ.lib _fast.lib)
+
+check-physical: $(part_out)/final.def
+	python3 scripts/check_physical.py --level kf_partition --def $<
+
+# the check must reject the finished layout without its decap and spare cells
+test-check-physical: $(part_out)/final.def
+	grep -v -e ' DECAP_' -e ' spare_' $< > $(part_route)/check_physical_bad.def
+	python3 scripts/check_physical.py --level kf_partition --def $(part_route)/check_physical_bad.def --pending /dev/null \
+	  > $(part_route)/check_physical_bad.log 2>&1; test $$? -eq 1
+	test $$(grep -c '^MISS' $(part_route)/check_physical_bad.log) -eq 3
+
 # the top's stages take the partition's abstract and its timing view of each corner
 $(eval $(call route_rules,brolga_kf))
 $(call route_dir,brolga_kf)/6_cts.odb $(call route_dir,brolga_kf)/7_global_route.odb: export BLOCK_LEFS = $(call block_lefs,brolga_kf)

@@ -5,11 +5,19 @@ source $::env(FLOW_DIR)/kf_partition/settings.tcl
 # one corner a session, since with several loaded every view takes the slow clock-to-output
 set corner $::env(CORNER)
 read_timing_views $corner
-load_stage 5_place
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "5_place"}]
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $::out_dir}]
+load_stage $stage
 
 # the view leaves the port drivers out, which would otherwise count into every arc
 set ::without_port_drivers 1
-setup_timing $::env(SDC)
-estimate_parasitics -placement
+if {$stage eq "5_place"} {
+  setup_timing $::env(SDC)
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  setup_timing $::env(SDC)
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+}
 
-write_timing_model -library_name ${design}_$corner $::out_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
