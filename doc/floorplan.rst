@@ -322,6 +322,8 @@ The top holds three more groups of registers through global placement, so that i
      - in the middle gap, in four strips of equal width, link 0 to the west, from the core's south edge upwards, taking 60% of each row
    * - each partition's configuration request registers
      - packed downwards from 2 um under the partition's configuration pins, taking 50% of each row
+   * - the dispatcher's seed register
+     - over the middle gap, packed downwards from 2 um under the partitions, taking 50% of each row
 
 Without the second group the placer put three of the queues 400 to 1,300 um east of their pins, and without the third the bridge's four copies of the request bus all started at the west end. In a trial at commit 4f8f11e, releasing the bank flops raised the top's overflow from 82,107 to 158,522 tracks.
 
@@ -377,7 +379,7 @@ The top's signals route on Metal2 to TopMetal1. Over the hit buffers only Metal5
 
 Each hit buffer's clock pins are taken off the tree and hung on a branch of their own, 0.36 to 0.45 ns ahead of the flops around the buffer, as in the partition.
 
-At commit e379fd2 the global route stops with 33,178 tracks of overflow in the south bands, up to 507% of what detailed routing can fill at (3312, 101) um over the fifth hit buffer. The buses at the cut east of the middle gap need about 640 of its 760 tracks with every register where the plan puts it, so the band cannot be routed until the RTL removes some of them (Routing the top's south bands).
+At commit 38a8a2c the global route stops with 25,023 tracks of overflow in the south bands, up to 902% of what detailed routing can fill at (3283, 101) um over the fifth hit buffer, next to its signal pins. The buses at the cut east of the middle gap need about 640 of its 760 tracks with every register where the plan puts it, so the band cannot be routed until the RTL removes some of them (Routing the top's south bands).
 
 Checks
 ------

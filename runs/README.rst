@@ -87,13 +87,13 @@ One line per run that decided something. Slack is at the slow corner (1.08 V, 12
      - 0
      - 1.233 die
    * - Routing the top's south bands
-     - e379fd2
+     - 38a8a2c
      - ``brolga_kf``
      - global route, stopped on congestion
-     - +0.102 (estimated wires, after the tree)
+     - +0.359 (estimated wires, after the tree)
      - 0
      - +0.100
-     - 33,178
+     - 25,023
      - not run
      - 6.962 die
 

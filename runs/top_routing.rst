@@ -51,7 +51,8 @@ The placement stage now holds three groups of registers through global placement
 
 - each hit buffer's address and write data flops one row beyond its read data flops, in front of its pins,
 - the four intake queues in the middle gap, one strip a link from the west, from the core's south edge upwards at 60% of each row,
-- each partition's configuration request registers under its configuration pins, at 50% of each row.
+- each partition's configuration request registers under its configuration pins, at 50% of each row,
+- the dispatcher's seed register over the middle gap, above the queues and under the partitions, at 50% of each row.
 
 Releasing the address and write data flops instead raised the trial's overflow to 158,522 tracks. Starting the dispatcher and the BIST engine at the middle of the band for the first placement spread the dispatcher from x = 889 to 4,703 um and raised it to 164,821 tracks, so that start was dropped.
 
@@ -99,15 +100,21 @@ Results
      - 33,178
      - 507% at (3312, 101)
      - 16.4%
+   * - flow, commit 38a8a2c, seed register held too
+     - held
+     - the top's
+     - 25,023
+     - 902% at (3283, 101)
+     - 11.4%
 
-The flow run places at +0.219 ns and 36.6% of the rows. Its clock tree misses setup by 5.066 ns and hold by 0.334 ns before repair, and repairs to +0.102 ns setup at the slow corner and +0.100 ns hold at the fast corner. The global route stage then stops:
+The flow run of commit edbf512 placed at +0.219 ns. In it 853 wires still crossed x = 3,300 um, 524 of them on Metal5, and 45 of those were seed bits whose dispatcher registers were placed east of that cut, although the seed pins lie west of the middle. Holding the seed register over the middle gap took the overflow to 25,023 tracks. That run of commit 38a8a2c places at +0.442 ns and 33.9% of the rows. Its clock tree repairs to +0.359 ns setup at the slow corner and +0.100 ns hold at the fast corner, and the global route stage then stops:
 
 ::
 
-    GRT-9011 Tightest area (3312.0, 100.8) (3340.8, 129.6) um: 507% of what detailed routing can fill; 16.4% of the die is above 100%.
+    GRT-9011 Tightest area (3283.2, 100.8) (3312.0, 129.6) um: 902% of what detailed routing can fill; 11.4% of the die is above 100%.
     GRT-0116 Global routing finished with congestion.
 
-The same placements differ by a factor of two in overflow between the two netlists (14,910 and 33,178 tracks), so the figures above are not a trend to extrapolate. In the flow run 853 wires still cross x = 3,300 um, 524 of them on Metal5. Of those, 45 are seed bits whose dispatcher registers were placed east of that cut, although the seed pins lie west of the middle.
+The same placement flow gave 14,910 and 33,178 tracks on two netlists of the same RTL size, so differences of a few thousand tracks between runs are within the spread of the placer. The tightest area stays over the fifth hit buffer, in the gcells next to its signal pins, where the wires between the band and Metal5 over the buffer must change layer through TopMetal1.
 
 What the band needs
 -------------------
@@ -119,4 +126,4 @@ With every register where the plan puts it, the cut east of the middle gap still
 - the March data made beside each bank from its few control bits, in place of a 40-bit broadcast,
 - the partitions' scan ports on the south edge under each partition, in place of the west edge, which frees up to 80 wires at the west end.
 
-The floorplan check passes on the flow's placement with no miss. Not run: detailed routing, the antenna repair after global route, extraction and early sign-off on the new placement. The partition's timing views still have ideal clocks, so the top's tree does not balance to the partitions' insertion delay.
+The floorplan check passes on the placement of commit 38a8a2c with no miss. Not run: detailed routing, the antenna repair after global route, extraction and early sign-off on the new placement. The partition's timing views still have ideal clocks, so the top's tree does not balance to the partitions' insertion delay.
