@@ -76,7 +76,7 @@ gds: $(part_out)/final.gds
 partition-views: $(addprefix $(part_views)/kf_partition,.lef _slow.lib _typ.lib _fast.lib)
 
 check-physical: $(part_out)/final.def
-	python3 scripts/check_physical.py --level kf_partition --def $<
+	python3 scripts/check_physical.py --level kf_partition --def $< --map $(part_out)/spare_map.txt
 
 # the check must reject the finished layout without its decap and spare cells
 test-check-physical: $(part_out)/final.def

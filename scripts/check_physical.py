@@ -88,6 +88,7 @@ def main():
     parser.add_argument("--def", dest="def_file", default=str(ROOT / "build" / "kf_partition" / "final.def"))
     parser.add_argument("--level", default="kf_partition")
     parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"))
+    parser.add_argument("--map", help="write the spare cells, a line each, to this file")
     arguments = parser.parse_args()
 
     try:
@@ -118,11 +119,15 @@ def main():
     instances = [component for component in layout["components"]
                  if not DECAP.match(component[1]) and not FILL.match(component[1])]
     groups = {}
+    spare_map = []
     for name, master, x, y in instances:
         match = SPARE.match(name)
         if match and master in sizes:
             width, height = sizes[master]
             groups.setdefault(match.group(1, 2), []).append((x / units + width / 2, y / units + height / 2))
+            spare_map.append(f"{match.group(1)} {match.group(2)} {name} {master} {x / units:.2f} {y / units:.2f}")
+    if arguments.map:
+        Path(arguments.map).write_text("column row instance master x_um y_um\n" + "\n".join(sorted(spare_map)) + "\n")
     spares = sum(len(cells) for cells in groups.values())
     share = spares / len(instances)
     check(share >= SPARE_SHARE, "spare_share",
