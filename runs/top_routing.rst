@@ -126,4 +126,4 @@ With every register where the plan puts it, the cut east of the middle gap still
 - the March data made beside each bank from its few control bits, in place of a 40-bit broadcast,
 - the partitions' scan ports on the south edge under each partition, in place of the west edge, which frees up to 80 wires at the west end.
 
-The floorplan check passes on the placement of commit 38a8a2c with no miss. Not run: detailed routing, the antenna repair after global route, extraction and early sign-off on the new placement. The partition's timing views still have ideal clocks, so the top's tree does not balance to the partitions' insertion delay.
+The floorplan check passes on the placement of commit 38a8a2c with no miss, and the early sign-off run on it ends SIGNOFF PARTIAL with lock, exceptions, constrained and sdc passed. Not run: detailed routing, the antenna repair after global route and extraction. The partition's timing views still have ideal clocks, so the top's tree does not balance to the partitions' insertion delay.
