@@ -253,7 +253,6 @@ module kf_ahb_bridge (
   logic top_pending;
   logic [PARTITIONS-1:0] ack_in;
   logic [31:0] rdata_in;
-  logic [31:0] rdata_any;
 
   always_comb begin
     command_mask = '0;
@@ -267,23 +266,14 @@ module kf_ahb_bridge (
     end
   end
 
-  // acknowledge and read data return on an or of the four partitions
-  always_comb begin
-    rdata_any = '0;
-    for (int partition = 0; partition < PARTITIONS; partition++) begin
-      rdata_any = rdata_any | cfg_rdata[partition];
-    end
-  end
+  // Read data returns on a chain from the east, ORed and registered beside each partition's
+  // pins, so that only 32 wires cross each gap. Every acknowledge travels in the chain with
+  // its data, which makes partition p answer p + 1 cycles after its acknowledge.
+  logic [PARTITIONS-1:0][PARTITIONS-1:0] return_ack;
+  logic [PARTITIONS-1:0][31:0] return_rdata;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      ack_in <= '0;
-      rdata_in <= '0;
-    end else begin
-      ack_in <= cfg_ack;
-      rdata_in <= rdata_any;
-    end
-  end
+  assign ack_in = return_ack[0];
+  assign rdata_in = return_rdata[0];
 
   assign pending_next = pending & ~ack_in;
 
@@ -369,6 +359,29 @@ module kf_ahb_bridge (
           cfg_addr[partition] <= {1'b0, command_offset};
           cfg_wdata[partition] <= command_wdata;
         end
+      end
+    end
+
+    // read return stage
+    logic [PARTITIONS-1:0] east_ack;
+    logic [31:0] east_rdata;
+
+    if (partition == PARTITIONS - 1) begin : g_last
+      assign east_ack = '0;
+      assign east_rdata = '0;
+    end else begin : g_chain
+      assign east_ack = return_ack[partition + 1];
+      assign east_rdata = return_rdata[partition + 1];
+    end
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        return_ack[partition] <= '0;
+        return_rdata[partition] <= '0;
+      end else begin
+        return_ack[partition] <= east_ack;
+        return_ack[partition][partition] <= cfg_ack[partition];
+        return_rdata[partition] <= east_rdata | cfg_rdata[partition];
       end
     end
   end
