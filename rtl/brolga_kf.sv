@@ -127,7 +127,8 @@ module brolga_kf (
   logic [LAYERS-1:0] bank_write;
   logic [LAYERS-1:0][7:0] bank_write_addr;
   logic [LAYERS-1:0][31:0] bank_write_data;
-  logic [LAYERS-1:0][31:0] bank_rdata;
+  record_hit_t [LAYERS-1:0] bank_hit;
+  logic [LAYERS-1:0] bank_mismatch;
   logic [HIT_LINKS-1:0][COUNT_W-1:0] accepted_next;
   logic [HIT_LINKS-1:0][COUNT_W-1:0] written;
   logic [HIT_LINKS-1:0] wrote;
@@ -166,7 +167,8 @@ module brolga_kf (
     .bank_write(bank_write),
     .bank_write_addr(bank_write_addr),
     .bank_write_data(bank_write_data),
-    .bank_rdata(bank_rdata),
+    .bank_hit(bank_hit),
+    .bank_mismatch(bank_mismatch),
     .mbist_start(mbist_start),
     .mbist_running(hit_mbist_running),
     .mbist_done(hit_mbist_done),
@@ -197,7 +199,8 @@ module brolga_kf (
     .wrote(wrote),
     .bank_read(bank_read),
     .bank_read_addr(bank_read_addr),
-    .bank_rdata(bank_rdata),
+    .bank_hit(bank_hit),
+    .bank_mismatch(bank_mismatch),
     .lane_credit(lane_credit),
     .dsp_valid(dsp_valid),
     .dsp_lane(dsp_lane),

@@ -15,7 +15,8 @@ module kf_dispatcher #(
 
   output logic [kf_pkg::LAYERS-1:0] bank_read,
   output logic [kf_pkg::LAYERS-1:0][7:0] bank_read_addr,
-  input  logic [kf_pkg::LAYERS-1:0][31:0] bank_rdata,
+  input  kf_pkg::record_hit_t [kf_pkg::LAYERS-1:0] bank_hit,
+  input  logic [kf_pkg::LAYERS-1:0] bank_mismatch,
 
   input  logic [kf_pkg::PARTITIONS-1:0][kf_pkg::LANES-1:0] lane_credit,
 
@@ -211,31 +212,19 @@ module kf_dispatcher #(
     stage_target <= {stage_target[1:0], seed_target};
   end
 
-  // hit check and record
+  // record, from the hits the banks have already checked
   record_t record;
   logic [LAYERS-1:0] failed;
   logic [3:0] failed_count;
 
   always_comb begin
-    hit_t word;
-    logic good;
     record.event_id = stage_seed[2].event_id;
     record.hypothesis = stage_seed[2].hypothesis;
     record.qop = stage_seed[2].qop;
     for (int layer = 0; layer < LAYERS; layer++) begin
-      word = bank_rdata[layer];
-      good = (word.layer == 3'(layer)) && (word.slot == stage_seed[2].slot[layer]) && (word.width < 5'd30);
-      failed[layer] = stage_seed[2].layer_mask[layer] && !good;
-      record.layer_mask[layer] = stage_seed[2].layer_mask[layer] && good;
-      if (!stage_seed[2].layer_mask[layer]) begin
-        record.hit[layer] = '0;
-      end else if (good) begin
-        record.hit[layer].coord = word.coord;
-        record.hit[layer].width = word.width;
-      end else begin
-        record.hit[layer].coord = '0;
-        record.hit[layer].width = WIDTH_MISMATCH;
-      end
+      failed[layer] = stage_seed[2].layer_mask[layer] && bank_mismatch[layer];
+      record.layer_mask[layer] = stage_seed[2].layer_mask[layer] && !bank_mismatch[layer];
+      record.hit[layer] = stage_seed[2].layer_mask[layer] ? bank_hit[layer] : '0;
     end
   end
 

@@ -14,7 +14,14 @@ module kf_mbist #(
   output logic bist_write,
   output logic [7:0] bist_addr,
   output logic [31:0] bist_wdata,
-  input  logic [BANKS-1:0][31:0] rdata
+  input  logic [BANKS-1:0][31:0] rdata,
+
+  output logic bist_walk,
+  output logic bist_background,
+  output logic expect_valid,
+  output logic expect_walk,
+  output logic expect_background,
+  output logic [7:0] expect_address
 );
 
   // one-hot phase
@@ -214,6 +221,8 @@ module kf_mbist #(
   assign bist_write = operation_write;
   assign bist_addr = address;
   assign bist_wdata = operation_walk ? walk_data(address) : {32{operation_background}};
+  assign bist_walk = operation_walk;
+  assign bist_background = operation_background;
 
   // expected data, three cycles behind the read
   logic [2:0] check_valid;
@@ -238,6 +247,10 @@ module kf_mbist #(
   logic [31:0] expected;
 
   assign expected = check_walk[2] ? walk_data(check_address[2]) : {32{check_background[2]}};
+  assign expect_valid = check_valid[2];
+  assign expect_walk = check_walk[2];
+  assign expect_background = check_background[2];
+  assign expect_address = check_address[2];
 
   // compare and status
   logic [BANKS-1:0] mismatch;

@@ -342,13 +342,16 @@ module tb_bist;
     end
     expect_status("refused after reset", FIELDS, 32'b1000);
 
-    // lowered and raised again it starts a second run on an idle block
+    // lowered and raised again it starts a second run on an idle block, in which a stuck
+    // read bit of bank 5 must fail that bank alone
     set_start(1'b0);
+    force u_dut.u_hit_buffer.g_bank[5].u_sram.rdata[3] = 1'b1;
     set_start(1'b1);
     wait (bist_starts == starts_before + 1);
     wait (u_dut.u_mbist_sequencer.done);
+    release u_dut.u_hit_buffer.g_bank[5].u_sram.rdata[3];
     repeat (10) @(posedge tck);
-    expect_status("second run", FIELDS, 32'b0100);
+    expect_status("second run", ALL, {16'h5555, 8'h20, 4'b0100});
 
     if (errors == 0) begin
       $display("PASS tb_bist");

@@ -26,7 +26,8 @@ module tb_dispatch;
   logic [LAYERS-1:0] bank_write;
   logic [LAYERS-1:0][7:0] bank_write_addr;
   logic [LAYERS-1:0][31:0] bank_write_data;
-  logic [LAYERS-1:0][31:0] bank_rdata;
+  record_hit_t [LAYERS-1:0] bank_hit;
+  logic [LAYERS-1:0] bank_mismatch;
   logic [HIT_LINKS-1:0][COUNT_W-1:0] accepted_next;
   logic [HIT_LINKS-1:0][COUNT_W-1:0] written;
   logic [HIT_LINKS-1:0] wrote;
@@ -76,7 +77,8 @@ module tb_dispatch;
     .bank_write(bank_write),
     .bank_write_addr(bank_write_addr),
     .bank_write_data(bank_write_data),
-    .bank_rdata(bank_rdata),
+    .bank_hit(bank_hit),
+    .bank_mismatch(bank_mismatch),
     .mbist_start(1'b0),
     .mbist_running(mbist_running),
     .mbist_done(mbist_done),
@@ -95,7 +97,8 @@ module tb_dispatch;
     .wrote(wrote),
     .bank_read(bank_read),
     .bank_read_addr(bank_read_addr),
-    .bank_rdata(bank_rdata),
+    .bank_hit(bank_hit),
+    .bank_mismatch(bank_mismatch),
     .lane_credit(lane_credit),
     .dsp_valid(dsp_valid),
     .dsp_lane(dsp_lane),
