@@ -96,6 +96,16 @@ One line per run that decided something. Slack is at the slow corner (1.08 V, 12
      - 25,023
      - not run
      - 6.962 die
+   * - First sign-off of the finished partition
+     - b8aab90
+     - ``kf_partition``
+     - filled GDS, full sign-off
+     - -0.079
+     - -0.449
+     - -0.012
+     - 4,759 over the adjusted capacity, no edge short of tracks
+     - 0
+     - 1.233 die
 
 Records:
 
@@ -104,3 +114,4 @@ Records:
 - Placement of one lane per partition
 - Routing of the partition
 - Routing the top's south bands
+- First sign-off of the finished partition
