@@ -10,10 +10,10 @@ set_routing_layers -signal [join $signal_layers -]
 # scan chains
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 
-# output ports
-# a flop that drives an output port and its own logic would leave the port's load on that
-# logic, so every output that switches gets a buffer of its own
-buffer_ports -outputs -buffer_cell $port_buffer
+# port buffers
+# every port that switches gets a buffer of its own, so that no flop carries the outside load
+# beside its own logic and no input reaches a flop straight from the pin
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 detailed_placement
 
 # electrical limits first, then one setup repair on the estimated wires
