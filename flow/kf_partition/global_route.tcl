@@ -24,11 +24,12 @@ global_route -congestion_iterations $congestion_iterations -congestion_report_fi
 estimate_parasitics -global_routing
 report_corner_slack "global route" $corners
 
-# repair on the routed estimates, where setup misses or hold has less than its margin
+# repair on the routed estimates, where setup has less than the routed repair's margin or hold
+# less than its own, since detailed routing's detours cost more than the margin
 set hold_slack [tcl::mathfunc::min {*}[lmap corner $corners {worst_slack -min -corner $corner}]]
-if {[worst_slack -max -corner slow] < 0 || $hold_slack < $hold_margin} {
+if {[worst_slack -max -corner slow] < $routed_setup_margin || $hold_slack < $hold_margin} {
   global_route -start_incremental
-  repair_timing -setup
+  repair_timing -setup -setup_margin $global_route_setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental -congestion_report_file $::out_dir/7_congestion_repair.rpt

@@ -25,6 +25,7 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set congestion_iterations 50
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
+set global_route_setup_margin 0.2
 
 # decap before detailed routing, one cell in four left out for the routed repair
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
