@@ -17,17 +17,17 @@ global_connect
 check_placement -verbose
 
 # metal fill
-# the platform's rules also fill TopMetal2, which belongs to the top's straps over the partition,
-# so the fill above the partition's own layers is taken out again
-density_fill -rules $::platform_dir/fill.json
-set removed 0
-foreach fill [[block] getFills] {
-  if {[lsearch $fill_layers [[$fill getTechLayer] getName]] < 0} {
-    odb::dbFill_destroy $fill
-    incr removed
-  }
+# TopMetal2 is left empty for the top's straps over the partition
+set layers {}
+foreach {layer gds_layer widths heights space_to_fill space_to_wires} $fill_rules {
+  lappend layers [format {"%s": {"layer": %d, "datatype": 0, "name": "%s", "space_to_outline": 0, "non-opc": {"datatype": %d, "width": [%s], "height": [%s], "space_to_fill": %s, "space_to_non_fill": %s}}} \
+    $layer $gds_layer $layer $fill_datatype [join $widths ", "] [join $heights ", "] $space_to_fill $space_to_wires]
 }
-puts "fill: [llength [[block] getFills]] shapes, $removed above the partition's layers taken out"
+set rules [open $::out_dir/9_fill_rules.json w]
+puts $rules "{\"layers\": {[join $layers {, }]}}"
+close $rules
+density_fill -rules $::out_dir/9_fill_rules.json
+puts "fill: [llength [[block] getFills]] shapes"
 save_stage 9_final
 write_verilog $::out_dir/9_final.v
 

@@ -38,4 +38,15 @@ set routed_repair_rounds 6
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+# metal fill: layer, GDS layer, widths and heights in order of preference, space to other fill and to wires
+# Metal2 to Metal5 take shapes down to 1 um, 0.42 um from wires as the kit's own filler allows,
+# since the platform's 5 x 2 um shapes 1 um from wires find little room between the signal tracks
+set fill_rules {
+  Metal1 8 {2.0} {5.0} 1.2 1.0
+  Metal2 10 {5.0 2.0 1.0} {2.0 1.0 1.0} 0.6 0.42
+  Metal3 30 {2.0 1.0 1.0} {5.0 2.0 1.0} 0.6 0.42
+  Metal4 50 {5.0 2.0 1.0} {2.0 1.0 1.0} 0.6 0.42
+  Metal5 67 {2.0 1.0 1.0} {5.0 2.0 1.0} 0.6 0.42
+  TopMetal1 126 {10.0} {5.0} 3.0 4.9
+}
+set fill_datatype 22
