@@ -5,6 +5,7 @@ BUILD = build
 all: synth
 
 include tools/tools.mk
+include tools/equivalence.mk
 include flow/pnr.mk
 include flow/route.mk
 include tb/bench.mk
