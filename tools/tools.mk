@@ -2,7 +2,7 @@
 SYNTH = gatesyn tools/synth.tcl
 PNR = laypnr -no_init -no_splash -threads 4 -exit
 SIM = poppy sim
-EQCHECK = eqcheck --threads 4 --config
+EQCHECK = eqcheck --config
 
 # $(call synthesize,LEVEL,OUT_DIR,HARDENED_MODULES,RESET_PORTS,RTL_FILES)
 synthesize = $(SYNTH) $(1) $(2) $(foreach module,$(3),-blackbox $(module)) $(foreach port,$(4),-reset $(port)) $(5)
