@@ -118,7 +118,8 @@ module kf_mbist #(
     next_walk_line = walk_line;
     next_walk_reading = walk_reading;
     next_settle = settle + 2'd1;
-    unique case (1'b1)
+    // not unique: before reset the phase can hold any value, and gate simulation starts from random states
+    case (1'b1)
       phase[IDLE]: begin
         if (start) begin
           next_phase = PHASE_ENTER;
