@@ -66,17 +66,17 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The top band had fewer horizontal tracks than its buses.
      - high
      - Bank buses on Metal5 over the SRAMs, an 85 um band, read data on an OR chain, result pins at each partition's north centre, first merge stages at the inner partitions.
-     - top global-route congestion report (not yet run)
+     - top global route in CI, still over capacity by hit buffer 4 (open, listed in the pending file)
    * - R12
      - Rail segments of top cells between SRAMs reached no strap.
      - high
      - Top TopMetal1 straps every 100 to 150 um across the hit-buffer row and both bands, Metal5 straps over the SRAMs.
-     - top power-grid check in the flow; signoff grid and ir (not yet run)
+     - sign-off grid and ir at the partition (pass); the top's grid is not yet checked
    * - R13
      - The middle of a channel was 430 um from the nearest spare group.
      - medium
      - Two spare groups in each channel and die-end strip.
-     - spare-distance script (not yet written)
+     - spare and decap check of the finished layout (partition: 193 um); the top's spares are not yet placed
    * - S1
      - Lowest-numbered-first credits: a second seed 20 cycles after the first queues behind the busy lane 0 and leaves after 313 cycles while seven lanes are idle.
      - high
@@ -91,7 +91,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A lane resuming after back-pressure can take the same map read cycle as its neighbour.
      - high
      - Every step that does not follow the lane's own previous step waits for a cycle in which no other lane begins one.
-     - partition assertion on map requests; bench run backpressure
+     - partition assertion on map requests and the partition's unit bench at two lanes; bench run backpressure (with one lane per partition no neighbour exists)
    * - S4
      - BIST can start while a record is between the dispatch flops and its lane, since ``part_busy`` rises only after the load.
      - high

@@ -287,7 +287,7 @@ MBIST_STATUS: bit 0 core in reset, bit 1 running, bit 2 done, bit 3 start refuse
 Memory BIST
 -----------
 
-A run starts on a rising edge of the start request as seen in the core. A request that is already high when the core leaves reset starts nothing, nor does one that a TAP reset drops. A request raised while the core is in reset is refused and sets start refused. Once started, the hit, seed and configuration ports close (``hitN_ready`` and ``seed_ready`` low, configuration transfers ERROR except reads of the top registers), and the engines start only when every accepted seed has been delivered as a track and the intake, dispatch and result paths are empty. All 24 SRAMs are then tested at once with March C- followed by an address-line walking test (Memory BIST). At the end the ports open again, done is set with the fail bits, and STATUS bit 0 (map stale) is set.
+A run starts on a rising edge of the start request as seen in the core. A request that is already high when the core leaves reset starts nothing, nor does one that a TAP reset drops. A request raised while the core is in reset is refused and sets start refused. Once started, the hit, seed and configuration ports close (``hitN_ready`` and ``seed_ready`` low, configuration transfers ERROR except reads of the top registers), and the engines start only when every accepted seed has been delivered as a track and the intake, dispatch and result paths are empty. All 24 SRAMs are then tested at once with March C- followed by an address-line walking test (Memory BIST). STATUS bit 0 (map stale) is set as the engines start. At the end the ports open again and done is set with the fail bits.
 
 Resets
 ------
