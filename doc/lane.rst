@@ -424,7 +424,7 @@ The datapath registers are clocked through ``kf_clock_gate`` instances, each ena
 Size
 ----
 
-Two lanes and the table must fit the partition's share of the outline, which leaves each lane about 0.17 mm\ :sup:`2` of synthesized standard cells, so the datapath is sized by area first. The multiply-add units take most of it. A 16 x 16 multiplier needs about half the cells of a 24 x 24 one, and the three window offsets keep 12 or more significant bits of any operand, so the 24-bit registers and addends keep the range of the covariance while only the products are narrowed. The reciprocal needs no more than 16 bits of w, because w enters the multiplier as one window. The table stores 16 bits for every multiplier constant and selects one layer's constants and one variance for each lane, so a lane receives 144 bits of layer constants, 16 of variance and 224 shared bits in place of the whole table. Each table word has its own clock gate, which opens only for a write to that word, so the words need no hold multiplexers.
+The lanes and the table must fit the partition's share of the outline, so the datapath is sized by area first. Two lanes would have needed about 0.17 mm\ :sup:`2` of synthesized standard cells each, which no lane of this schedule reaches, and the partition is built with one lane (Brolga-KF specification, Units and sizes). The multiply-add units take most of it. A 16 x 16 multiplier needs about half the cells of a 24 x 24 one, and the three window offsets keep 12 or more significant bits of any operand, so the 24-bit registers and addends keep the range of the covariance while only the products are narrowed. The reciprocal needs no more than 16 bits of w, because w enters the multiplier as one window. The table stores 16 bits for every multiplier constant and selects one layer's constants and one variance for each lane, so a lane receives 144 bits of layer constants, 16 of variance and 224 shared bits in place of the whole table. Each table word has its own clock gate, which opens only for a write to that word, so the words need no hold multiplexers.
 
 The figures below come from synthesis at the slow corner (1.08 V, 125 C) with the technology LEF, an estimate of the layout and 1 ns of input and output delay. The clock is 6.4 ns with 0.5 ns of setup uncertainty, 0.3 ns more than the constraints, so the slack against the constraints is the reported slack plus 0.3 ns. The table figures include the selection for two lanes.
 
