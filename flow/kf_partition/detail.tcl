@@ -14,6 +14,10 @@ source $::env(FLOW_DIR)/common/scan_stitch.tcl
 # every port that switches gets a buffer of its own, so that no flop carries the outside load
 # beside its own logic and no input reaches a flop straight from the pin
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+# the scan outputs are constant under the functional case analysis, which the port buffering skips
+foreach port [ports_matching {scan_out*}] {
+  insert_buffer -net [[[[block] findBTerm $port] getNet] getName] -buffer_cell $port_buffer
+}
 detailed_placement
 
 # electrical limits first, then one setup repair on the estimated wires

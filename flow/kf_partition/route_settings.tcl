@@ -33,20 +33,21 @@ set gap_fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 set decap_leave_every 4
 
 # detailed route
-set routed_setup_margin 0.05
-set routed_repair_rounds 6
+set routed_setup_margin 0.15
+set routed_repair_rounds 10
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # metal fill: layer, GDS layer, widths and heights in order of preference, space to other fill and to wires
-# Metal2 to Metal5 take shapes down to 1 um, 0.42 um from wires as the kit's own filler allows,
-# since the platform's 5 x 2 um shapes 1 um from wires find little room between the signal tracks
+# Metal2 to Metal5 take shapes down to 1 um, which find room between the signal tracks where the
+# platform's 5 x 2 um shapes do not. The flow's extraction does not see the fill, and fill 0.42 um
+# from the wires left sign-off's setup 0.24 ns below the flow's, so it stays 1 um from them.
 set fill_rules {
   Metal1 8 {2.0} {5.0} 1.2 1.0
-  Metal2 10 {5.0 2.0 1.0} {2.0 1.0 1.0} 0.6 0.42
-  Metal3 30 {2.0 1.0 1.0} {5.0 2.0 1.0} 0.6 0.42
-  Metal4 50 {5.0 2.0 1.0} {2.0 1.0 1.0} 0.6 0.42
-  Metal5 67 {2.0 1.0 1.0} {5.0 2.0 1.0} 0.6 0.42
+  Metal2 10 {5.0 2.0 1.0} {2.0 1.0 1.0} 0.6 1.0
+  Metal3 30 {2.0 1.0 1.0} {5.0 2.0 1.0} 0.6 1.0
+  Metal4 50 {5.0 2.0 1.0} {2.0 1.0 1.0} 0.6 1.0
+  Metal5 67 {2.0 1.0 1.0} {5.0 2.0 1.0} 0.6 1.0
   TopMetal1 126 {10.0} {5.0} 3.0 4.9
 }
 set fill_datatype 22
