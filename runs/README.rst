@@ -106,6 +106,16 @@ One line per run that decided something. Slack is at the slow corner (1.08 V, 12
      - 4,759 over the adjusted capacity, no edge short of tracks
      - 0
      - 1.233 die
+   * - Finished partition with every port buffered
+     - 3a873b7
+     - ``kf_partition``
+     - filled GDS, sign-off's slack, electrical, parasitics and DRC
+     - +0.066
+     - 0
+     - +0.056
+     - 1,918 over the adjusted capacity, no edge short of tracks
+     - 0
+     - 1.233 die
 
 Records:
 
