@@ -1,7 +1,7 @@
 First sign-off of the finished partition
 ========================================
 
-The partition was built from a fresh synthesis of the current RTL through every stage to a filled GDS, and sign-off ran in full on ``final.def`` and ``final.gds``, first with the scripts of commit b8aab90 and again with those of commit 59abb94 (26 minutes each with eight jobs). The third layout, from the scripts of this record's commit, was judged by the slack, electrical, parasitics and DRC checks alone. Layout, LVS, equivalence, the power grid, IR drop, antennas, routing, the bench, coverage and mutants pass in both full runs.
+The partition was built from a fresh synthesis of the current RTL through every stage to a filled GDS, and sign-off ran in full on ``final.def`` and ``final.gds``, first with the scripts of commit b8aab90 and again with those of commit 59abb94 (26 minutes each with eight jobs). The third layout, from the scripts of commit 3a873b7, was judged by the slack, electrical, parasitics and DRC checks alone. Layout, LVS, equivalence, the power grid, IR drop, antennas, routing, the bench, coverage and mutants pass in both full runs.
 
 .. list-table::
    :header-rows: 1
@@ -9,7 +9,7 @@ The partition was built from a fresh synthesis of the current RTL through every 
    * - Check
      - b8aab90 (full)
      - 59abb94 (full)
-     - This commit (four checks)
+     - 3a873b7 (four checks)
    * - setup, slow corner
      - -0.079 ns, 10 endpoints
      - -0.186 ns, 2 endpoints
@@ -66,7 +66,7 @@ Decap is placed at the end of global routing, so that the detailed router sees i
 
    * - Figure
      - Routing of the partition (b0e9d9a)
-     - This commit
+     - 3a873b7
    * - Placed utilisation
      - 69.8%
      - 70.1%
@@ -117,7 +117,7 @@ The platform's fill rules place 5 x 2 um shapes at least 1 um from any wire, whi
    * - Layer
      - b8aab90, platform's rules
      - 59abb94, 0.42 um from wires
-     - This commit, 1 um from wires
+     - 3a873b7, 1 um from wires
    * - Metal2
      - 19.7%
      - 29.1%
