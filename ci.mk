@@ -3,7 +3,7 @@ CI_DIR = $(BUILD)/ci
 comma := ,
 CI_LOG = $(CI_DIR)/steps.log
 
-ci_step = { printf '%s ' '$(1)'; if $(2) > $(CI_DIR)/$(1).log 2>&1; then echo passed; else echo FAILED; tail -25 $(CI_DIR)/$(1).log; fi; } | tee -a $(CI_LOG)
+ci_step = { printf '%s ' '$(1)'; if { $(2); } > $(CI_DIR)/$(1).log 2>&1; then echo passed; else echo FAILED; tail -25 $(CI_DIR)/$(1).log; fi; } | tee -a $(CI_LOG)
 
 .PHONY: ci ci-steps
 
