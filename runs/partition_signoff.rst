@@ -152,3 +152,15 @@ Not run or unchecked
 - The abstract and the three timing views of the finished layout are written from the nominal extraction, not from each corner's raised or lowered one.
 - The scan shift simulation was not run on the final netlist, and the spare flops are on no chain.
 - The spare and decap check was seen to fail on the finished DEF with its decap and spare cells removed, with three misses.
+
+Gate-level runs after the BIST engine's case
+--------------------------------------------
+
+Commit bfacbe4 turned the BIST engine's unique case on its one-hot phase into a plain case, since the gate-level runs start every register from a random or all-ones state and the unique check fired before reset. Sign-off's gate-level check was then run alone on the partition's synthesized and final netlists of commit 3a873b7, with the rest of the block as RTL.
+
+::
+
+    FAIL  gatesim      18 of 19 items passed, 335 s
+            fail pending/*: nothing fails under the pending row kf_partition:gatesim:*: remove the row
+
+All 18 runs (nine bench runs on each netlist) pass, and the pending row was removed. The top's gate-level runs wait for its final netlist.
