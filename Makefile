@@ -9,6 +9,7 @@ include tools/equivalence.mk
 include flow/pnr.mk
 include flow/route.mk
 include tb/bench.mk
+include tests/xcheck/xcheck.mk
 include ci.mk
 
 .PHONY: all synth early floorplan pdn place $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS))
