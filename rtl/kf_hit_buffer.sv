@@ -4,10 +4,9 @@ module kf_hit_buffer (
   input  logic scan_en,
 
   input  logic [kf_pkg::LAYERS-1:0] bank_read,
-  input  logic [kf_pkg::LAYERS-1:0][7:0] bank_read_addr,
   input  logic [kf_pkg::LAYERS-1:0] bank_write,
-  input  logic [kf_pkg::LAYERS-1:0][7:0] bank_write_addr,
-  input  logic [kf_pkg::LAYERS-1:0][31:0] bank_write_data,
+  input  logic [kf_pkg::LAYERS-1:0][7:0] bank_addr,
+  input  kf_pkg::record_hit_t [kf_pkg::LAYERS-1:0] bank_write_data,
   output kf_pkg::record_hit_t [kf_pkg::LAYERS-1:0] bank_hit,
   output logic [kf_pkg::LAYERS-1:0] bank_mismatch,
 
@@ -66,6 +65,10 @@ module kf_hit_buffer (
   for (genvar bank = 0; bank < LAYERS; bank++) begin : g_bank
     logic [31:0] bist_wdata;
     hit_t word;
+    hit_t write_word;
+
+    // the word's layer is the bank's own and its slot the address
+    assign write_word = {3'(bank), bank_addr[bank], bank_write_data[bank]};
 
     assign bist_wdata = bist_walk ? walk_data(bist_addr) : {32{bist_background}};
 
@@ -74,8 +77,8 @@ module kf_hit_buffer (
       .rst_n(rst_n),
       .req(bank_read[bank] || bank_write[bank]),
       .write(!bank_read[bank]),
-      .addr(bank_read[bank] ? bank_read_addr[bank] : bank_write_addr[bank]),
-      .wdata(bank_write_data[bank]),
+      .addr(bank_addr[bank]),
+      .wdata(write_word),
       .rdata(word),
       .bist_mode(bist_mode),
       .bist_req(bist_req),
@@ -90,7 +93,7 @@ module kf_hit_buffer (
 
     always_ff @(posedge clk) begin
       if (bank_read[bank]) begin
-        read_slot <= bank_read_addr[bank];
+        read_slot <= bank_addr[bank];
       end
       check_slot <= read_slot;
     end

@@ -11,9 +11,10 @@ module kf_hit_intake #(
   input  kf_pkg::hit_t [kf_pkg::HIT_LINKS-1:0] hit_data,
 
   input  logic [kf_pkg::LAYERS-1:0] bank_read,
+  input  logic [kf_pkg::LAYERS-1:0][7:0] bank_read_addr,
   output logic [kf_pkg::LAYERS-1:0] bank_write,
-  output logic [kf_pkg::LAYERS-1:0][7:0] bank_write_addr,
-  output logic [kf_pkg::LAYERS-1:0][31:0] bank_write_data,
+  output logic [kf_pkg::LAYERS-1:0][7:0] bank_addr,
+  output kf_pkg::record_hit_t [kf_pkg::LAYERS-1:0] bank_write_data,
 
   output logic [kf_pkg::HIT_LINKS-1:0][COUNT_W-1:0] accepted_next,
   output logic [kf_pkg::HIT_LINKS-1:0][COUNT_W-1:0] written,
@@ -155,14 +156,22 @@ module kf_hit_intake #(
       end
     end
 
+    // The granted head's layer is this bank and its slot is the write address, so only the
+    // coordinate and width travel to the bank, which puts the word back together. The read
+    // address is chosen here as well, so that one address runs along the row a bank.
+    logic [7:0] write_addr;
+
     always_comb begin
-      bank_write_addr[bank] = '0;
+      write_addr = '0;
       bank_write_data[bank] = '0;
       for (int stream = 0; stream < HIT_LINKS; stream++) begin
-        bank_write_addr[bank] = bank_write_addr[bank] | ({8{grant[bank][stream]}} & head[stream].slot);
-        bank_write_data[bank] = bank_write_data[bank] | ({32{grant[bank][stream]}} & head[stream]);
+        write_addr = write_addr | ({8{grant[bank][stream]}} & head[stream].slot);
+        bank_write_data[bank].coord = bank_write_data[bank].coord | ({16{grant[bank][stream]}} & head[stream].coord);
+        bank_write_data[bank].width = bank_write_data[bank].width | ({5{grant[bank][stream]}} & head[stream].width);
       end
     end
+
+    assign bank_addr[bank] = bank_read[bank] ? bank_read_addr[bank] : write_addr;
 
     assign bank_write[bank] = |grant[bank];
   end

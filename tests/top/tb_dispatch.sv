@@ -24,8 +24,8 @@ module tb_dispatch;
   logic [LAYERS-1:0] bank_read;
   logic [LAYERS-1:0][7:0] bank_read_addr;
   logic [LAYERS-1:0] bank_write;
-  logic [LAYERS-1:0][7:0] bank_write_addr;
-  logic [LAYERS-1:0][31:0] bank_write_data;
+  logic [LAYERS-1:0][7:0] bank_addr;
+  record_hit_t [LAYERS-1:0] bank_write_data;
   record_hit_t [LAYERS-1:0] bank_hit;
   logic [LAYERS-1:0] bank_mismatch;
   logic [HIT_LINKS-1:0][COUNT_W-1:0] accepted_next;
@@ -59,8 +59,9 @@ module tb_dispatch;
     .hit_ready(hit_ready),
     .hit_data(hit_data),
     .bank_read(bank_read),
+    .bank_read_addr(bank_read_addr),
     .bank_write(bank_write),
-    .bank_write_addr(bank_write_addr),
+    .bank_addr(bank_addr),
     .bank_write_data(bank_write_data),
     .accepted_next(accepted_next),
     .written(written),
@@ -73,9 +74,8 @@ module tb_dispatch;
     .rst_n(rst_n),
     .scan_en(1'b0),
     .bank_read(bank_read),
-    .bank_read_addr(bank_read_addr),
     .bank_write(bank_write),
-    .bank_write_addr(bank_write_addr),
+    .bank_addr(bank_addr),
     .bank_write_data(bank_write_data),
     .bank_hit(bank_hit),
     .bank_mismatch(bank_mismatch),
