@@ -23,7 +23,7 @@ ci-steps:
 	@$(call ci_step,partition_early,signoff run signoff/kf_partition.toml --early $(BUILD)/kf_partition/placed.def --out $(CI_DIR)/signoff_kf_partition_early)
 	@$(call ci_step,floorplan_check_rejects_bad_input,$(MAKE) test-check-floorplan)
 	@$(call ci_step,partition_floorplan_targets,python3 scripts/check_floorplan.py --level kf_partition)
-	@$(call ci_step,partition_equivalence,$(MAKE) equivalence-kf_partition && $(MAKE) test-equivalence)
+	@$(call ci_step,partition_equivalence,$(MAKE) equivalence-kf_partition && $(MAKE) test-equivalence-kf_partition)
 	@$(call ci_step,partition_route,$(MAKE) route)
 	@$(call ci_step,partition_finish,$(MAKE) finish && $(MAKE) check-physical && $(MAKE) test-check-physical)
 	@$(call ci_step,top_synthesis,$(MAKE) synth LEVEL=brolga_kf)
@@ -31,3 +31,4 @@ ci-steps:
 	@$(call ci_step,top_early,signoff run signoff/brolga_kf.toml --early $(BUILD)/brolga_kf/placed.def --out $(CI_DIR)/signoff_brolga_kf_early)
 	@$(call ci_step,top_floorplan_targets,python3 scripts/check_floorplan.py --level brolga_kf)
 	@$(call ci_step,top_global_route,$(MAKE) global-route-brolga_kf)
+	@$(call ci_step,top_equivalence,$(MAKE) equivalence-brolga_kf && $(MAKE) test-equivalence-brolga_kf)
