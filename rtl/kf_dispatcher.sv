@@ -194,10 +194,24 @@ module kf_dispatcher #(
     end
   end
 
-  // read pipeline, matching the three-cycle bank read
+  // read pipeline, matching the three-cycle bank read; the slots have been used by then, so
+  // only the fields that go into the record are carried
+  typedef struct packed {
+    logic [EVENT_W-1:0] event_id;
+    logic [1:0] hypothesis;
+    logic signed [SEED_QOP_W-1:0] qop;
+    logic [LAYERS-1:0] layer_mask;
+  } staged_seed_t;
+
   logic [2:0] stage_valid;
-  seed_t [2:0] stage_seed;
+  staged_seed_t [2:0] stage_seed;
   target_t [2:0] stage_target;
+  staged_seed_t seed_fields;
+
+  assign seed_fields.event_id = seed.event_id;
+  assign seed_fields.hypothesis = seed.hypothesis;
+  assign seed_fields.qop = seed.qop;
+  assign seed_fields.layer_mask = seed.layer_mask;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -208,7 +222,7 @@ module kf_dispatcher #(
   end
 
   always_ff @(posedge clk) begin
-    stage_seed <= {stage_seed[1:0], seed};
+    stage_seed <= {stage_seed[1:0], seed_fields};
     stage_target <= {stage_target[1:0], seed_target};
   end
 
