@@ -116,6 +116,16 @@ One line per run that decided something. Slack is at the slow corner (1.08 V, 12
      - 1,918 over the adjusted capacity, no edge short of tracks
      - 0
      - 1.233 die
+   * - Top global route, one address and a 21-bit record a bank, staged record fields only
+     - dc02275
+     - ``brolga_kf``
+     - global route, stopped on congestion
+     - +0.387 (estimated wires, after the tree)
+     - 0
+     - +0.101
+     - 8,327
+     - not run
+     - 6.962 die
 
 Records:
 

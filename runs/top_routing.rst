@@ -127,3 +127,44 @@ With every register where the plan puts it, the cut east of the middle gap still
 - the partitions' scan ports on the south edge under each partition, in place of the west edge, which frees up to 80 wires at the west end.
 
 The floorplan check passes on the placement of commit 38a8a2c with no miss, and the early sign-off run on it ends SIGNOFF PARTIAL with lock, exceptions, constrained and sdc passed. Not run: detailed routing, the antenna repair after global route and extraction. The partition's timing views still have ideal clocks, so the top's tree does not balance to the partitions' insertion delay.
+
+Narrower bank buses and the band's cut
+--------------------------------------
+
+Commit bf34590 sends each bank one address, chosen between read and write in the intake, and only the hit's coordinate and width, and the bank puts the word back together. Commit dc02275 carries only the record's fields through the dispatcher's three read stages, after the equivalence pairing found the staged slot bits unread. Each run below takes the flow from synthesis to the global route, at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Overflow (gcell edges)
+     - Tightest area
+     - Nets against tracks at the worst cut
+   * - commit bf34590
+     - 10,658
+     - 355% at (3312, 101)
+     - 1,067 against 923, over hit buffer 4
+   * - bf34590, each bank's slot, check and fail registers held over their bank
+     - 20,693
+     - 328% at (3197, 101)
+     - 1,434 against 1,276, over hit buffers 4 and 5
+   * - the same, with the dispatch record registers held beside the seed register as well
+     - 21,780
+     - 692% at (3168, 101)
+     - 1,214 against 873, over hit buffer 4
+   * - commit dc02275
+     - 8,327
+     - 256% at (3312, 101)
+     - 952 against 923, over hit buffer 3
+
+::
+
+    GRT-9011 Tightest area (3312.0, 100.8) (3340.8, 129.6) um: 256% of what detailed routing can fill; 9.5% of the die is above 100%.
+    GRT-1285 952 nets must cross the edge of the area from (2376.0, 122.4) to (2779.2, 237.6) um, but at these settings the router counts 923 tracks across it
+    GRT-0116 Global routing finished with congestion.
+
+Holding registers by hand made the route worse in both trials, so neither landed. The bank registers held over their banks pulled the intake's write multiplexers after them, and the four stream heads (about 120 wires) then ran along the whole row. The record registers held beside the seed register split the dispatch bus between two flanks, so that both halves crossed the middle.
+
+A count of the nets whose pins straddle x = 3,150 um below the partitions, each traced back through buffers and gates to its first register, gave 826 nets on the placement of the second trial: bank read data 132, dispatch bus 124, intake stream heads 121, BIST engine 71, configuration bus 74, seed and record stages 87, partition outputs 40 and about 180 others. The BIST engine's share stays high although each bank makes its own March data from the engine's control bits: synthesis shares the identical logic of the eight banks, so the 32-bit write data and the 32-bit expected word run along the row once more. Per-bank copies of the control registers, which synthesis keeps, would bring that back to about 24 wires. It was not tried, because it shifts the BIST timing at each bank by a cycle.
+
+Not run: detailed routing, antenna repair and extraction of the top, since the global route does not finish.
