@@ -65,8 +65,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R11
      - The top band had fewer horizontal tracks than its buses.
      - high
-     - Bank buses on Metal5 over the SRAMs, an 85 um band, read data on an OR chain, result pins at each partition's north centre, first merge stages at the inner partitions.
-     - top global route in CI, still over capacity by hit buffer 4 (open, listed in the pending file)
+     - Bank buses on Metal5 over the SRAMs, an 85 um band, read data on an OR chain, result pins at each partition's north centre, first merge stages at the inner partitions, and one address and a 21-bit record a bank.
+     - top global route in CI, still over capacity by hit buffers 3 and 4 (8,327 gcell edges at commit dc02275; open, listed in the pending file)
    * - R12
      - Rail segments of top cells between SRAMs reached no strap.
      - high
