@@ -11,6 +11,7 @@ include flow/route.mk
 include tb/bench.mk
 include tests/xcheck/xcheck.mk
 include ci.mk
+include signoff.mk
 
 .PHONY: all synth early floorplan pdn place $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 
