@@ -16,7 +16,38 @@ filler_placement -prefix FILLER_ $fill_cells
 global_connect
 check_placement -verbose
 
-# metal fill
+# nets near the setup limit, timed on the routed wires before fill
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $::out_dir/9_unfilled.spef
+read_spef $::out_dir/9_unfilled.spef
+report_corner_slack "final, before fill" $corners
+set critical_nets {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $fill_critical_slack -group_path_count 1000000 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set critical_nets [get_full_name $net] 1
+    }
+  }
+}
+set channel [open $::out_dir/9_fill_critical_nets.txt w]
+puts $channel [join [dict keys $critical_nets] \n]
+close $channel
+puts "fill: [dict size $critical_nets] nets on paths under $fill_critical_slack ns kept $fill_critical_space um from fill"
+
+# metal fill on Metal2 to Metal5, drawn from the routed layout
+# the filler cells have no metal above Metal1, so the routed DEF serves as the script's input
+exec $::env(KLAYOUT) -zz -r $::env(FLOW_DIR)/kf_partition/fill.py -rd def_file=$::out_dir/8_route.def \
+  -rd out_file=$::out_dir/9_fill.txt -rd nets_file=$::out_dir/9_fill_critical_nets.txt \
+  -rd critical_space=$fill_critical_space >@ stdout 2>@ stderr
+set channel [open $::out_dir/9_fill.txt]
+while {[gets $channel line] >= 0} {
+  lassign $line layer x1 y1 x2 y2
+  odb::dbFill_create [block] 0 0 [[ord::get_db_tech] findLayer $layer] [um $x1] [um $y1] [um $x2] [um $y2]
+}
+close $channel
+
+# metal fill on Metal1 and TopMetal1
 # TopMetal2 is left empty for the top's straps over the partition
 set layers {}
 foreach {layer gds_layer widths heights space_to_fill space_to_wires} $fill_rules {
@@ -31,7 +62,7 @@ puts "fill: [llength [[block] getFills]] shapes"
 save_stage 9_final
 write_verilog $::out_dir/9_final.v
 
-# timing on the nominal extraction
+# timing on the nominal extraction, which sees the fill
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 write_spef $::out_dir/9_final.spef
 read_spef $::out_dir/9_final.spef

@@ -39,15 +39,13 @@ set routed_repair_rounds 10
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # metal fill: layer, GDS layer, widths and heights in order of preference, space to other fill and to wires
-# Metal2 to Metal5 take shapes down to 1 um, which find room between the signal tracks where the
-# platform's 5 x 2 um shapes do not. The flow's extraction does not see the fill, and fill 0.42 um
-# from the wires left sign-off's setup 0.24 ns below the flow's, so it stays 1 um from them.
+# Metal2 to Metal5 are filled by fill.py with shapes 0.42 um from the wires, the kit's least.
 set fill_rules {
   Metal1 8 {2.0} {5.0} 1.2 1.0
-  Metal2 10 {5.0 2.0 1.0} {2.0 1.0 1.0} 0.6 1.0
-  Metal3 30 {2.0 1.0 1.0} {5.0 2.0 1.0} 0.6 1.0
-  Metal4 50 {5.0 2.0 1.0} {2.0 1.0 1.0} 0.6 1.0
-  Metal5 67 {2.0 1.0 1.0} {5.0 2.0 1.0} 0.6 1.0
   TopMetal1 126 {10.0} {5.0} 3.0 4.9
 }
 set fill_datatype 22
+# Nets of paths under 0.6 ns of slow setup slack before fill keep fill 1 um away. Sign-off reads
+# about 0.22 ns less slack than the flow's extraction, so this covers its paths within about 0.4 ns.
+set fill_critical_slack 0.6
+set fill_critical_space 1.0
