@@ -165,6 +165,6 @@ Commit bf34590 sends each bank one address, chosen between read and write in the
 
 Holding registers by hand made the route worse in both trials, so neither landed. The bank registers held over their banks pulled the intake's write multiplexers after them, and the four stream heads (about 120 wires) then ran along the whole row. The record registers held beside the seed register split the dispatch bus between two flanks, so that both halves crossed the middle.
 
-A count of the nets whose pins straddle x = 3,150 um below the partitions, each traced back through buffers and gates to its first register, gave 826 nets on the placement of the second trial: bank read data 132, dispatch bus 124, intake stream heads 121, BIST engine 71, configuration bus 74, seed and record stages 87, partition outputs 40 and about 180 others. The BIST engine's share stays high although each bank makes its own March data from the engine's control bits: synthesis shares the identical logic of the eight banks, so the 32-bit write data and the 32-bit expected word run along the row once more. Per-bank copies of the control registers, which synthesis keeps, would bring that back to about 24 wires. It was not tried, because it shifts the BIST timing at each bank by a cycle.
+A count of the nets whose pins straddle x = 3,150 um below the partitions, each traced back through buffers and gates to its first register, gave 826 nets on the placement of the second trial: bank read data 132, dispatch bus 124, intake stream heads 121, BIST engine 71, configuration bus 74, seed and record stages 87, partition outputs 40 and about 180 others. The BIST engine's share stays high although each bank makes its own March data from the engine's control bits: synthesis shares the identical logic of the eight banks, so the 32-bit write data and the 32-bit expected word run along the row once more. A trial gave each bank its own copies of the engine's control registers, a cycle late, which synthesis keeps, with the engine's done and running flags delayed to match. The top bench's nine runs passed in both simulators, but the flow on that netlist (14,119 cells) gave 24,275 congested gcell edges and 277% at (2462, 101), three times the run of commit dc02275, so the change did not land. Runs of one flow on netlists of nearly the same size have differed by a factor of two before, so this trial does not show whether the copies help.
 
 Not run: detailed routing, antenna repair and extraction of the top, since the global route does not finish.
