@@ -116,6 +116,16 @@ One line per run that decided something. Slack is at the slow corner (1.08 V, 12
      - 1,918 over the adjusted capacity, no edge short of tracks
      - 0
      - 1.233 die
+   * - Metal fill 0.42 um from the wires
+     - 0170c53
+     - ``kf_partition``
+     - filled GDS, sign-off's slack, electrical, parasitics, routing and DRC
+     - +0.066
+     - 0
+     - +0.056
+     - 1,918 over the adjusted capacity, no edge short of tracks
+     - 0
+     - 1.233 die
    * - Top global route, one address and a 21-bit record a bank, staged record fields only
      - dc02275
      - ``brolga_kf``
@@ -135,3 +145,4 @@ Records:
 - Routing of the partition
 - Routing the top's south bands
 - First sign-off of the finished partition
+- Metal density of the finished partition
