@@ -175,8 +175,8 @@ Signals route on Metal2 to Metal5. The supply is on Metal1 rails, TopMetal1 stra
      - 3.78 um (one row)
      - TopMetal1, by stacks of at most four cuts a level
    * - TopMetal1
-     - vertical straps over the whole core, VDD first at x = 14.8 um
-     - 8 um
+     - vertical straps over the whole core, VSS centred at x = 14.8 um and VDD at 39.8 um
+     - 7 um
      - 50 um
      - block pins
    * - Metal5
@@ -185,7 +185,16 @@ Signals route on Metal2 to Metal5. The supply is on Metal1 rails, TopMetal1 stra
      - 20 um
      - the banks' Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``, and TopMetal1
 
-Over the logic the rails climb straight to TopMetal1, which leaves Metal5 to the signals. The stacks under a strap are limited to four cuts (1.7 um wide) so that most vertical tracks on Metal2 and Metal4 under the 8 um straps stay free. TopMetal1 covers 32% of the partition, inside the kit's global density window of 25 to 70%.
+Over the logic the rails climb straight to TopMetal1, which leaves Metal5 to the signals. The stacks under a strap are limited to four cuts (1.7 um wide) so that most vertical tracks on Metal2 and Metal4 under the straps stay free. The straps cover 27.8% of the partition, inside the kit's global TopMetal1 density window of 25 to 70%, so the partition needs no TopMetal1 fill and leaves the rest of the layer to the top.
+
+Top corridor
+~~~~~~~~~~~~
+
+The south band under the partition row has 760 horizontal tracks across a cut over a hit buffer: 522 on Metal5 over the band's whole height and 238 on Metal3 above the buffer. In the top's trial global routes the buses that meet at the middle of the die needed more, up to 952 nets against 923 tracks at the edge of the area over hit buffer 3 (Routing the top's south bands). Each partition therefore leaves the bottom 200 um of its Metal5 to the top. A routing obstruction keeps the partition's own signals off Metal5 up to 201 um, and its Metal5 fill stays out of the same strip. The supply's Metal5 shapes there, the banks' straps and the landings of the rails' via stacks (3.14 x 0.62 um), stay in the abstract as obstructions. The abstract opens TopMetal1 over the whole partition except the supply pins, so that the top's wires can climb from the band into the corridor and cross the row.
+
+Over the logic the stack landings take about a third of the corridor's 476 Metal5 tracks, so a wire across a whole partition has about 317. The top reaches the corridor through the channels on Metal2 and Metal4 and over the partitions on TopMetal1.
+
+Neither level's extraction sees the coupling between the top's wires in the corridor and the partition's Metal3 and Metal4 wires under them, because the partition is extracted from its own layout with the corridor empty and the top with the partition as an abstract. This is an open item.
 
 
 Top
@@ -348,7 +357,7 @@ The placed timing report uses the mode ``func`` constraints (with their 5% derat
      - -1.905 ns
      - +0.439 ns, 0.000 ns
 
-The partition's abstract and timing views are written from its placed database, each in a session of its own, because with several corners loaded every view takes the slow corner's clock-to-output. The abstract blocks every layer that the partition uses over its outline except its pins. Each timing view is a model made from the ``func`` constraints without the port drivers, which a model would otherwise count into every arc, with only its own corner's Liberty loaded. The top places the partitions as blocks of the abstract's size and times its paths into them with the slow view. The views carry ideal clocks until the partition has a clock tree.
+The partition's abstract and timing views are written from its placed database, each in a session of its own, because with several corners loaded every view takes the slow corner's clock-to-output. The abstract blocks every layer that the partition uses over its outline except its pins, the top corridor and TopMetal1 between the supply pins. Each timing view is a model made from the ``func`` constraints without the port drivers, which a model would otherwise count into every arc, with only its own corner's Liberty loaded. The top places the partitions as blocks of the abstract's size and times its paths into them with the slow view. The views carry ideal clocks until the partition has a clock tree.
 
 Each stage writes a DEF and a database under ``build/LEVEL/pnr``, and the next stage starts from the database of the one before it.
 

@@ -191,6 +191,6 @@ Partitions start at 62% utilisation, counted as standard-cell area over the core
 Power
 -----
 
-Partitions route on Metal1 to Metal5 and carry their grid on Metal5 (horizontal) and TopMetal1 (vertical), with supply pins on TopMetal1. The top routes signals up to TopMetal1, and TopMetal2 carries power only. Each rail is fed at six taps from the chip's TopMetal2 straps, three on each long edge at the three channels. The static drop at 1.25 times the sustained workload's power is at most 2% per rail, shared as 1.2% for the top and 0.8% for a partition, because the drops of the two levels add. Sign-off measures drop at the workload's own power, so its limits are 0.96% at the top and 0.64% in a partition.
+Partitions route on Metal1 to Metal5 and carry their grid on Metal5 (horizontal) and TopMetal1 (vertical), with supply pins on TopMetal1. Along its south edge each partition leaves a 200 um corridor of Metal5 to the top's buses, and TopMetal1 between its supply straps is the top's over the whole partition (see the floorplan's top corridor). The top routes signals up to TopMetal1, and TopMetal2 carries power only. Each rail is fed at six taps from the chip's TopMetal2 straps, three on each long edge at the three channels. The static drop at 1.25 times the sustained workload's power is at most 2% per rail, shared as 1.2% for the top and 0.8% for a partition, because the drops of the two levels add. Sign-off measures drop at the workload's own power, so its limits are 0.96% at the top and 0.64% in a partition.
 
 Decap fills at least 60% of the free row sites. Spare cells are 1% of the instances at each level, in groups no more than 280 um apart, so that no point is more than 200 um from a group, with two groups in each channel and in each die-end strip at the top. Fill, decap and spares go into a layout whose timing is closed, and sign-off runs on the filled GDS.

@@ -46,7 +46,7 @@ KLAYOUT ?= klayout
 $(part_route)/6_cts.odb $(part_route)/7_global_route.odb: flow/common/physical.tcl
 
 # filler cells, metal fill and the final netlist
-$(part_route)/9_final.odb: $(part_route)/8_route.odb flow/kf_partition/finish.tcl flow/kf_partition/fill.py $(call route_common,kf_partition)
+$(part_route)/9_final.odb: $(part_route)/8_route.odb flow/kf_partition/finish.tcl flow/common/fill.py $(call route_common,kf_partition)
 	KLAYOUT=$(KLAYOUT) $(call route_stage,kf_partition,finish,9_final)
 	grep -E '^(fill|final)' $(part_route)/9_final.log
 

@@ -37,9 +37,13 @@ puts "fill: [dict size $critical_nets] nets on paths under $fill_critical_slack 
 
 # metal fill on Metal2 to Metal5, drawn from the routed layout
 # the filler cells have no metal above Metal1, so the routed DEF serves as the script's input
-exec $::env(KLAYOUT) -zz -r $::env(FLOW_DIR)/kf_partition/fill.py -rd def_file=$::out_dir/8_route.def \
+# the top corridor's Metal5 is the top's
+set channel [open $::out_dir/9_fill_keep_out.txt w]
+puts $channel "Metal5 0 0 $die_width [expr {$corridor_height + $corridor_margin}]"
+close $channel
+exec $::env(KLAYOUT) -zz -r $::env(FLOW_DIR)/common/fill.py -rd def_file=$::out_dir/8_route.def \
   -rd out_file=$::out_dir/9_fill.txt -rd nets_file=$::out_dir/9_fill_critical_nets.txt \
-  -rd critical_space=$fill_critical_space >@ stdout 2>@ stderr
+  -rd critical_space=$fill_critical_space -rd keep_out_file=$::out_dir/9_fill_keep_out.txt -rd block_lefs= >@ stdout 2>@ stderr
 set channel [open $::out_dir/9_fill.txt]
 while {[gets $channel line] >= 0} {
   lassign $line layer x1 y1 x2 y2
@@ -47,8 +51,8 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# metal fill on Metal1 and TopMetal1
-# TopMetal2 is left empty for the top's straps over the partition
+# metal fill on Metal1
+# TopMetal1 and TopMetal2 are left to the top's wires, fill and straps over the partition
 set layers {}
 foreach {layer gds_layer widths heights space_to_fill space_to_wires} $fill_rules {
   lappend layers [format {"%s": {"layer": %d, "datatype": 0, "name": "%s", "space_to_outline": 0, "non-opc": {"datatype": %d, "width": [%s], "height": [%s], "space_to_fill": %s, "space_to_non_fill": %s}}} \

@@ -40,9 +40,9 @@ set routed_repair_rounds 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # metal fill: layer, GDS layer, widths and heights in order of preference, space to other fill and to wires
 # Metal2 to Metal5 are filled by fill.py with shapes 0.42 um from the wires, the kit's least.
+# TopMetal1 between the straps is left to the top's wires and fill
 set fill_rules {
   Metal1 8 {2.0} {5.0} 1.2 1.0
-  TopMetal1 126 {10.0} {5.0} 3.0 4.9
 }
 set fill_datatype 22
 # Nets of paths under 0.6 ns of slow setup slack before fill keep fill 1 um away. Sign-off reads

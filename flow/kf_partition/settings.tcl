@@ -25,12 +25,20 @@ set top_supply_layer TopMetal1
 # power grid
 set rail_width 0.44
 set rail_via_columns 4
-set strap_topmetal1_width 8.0
+# The TopMetal1 straps are as narrow as the layer's density allows without fill (28%), to leave
+# tracks for the top's wires into the corridor.
+set strap_topmetal1_width 7.0
 set strap_topmetal1_pitch 50.0
 set strap_topmetal1_offset 10.0
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 set sram_strap_offset 5.0
+
+# top corridor
+# Metal5 along the south edge carries the top's buses over the partition, because the band under
+# the row has too few horizontal tracks for them. TopMetal1 between the straps is the top's too.
+set corridor_height 200.0
+set corridor_margin 1.0
 
 # placement
 set placement_density 0.80

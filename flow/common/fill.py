@@ -21,6 +21,15 @@ largest = 5.0
 # the top's wires can end at the outline, so fill stays clear of it
 space_to_outline = 1.0
 
+# areas that another level owns, a layer and a box in microns a line
+keep_out_areas = {}
+if keep_out_file:
+    with open(keep_out_file) as areas:
+        for line in areas:
+            if line.strip():
+                layer, *box = line.split()
+                keep_out_areas.setdefault(layer, []).append([float(value) for value in box])
+
 # nets of paths near the setup limit keep fill farther away, since it adds to their capacitance
 # the DEF escapes brackets in names and the timer does not
 critical_space = float(critical_space)
@@ -34,7 +43,7 @@ lefdef.lef_files = [
     os.path.join(platform, "lef", "sg13g2_tech.lef"),
     os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
     os.path.join(sram_dir, "lef", sram + ".lef"),
-]
+] + block_lefs.split()
 lefdef.read_lef_with_def = False
 lefdef.macro_layout_files = [
     os.path.join(platform, "gds", "sg13g2_stdcell.gds"),
@@ -95,6 +104,8 @@ with open(out_file, "w") as out:
         keep_out = metal.sized(um(space)) + critical.sized(um(critical_space))
         if off_banks:
             keep_out += banks.sized(um(space))
+        for x1, y1, x2, y2 in keep_out_areas.get(name, []):
+            keep_out += pya.Region(pya.Box(um(x1), um(y1), um(x2), um(y2)))
         room = opened(inside - keep_out)
 
         # the three-argument form, since with two the filter keeps only pieces of exactly that size
