@@ -90,7 +90,8 @@
       "+test=reset_tap",
       "+test=bist",
       "+test=config",
-      "+test=layers"
+      "+test=layers",
+      "+test=count"
     ]
   },
   "spec": "doc/specification.rst",
