@@ -44,7 +44,7 @@ endif
 
 $(top_estimate)/brolga_kf.v $(top_estimate)/brolga_kf_slow.spef $(top_estimate)/brolga_kf_fast.spef &: $(TOP_ESTIMATE_DB) scripts/top_estimate.tcl
 	mkdir -p $(top_estimate)
-	FLOW_DIR=flow PNR_OUT=$(top_estimate) PART_LIB_DIR=$(call pnr_dir,kf_partition) ESTIMATE_DB=$(TOP_ESTIMATE_DB) ESTIMATE_OUT=$(top_estimate) \
+	FLOW_DIR=flow PNR_OUT=$(top_estimate) PART_LIB_DIR=$(part_views) ESTIMATE_DB=$(TOP_ESTIMATE_DB) ESTIMATE_OUT=$(top_estimate) \
 	  $(PNR) scripts/top_estimate.tcl > $(top_estimate)/estimate.log 2>&1 || { tail -25 $(top_estimate)/estimate.log; exit 1; }
 
 xlevel_inputs = $(TOP_NETLIST) $(PART_NETLIST) $(foreach corner,$(FLAT_CORNERS),$(TOP_SPEF_$(corner)) $(PART_SPEF_$(corner)))

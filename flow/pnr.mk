@@ -6,11 +6,11 @@ PNR_LEVELS = $(if $(LEVEL),$(LEVEL),kf_partition brolga_kf)
 pnr_dir = $(BUILD)/$(1)/pnr
 pnr_common = flow/common/procs.tcl flow/common/scan.tcl flow/common/scan_stitch.tcl flow/common/reports.tcl flow/$(1)/settings.tcl
 
-# hardened blocks that a level places as abstracts
+# hardened blocks that a level places as abstracts, in the views of their finished layout
 pnr_blocks_brolga_kf = kf_partition
 pnr_blocks_kf_partition =
-block_lefs = $(foreach block,$(pnr_blocks_$(1)),$(call pnr_dir,$(block))/$(block).lef)
-block_libs = $(foreach block,$(pnr_blocks_$(1)),$(call pnr_dir,$(block))/$(block)_slow.lib)
+block_lefs = $(foreach block,$(pnr_blocks_$(1)),$(BUILD)/$(block)/views/$(block).lef)
+block_libs = $(foreach block,$(pnr_blocks_$(1)),$(BUILD)/$(block)/views/$(block)_slow.lib)
 
 pnr_env = FLOW_DIR=flow PNR_OUT=$(call pnr_dir,$(1)) NETLIST=$(BUILD)/$(1)/synth.v \
   SDC=constraints/$(1).func.sdc BLOCK_LEFS="$(call block_lefs,$(1))" BLOCK_LIBS="$(call block_libs,$(1))"

@@ -89,7 +89,7 @@ test-check-physical: $(part_out)/final.def
 $(eval $(call route_rules,brolga_kf))
 $(call route_dir,brolga_kf)/6_cts.odb $(call route_dir,brolga_kf)/7_global_route.odb: export BLOCK_LEFS = $(call block_lefs,brolga_kf)
 $(call route_dir,brolga_kf)/6_cts.odb $(call route_dir,brolga_kf)/7_global_route.odb: export BLOCK_LIBS = $(call block_libs,brolga_kf)
-$(call route_dir,brolga_kf)/6_cts.odb: $(foreach corner,slow fast,$(call pnr_dir,kf_partition)/kf_partition_$(corner).lib)
+$(call route_dir,brolga_kf)/6_cts.odb: $(foreach corner,slow fast,$(part_views)/kf_partition_$(corner).lib)
 
 .PHONY: cts-brolga_kf global-route-brolga_kf
 cts-brolga_kf: $(call route_dir,brolga_kf)/6_cts.odb

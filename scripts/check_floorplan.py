@@ -319,7 +319,7 @@ def main():
         start_path = ROOT / "build" / level / "pnr" / "4_global_place.def"
     block_lefs = [Path(path) for path in arguments.block_lef]
     if level == "brolga_kf" and not block_lefs:
-        block_lefs = [ROOT / "build/kf_partition/pnr/kf_partition.lef"]
+        block_lefs = [ROOT / "build/kf_partition/views/kf_partition.lef"]
 
     settings = read_settings(ROOT / "flow" / level / "settings.tcl")
     limits = tomllib.loads((ROOT / "signoff" / f"{level}.limits.toml").read_text())

@@ -11,9 +11,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "kf_partition"
-lef = "build/kf_partition/pnr/kf_partition.lef"
+lef = "build/kf_partition/views/kf_partition.lef"
 gds = "build/kf_partition/final.gds"
-lib = { slow = "build/kf_partition/pnr/kf_partition_slow.lib", typical = "build/kf_partition/pnr/kf_partition_typ.lib", fast = "build/kf_partition/pnr/kf_partition_fast.lib" }
+lib = { slow = "build/kf_partition/views/kf_partition_slow.lib", typical = "build/kf_partition/views/kf_partition_typ.lib", fast = "build/kf_partition/views/kf_partition_fast.lib" }
 
 # modes
 [[mode]]

@@ -26,8 +26,8 @@ scan_files_lockup-fault = rtl/kf_pkg.sv $(scan_models) $(SCAN_PART_DIR)/stitched
 # stitch a copy of each level's global placement and legalise it, as the placement stage does
 scan_placed_kf_partition = $(BUILD)/kf_partition/pnr/4_global_place.odb
 scan_placed_brolga_kf = $(BUILD)/brolga_kf/pnr/4_global_place.odb
-scan_lefs_brolga_kf = $(BUILD)/kf_partition/pnr/kf_partition.lef
-scan_libs_brolga_kf = $(BUILD)/kf_partition/pnr/kf_partition_slow.lib
+scan_lefs_brolga_kf = $(BUILD)/kf_partition/views/kf_partition.lef
+scan_libs_brolga_kf = $(BUILD)/kf_partition/views/kf_partition_slow.lib
 
 scan-stitch: $(SCAN_PART_DIR)/stitched.v $(SCAN_TOP_DIR)/stitched.v
 
