@@ -91,6 +91,37 @@ $(call route_dir,brolga_kf)/6_cts.odb $(call route_dir,brolga_kf)/7_global_route
 $(call route_dir,brolga_kf)/6_cts.odb $(call route_dir,brolga_kf)/7_global_route.odb: export BLOCK_LIBS = $(call block_libs,brolga_kf)
 $(call route_dir,brolga_kf)/6_cts.odb: $(foreach corner,slow fast,$(part_views)/kf_partition_$(corner).lib)
 
-.PHONY: cts-brolga_kf global-route-brolga_kf
+$(call route_dir,brolga_kf)/8_route.odb $(call route_dir,brolga_kf)/9_final.odb: export BLOCK_LEFS = $(call block_lefs,brolga_kf)
+$(call route_dir,brolga_kf)/8_route.odb $(call route_dir,brolga_kf)/9_final.odb: export BLOCK_LIBS = $(call block_libs,brolga_kf)
+
+# the top's filler cells, metal fill and final netlist, and its GDS with the partition's merged in
+top_route = $(call route_dir,brolga_kf)
+top_out = $(BUILD)/brolga_kf
+
+$(top_route)/6_cts.odb $(top_route)/7_global_route.odb: flow/common/physical.tcl
+
+$(top_route)/9_final.odb: $(top_route)/8_route.odb flow/brolga_kf/finish.tcl flow/common/fill.py $(call route_common,brolga_kf)
+	KLAYOUT=$(KLAYOUT) $(call route_stage,brolga_kf,finish,9_final)
+	grep -E '^(fill|final)' $(top_route)/9_final.log
+
+$(top_out)/final.def $(top_out)/final.odb $(top_out)/final.v &: $(top_route)/9_final.odb
+	cp $(top_route)/9_final.def $(top_out)/final.def
+	cp $(top_route)/9_final.odb $(top_out)/final.odb
+	cp $(top_route)/9_final.v $(top_out)/final.v
+
+$(top_out)/final.gds: $(top_out)/final.def flow/common/gds.py $(part_out)/final.gds $(part_views)/kf_partition.lef
+	$(KLAYOUT) -zz -r flow/common/gds.py -rd def_file=$< -rd gds_file=$@ \
+	  -rd block_lefs="$(part_views)/kf_partition.lef" -rd block_gds="$(part_out)/final.gds" > $(top_route)/10_gds.log 2>&1 \
+	  || { tail -25 $(top_route)/10_gds.log; exit 1; }
+	tail -1 $(top_route)/10_gds.log
+
+# the top's spare and decap targets, with the partitions' outlines left out of the spares' reach
+check-physical-brolga_kf: $(top_out)/final.def
+	python3 scripts/check_physical.py --level brolga_kf --def $< --lef $(part_views)/kf_partition.lef --map $(top_out)/spare_map.txt
+
+.PHONY: cts-brolga_kf global-route-brolga_kf route-brolga_kf finish-brolga_kf gds-brolga_kf check-physical-brolga_kf
 cts-brolga_kf: $(call route_dir,brolga_kf)/6_cts.odb
 global-route-brolga_kf: $(call route_dir,brolga_kf)/7_global_route.odb
+route-brolga_kf: $(call route_dir,brolga_kf)/8_route.odb
+finish-brolga_kf: $(top_out)/final.def
+gds-brolga_kf: $(top_out)/final.gds

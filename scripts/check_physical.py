@@ -9,6 +9,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
+SRAM_LEF = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "lef" / "RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
 
 # targets of the specification
 SPARE_SHARE = 0.01
@@ -17,7 +18,7 @@ DECAP_SHARE = 0.60
 
 DECAP = re.compile(r"^sg13g2_decap_")
 FILL = re.compile(r"^sg13g2_fill_")
-SPARE = re.compile(r"^spare_(\d+)_(\d+)_(\d+)$")
+SPARE = re.compile(r"^spare_(.+)_(\d+)$")
 
 
 class InputError(Exception):
@@ -89,10 +90,14 @@ def main():
     parser.add_argument("--level", default="kf_partition")
     parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"))
     parser.add_argument("--map", help="write the spare cells, a line each, to this file")
+    parser.add_argument("--lef", action="append", default=[], help="abstract of a hardened block placed in the layout")
     arguments = parser.parse_args()
 
     try:
         sizes = read_sizes(PLATFORM / "lef" / "sg13g2_tech.lef") | read_sizes(PLATFORM / "lef" / "sg13g2_stdcell.lef")
+        macro_sizes = read_sizes(SRAM_LEF)
+        for path in arguments.lef:
+            macro_sizes |= read_sizes(Path(path))
         layout = read_def(Path(arguments.def_file))
     except (OSError, InputError, ValueError, IndexError) as error:
         print(f"ERROR {error}")
@@ -124,17 +129,28 @@ def main():
         match = SPARE.match(name)
         if match and master in sizes:
             width, height = sizes[master]
-            groups.setdefault(match.group(1, 2), []).append((x / units + width / 2, y / units + height / 2))
-            spare_map.append(f"{match.group(1)} {match.group(2)} {name} {master} {x / units:.2f} {y / units:.2f}")
+            groups.setdefault(match.group(1), []).append((x / units + width / 2, y / units + height / 2))
+            spare_map.append(f"{match.group(1)} {name} {master} {x / units:.2f} {y / units:.2f}")
     if arguments.map:
-        Path(arguments.map).write_text("column row instance master x_um y_um\n" + "\n".join(sorted(spare_map)) + "\n")
+        Path(arguments.map).write_text("group instance master x_um y_um\n" + "\n".join(sorted(spare_map)) + "\n")
     spares = sum(len(cells) for cells in groups.values())
     share = spares / len(instances)
     check(share >= SPARE_SHARE, "spare_share",
           f"{spares} spare cells in {len(groups)} groups, {100 * share:.2f}% of {len(instances)} instances, against {100 * SPARE_SHARE:.0f}%")
 
     centres = [(sum(x for x, _ in cells) / len(cells), sum(y for _, y in cells) / len(cells)) for cells in groups.values()]
-    x0, y0, x1, y1 = (value / units for value in layout["die"])
+
+    # every point of the rows' extent that no macro covers, since no cell can stand under one
+    rows = layout["rows"]
+    x0 = min(x for _, x, _, _, _ in rows) / units
+    y0 = min(y for _, _, y, _, _ in rows) / units
+    x1 = max((x + count * step) / units for _, x, _, count, step in rows)
+    y1 = max(y / units + sizes[site][1] for site, _, y, _, _ in rows)
+    macros = []
+    for name, master, x, y in layout["components"]:
+        if master in macro_sizes:
+            width, height = macro_sizes[master]
+            macros.append((x / units, y / units, x / units + width, y / units + height))
     worst = (math.inf, None) if not centres else (0.0, None)
     step = 5.0
     if centres:
@@ -142,6 +158,9 @@ def main():
         while y <= y1 + 1e-9:
             x = x0
             while x <= x1 + 1e-9:
+                if any(mx0 < x < mx1 and my0 < y < my1 for mx0, my0, mx1, my1 in macros):
+                    x += step
+                    continue
                 nearest = min(math.hypot(x - cx, y - cy) for cx, cy in centres)
                 if nearest > worst[0]:
                     worst = (nearest, (x, y))
@@ -149,7 +168,7 @@ def main():
             y += step
     where = f" at ({worst[1][0]:.0f}, {worst[1][1]:.0f}) um" if worst[1] else ""
     check(worst[0] <= SPARE_REACH, "spare_distance",
-          f"farthest point of the die {worst[0]:.1f} um from a spare group{where}, against {SPARE_REACH:.0f} um")
+          f"farthest point of the rows outside the macros {worst[0]:.1f} um from a spare group{where}, against {SPARE_REACH:.0f} um")
 
     # decap: its share of the row sites that no logic cell takes
     row_area = sum(count * step / units * sizes[site][1] for site, _, _, count, step in layout["rows"])

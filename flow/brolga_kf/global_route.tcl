@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/procs.tcl
 source $::env(FLOW_DIR)/common/reports.tcl
 source $::env(FLOW_DIR)/common/corners.tcl
+source $::env(FLOW_DIR)/common/physical.tcl
 source $::env(FLOW_DIR)/brolga_kf/settings.tcl
 source $::env(FLOW_DIR)/brolga_kf/route_settings.tcl
 
@@ -20,11 +21,27 @@ if {[info exists ::env(ROUTE_HOOKS)]} {
   source $::env(ROUTE_HOOKS)
 }
 
+# The partition's abstract carries no antenna areas, so a diode goes beside each partition
+# input and beside each top cell input that a partition drives, before the first route.
+set diodes [place_block_diodes $partition_master $antenna_diode]
+puts "antenna: [llength $diodes] diodes beside the partitions' inputs and the cells that they drive"
+
 # global route
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations $congestion_iterations -congestion_report_file $::out_dir/7_congestion.rpt -verbose
+
+# The partitions' rails climb to their straps through the corridor, and each stack's Metal5
+# landing blocks a third of the tracks in its row for a wire that crosses the straps, which the
+# router does not see at the gcell edges.
+set corridor [corridor_height $partition_master]
+foreach inst [instances_of $partition_master] {
+  set box [$inst getBBox]
+  set_global_routing_region_adjustment [list [dbu [$box xMin]] [dbu [$box yMin]] [dbu [$box xMax]] \
+    [expr {[dbu [$box yMin]] + $corridor}]] -layer Metal5 -adjustment $corridor_adjustment
+}
+puts [format "global route: Metal5 in the partitions' corridor (%.1f um) cut by %.0f%%" $corridor [expr {100 * $corridor_adjustment}]]
+global_route -keep_to_tracks -congestion_iterations $congestion_iterations -congestion_report_file $::out_dir/7_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_slack "global route" $corners
 
@@ -49,6 +66,11 @@ check_antennas
 check_placement -verbose
 estimate_parasitics -global_routing
 report_corner_slack "antenna repair" $corners
+
+# decap
+insert_decap_cells $decap_cells $gap_fill_cells $decap_leave_every
+check_placement -verbose
+report_corner_slack "decap" $corners
 save_stage 7_global_route
 report_checks -path_delay max -group_path_count 10 -format end > $::out_dir/7_global_route_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format end -corner fast > $::out_dir/7_global_route_hold.rpt

@@ -1,6 +1,15 @@
 # wire estimates at the slow and fast corners, against the nominal extraction
 set corner_rc_scales {slow 1.11 fast 0.89}
 
+# spare cells
+# groups every half hit buffer along both bands, in every gap between hit buffers, and two in each
+# channel and die-end strip, at a third and two thirds of the row's height
+set spare_cells {sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_buf_2 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1
+  sg13g2_xor2_1 sg13g2_sdfrbp_1 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a22oi_1 sg13g2_dfrbp_1}
+set spare_share 0.012
+set tie_cell sg13g2_tielo
+set tie_fanout 6
+
 # clock tree
 # the liberty fanout limit of 8 holds on clock nets too
 set clock_cluster_size 8
@@ -12,9 +21,31 @@ set sram_clock_reach 600.0
 set hold_margin 0.1
 
 # global route
-# the bands' long buses run on Metal3 and Metal5, and Metal5 over the hit buffers has no pins
-# to reach, so those two keep most of their tracks; Metal2 and Metal4 are cut for pin access
+# The bands' long buses run on Metal3 and Metal5, and over the partitions on Metal5 in their
+# corridor, and Metal5 has no pins to reach, so those two keep most of their tracks. Metal2 and
+# Metal4 are cut for pin access. Smaller cuts let the global route pass with demand that the
+# detailed router could not place.
 set layer_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.2 Metal5 0.05 TopMetal1 0.1}
-set congestion_iterations 50
+set congestion_iterations 150
+set corridor_adjustment 0.35
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
+
+# decap before detailed routing, one cell in four left out for the routed repair
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set gap_fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+set decap_leave_every 4
+
+# detailed route
+set routed_setup_margin 0.15
+set routed_repair_rounds 10
+
+# finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# metal fill by density rules: layer, GDS layer, widths and heights in order of preference, space
+# to other fill and to wires; Metal2 to Metal5 are filled like the partition's
+set fill_rules {
+  Metal1 8 {2.0} {5.0} 1.2 1.0
+  TopMetal1 126 {10.0} {5.0} 3.0 4.9
+}
+set fill_datatype 22

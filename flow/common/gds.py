@@ -12,14 +12,15 @@ lefdef.lef_files = [
     os.path.join(platform, "lef", "sg13g2_tech.lef"),
     os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
     os.path.join(sram_dir, "lef", sram + ".lef"),
-]
+] + [os.path.abspath(path) for path in globals().get("block_lefs", "").split()]
 lefdef.read_lef_with_def = False
 
-# the cells' own layouts stand in for their abstracts
+# the cells' own layouts stand in for their abstracts; the reader takes relative paths from the
+# DEF's folder, so the blocks' paths are made absolute
 lefdef.macro_layout_files = [
     os.path.join(platform, "gds", "sg13g2_stdcell.gds"),
     os.path.join(sram_dir, "gds", sram + ".gds"),
-]
+] + [os.path.abspath(path) for path in globals().get("block_gds", "").split()]
 lefdef.macro_resolution_mode = 2
 
 layout = pya.Layout()

@@ -1,0 +1,87 @@
+source $::env(FLOW_DIR)/common/procs.tcl
+source $::env(FLOW_DIR)/common/reports.tcl
+source $::env(FLOW_DIR)/common/corners.tcl
+source $::env(FLOW_DIR)/brolga_kf/settings.tcl
+source $::env(FLOW_DIR)/brolga_kf/route_settings.tcl
+
+set corners {slow fast}
+read_timing_corners $corners
+foreach lib [block_libs] {
+  foreach corner $corners {
+    read_liberty -corner $corner [string map [list _slow.lib _$corner.lib] $lib]
+  }
+}
+load_stage 8_route
+set ::clock_tree_built 1
+setup_timing $::env(SDC)
+set_routing_layers -signal [join $signal_layers -]
+
+# filler cells
+filler_placement -prefix FILLER_ $fill_cells
+global_connect
+check_placement -verbose
+
+# metal fill on Metal2 to Metal5 in the bands, channels and die ends
+# the partitions are filled in their own layout, so fill keeps off their outlines
+set channel [open $::out_dir/9_fill_keep_out.txt w]
+foreach inst [instances_of $partition_master] {
+  set box [$inst getBBox]
+  foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    puts $channel [format "%s %.3f %.3f %.3f %.3f" $layer [dbu [$box xMin]] [dbu [$box yMin]] [dbu [$box xMax]] [dbu [$box yMax]]]
+  }
+}
+close $channel
+set channel [open $::out_dir/9_fill_critical_nets.txt w]
+close $channel
+exec $::env(KLAYOUT) -zz -r $::env(FLOW_DIR)/common/fill.py -rd def_file=$::out_dir/8_route.def \
+  -rd out_file=$::out_dir/9_fill.txt -rd nets_file=$::out_dir/9_fill_critical_nets.txt -rd critical_space=0 \
+  -rd keep_out_file=$::out_dir/9_fill_keep_out.txt -rd block_lefs=[join [block_lefs] " "] >@ stdout 2>@ stderr
+set channel [open $::out_dir/9_fill.txt]
+while {[gets $channel line] >= 0} {
+  lassign $line layer x1 y1 x2 y2
+  odb::dbFill_create [block] 0 0 [[ord::get_db_tech] findLayer $layer] [um $x1] [um $y1] [um $x2] [um $y2]
+}
+close $channel
+
+# metal fill on Metal1 and TopMetal1
+# TopMetal1 over the partitions is the top's, between their supply pins
+set layers {}
+foreach {layer gds_layer widths heights space_to_fill space_to_wires} $fill_rules {
+  lappend layers [format {"%s": {"layer": %d, "datatype": 0, "name": "%s", "space_to_outline": 0, "non-opc": {"datatype": %d, "width": [%s], "height": [%s], "space_to_fill": %s, "space_to_non_fill": %s}}} \
+    $layer $gds_layer $layer $fill_datatype [join $widths ", "] [join $heights ", "] $space_to_fill $space_to_wires]
+}
+set rules [open $::out_dir/9_fill_rules.json w]
+puts $rules "{\"layers\": {[join $layers {, }]}}"
+close $rules
+density_fill -rules $::out_dir/9_fill_rules.json
+
+# the partitions own every layer under TopMetal1 outside the corridor, so fill there is an error
+set misplaced 0
+foreach fill [[block] getFills] {
+  set layer [[$fill getTechLayer] getName]
+  if {$layer eq "TopMetal1"} {
+    continue
+  }
+  set rect [$fill getRect]
+  foreach inst [instances_of $partition_master] {
+    set box [$inst getBBox]
+    if {[$rect xMax] > [$box xMin] && [$rect xMin] < [$box xMax] && [$rect yMax] > [$box yMin] && [$rect yMin] < [$box yMax]} {
+      incr misplaced
+    }
+  }
+}
+if {$misplaced > 0} {
+  error "$misplaced fill shapes below TopMetal1 overlap a partition"
+}
+puts "fill: [llength [[block] getFills]] shapes"
+save_stage 9_final
+write_verilog $::out_dir/9_final.v
+
+# timing on the nominal extraction
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $::out_dir/9_final.spef
+read_spef $::out_dir/9_final.spef
+report_corner_slack "final, extracted" $corners
+report_checks -path_delay max -group_path_count 10 -format end > $::out_dir/9_final_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format end -corner fast > $::out_dir/9_final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::out_dir/9_final_setup.rpt
