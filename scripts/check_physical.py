@@ -158,7 +158,7 @@ def main():
         while y <= y1 + 1e-9:
             x = x0
             while x <= x1 + 1e-9:
-                if any(mx0 < x < mx1 and my0 < y < my1 for mx0, my0, mx1, my1 in macros):
+                if any(mx0 <= x <= mx1 and my0 <= y <= my1 for mx0, my0, mx1, my1 in macros):
                     x += step
                     continue
                 nearest = min(math.hypot(x - cx, y - cy) for cx, cy in centres)
