@@ -80,7 +80,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 32,
+    "seconds": 38,
     "plusargs": [
       "+test=workload",
       "+test=latency",
