@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below is a failing case that was worked through by hand, with the fix that the plan then took. A second set of cases (S1 to S5) was found later by reading the plan and the requirements. The last column names the test or run that shows the fix, and says where that test is not yet in place.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below is a failing case that was worked through by hand, with the fix that the plan then took. A second set of cases (S1 to S5) was found later by reading the plan and the requirements. The top corridor over the partitions, a later change to the floorplan, was reviewed in the same way from the requirements, the plan and the changed floorplan text, and its cases are C1 to C6. The last column names the test or run that shows the fix, and says where that test is not yet in place.
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +76,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The middle of a channel was 430 um from the nearest spare group.
      - medium
      - Two spare groups in each channel and die-end strip.
-     - spare and decap check of the finished layout (partition: 193 um); the top's spares are not yet placed
+     - spare and decap check of the finished layout (partition: 139.3 um); the top's spares are placed by its clock-tree stage (187.4 um on that layout), and its finished layout does not exist yet
    * - S1
      - Lowest-numbered-first credits: a second seed 20 cycles after the first queues behind the busy lane 0 and leaves after 313 cycles while seven lanes are idle.
      - high
@@ -102,3 +102,33 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - The fabric side's address, data and write flops are not reset and are loaded only when a new request starts with busy low.
      - bench run reset_fabric (no other word changed)
+   * - C1
+     - The abstract opened the corridor's Metal5 with only the banks' straps kept, while about 860 landings of the rails' via stacks (3.14 x 0.62 um) lie in the strip, so the top could route over them and short to the supply; they also take about a third of the tracks for a wire that crosses the straps.
+     - high
+     - The abstract keeps every supply shape on Metal5 in the strip, vias included (2,732 shapes), and the top's global route cuts Metal5 in the corridor by 35%.
+     - abstract stage's count; the top's detailed route, which has not yet run on a layout with congestion under control
+   * - C2
+     - With 4 um TopMetal1 straps and no TopMetal1 fill the partition covers 15.9% of the layer, under the kit's 25% (TM1.c), and fails its own sign-off.
+     - high
+     - Straps of 7 um (27.8%) and no fill, so that the top keeps TopMetal1 between them.
+     - partition sign-off DRC at 4ef8266 (TM1.c passes)
+   * - C3
+     - With the corridor empty of Metal5, the rest of the partition must average 43.4% for the 35% global Metal5 density.
+     - medium
+     - None needed: the fill reaches 37.6% over the whole partition with the corridor left empty.
+     - partition finishing (fill report) and sign-off DRC at 4ef8266 (Metal5 density and windows pass)
+   * - C4
+     - Below 201 um the partition has only Metal3 for horizontal wires, beside the south banks' pins and the spares there.
+     - medium
+     - None needed after the trial: the partition routes with no router violation.
+     - partition routing at 4ef8266 (0 violations) and its sign-off (routing, slack)
+   * - C5
+     - Coupling between the top's wires in the corridor and the partition's Metal3 and Metal4 wires under them is extracted at neither level, including the south banks' input nets with tight hold.
+     - medium
+     - Not yet fixed: listed as open (corridor_coupling).
+     - none yet
+   * - C6
+     - The plan's text said that partitions own Metal1 to Metal5 and that the abstract blocks every used layer, and the corridor's reason lacked its demand figure.
+     - low
+     - The plan's power section, the floorplan's placement text and the top corridor section were brought in line, with the router's figures.
+     - documents only

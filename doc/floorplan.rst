@@ -384,11 +384,13 @@ Each stage writes a DEF and a database under ``build/LEVEL/pnr``, and the next s
 Top routing
 -----------
 
-The top's signals route on Metal2 to TopMetal1. Over the hit buffers only Metal5 and TopMetal1 are free, so a cut across the south bands over a buffer has 522 horizontal Metal5 tracks and 238 Metal3 tracks above the buffer, 760 in all. Metal5 over a buffer can be reached only from the gaps beside it or through TopMetal1. The global router cuts Metal3 by 15% and Metal5 by 5%, because the bands' long buses run on them and Metal5 over the buffers has no pins to reach, and Metal2, Metal4 and TopMetal1 by 20%, 20% and 10%.
+The top's signals route on Metal2 to TopMetal1. Over the hit buffers only Metal5 and TopMetal1 are free, so a cut across the south bands over a buffer has 522 horizontal Metal5 tracks and 238 Metal3 tracks above the buffer, 760 in all. Metal5 over a buffer can be reached only from the gaps beside it or through TopMetal1. The global router cuts Metal3 by 15% and Metal5 by 5%, because the bands' long buses run on them and Metal5 over the buffers has no pins to reach, and Metal2, Metal4 and TopMetal1 by 20%, 20% and 10%. It also cuts Metal5 in the partitions' corridor by 35% for the landings of their rail stacks, and it routes on the tracks only, since the detailed router can't follow wires that the global router puts between them.
 
 Each hit buffer's clock pins are taken off the tree and hung on a branch of their own, 0.36 to 0.45 ns ahead of the flops around the buffer, as in the partition.
 
-At commit 38a8a2c the global route stops with 25,023 tracks of overflow in the south bands, up to 902% of what detailed routing can fill at (3283, 101) um over the fifth hit buffer, next to its signal pins. The buses at the cut east of the middle gap need about 640 of its 760 tracks with every register where the plan puts it, so the band cannot be routed until the RTL removes some of them (Routing the top's south bands).
+At commit 7cffab3, with the partitions' corridor, the global route stops with 10,422 gcell edges over capacity, most of them where wires climb from the band into the corridor, and 16% of the die above what detailed routing can fill. Layouts whose global route was let through with a few hundred edges over stopped in detailed routing at about 110,000 violations in the middle of the south band, at the bottom of the corridor and in the north band over the result buses, so the bands' wiring must shrink before the top can be routed (Routing the top's south bands).
+
+Before detailed routing a diode (``sg13g2_antennanp``) is placed beside each partition input and beside each top cell input that a partition drives, because the partition's abstract carries no antenna areas. Spare groups stand every half hit buffer along both bands, beside the hit-buffer row, in each gap between hit buffers and twice in each channel and die-end strip.
 
 Checks
 ------

@@ -136,6 +136,36 @@ One line per run that decided something. Slack is at the slow corner (1.08 V, 12
      - 8,327
      - not run
      - 6.962 die
+   * - Partition with the top's corridor and 7 um TopMetal1 straps
+     - 4ef8266
+     - ``kf_partition``
+     - filled GDS, sign-off's physical, timing and deck checks
+     - +0.277
+     - 0
+     - +0.020
+     - 2,782 over the adjusted capacity, no edge short of tracks
+     - 0
+     - 1.233 die
+   * - Top global route over the partitions' corridor
+     - 7cffab3
+     - ``brolga_kf``
+     - global route, stopped on congestion
+     - +0.051 (estimated wires, after the tree and spares)
+     - 0
+     - +0.100
+     - 10,422 (16.0% of the die above what detailed routing can fill)
+     - not run
+     - 6.962 die
+   * - Top detailed route trial, congestion allowed
+     - 7cffab3 with trial settings
+     - ``brolga_kf``
+     - detailed route, stopped by the router
+     - not timed
+     - 
+     - 
+     - 1,111
+     - 109,788
+     - 6.962 die
 
 Records:
 

@@ -168,3 +168,71 @@ Holding registers by hand made the route worse in both trials, so neither landed
 A count of the nets whose pins straddle x = 3,150 um below the partitions, each traced back through buffers and gates to its first register, gave 826 nets on the placement of the second trial: bank read data 132, dispatch bus 124, intake stream heads 121, BIST engine 71, configuration bus 74, seed and record stages 87, partition outputs 40 and about 180 others. The BIST engine's share stays high although each bank makes its own March data from the engine's control bits: synthesis shares the identical logic of the eight banks, so the 32-bit write data and the 32-bit expected word run along the row once more. A trial gave each bank its own copies of the engine's control registers, a cycle late, which synthesis keeps, with the engine's done and running flags delayed to match. The top bench's nine runs passed in both simulators, but the flow on that netlist (14,119 cells) gave 24,275 congested gcell edges and 277% at (2462, 101), three times the run of commit dc02275, so the change did not land. Runs of one flow on netlists of nearly the same size have differed by a factor of two before, so this trial does not show whether the copies help.
 
 Not run: detailed routing, antenna repair and extraction of the top, since the global route does not finish.
+
+The partitions' corridor
+------------------------
+
+With the RTL at commit dc02275 the band still needed more horizontal tracks than it has around the middle of the die. Commit 4ef8266 gives the top a corridor over the partitions: each partition keeps its own signals and fill off Metal5 in the bottom 200 um of its outline, and its abstract opens that strip, less its supply shapes, and TopMetal1 between the supply pins. The runs below take the top from its floorplan to the global route at 4 threads, each with the partition abstract named. Overflow is in gcell edges, and the last column is the router's own estimate (GRT-9011) of the share of the die above what detailed routing can fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Overflow
+     - Die above 100%
+   * - commit dc02275, no corridor
+     - 8,327
+     - 9.5%
+   * - corridor of 120 um, TopMetal1 open, 8 um straps
+     - 6,081
+     - 9.3%
+   * - corridor of 200 um, Metal5 and TopMetal1 kept whole, Metal3 cut by 10%
+     - 1,671
+     - 9.5%
+   * - the same with 4 um straps
+     - 1,399
+     - 10.0%
+   * - the same, Metal3 kept whole, Metal2 and Metal4 cut by 10%, 150 rounds
+     - 389
+     - 10.5%
+   * - supply shapes in the abstract, 4 um straps
+     - 3,627
+     - 13.6%
+   * - supply shapes in the abstract, 7 um straps
+     - 333
+     - 10.8%
+   * - the same, two other placement seeds
+     - 1,672 and 651
+     - 12.1% and 11.0%
+   * - the same placement, routed on the tracks only
+     - 266
+     - 11.4%
+   * - commit 7cffab3 (the flow's cuts, Metal5 in the corridor cut by 35%, on the tracks only)
+     - 10,422
+     - 16.0%
+
+The corridor removes nearly all horizontal overflow from the band. What is left is vertical, where wires climb from the band into the corridor (in the middle channel and on TopMetal1 over the partitions, y = 230 to 340 um) and beside the hit buffers' top corners. Blocking TopMetal1 above the corridor, so that the partition could fill it, raised the overflow to 5,438 edges, and the straps were widened to 7 um instead, which meets the kit's TopMetal1 density without fill. Placement moves these figures by a factor of up to ten between seeds, and in some placements, the flow's among them, 199 to 258 of the result merge's cells land in the south band.
+
+The runs before the one routed on the tracks only let the router place upper-layer wires off the tracks as a last resort (GRT-9013), so their overflow reads low. The abstract also first left out the landings of the partition's rail stacks on Metal5 in the strip, which an independent review of the change found (case C1). The flow now routes on the tracks only and keeps every supply shape in the abstract.
+
+Three of these layouts were taken on to detailed routing with their congestion allowed (285, 266 and 1,111 edges over). Each time the router gave up after its first start:
+
+::
+
+    [WARNING DRT-9910] 109788 violations are left after 2 rounds; this layout does not close.
+    [INFO DRT-9984] Why: 23256 nets met in far more places than rounds can part.
+
+The violations lie in the middle of the south band (x = 2,000 to 4,000 um), at the bottom of the corridor over the partitions (y = 238 to 250 um, mostly Metal5 shorts) and in the north band's lowest rows over the result buses from ``u_part0`` to ``u_part1`` and from ``u_part3`` to ``u_part2``, where the merge queues spread along the band. With the cuts at zero on Metal3, Metal5 and TopMetal1 the global route passes more easily without telling more, so the flow keeps its earlier cuts. The top therefore still stops at the global route. The band's and the north band's wiring must shrink before detailed routing can close, for example with narrower or time-shared buses, fewer merge queue entries or queues nearer their partitions, and the latency goal (177 of 180 cycles) leaves little room for extra pipeline stages on the dispatch path.
+
+The top's stages after the global route (spares, diodes, decap, detailed route, finishing and the GDS merge) were run on the trial layout routed with congestion allowed. Its filled layout merged into a GDS with the partition's, and the spare and decap check on it found 1.07% spares and 68.6% decap. The spare reach was then 215 um beside the hit-buffer row, and groups were added there (187.4 um on the flow's clock-tree layout). The finishing stage's metal fill took 18 minutes at the top.
+
+The partition's own sign-off with the corridor and 7 um straps (commit 4ef8266, slack, electrical, parasitics, clocks, placement, macros, grid, routing, antenna, IR, DRC and LVS):
+
+::
+
+    PASS  slack        63 of 63 items passed
+    PASS  ir           2 of 2 items passed  (VDD 0.0585 %, VSS 0.0641 %, at most 0.64)
+    OPEN  drc          3 of 4 items passed  (TM2.c only, listed)
+    figures: ... setup_slack_ns=0.27709 hold_slack_ns=0.019798 ... router_violations: 0
+
+Not run: the top's detailed route in the flow, its finishing, GDS and any sign-off of the top on a routed layout.
