@@ -166,6 +166,18 @@ One line per run that decided something. Slack is at the slow corner (1.08 V, 12
      - 1,111
      - 109,788
      - 6.962 die
+   * - Full partition sign-off with --record
+     - bb954ee
+     - ``kf_partition``
+     - every sign-off check (27 passed, DRC open on TopMetal2 density, record failed on its stale pending row)
+     - +0.277
+     - 0
+     - +0.020
+     - 2,782 over the adjusted capacity, no edge short of tracks
+     - 0
+     - 1.233 die
+
+``signoff.csv`` holds the figures that the sign-off command wrote with ``--record`` in the full partition run at commit bb954ee; later runs' record check compares against it.
 
 Records:
 
