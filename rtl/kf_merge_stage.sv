@@ -11,7 +11,7 @@ module kf_merge_stage (
 
   input  logic grant_valid,
   input  logic grant_side,
-  input  logic [1:0] grant_index,
+  input  logic [kf_pkg::RESULT_INDEX_W-1:0] grant_index,
   output logic select_valid,
   input  logic take,
   output kf_pkg::track_t head,
@@ -21,7 +21,8 @@ module kf_merge_stage (
 
   import kf_pkg::*;
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = RESULT_QUEUE_DEPTH;
+  localparam int INDEX_W = RESULT_INDEX_W;
 
   // One queue per partition, as deep as the partition's credits. The entries are the flops at
   // the end of the result wires: a word is written in the cycle it arrives, and the entry is not
@@ -29,16 +30,32 @@ module kf_merge_stage (
   track_t [1:0][DEPTH-1:0] entry;
 
   for (genvar side = 0; side < 2; side++) begin : g_queue
-    logic [1:0] write_pointer;
+    logic [DEPTH-1:0] write_slot;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        write_pointer <= 2'd0;
         arrived[side] <= 1'b0;
       end else begin
-        write_pointer <= write_pointer + {1'b0, res_valid[side]};
         arrived[side] <= res_valid[side];
       end
+    end
+
+    if (DEPTH > 1) begin : g_pointer
+      logic [INDEX_W-1:0] write_pointer;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          write_pointer <= '0;
+        end else begin
+          write_pointer <= write_pointer + INDEX_W'(res_valid[side]);
+        end
+      end
+
+      for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+        assign write_slot[slot] = write_pointer == INDEX_W'(slot);
+      end
+    end else begin : g_single
+      assign write_slot = 1'b1;
     end
 
     for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
@@ -47,7 +64,7 @@ module kf_merge_stage (
 
       kf_clock_gate u_gate (
         .clk(clk),
-        .enable(res_valid[side] && (write_pointer == 2'(slot))),
+        .enable(res_valid[side] && write_slot[slot]),
         .test_enable(scan_en),
         .gated_clk(entry_clk)
       );
@@ -62,21 +79,32 @@ module kf_merge_stage (
 
   // entry chosen at the centre, held until the output register takes it
   logic select_side;
-  logic [1:0] select_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
       select_side <= 1'b0;
-      select_index <= 2'd0;
     end else if (!select_valid || take) begin
       select_valid <= grant_valid;
       select_side <= grant_side;
-      select_index <= grant_index;
     end
   end
 
-  assign head = entry[select_side][select_index];
+  if (DEPTH > 1) begin : g_select_index
+    logic [INDEX_W-1:0] select_index;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        select_index <= '0;
+      end else if (!select_valid || take) begin
+        select_index <= grant_index;
+      end
+    end
+
+    assign head = entry[select_side][select_index];
+  end else begin : g_select_single
+    assign head = entry[select_side][0];
+  end
 
   // a credit for each entry the output register has taken
   always_ff @(posedge clk or negedge rst_n) begin

@@ -13,8 +13,9 @@ module kf_part_egress (
   output logic busy
 );
 
-  // the first merge stage queues four results of each partition
-  localparam logic [2:0] CREDITS_AFTER_RESET = 3'd4;
+  // the first merge stage queues this many results of each partition
+  localparam int CREDIT_W = kf_pkg::RESULT_COUNT_W;
+  localparam logic [CREDIT_W-1:0] CREDITS_AFTER_RESET = CREDIT_W'(kf_pkg::RESULT_QUEUE_DEPTH);
 
   localparam int LANE_INDEX_W = (kf_pkg::LANES > 1) ? $clog2(kf_pkg::LANES) : 1;
 
@@ -36,7 +37,7 @@ module kf_part_egress (
   // round-robin pick after the last lane served, which a single lane does without
   logic [LANE_INDEX_W-1:0] chosen;
   logic found;
-  logic [2:0] credits;
+  logic [CREDIT_W-1:0] credits;
   logic send;
 
   if (kf_pkg::LANES > 1) begin : g_round_robin
@@ -70,7 +71,7 @@ module kf_part_egress (
     assign found = full[0];
   end
 
-  assign send = found && (credits != 3'd0);
+  assign send = found && (credits != '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,7 +87,7 @@ module kf_part_egress (
           full[lane] <= 1'b0;
         end
       end
-      credits <= credits - 3'(send) + 3'(credit_returned);
+      credits <= credits - CREDIT_W'(send) + CREDIT_W'(credit_returned);
       res_valid <= send;
       if (send) begin
         res_data <= res_track[chosen];

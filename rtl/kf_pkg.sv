@@ -14,8 +14,15 @@ package kf_pkg;
 
   // scan chains, chosen from the flop counts so that every chain is within 10% of the mean
   localparam int PART_SCAN_CHAINS = 10;
-  localparam int TOP_SCAN_CHAINS = 9;
+  localparam int TOP_SCAN_CHAINS = 6;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + PARTITIONS * PART_SCAN_CHAINS;
+
+  // results: entries of the first merge stage's queue for each partition, and so the credits that
+  // each partition's egress starts with. One entry sustains the rate, since a partition returns
+  // at most LANES tracks a track time and the credit comes back within a few cycles.
+  localparam int RESULT_QUEUE_DEPTH = 1;
+  localparam int RESULT_INDEX_W = (RESULT_QUEUE_DEPTH > 1) ? $clog2(RESULT_QUEUE_DEPTH) : 1;
+  localparam int RESULT_COUNT_W = $clog2(RESULT_QUEUE_DEPTH + 1);
 
   // widths
   localparam int HIT_W = 32;

@@ -26,7 +26,7 @@ module kf_result_merge (
   logic grant_valid;
   logic grant_pair;
   logic grant_side;
-  logic [1:0] grant_index;
+  logic [RESULT_INDEX_W-1:0] grant_index;
   logic advance;
 
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
@@ -49,27 +49,39 @@ module kf_result_merge (
   end
 
   // words queued and not yet granted, and the entry each partition grants next
-  logic [PARTITIONS-1:0][2:0] ungranted;
-  logic [PARTITIONS-1:0][1:0] next_index;
+  localparam int COUNT_W = RESULT_COUNT_W;
+
+  logic [PARTITIONS-1:0][COUNT_W-1:0] ungranted;
+  logic [PARTITIONS-1:0][RESULT_INDEX_W-1:0] next_index;
   logic [PARTITIONS-1:0] queued;
   logic [PARTITIONS-1:0] granted;
 
   for (genvar partition = 0; partition < PARTITIONS; partition++) begin : g_count
-    assign queued[partition] = ungranted[partition] != 3'd0;
+    assign queued[partition] = ungranted[partition] != '0;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        ungranted[partition] <= 3'd0;
-        next_index[partition] <= 2'd0;
+        ungranted[partition] <= '0;
       end else begin
-        ungranted[partition] <= ungranted[partition] + {2'b00, arrived[partition]} - {2'b00, granted[partition]};
-        next_index[partition] <= next_index[partition] + {1'b0, granted[partition]};
+        ungranted[partition] <= ungranted[partition] + COUNT_W'(arrived[partition]) - COUNT_W'(granted[partition]);
       end
+    end
+
+    if (RESULT_QUEUE_DEPTH > 1) begin : g_next
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          next_index[partition] <= '0;
+        end else begin
+          next_index[partition] <= next_index[partition] + RESULT_INDEX_W'(granted[partition]);
+        end
+      end
+    end else begin : g_next_single
+      assign next_index[partition] = '0;
     end
 
     ungranted_within_credits : assert property (
       @(posedge clk) disable iff (!rst_n)
-      ungranted[partition] <= 3'd4
+      ungranted[partition] <= COUNT_W'(RESULT_QUEUE_DEPTH)
     );
   end
 
@@ -107,19 +119,29 @@ module kf_result_merge (
       grant_valid <= 1'b0;
       grant_pair <= 1'b0;
       grant_side <= 1'b0;
-      grant_index <= 2'd0;
     end else begin
       if (decide) begin
         last_pair <= choose_pair;
         last_side[choose_pair] <= choose_side;
         grant_pair <= choose_pair;
         grant_side <= choose_side;
-        grant_index <= next_index[chosen];
       end
       if (!grant_valid || advance) begin
         grant_valid <= decide;
       end
     end
+  end
+
+  if (RESULT_QUEUE_DEPTH > 1) begin : g_grant_index
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        grant_index <= '0;
+      end else if (decide) begin
+        grant_index <= next_index[chosen];
+      end
+    end
+  end else begin : g_grant_single
+    assign grant_index = '0;
   end
 
   // output register; trk_ready reaches only trk_valid and the delivered pulse, and a word is
