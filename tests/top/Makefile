@@ -27,13 +27,13 @@ bist_FILES := $(BIST_FILES)
 
 include $(ROOT)/tools/tools.mk
 
-.PHONY: all sim $(BENCHES) faults $(addsuffix -fault,$(BENCHES)) $(addsuffix -sim,$(BENCHES))
+.PHONY: all sim $(BENCHES) faults merge-credit-fault $(addsuffix -fault,$(BENCHES)) $(addsuffix -sim,$(BENCHES))
 
 all: $(BENCHES) faults sim
 
 sim: $(addsuffix -sim,$(BENCHES))
 
-faults: $(addsuffix -fault,$(BENCHES))
+faults: $(addsuffix -fault,$(BENCHES)) merge-credit-fault
 
 $(BUILD)/dispatch/Vtb_dispatch: $(DISPATCH_FILES)
 	mkdir -p $(@D)
@@ -64,6 +64,11 @@ $(BENCHES): %: $$(BUILD)/$$*/Vtb_$$*
 $(addsuffix -fault,$(BENCHES)): %-fault: $$(BUILD)/$$*/Vtb_$$*
 	! $< +fault > $(BUILD)/$*-fault.log 2>&1
 	grep -q -E "^FAIL tb_$*|Error" $(BUILD)/$*-fault.log
+
+# the merge bench must fail when its partitions start with a credit more than the queue holds
+merge-credit-fault: $(BUILD)/merge/Vtb_merge
+	! $< +extra_credit > $(BUILD)/merge-credit-fault.log 2>&1
+	grep -q "sent a result while all .* entries were taken" $(BUILD)/merge-credit-fault.log
 
 # the same benches in the four-state simulator
 $(addsuffix -sim,$(BENCHES)): %-sim:

@@ -86,7 +86,7 @@ module kf_partition (
       res_data <= '0;
       bist_running = 1'b0;
       started_once = 1'b0;
-      credits = 4;
+      credits = RESULT_QUEUE_DEPTH;
       config_timer = 0;
       results.delete();
       for (int lane = 0; lane < LANES; lane++) begin
@@ -147,6 +147,9 @@ module kf_partition (
       // results, only while a credit is held
       if (res_credit) begin
         credits++;
+        if (credits > RESULT_QUEUE_DEPTH) begin
+          $error("%m: a credit came back for a result never sent");
+        end
       end
       res_valid <= 1'b0;
       if (credits > 0 && results.size() > 0) begin

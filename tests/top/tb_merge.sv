@@ -5,7 +5,7 @@ module tb_merge;
 
   import kf_pkg::*;
 
-  localparam int CREDITS = 4;
+  localparam int CREDITS = RESULT_QUEUE_DEPTH;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -21,6 +21,7 @@ module tb_merge;
   int errors = 0;
   int cycle = 0;
   bit fault = 1'b0;
+  int start_credits = CREDITS;
 
   always #3.2 clk = ~clk;
 
@@ -50,6 +51,7 @@ module tb_merge;
   int latency_min = 1000;
   int latency_max = 0;
   int served [PARTITIONS];
+  int occupied [PARTITIONS];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -58,9 +60,29 @@ module tb_merge;
         if (res_credit[partition]) begin
           credits[partition]++;
         end
-        if (credits[partition] > CREDITS) begin
+        if (credits[partition] > start_credits) begin
           $error("partition %0d holds %0d credits", partition, credits[partition]);
           errors++;
+        end
+      end
+
+      // An entry is taken from its result's arrival until its credit goes back. The count is
+      // kept apart from the models' credits, so that it also holds when they start with more.
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        if (res_credit[partition]) begin
+          occupied[partition]--;
+          if (occupied[partition] < 0) begin
+            $error("partition %0d given a credit for an empty queue", partition);
+            errors++;
+            occupied[partition] = 0;
+          end
+        end
+        if (res_valid[partition]) begin
+          if (occupied[partition] >= CREDITS) begin
+            $error("partition %0d sent a result while all %0d of its entries were taken", partition, CREDITS);
+            errors++;
+          end
+          occupied[partition]++;
         end
       end
       if (trk_valid && trk_ready) begin
@@ -126,10 +148,16 @@ module tb_merge;
     if ($test$plusargs("fault")) begin
       fault = 1'b1;
     end
+
+    // partitions that start with a credit more than the queue holds
+    if ($test$plusargs("extra_credit")) begin
+      start_credits = CREDITS + 1;
+    end
     for (int partition = 0; partition < PARTITIONS; partition++) begin
-      credits[partition] = CREDITS;
+      credits[partition] = start_credits;
       sent[partition] = 0;
       served[partition] = 0;
+      occupied[partition] = 0;
     end
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
@@ -189,7 +217,7 @@ module tb_merge;
     run(3000, 60, 50);
     drain();
     run(200, 100, 0);
-    // the four queues and the output register
+    // every entry of every queue, and the output register
     if (outstanding.size() != PARTITIONS * CREDITS + 1) begin
       $error("a stall of 200 cycles left %0d tracks in flight, expected %0d", outstanding.size(), PARTITIONS * CREDITS + 1);
       errors++;
