@@ -3,6 +3,7 @@
 module tb_partition;
 
   localparam int LANES = kf_pkg::LANES;
+  localparam int QUEUE_DEPTH = kf_pkg::RESULT_QUEUE_DEPTH;
 
   logic clk_core = 1'b0;
   logic rst_core_n = 1'b1;
@@ -161,7 +162,7 @@ module tb_partition;
     end
   end
 
-  // credits, results and the top's four-entry queue
+  // credits, results and the top's queue for this partition
   always @(posedge clk_core) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (lane_credit[lane]) begin
@@ -173,8 +174,7 @@ module tb_partition;
       kf_pkg::track_t track;
       track = res_data;
       result_queue++;
-      check(result_queue <= 4, "result sent without a credit");
-      if (result_queue == 4) queue_full_cycles++;
+      check(result_queue <= QUEUE_DEPTH, "result sent without a credit");
       if (in_flight.exists(int'(track.event_id))) begin
         int event_id;
         event_id = int'(track.event_id);
@@ -202,6 +202,12 @@ module tb_partition;
         check(flushing, $sformatf("unexpected result for event %0d", track.event_id));
       end
     end
+  end
+
+  // A single result fills a one-entry queue, so a full queue is counted only while a lane's
+  // result waits behind it for a credit.
+  always @(negedge clk_core) begin
+    if (!flushing && (result_queue == QUEUE_DEPTH) && u_dut.egress_busy) queue_full_cycles++;
   end
 
   initial begin
@@ -566,8 +572,9 @@ module tb_partition;
       end
     join
     wait_drained(3000);
-    $display("back-pressure: sent %0d, results %0d, full-queue results %0d", sent, results, queue_full_cycles);
-    check(queue_full_cycles > 0, "the result queue never filled");
+    $display("back-pressure: sent %0d, results %0d, cycles with the queue full and a result waiting %0d",
+      sent, results, queue_full_cycles);
+    check(queue_full_cycles > 0, "the result queue never filled while a result waited");
 
     // a second lane asks to start at every offset from the first lane's step end
     if (LANES > 1) begin
