@@ -55,7 +55,7 @@ puts $rules "{\"layers\": {[join $layers {, }]}}"
 close $rules
 density_fill -rules $::out_dir/9_fill_rules.json
 
-# the partitions own every layer under TopMetal1 outside the corridor, so fill there is an error
+# the partitions own every layer under TopMetal1, so fill there is an error
 set misplaced 0
 foreach fill [[block] getFills] {
   set layer [[$fill getTechLayer] getName]

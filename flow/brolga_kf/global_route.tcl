@@ -31,16 +31,6 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The partitions' rails climb to their straps through the corridor, and each stack's Metal5
-# landing blocks a third of the tracks in its row for a wire that crosses the straps, which the
-# router does not see at the gcell edges.
-set corridor [corridor_height $partition_master]
-foreach inst [instances_of $partition_master] {
-  set box [$inst getBBox]
-  set_global_routing_region_adjustment [list [dbu [$box xMin]] [dbu [$box yMin]] [dbu [$box xMax]] \
-    [expr {[dbu [$box yMin]] + $corridor}]] -layer Metal5 -adjustment $corridor_adjustment
-}
-puts [format "global route: Metal5 in the partitions' corridor (%.1f um) cut by %.0f%%" $corridor [expr {100 * $corridor_adjustment}]]
 global_route -keep_to_tracks -congestion_iterations $congestion_iterations -congestion_report_file $::out_dir/7_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_slack "global route" $corners

@@ -21,13 +21,11 @@ set sram_clock_reach 600.0
 set hold_margin 0.1
 
 # global route
-# The bands' long buses run on Metal3 and Metal5, and over the partitions on Metal5 in their
-# corridor, and Metal5 has no pins to reach, so those two keep most of their tracks. Metal2 and
-# Metal4 are cut for pin access. Smaller cuts let the global route pass with demand that the
-# detailed router could not place.
+# The bands' long buses run on Metal3 and Metal5, and Metal5 has no pins to reach, so those two
+# keep most of their tracks. Metal2 and Metal4 are cut for pin access. Smaller cuts let the global
+# route pass with demand that the detailed router could not place.
 set layer_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.2 Metal5 0.05 TopMetal1 0.1}
 set congestion_iterations 150
-set corridor_adjustment 0.35
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 

@@ -5,7 +5,7 @@ set die_height 1180.0
 set aspect_ratio 5.0
 set edge_band 15.0
 set hit_buffer_band 135.0
-set top_logic_band 85.0
+set top_logic_band 145.48
 set north_band 64.0
 set core_margin_x 4.8
 set site CoreSite

@@ -182,16 +182,3 @@ proc place_block_diodes {master_name diode_name} {
   detailed_placement
   return $diodes
 }
-
-# height of a hardened block's Metal5 corridor along its south edge: the lowest edge of the
-# Metal5 obstruction that spans the block's whole width
-proc corridor_height {master_name} {
-  set master [[ord::get_db] findMaster $master_name]
-  set height [$master getHeight]
-  foreach box [$master getObstructions] {
-    if {[[$box getTechLayer] getName] eq "Metal5" && [$box xMin] == 0 && [$box xMax] == [$master getWidth]} {
-      set height [expr {min($height, [$box yMin])}]
-    }
-  }
-  return [dbu $height]
-}

@@ -37,9 +37,8 @@ puts "fill: [dict size $critical_nets] nets on paths under $fill_critical_slack 
 
 # metal fill on Metal2 to Metal5, drawn from the routed layout
 # the filler cells have no metal above Metal1, so the routed DEF serves as the script's input
-# the top corridor's Metal5 is the top's
+# no area of the partition is kept from fill
 set channel [open $::out_dir/9_fill_keep_out.txt w]
-puts $channel "Metal5 0 0 $die_width [expr {$corridor_height + $corridor_margin}]"
 close $channel
 exec $::env(KLAYOUT) -zz -r $::env(FLOW_DIR)/common/fill.py -rd def_file=$::out_dir/8_route.def \
   -rd out_file=$::out_dir/9_fill.txt -rd nets_file=$::out_dir/9_fill_critical_nets.txt \

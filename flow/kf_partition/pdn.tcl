@@ -26,8 +26,4 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# the partition's own signals keep off Metal5 in the top corridor
-set metal5 [[ord::get_db_tech] findLayer Metal5]
-odb::dbObstruction_create [block] $metal5 0 0 [um $die_width] [um [expr {$corridor_height + $corridor_margin}]]
-
 save_stage 3_pdn

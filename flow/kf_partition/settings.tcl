@@ -3,7 +3,7 @@ set design kf_partition
 # floorplan
 # the outline is the top's share of its fixed die, derived in the floorplan chapter
 set die_width 1424.64
-set die_height 865.62
+set die_height 805.14
 set target_utilisation 0.62
 set core_margin_x 4.8
 set core_margin_y 3.78
@@ -26,19 +26,13 @@ set top_supply_layer TopMetal1
 set rail_width 0.44
 set rail_via_columns 4
 # The TopMetal1 straps are as narrow as the layer's density allows without fill (28%), to leave
-# tracks for the top's wires into the corridor.
+# tracks for the top's wires over the partition.
 set strap_topmetal1_width 7.0
 set strap_topmetal1_pitch 50.0
 set strap_topmetal1_offset 10.0
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 set sram_strap_offset 5.0
-
-# top corridor
-# Metal5 along the south edge carries the top's buses over the partition, because the band under
-# the row has too few horizontal tracks for them. TopMetal1 between the straps is the top's too.
-set corridor_height 200.0
-set corridor_margin 1.0
 
 # placement
 set placement_density 0.80
