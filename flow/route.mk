@@ -69,7 +69,7 @@ $(part_views)/kf_partition_%.lib: $(part_route)/9_final.odb flow/kf_partition/ti
 	mkdir -p $(part_views)
 	VIEW_STAGE=9_final VIEW_DIR=$(part_views) CORNER=$* $(call pnr_stage,kf_partition,timing_view,10_timing_$*)
 
-.PHONY: finish gds partition-views check-physical test-check-physical
+.PHONY: finish gds partition-views check-physical test-check-physical check-route test-check-route
 
 finish: $(part_out)/final.def
 gds: $(part_out)/final.gds
@@ -77,6 +77,16 @@ partition-views: $(addprefix $(part_views)/kf_partition,.lef _slow.lib _typ.lib 
 
 check-physical: $(part_out)/final.def
 	python3 scripts/check_physical.py --level kf_partition --def $< --map $(part_out)/spare_map.txt
+
+# router violations, antennas, unrouted nets and slack of each level's last routing stage
+check-route: $(part_route)/8_route.odb $(call route_dir,brolga_kf)/8_eco.odb
+	python3 scripts/check_route.py --level kf_partition --log $(part_route)/8_route.log --def $(part_route)/8_route.def --label route
+	python3 scripts/check_route.py --level brolga_kf --log $(call route_dir,brolga_kf)/8_eco.log --def $(call route_dir,brolga_kf)/8_eco.def --label eco
+
+test-check-route:
+	python3 scripts/check_route.py --level kf_partition --log tests/cases/check_route/bad.log --def tests/cases/check_route/bad.def \
+	  --label route --pending /dev/null > $(BUILD)/check_route_bad.log 2>&1; test $$? -eq 1
+	test $$(grep -c '^MISS' $(BUILD)/check_route_bad.log) -eq 4
 
 # the check must reject the finished layout without its decap and spare cells
 test-check-physical: $(part_out)/final.def
@@ -91,8 +101,8 @@ $(call route_dir,brolga_kf)/6_cts.odb $(call route_dir,brolga_kf)/7_global_route
 $(call route_dir,brolga_kf)/6_cts.odb $(call route_dir,brolga_kf)/7_global_route.odb: export BLOCK_LIBS = $(call block_libs,brolga_kf)
 $(call route_dir,brolga_kf)/6_cts.odb: $(foreach corner,slow fast,$(part_views)/kf_partition_$(corner).lib)
 
-$(call route_dir,brolga_kf)/8_route.odb $(call route_dir,brolga_kf)/9_final.odb: export BLOCK_LEFS = $(call block_lefs,brolga_kf)
-$(call route_dir,brolga_kf)/8_route.odb $(call route_dir,brolga_kf)/9_final.odb: export BLOCK_LIBS = $(call block_libs,brolga_kf)
+$(call route_dir,brolga_kf)/8_route.odb $(call route_dir,brolga_kf)/8_eco.odb $(call route_dir,brolga_kf)/9_final.odb: export BLOCK_LEFS = $(call block_lefs,brolga_kf)
+$(call route_dir,brolga_kf)/8_route.odb $(call route_dir,brolga_kf)/8_eco.odb $(call route_dir,brolga_kf)/9_final.odb: export BLOCK_LIBS = $(call block_libs,brolga_kf)
 
 # the top's filler cells, metal fill and final netlist, and its GDS with the partition's merged in
 top_route = $(call route_dir,brolga_kf)
@@ -100,7 +110,13 @@ top_out = $(BUILD)/brolga_kf
 
 $(top_route)/6_cts.odb $(top_route)/7_global_route.odb: flow/common/physical.tcl
 
-$(top_route)/9_final.odb: $(top_route)/8_route.odb flow/brolga_kf/finish.tcl flow/common/fill.py $(call route_common,brolga_kf)
+# the last setup misses of the routed layout mended on its own wires
+ECO_HOOKS ?= tools/eco_hooks.tcl
+$(top_route)/8_eco.odb: $(top_route)/8_route.odb flow/brolga_kf/eco.tcl $(ECO_HOOKS) $(call route_common,brolga_kf)
+	ECO_HOOKS=$(ECO_HOOKS) $(call route_stage,brolga_kf,eco,8_eco)
+	grep -E '^eco|DRT-0199' $(top_route)/8_eco.log | tail -3
+
+$(top_route)/9_final.odb: $(top_route)/8_eco.odb flow/brolga_kf/finish.tcl flow/common/fill.py $(call route_common,brolga_kf)
 	KLAYOUT=$(KLAYOUT) $(call route_stage,brolga_kf,finish,9_final)
 	grep -E '^(fill|final)' $(top_route)/9_final.log
 
@@ -119,9 +135,10 @@ $(top_out)/final.gds: $(top_out)/final.def flow/common/gds.py $(part_out)/final.
 check-physical-brolga_kf: $(top_out)/final.def
 	python3 scripts/check_physical.py --level brolga_kf --def $< --lef $(part_views)/kf_partition.lef --map $(top_out)/spare_map.txt
 
-.PHONY: cts-brolga_kf global-route-brolga_kf route-brolga_kf finish-brolga_kf gds-brolga_kf check-physical-brolga_kf
+.PHONY: cts-brolga_kf global-route-brolga_kf route-brolga_kf eco-brolga_kf finish-brolga_kf gds-brolga_kf check-physical-brolga_kf
 cts-brolga_kf: $(call route_dir,brolga_kf)/6_cts.odb
 global-route-brolga_kf: $(call route_dir,brolga_kf)/7_global_route.odb
 route-brolga_kf: $(call route_dir,brolga_kf)/8_route.odb
+eco-brolga_kf: $(call route_dir,brolga_kf)/8_eco.odb
 finish-brolga_kf: $(top_out)/final.def
 gds-brolga_kf: $(top_out)/final.gds

@@ -11,7 +11,7 @@ foreach lib [block_libs] {
     read_liberty -corner $corner [string map [list _slow.lib _$corner.lib] $lib]
   }
 }
-load_stage 8_route
+load_stage 8_eco
 set ::clock_tree_built 1
 setup_timing $::env(SDC)
 set_routing_layers -signal [join $signal_layers -]
@@ -33,7 +33,7 @@ foreach inst [instances_of $partition_master] {
 close $channel
 set channel [open $::out_dir/9_fill_critical_nets.txt w]
 close $channel
-exec $::env(KLAYOUT) -zz -r $::env(FLOW_DIR)/common/fill.py -rd def_file=$::out_dir/8_route.def \
+exec $::env(KLAYOUT) -zz -r $::env(FLOW_DIR)/common/fill.py -rd def_file=$::out_dir/8_eco.def \
   -rd out_file=$::out_dir/9_fill.txt -rd nets_file=$::out_dir/9_fill_critical_nets.txt -rd critical_space=0 \
   -rd keep_out_file=$::out_dir/9_fill_keep_out.txt -rd block_lefs=[join [block_lefs] " "] >@ stdout 2>@ stderr
 set channel [open $::out_dir/9_fill.txt]

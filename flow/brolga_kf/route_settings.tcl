@@ -47,3 +47,7 @@ set fill_rules {
   TopMetal1 126 {10.0} {5.0} 3.0 4.9
 }
 set fill_datatype 22
+
+# eco on the routed layout
+set eco_setup_margin 0.1
+set eco_rounds 10
