@@ -31,4 +31,6 @@ ci-steps:
 	@$(call ci_step,top_early,signoff run signoff/brolga_kf.toml --early $(BUILD)/brolga_kf/placed.def --out $(CI_DIR)/signoff_brolga_kf_early)
 	@$(call ci_step,top_floorplan_targets,python3 scripts/check_floorplan.py --level brolga_kf)
 	@$(call ci_step,top_global_route,$(MAKE) global-route-brolga_kf)
+	@$(call ci_step,top_route,$(MAKE) route-brolga_kf eco-brolga_kf)
+	@$(call ci_step,route_check,$(MAKE) check-route && $(MAKE) test-check-route)
 	@$(call ci_step,top_equivalence,$(MAKE) equivalence-brolga_kf && $(MAKE) test-equivalence-brolga_kf)
