@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below is a failing case that was worked through by hand, with the fix that the plan then took. A second set of cases (S1 to S5) was found later by reading the plan and the requirements. The top corridor over the partitions, a later change to the floorplan, was reviewed in the same way from the requirements, the plan and the changed floorplan text, and its cases are C1 to C6. The last column names the test or run that shows the fix, and says where that test is not yet in place.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below is a failing case that was worked through by hand, with the fix that the plan then took. A second set of cases (S1 to S5) was found later by reading the plan and the requirements. The top corridor over the partitions, a later change to the floorplan, was reviewed in the same way from the requirements, the plan and the changed floorplan text, and its cases are C1 to C6. The corridor was taken out again at commit 5618413, when the top logic band was made taller, so C1 and C3 to C5 no longer apply. The last column names the test or run that shows the fix, and says where that test is not yet in place.
 
 .. list-table::
    :header-rows: 1
@@ -65,8 +65,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R11
      - The top band had fewer horizontal tracks than its buses.
      - high
-     - Bank buses on Metal5 over the SRAMs, an 85 um band, read data on an OR chain, result pins at each partition's north centre, first merge stages at the inner partitions, and one address and a 21-bit record a bank.
-     - top global route in CI, still over capacity by hit buffers 3 and 4 (8,327 gcell edges at commit dc02275; open, listed in the pending file)
+     - Bank buses on Metal5 over the SRAMs, read data on an OR chain, result pins at each partition's north centre, first merge stages at the inner partitions, and one address and a 21-bit record a bank. The band of 85 um was not enough: the top logic band is 145.48 um and the partitions 60.48 um shorter, and the first merge stage keeps one entry per partition in place of four.
+     - top global and detailed route in CI (83 gcell edges over the adjusted capacity with free tracks, no router violation, at commit 88ccb99)
    * - R12
      - Rail segments of top cells between SRAMs reached no strap.
      - high
@@ -125,8 +125,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - C5
      - Coupling between the top's wires in the corridor and the partition's Metal3 and Metal4 wires under them is extracted at neither level, including the south banks' input nets with tight hold.
      - medium
-     - Not yet fixed: listed as open (corridor_coupling).
-     - none yet
+     - Moot since commit 5618413, which took the corridor out: the top's wires over a partition run on TopMetal1 only, above its Metal5.
+     - none needed
    * - C6
      - The plan's text said that partitions own Metal1 to Metal5 and that the abstract blocks every used layer, and the corridor's reason lacked its demand figure.
      - low

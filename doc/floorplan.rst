@@ -5,7 +5,7 @@ The die is a strip five times longer than tall. Data enters at the south edge, i
 
 All coordinates are in microns from the lower left corner of the level's die. Rows are ``CoreSite`` rows (0.48 x 3.78 um), and the signal tracks on Metal1 to Metal5 have a pitch of 0.48 um in x and 0.42 um in y from the origin, which is the cells' pin grid. Every block and row origin is placed on that grid.
 
-Unless a figure names another run, the figures of this chapter come from the placement of commit 6976a51 (Placement of one lane per partition).
+Unless a figure names another run, the figures of this chapter come from the placement of commit 6976a51 (Placement of one lane per partition). The band heights and the partition's outline are those of commit 5618413, whose figures are named where they appear (Routing the top to the end).
 
 Outline
 -------
@@ -28,12 +28,12 @@ The outline is a 5:1 rectangle of at most 7 mm2, so its height is at most 1,183.
      - 15.12 to 150
      - eight hit-buffer SRAMs, intake logic between them, AHB slave, bridge and TAP at the west end
    * - top logic band
-     - 85 um
-     - 150 to 234.36
+     - 145.48 um
+     - 150 to 294.84
      - bank registers, dispatcher, dispatch and configuration buses
    * - partition row
-     - 865.62 um
-     - 234.36 to 1,099.98
+     - 805.14 um
+     - 294.84 to 1,099.98
      - ``u_part0`` to ``u_part3``, channels and die ends
    * - north band
      - 64.26 um
@@ -44,11 +44,13 @@ The outline is a 5:1 rectangle of at most 7 mm2, so its height is at most 1,183.
      - 1,164.24 to 1,180
      - north pins, the outermost TopMetal2 straps
 
-The core starts at y = 15.12 um, the first multiple of the 0.42 um track pitch above the edge band, and holds 304 rows up to y = 1,164.24 um. The partition row starts on the row boundary nearest to 235 um.
+The core starts at y = 15.12 um, the first multiple of the 0.42 um track pitch above the edge band, and holds 304 rows up to y = 1,164.24 um. The partition row starts on the row boundary nearest to 295.48 um.
 
-The north band is sized for the result merge. Its first stage of each pair sits at the result pins of ``u_part1`` and ``u_part2``, its queues between those pins and the outer partitions' pins, and its last stage at the middle under the ``trk_*`` pins, so the merge spreads over the 4.4 mm between the result pins of ``u_part0`` and ``u_part3``. On the netlist of this run the merge holds 2,230 flops, and the placed north band holds 182,931 um2 of cells. A band of 64 um then fills 62% of its rows over that span, and 48% over the whole die width. The settings ask for at least 64 um (``north_band``), and the floorplan stops with an error if the rows above the partitions are fewer.
+The top logic band is taller than the plan's 85 um. With bands of 85 um the top's detailed route did not close: the global router put 16% of the die above what detailed routing can fill, and trial detailed routes stopped at over 100,000 violations in the south bands and in the corridor that the partitions then left them. At 145.48 um the south bands carry every bus themselves, and the top routes with no violation (Routing the top to the end).
 
-The partition row takes the rest of the height. Its top is the last row boundary that leaves the north band its 64 um, so the partition is 229 rows (865.62 um) tall.
+The north band holds the result merge. Its first stage of each pair sits at the result pins of ``u_part1`` and ``u_part2``, with one entry for each partition, and its last stage at the middle under the ``trk_*`` pins. The band's 64 um were sized for four entries a partition, when the merge held 2,230 flops and the placed band 182,931 um2 of cells. With one entry the merge holds 664 flops, and the placed band of commit 5618413 holds 63,315 um2 of cells, 17% of its rows. The band keeps its height for the two 130-bit result buses that run along it. The settings ask for at least 64 um (``north_band``), and the floorplan stops with an error if the rows above the partitions are fewer.
+
+The partition row takes the rest of the height. Its top is the last row boundary that leaves the north band its 64 um, so the partition is 213 rows (805.14 um) tall.
 
 Partition row
 ~~~~~~~~~~~~~
@@ -69,7 +71,7 @@ Partition
 Outline
 ~~~~~~~
 
-The partition's die is the block that the top's partition row allots, 1,424.64 x 865.62 um. Its core is inset by 4.8 um (10 sites) on the west and east edges and by one row on the south and north edges, which leaves 1,415.04 x 858.06 um (227 rows).
+The partition's die is the block that the top's partition row allots, 1,424.64 x 805.14 um. Its core is inset by 4.8 um (10 sites) on the west and east edges and by one row on the south and north edges, which leaves 1,415.04 x 797.58 um (211 rows).
 
 The four map banks (416.64 x 118.78 um) sit in the corners of the core, so each has a halo on its two inner sides only. With halos ``hx`` and ``hy``, bank width ``w`` and height ``h``, the rows that remain for standard cells are
 
@@ -79,46 +81,25 @@ The four map banks (416.64 x 118.78 um) sit in the corners of the core, so each 
 
 and the starting utilisation is the netlist's cell area over them, with every flop counted at the area of its scan twin, since the swap follows the floorplan. The target is 62%.
 
-.. list-table:: Partition utilisation
+.. list-table:: Partition utilisation, placement of commit 5618413
    :header-rows: 1
 
    * - Quantity
      - Value
    * - Core
-     - 1,415.04 x 858.06 um (1,214,190 um2)
-   * - Banks and halos (``hx`` = 10 um, ``hy`` = 20 um)
-     - 236,836 um2
+     - 1,415.04 x 797.58 um (1,128,608 um2)
+   * - Banks and halos (``hx`` = 10 um, ``hy`` = 20 um), cut from whole rows
+     - 238,725 um2
    * - Rows after the bank cut
-     - 977,353 um2
+     - 889,883 um2
    * - Cell area of the netlist, scan flops included
-     - 622,668 um2 (5,411 flops)
+     - 623,996 um2 (5,377 flops)
    * - Starting utilisation
-     - 63.7%
+     - 70.1%
    * - Placed cell area and utilisation, after repair
-     - 681,006 um2, 69.8%
+     - 687,104 um2, 77.2%
 
-The starting utilisation misses the target of 62% by 1.7 points. The outline is fixed, so the partition's cell area must fall to 605,959 um2 (62% of its rows) for the target to hold. The band and halo choices that remain move it only a little:
-
-.. list-table:: Choices that lower the starting utilisation, against 63.7% as built
-   :header-rows: 1
-
-   * - Choice
-     - Rows (um2)
-     - Utilisation
-   * - map bank halos 10 um on the pin side and 5 um on the short side
-     - 996,994
-     - 62.5%
-   * - no halo on the short side and 10 um on the pin side
-     - 999,570
-     - 62.3%
-   * - north band of 50 um (a partition of 232 rows)
-     - 993,399
-     - 62.7%
-   * - channels of 30 um and die ends of 35 um
-     - 986,002
-     - 63.2%
-
-A narrower north band packs the merge to about 75% over its span and the channels of 30 um leave no room for two spare groups beside the TopMetal1 pair, so neither is taken.
+The starting utilisation misses the target of 62% by 8.1 points. At the plan's partition height of 865.62 um the rows were 977,353 um2 and the miss was 1.7 points, and the 60.48 um that the top logic band took cost 87,470 um2 of rows. The top does not route without them (Outline). Narrower bank halos, a north band of 50 um or channels of 30 um would each win back under one point, and none is taken: the halos keep the banks' pins clear, the north band carries the result buses, and a narrower channel leaves no room for two spare groups beside the TopMetal1 pair. The partition routes with no violation at this utilisation, with +0.176 ns of setup slack at the slow corner on the flow's extraction.
 
 Map banks
 ~~~~~~~~~
@@ -187,14 +168,10 @@ Signals route on Metal2 to Metal5. The supply is on Metal1 rails, TopMetal1 stra
 
 Over the logic the rails climb straight to TopMetal1, which leaves Metal5 to the signals. The stacks under a strap are limited to four cuts (1.7 um wide) so that most vertical tracks on Metal2 and Metal4 under the straps stay free. The straps cover 27.8% of the partition, inside the kit's global TopMetal1 density window of 25 to 70%, so the partition needs no TopMetal1 fill and leaves the rest of the layer to the top.
 
-Top corridor
-~~~~~~~~~~~~
+Top wires over the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The south band under the partition row has 760 horizontal tracks across a cut over a hit buffer: 522 on Metal5 over the band's whole height and 238 on Metal3 above the buffer. In the top's trial global routes the buses that meet at the middle of the die needed more, up to 952 nets against 923 tracks at the edge of the area over hit buffer 3 (Routing the top's south bands). Each partition therefore leaves the bottom 200 um of its Metal5 to the top. A routing obstruction keeps the partition's own signals off Metal5 up to 201 um, and its Metal5 fill stays out of the same strip. The supply's Metal5 shapes there, the banks' straps and the landings of the rails' via stacks (3.14 x 0.62 um), stay in the abstract as obstructions. The abstract opens TopMetal1 over the whole partition except the supply pins, so that the top's wires can climb from the band into the corridor and cross the row.
-
-Over the logic the stack landings take about a third of the corridor's 476 Metal5 tracks, so a wire across a whole partition has about 317. The top reaches the corridor through the channels on Metal2 and Metal4 and over the partitions on TopMetal1.
-
-Neither level's extraction sees the coupling between the top's wires in the corridor and the partition's Metal3 and Metal4 wires under them, because the partition is extracted from its own layout with the corridor empty and the top with the partition as an abstract. This is an open item.
+The partition keeps every layer up to Metal5 over its whole outline. Its abstract opens TopMetal1 between the supply pins, so that the top can cross the partition there. From commit 4ef8266 to commit 5618413 the partition also left the bottom 200 um of its Metal5 to the top as a corridor for the south bands' buses. The top could reach that strip only through TopMetal1 and the channels, and its detailed route failed there, so the corridor was taken out when the top logic band was made taller (Routing the top to the end).
 
 
 Top
@@ -311,7 +288,7 @@ Scan
 
 Every flop is swapped for its scan twin after the floorplan and before the power grid (``sg13g2_dfrbp_N`` becomes ``sg13g2_sdfrbp_N`` and ``sg13g2_dfrbpq_N`` becomes ``sg13g2_sdfrbpq_N``). The order matters on this kit, where cell replacement under a finished grid is known to crash. The swap keeps each flop's name, place and connections, ties ``SCE`` to ``scan_en`` and feeds ``SCD`` from the flop's own ``Q``, so that no input floats and the loads are close to their final value. Clock gates (``sg13g2_slgcp_1``) are kept as synthesized.
 
-The chains are stitched by location after the first global placement, into as many chains as the RTL's scan ports give (10 in a partition and 9 at the top), each within 10% of the mean length. The placement stages do not stitch yet, so the checks report chain balance as skipped.
+The chains are stitched by location after the first global placement, into as many chains as the RTL's scan ports give (10 in a partition and 6 at the top), each within 10% of the mean length. The placement stages do not stitch yet, so the checks report chain balance as skipped.
 
 Placement
 ---------
@@ -357,7 +334,7 @@ The placed timing report uses the mode ``func`` constraints (with their 5% derat
      - -1.905 ns
      - +0.439 ns, 0.000 ns
 
-The partition's abstract and timing views are written from its placed database, each in a session of its own, because with several corners loaded every view takes the slow corner's clock-to-output. The abstract blocks every layer that the partition uses over its outline except its pins, the top corridor and TopMetal1 between the supply pins. Each timing view is a model made from the ``func`` constraints without the port drivers, which a model would otherwise count into every arc, with only its own corner's Liberty loaded. The top places the partitions as blocks of the abstract's size and times its paths into them with the slow view. The views carry ideal clocks until the partition has a clock tree.
+The partition's abstract and timing views are written from its placed database, each in a session of its own, because with several corners loaded every view takes the slow corner's clock-to-output. The abstract blocks every layer that the partition uses over its outline except its pins and TopMetal1 between the supply pins. Each timing view is a model made from the ``func`` constraints without the port drivers, which a model would otherwise count into every arc, with only its own corner's Liberty loaded. The top places the partitions as blocks of the abstract's size and times its paths into them with the slow view. The views carry ideal clocks until the partition has a clock tree.
 
 Each stage writes a DEF and a database under ``build/LEVEL/pnr``, and the next stage starts from the database of the one before it.
 
@@ -384,11 +361,11 @@ Each stage writes a DEF and a database under ``build/LEVEL/pnr``, and the next s
 Top routing
 -----------
 
-The top's signals route on Metal2 to TopMetal1. Over the hit buffers only Metal5 and TopMetal1 are free, so a cut across the south bands over a buffer has 522 horizontal Metal5 tracks and 238 Metal3 tracks above the buffer, 760 in all. Metal5 over a buffer can be reached only from the gaps beside it or through TopMetal1. The global router cuts Metal3 by 15% and Metal5 by 5%, because the bands' long buses run on them and Metal5 over the buffers has no pins to reach, and Metal2, Metal4 and TopMetal1 by 20%, 20% and 10%. It also cuts Metal5 in the partitions' corridor by 35% for the landings of their rail stacks, and it routes on the tracks only, since the detailed router can't follow wires that the global router puts between them.
+The top's signals route on Metal2 to TopMetal1. Over the hit buffers only Metal5 and TopMetal1 are free, so a cut across the south bands over a buffer has 666 horizontal Metal5 tracks (15.12 to 294.84 um) and 382 Metal3 tracks above the buffer, 1,048 in all, against 760 with the plan's band of 85 um. Metal5 over a buffer can be reached only from the gaps beside it or through TopMetal1. The global router cuts Metal3 by 15% and Metal5 by 5%, because the bands' long buses run on them and Metal5 over the buffers has no pins to reach, and Metal2, Metal4 and TopMetal1 by 20%, 20% and 10%. It routes on the tracks only, since the detailed router can't follow wires that the global router puts between them.
 
 Each hit buffer's clock pins are taken off the tree and hung on a branch of their own, 0.36 to 0.45 ns ahead of the flops around the buffer, as in the partition.
 
-At commit 7cffab3, with the partitions' corridor, the global route stops with 10,422 gcell edges over capacity, most of them where wires climb from the band into the corridor, and 16% of the die above what detailed routing can fill. Layouts whose global route was let through with a few hundred edges over stopped in detailed routing at about 110,000 violations in the middle of the south band, at the bottom of the corridor and in the north band over the result buses, so the bands' wiring must shrink before the top can be routed (Routing the top's south bands).
+At commit 88ccb99 the global route ends with 83 gcell edges over the adjusted capacity, all with free tracks, and 5.7% of the die above what detailed routing can fill. The detailed route closes with no violation, and an eco stage on the routed database mends the setup paths that the second route left short, to +0.062 ns at the slow corner on the flow's extraction (Routing the top to the end). Before the band was made taller and the merge given one entry a partition, the global route stopped on congestion and trial detailed routes gave up at over 100,000 violations (Routing the top's south bands).
 
 Before detailed routing a diode (``sg13g2_antennanp``) is placed beside each partition input and beside each top cell input that a partition drives, because the partition's abstract carries no antenna areas. Spare groups stand every half hit buffer along both bands, beside the hit-buffer row, in each gap between hit buffers and twice in each channel and die-end strip.
 

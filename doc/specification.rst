@@ -72,7 +72,7 @@ Data flow
 
 **Shared map port.** Each lane reads the map once a step, in its step cycle 5. Every running lane keeps its own step phase. A lane may begin a step that does not directly follow its own previous step (a new track in an idle lane, or a restart after a hold) only in a cycle in which no other lane begins one, so two lanes never read the map in the same cycle. The wait is at most ``LANES`` - 1 cycles. This rule covers restarts after a hold, because a held lane has lost its phase while its neighbour kept running.
 
-**Results.** A finished lane writes its track into a one-entry result register. ``kf_part_egress`` merges the lanes round-robin onto ``res_*``, which is credit-based with a four-entry queue per partition in the first merge stage. A lane whose result register is still full at the end of its next track holds at that step boundary and returns no credit meanwhile. The first merge stage of each pair sits at the inner partition's result pins (``u_part1`` and ``u_part2``), and the second at the die's centre under the ``trk_*`` pins.
+**Results.** A finished lane writes its track into a one-entry result register. ``kf_part_egress`` merges the lanes round-robin onto ``res_*``, which is credit-based with a one-entry queue per partition in the first merge stage (``RESULT_QUEUE_DEPTH`` in ``kf_pkg``), so a partition holds one credit after reset. A lane whose result register is still full at the end of its next track holds at that step boundary and returns no credit meanwhile. The first merge stage of each pair sits at the inner partition's result pins (``u_part1`` and ``u_part2``), and the second at the die's centre under the ``trk_*`` pins.
 
 **Configuration.** ``kf_ahb_bridge`` passes every access to the core through a four-phase request and acknowledge handshake, and the core side returns a busy level from request seen until acknowledge dropped. After a fabric reset the fabric side starts no new request until busy is low. The fabric side's address, data and write flops are not cleared by the fabric reset and are loaded only when a new request starts with busy low, so an access that a fabric reset cuts is performed in the core exactly as it was requested, never with part of its address cleared. The core side drives the configuration bus with one access outstanding, registered at each partition, and read data returns on an OR of the partitions' ``cfg_rdata``.
 
@@ -174,10 +174,10 @@ The outline is a fixed 5:1 rectangle of at most 7 mm2, with the partitions in a 
      - 135 um
      - eight hit-buffer SRAMs, pins facing north, intake logic between them, AHB slave, bridge and TAP at the west end
    * - top logic band
-     - 85 um
+     - 145.48 um
      - bank registers, dispatcher at the centre, dispatch and configuration buses
    * - partition row
-     - 865.62 um
+     - 805.14 um
      - ``u_part0`` to ``u_part3``, 1,424.64 um wide each, channels of 40.32 um
    * - north band
      - 64.26 um
@@ -186,11 +186,11 @@ The outline is a fixed 5:1 rectangle of at most 7 mm2, with the partitions in a 
      - 15.76 um
      - pins, north power strap
 
-Partitions start at 62% utilisation, counted as standard-cell area over the core less the macros and their halos.
+Partitions start at 62% utilisation, counted as standard-cell area over the core less the macros and their halos. The top logic band is taller than the plan's 85 um, because the top does not route with it, and the partition is shorter by as much; its starting utilisation is 70.1%, a listed miss (see the floorplan).
 
 Power
 -----
 
-Partitions route on Metal1 to Metal5 and carry their grid on Metal5 (horizontal) and TopMetal1 (vertical), with supply pins on TopMetal1. Along its south edge each partition leaves a 200 um corridor of Metal5 to the top's buses, and TopMetal1 between its supply straps is the top's over the whole partition (see the floorplan's top corridor). The top routes signals up to TopMetal1, and TopMetal2 carries power only. Each rail is fed at six taps from the chip's TopMetal2 straps, three on each long edge at the three channels. The static drop at 1.25 times the sustained workload's power is at most 2% per rail, shared as 1.2% for the top and 0.8% for a partition, because the drops of the two levels add. Sign-off measures drop at the workload's own power, so its limits are 0.96% at the top and 0.64% in a partition.
+Partitions route on Metal1 to Metal5 and carry their grid on Metal5 (horizontal) and TopMetal1 (vertical), with supply pins on TopMetal1. TopMetal1 between a partition's supply straps is the top's over the whole partition. The top routes signals up to TopMetal1, and TopMetal2 carries power only. Each rail is fed at six taps from the chip's TopMetal2 straps, three on each long edge at the three channels. The static drop at 1.25 times the sustained workload's power is at most 2% per rail, shared as 1.2% for the top and 0.8% for a partition, because the drops of the two levels add. Sign-off measures drop at the workload's own power, so its limits are 0.96% at the top and 0.64% in a partition.
 
 Decap fills at least 60% of the free row sites. Spare cells are 1% of the instances at each level, in groups no more than 280 um apart, so that no point is more than 200 um from a group, with two groups in each channel and in each die-end strip at the top. Fill, decap and spares go into a layout whose timing is closed, and sign-off runs on the filled GDS.

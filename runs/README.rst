@@ -176,6 +176,26 @@ One line per run that decided something. Slack is at the slow corner (1.08 V, 12
      - 2,782 over the adjusted capacity, no edge short of tracks
      - 0
      - 1.233 die
+   * - Top routed with one result entry a partition and a 145 um top logic band
+     - 88ccb99
+     - ``brolga_kf``
+     - detailed route and eco
+     - +0.062 (flow's extraction)
+     - 0
+     - +0.124
+     - 83 over the adjusted capacity, all with free tracks (5.7% of the die above what detailed routing can fill)
+     - 0
+     - 6.962 die
+   * - Partition of 805.14 um without the corridor
+     - 5618413
+     - ``kf_partition``
+     - filled GDS and views
+     - +0.176 (flow's extraction)
+     - 0
+     - +0.110
+     - not recorded
+     - 0
+     - 1.147 die
 
 ``signoff.csv`` holds the figures that the sign-off command wrote with ``--record`` in the full partition run at commit bb954ee; later runs' record check compares against it.
 
@@ -186,5 +206,6 @@ Records:
 - Placement of one lane per partition
 - Routing of the partition
 - Routing the top's south bands
+- Routing the top to the end
 - First sign-off of the finished partition
 - Metal density of the finished partition
