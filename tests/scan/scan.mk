@@ -21,7 +21,20 @@ scan_files_fault = rtl/kf_pkg.sv $(scan_models) $(SCAN_SIM_DIR)/broken.v tests/s
 scan_files_lockup-fault = rtl/kf_pkg.sv $(scan_models) $(SCAN_PART_DIR)/stitched.v $(SCAN_SIM_DIR)/no_lockups.v \
   +define+SCAN_TOP tests/scan/tb_scan_shift.sv
 
+# final netlists of the flow, with the chain reports of its own stitching
+SCAN_FINAL_PART ?= $(BUILD)/kf_partition/final.v
+SCAN_FINAL_TOP ?= $(BUILD)/brolga_kf/final.v
+SCAN_REPORT_PART ?= $(BUILD)/kf_partition/pnr/scan_chains.rpt
+SCAN_REPORT_TOP ?= $(BUILD)/brolga_kf/pnr/scan_chains.rpt
+scan_files_final-kf_partition = rtl/kf_pkg.sv $(scan_models) $(SCAN_FINAL_PART) tests/scan/tb_scan_shift.sv
+scan_files_final-brolga_kf = rtl/kf_pkg.sv $(scan_models) $(SCAN_FINAL_PART) $(SCAN_FINAL_TOP) \
+  +define+SCAN_TOP tests/scan/tb_scan_shift.sv
+scan_files_final-fault = rtl/kf_pkg.sv $(scan_models) $(SCAN_SIM_DIR)/final_broken.v tests/scan/tb_scan_shift.sv
+scan_files_final-lockup-fault = rtl/kf_pkg.sv $(scan_models) $(SCAN_FINAL_PART) $(SCAN_SIM_DIR)/final_no_lockups.v \
+  +define+SCAN_TOP tests/scan/tb_scan_shift.sv
+
 .PHONY: scan-stitch scan-shift scan-shift-kf_partition scan-shift-brolga_kf scan-shift-fault scan-shift-lockup-fault scan-balance-fault
+.PHONY: scan-shift-final scan-shift-final-kf_partition scan-shift-final-brolga_kf scan-shift-final-fault scan-shift-final-lockup-fault
 
 # stitch a copy of each level's global placement and legalise it, as the placement stage does
 scan_placed_kf_partition = $(BUILD)/kf_partition/pnr/4_global_place.odb
@@ -43,6 +56,7 @@ $(SCAN_BUILD)/stitch/%/stitched.v: $$(scan_placed_$$*) flow/common/scan_stitch.t
 $(SCAN_BUILD)/stitch/%/scan_chains.rpt: $(SCAN_BUILD)/stitch/%/stitched.v ;
 
 scan-shift: scan-shift-kf_partition scan-shift-brolga_kf scan-shift-fault scan-shift-lockup-fault scan-balance-fault
+scan-shift-final: scan-shift-final-kf_partition scan-shift-final-brolga_kf scan-shift-final-fault scan-shift-final-lockup-fault
 
 # the kit's flops and latches switch Q in the same instant as their clock, so a bit can race
 # into a flop whose clock passes one more gate; 50 ps on Q stands in for clock-to-output
@@ -60,10 +74,24 @@ $(SCAN_SIM_DIR)/brolga_kf.lengths: $(SCAN_TOP_DIR)/scan_chains.rpt $(SCAN_PART_D
 	mkdir -p $(@D)
 	python3 scripts/scan_chains.py --lengths $@ $(SCAN_TOP_DIR)/scan_chains.rpt '$(SCAN_PART_DIR)/scan_chains.rpt*4'
 
+$(SCAN_SIM_DIR)/final-kf_partition.lengths: $(SCAN_REPORT_PART) scripts/scan_chains.py
+	mkdir -p $(@D)
+	python3 scripts/scan_chains.py --lengths $@ $<
+
+$(SCAN_SIM_DIR)/final-brolga_kf.lengths: $(SCAN_REPORT_TOP) $(SCAN_REPORT_PART) scripts/scan_chains.py
+	mkdir -p $(@D)
+	python3 scripts/scan_chains.py --lengths $@ $(SCAN_REPORT_TOP) '$(SCAN_REPORT_PART)*4'
+
 $(SCAN_SIM_DIR)/fault.lengths: $(SCAN_SIM_DIR)/kf_partition.lengths
 	cp $< $@
 
 $(SCAN_SIM_DIR)/lockup-fault.lengths: $(SCAN_SIM_DIR)/brolga_kf.lengths
+	cp $< $@
+
+$(SCAN_SIM_DIR)/final-fault.lengths: $(SCAN_SIM_DIR)/final-kf_partition.lengths
+	cp $< $@
+
+$(SCAN_SIM_DIR)/final-lockup-fault.lengths: $(SCAN_SIM_DIR)/final-brolga_kf.lengths
 	cp $< $@
 
 $(SCAN_SIM_DIR)/broken.v: $(SCAN_PART_DIR)/stitched.v tests/scan/break_netlist.py
@@ -74,21 +102,33 @@ $(SCAN_SIM_DIR)/no_lockups.v: $(SCAN_TOP_DIR)/stitched.v tests/scan/break_netlis
 	mkdir -p $(@D)
 	python3 tests/scan/break_netlist.py lockups $< $@
 
+$(SCAN_SIM_DIR)/final_broken.v: $(SCAN_FINAL_PART) tests/scan/break_netlist.py
+	mkdir -p $(@D)
+	python3 tests/scan/break_netlist.py swap $< $@
+
+$(SCAN_SIM_DIR)/final_no_lockups.v: $(SCAN_FINAL_TOP) tests/scan/break_netlist.py
+	mkdir -p $(@D)
+	python3 tests/scan/break_netlist.py lockups $< $@
+
 $(SCAN_SIM_DIR)/%.f: $(SCAN_SIM_DIR)/cells.v
 	echo $(scan_files_$*) | tr ' ' '\n' > $@
 
-scan-shift-kf_partition scan-shift-brolga_kf: scan-shift-%: $(SCAN_SIM_DIR)/%.f $(SCAN_SIM_DIR)/%.lengths
+scan-shift-kf_partition scan-shift-brolga_kf scan-shift-final-kf_partition scan-shift-final-brolga_kf: scan-shift-%: $(SCAN_SIM_DIR)/%.f $(SCAN_SIM_DIR)/%.lengths
 	$(call scan_simulate,tb_scan_shift,$<,+lengths=$(SCAN_SIM_DIR)/$*.lengths) > $(SCAN_SIM_DIR)/$*.log 2>&1 \
 	  || { grep -E '^(chain|scan)|rror' $(SCAN_SIM_DIR)/$*.log | head -60; exit 1; }
 	grep -E '^(chain [0-9]+:|scan shift)' $(SCAN_SIM_DIR)/$*.log
 
 # the check must fail on a netlist whose chains are broken, and on the top without its lockup latches
-scan-shift-fault scan-shift-lockup-fault: scan-shift-%: $(SCAN_SIM_DIR)/%.f $(SCAN_SIM_DIR)/%.lengths
+scan-shift-fault scan-shift-lockup-fault scan-shift-final-fault scan-shift-final-lockup-fault: scan-shift-%: $(SCAN_SIM_DIR)/%.f $(SCAN_SIM_DIR)/%.lengths
 	! $(call scan_simulate,tb_scan_shift,$<,+lengths=$(SCAN_SIM_DIR)/$*.lengths) > $(SCAN_SIM_DIR)/$*.log 2>&1
 	grep -E 'does not shift its pattern intact' $(SCAN_SIM_DIR)/$*.log
 
 scan-shift-fault: $(SCAN_SIM_DIR)/broken.v
 scan-shift-lockup-fault: $(SCAN_SIM_DIR)/no_lockups.v
+scan-shift-final-fault: $(SCAN_SIM_DIR)/final_broken.v
+scan-shift-final-lockup-fault: $(SCAN_SIM_DIR)/final_no_lockups.v
+scan-shift-final-kf_partition: $(SCAN_FINAL_PART)
+scan-shift-final-brolga_kf scan-shift-final-lockup-fault: $(SCAN_FINAL_PART) $(SCAN_FINAL_TOP)
 
 # the balance check must reject chains of unequal length and a chain that ends on a synchroniser
 scan-balance-fault:
