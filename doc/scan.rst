@@ -36,15 +36,15 @@ The specification holds every chain of the design within 10% of the mean length 
      - Flops a chain
      - Window for that level's flop count
    * - partition
-     - 5,412
+     - 5,377
      - 10
-     - 541 to 542
-     - 4,905 to 6,270
+     - 537 to 538
+     - 5,151 to 6,486
    * - top
-     - 4,967
-     - 9
-     - 551 to 553
-     - 4,288 to 5,481
+     - 3,451
+     - 6
+     - 575 to 576
+     - 2,861 to 3,602
 
 The window is the range over which that level's flop count can move, with the other level held, before a chain leaves the 10% band. When a count leaves it, ``T`` is set again to the nearest whole number to ``P * Nt / Np``.
 
@@ -98,72 +98,105 @@ Scan enable
      - Loads reached
      - Buffers in the tree
    * - partition
-     - 1
-     - 5,586
-     - 932
+     - 2
+     - 5,551
+     - 878
    * - top
      - 1
-     - 5,013
-     - 858
+     - 3,482
+     - 621
 
 Shift simulation
 ----------------
 
-``tests/scan/tb_scan_shift.sv`` runs a stitched netlist with the PDK's cell and SRAM models, four-state and without timing. It holds ``test_mode`` and ``scan_en`` high and every reset released, drives one tester clock into every clock port, and reads each chain's expected length from a file in ``scan_out`` order. Each chain gets its own random pattern of twice the longest chain plus 64 bits. A bit is driven a quarter period after the rising edge and ``scan_out`` is taken 1 ns before the next, so every bit that leaves chain ``i`` after its first ``L[i]`` cycles must equal the bit driven ``L[i]`` cycles earlier, with no X. This proves the chain's order and length, and passes a bit of both values through every flop. Finally ``scan_en`` is lowered and every ``scan_out`` bit must read 0. At the top, the partitions run from their own stitched netlist.
+``tests/scan/tb_scan_shift.sv`` runs a stitched netlist with the PDK's cell and SRAM models, four-state and without timing. It holds ``test_mode`` and ``scan_en`` high and every reset released, drives one tester clock into every clock port, and reads each chain's expected length from a file in ``scan_out`` order. Each chain gets its own random pattern of twice the longest chain plus 64 bits. A bit is driven a quarter period after the rising edge and ``scan_out`` is taken 1 ns before the next, so every bit that leaves chain ``i`` after its first ``L[i]`` cycles must equal the bit driven ``L[i]`` cycles earlier, with no X. This proves the chain's order and length, and passes a bit of both values through every flop. Finally ``scan_en`` is lowered and every ``scan_out`` bit must read 0. At the top, all four partitions run from the partition's netlist of the same kind, stitched or final.
 
 The cell models switch ``Q`` in the same instant as the clock, so a bit could race through to a flop whose clock passes one more gate. The run therefore uses a copy of the cell models, made in the build folder, with 50 ps on each flop's and latch's ``Q`` in place of its clock-to-output delay.
 
 .. code-block:: sh
 
-   make -f tests/scan/scan.mk scan-stitch BUILD=build      # stitch copies of both placements
-   make -f tests/scan/scan.mk scan-shift BUILD=build       # both levels and the two fault runs
+   make -f tests/scan/scan.mk scan-shift-final BUILD=build  # final netlists of both levels and two fault runs
+   make -f tests/scan/scan.mk scan-stitch BUILD=build       # stitch copies of both placements
+   make -f tests/scan/scan.mk scan-shift BUILD=build        # the stitched copies and three fault runs
 
-``scan-stitch`` stitches copies of ``build/LEVEL/pnr/4_global_place.odb`` under ``build/scan/stitch`` and legalises them, as the placement stage does, and writes the stitched DEF, database and Verilog netlist. ``scan-shift`` runs the partition and the top, and three runs that must fail: a partition netlist with the scan inputs of two flops swapped, the top with its lockup latches made buffers, and an unbalanced chain report ending on a first stage (``tests/cases/scan/unbalanced.rpt``), which must give exactly two misses. ``SCAN_PART_DIR`` and ``SCAN_TOP_DIR`` point the runs at other stitched netlists and reports.
+``scan-shift-final`` runs the routed and filled netlists of the layout, ``build/LEVEL/final.v``, against the chain reports that the placement stage wrote, ``build/LEVEL/pnr/scan_chains.rpt``. The top takes the partition's final netlist for all four partitions. Two runs on these netlists must fail: the partition with the scan inputs of its first two scan flops swapped, and the top with its lockup latches made buffers. ``SCAN_FINAL_PART``, ``SCAN_FINAL_TOP``, ``SCAN_REPORT_PART`` and ``SCAN_REPORT_TOP`` point the runs at other netlists and reports. The targets only read the layout's files, and a missing netlist or report stops them with an error.
+
+``scan-stitch`` stitches copies of ``build/LEVEL/pnr/4_global_place.odb`` under ``build/scan/stitch`` and legalises them, as the placement stage does, and writes the stitched DEF, database and Verilog netlist. ``scan-shift`` runs the partition and the top on these copies, and three runs that must fail: a partition netlist with the scan inputs of two flops swapped, the top with its lockup latches made buffers, and an unbalanced chain report ending on a first stage (``tests/cases/scan/unbalanced.rpt``), which must give exactly two misses. ``SCAN_PART_DIR`` and ``SCAN_TOP_DIR`` point the runs at other stitched netlists and reports. ``SCAN_BUILD`` moves the work folder of every target away from ``build/scan``.
 
 Results
 -------
 
-Taken on stitched copies of the global placements of both levels at commit ce80e40.
+Taken at commit 9f8e309 on the final netlists of both levels and on stitched copies of their global placements. The copies' chain reports are identical to those that the placement stage wrote.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
+   * - Netlist
      - Chains
      - Flops a chain
      - Lockup latches
      - Cycles
      - Bits checked a chain
      - Result
-   * - partition
+   * - partition, final
      - 10
-     - 541 to 542
+     - 537 to 538
      - 0
-     - 1,148
-     - 606 to 607
+     - 1,140
+     - 602 to 603
      - every bit intact
-   * - top with four partitions
-     - 49
-     - 541 to 553
+   * - top with four partitions, final
+     - 46
+     - 537 to 576
      - 2
-     - 1,170
-     - 617 to 629
+     - 1,216
+     - 640 to 679
      - every bit intact
-   * - partition, two scan inputs swapped
+   * - partition, final, two scan inputs swapped
      - 10
-     - 541 to 542
+     - 537 to 538
      - 0
-     - 1,148
-     - 606 to 607
-     - chain 0 fails, as it must
-   * - top, lockup latches made buffers
-     - 49
-     - 541 to 553
+     - 1,140
+     - 602 to 603
+     - chains 0 and 5 fail, as they must
+   * - top, final, lockup latches made buffers
+     - 46
+     - 537 to 576
      - 0
-     - 1,170
-     - 617 to 629
-     - chain 8 fails, as it must
+     - 1,216
+     - 640 to 679
+     - chain 5 fails, as it must
+   * - partition, stitched copy
+     - 10
+     - 537 to 538
+     - 0
+     - 1,140
+     - 602 to 603
+     - every bit intact
+   * - top with four partitions, stitched copies
+     - 46
+     - 537 to 576
+     - 2
+     - 1,216
+     - 640 to 679
+     - every bit intact
+   * - partition, stitched copy, two scan inputs swapped
+     - 10
+     - 537 to 538
+     - 0
+     - 1,140
+     - 602 to 603
+     - chains 0 and 5 fail, as they must
+   * - top, stitched copy, lockup latches made buffers
+     - 46
+     - 537 to 576
+     - 0
+     - 1,216
+     - 640 to 679
+     - chain 5 fails, as it must
 
-All 49 chains lie within 1.81% of their mean of 543.2 flops. The same stitching sourced inside the placement stage, ahead of its electrical and setup repair, gave the same chains, and the netlists of both levels' legalised databases shifted every bit intact. Setup repair had rebuffered some scan wires there with pairs of inverters, which the simulation follows. The early sign-off of the stitched partition finds paths under the false path from ``scan_in`` in the mission mode, so the pending row for that exception is no longer needed once the placement stage stitches.
+All 46 chains lie within 6.16% of their mean of 542.6 flops. The top's six chains of 575 to 576 flops are the farthest from it, because the partitions' 40 chains set the mean. The unbalanced report gave its two misses.
 
-The runs are on the placed netlists, before the clock tree and routing, and the hand-off still needs the same run on each level's final netlist. Shift timing is judged by sign-off in the ``scan_shift`` mode, not here, and the simulation has not been run in Verilator.
+The final netlists carry the clock trees, the hold and repair buffers, the spare cells and the fill and decap cells of the routed layouts, and the 24,959 flops of the 46 chains shifted every bit intact through them. The partition's 56 spare flops lie on no chain. The two scan flops swapped in the partition's fault run sit in chains 0 and 5, so both chains fail. With its lockup latches made buffers the top's last chain gets 310 of its 641 bits wrong, the first at cycle 576.
+
+On four threads the four runs of ``scan-shift-final`` take 8 s together, 0.9 s for the partition and 2.3 s for the top. Shift timing is judged by sign-off in the ``scan_shift`` mode, not here. The runs take no delays from the layout, so they prove each chain's order and length but not its hold margins. The simulation has not been run in Verilator.
