@@ -13,10 +13,12 @@ layers = [
     ("Metal5", 67, False, False),
 ]
 
-# the kit's filler rules: shapes 1 to 5 um wide, 0.42 um from wires and from each other
+# the kit's filler rules: shapes at least 1 um wide, 0.42 um from wires and from each other; pieces are cut
+# to 5 um, and to 15 um on Metal2, whose cuts would otherwise cost the partition its 35% global density
 space = 0.42
 smallest = 1.0
 largest = 5.0
+largest_on = {}
 
 # the top's wires can end at the outline, so fill stays clear of it
 space_to_outline = 1.0
@@ -31,8 +33,11 @@ if keep_out_file:
                 keep_out_areas.setdefault(layer, []).append([float(value) for value in box])
 
 # nets of paths near the setup limit keep fill farther away, since it adds to their capacitance
-# the DEF escapes brackets in names and the timer does not
-critical_space = float(critical_space)
+# the DEF escapes brackets in names and the timer does not; the space is one figure, or LAYER:SPACE pairs
+critical_spaces = {}
+for item in critical_space.split(","):
+    layer, _, value = item.rpartition(":")
+    critical_spaces[layer] = float(value)
 with open(nets_file) as names:
     critical_nets = {line.strip().replace("\\", "") for line in names if line.strip()}
 
@@ -74,7 +79,7 @@ def opened(region):
 
 
 # cut lines a largest shape apart, so that no piece is longer than that
-def cuts(vertical):
+def cuts(vertical, largest):
     region = pya.Region()
     pitch = um(largest + space)
     if vertical:
@@ -101,7 +106,7 @@ with open(out_file, "w") as out:
                     critical.insert(shape.polygon)
         metal.merge()
 
-        keep_out = metal.sized(um(space)) + critical.sized(um(critical_space))
+        keep_out = metal.sized(um(space)) + critical.sized(um(critical_spaces.get(name, critical_spaces.get("", 0.0))))
         if off_banks:
             keep_out += banks.sized(um(space))
         for x1, y1, x2, y2 in keep_out_areas.get(name, []):
@@ -109,11 +114,15 @@ with open(out_file, "w") as out:
         room = opened(inside - keep_out)
 
         # the three-argument form, since with two the filter keeps only pieces of exactly that size
-        pieces = opened(room - cuts(vertical))
-        wide = pieces.with_bbox_max(um(largest) + 1, None, False)
-        pieces = (pieces - wide + opened(wide - cuts(not vertical))).merged()
+        size = largest_on.get(name, largest)
+        pieces = opened(room - cuts(vertical, size))
+        wide = pieces.with_bbox_max(um(size) + 1, None, False)
+        pieces = (pieces - wide + opened(wide - cuts(not vertical, size))).merged()
 
-        # opening the room can leave two pieces, or the arms of one, closer than the fill space
+        # opening the room can leave two pieces, or the arms of one, closer than the fill space: the spot is cut
+        # out first, and a piece that still breaks the space after that is dropped
+        close = pieces.space_check(um(space)).polygons(1)
+        pieces = opened(pieces - pya.Region([spot.bbox().enlarged(um(space), um(space)) for spot in close.each()]))
         close = pieces.space_check(um(space)).polygons(1)
         pieces = pieces.not_interacting(close)
 

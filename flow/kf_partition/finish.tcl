@@ -33,7 +33,7 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $fil
 set channel [open $::out_dir/9_fill_critical_nets.txt w]
 puts $channel [join [dict keys $critical_nets] \n]
 close $channel
-puts "fill: [dict size $critical_nets] nets on paths under $fill_critical_slack ns kept $fill_critical_space um from fill"
+puts "fill: [dict size $critical_nets] nets on paths under $fill_critical_slack ns kept from fill by [join [lmap {layer space} $fill_critical_space {string cat $layer " " $space " um"}] {, }] more"
 
 # metal fill on Metal2 to Metal5, drawn from the routed layout
 # the filler cells have no metal above Metal1, so the routed DEF serves as the script's input
@@ -42,7 +42,7 @@ set channel [open $::out_dir/9_fill_keep_out.txt w]
 close $channel
 exec $::env(KLAYOUT) -zz -r $::env(FLOW_DIR)/common/fill.py -rd def_file=$::out_dir/8_route.def \
   -rd out_file=$::out_dir/9_fill.txt -rd nets_file=$::out_dir/9_fill_critical_nets.txt \
-  -rd critical_space=$fill_critical_space -rd keep_out_file=$::out_dir/9_fill_keep_out.txt -rd block_lefs= >@ stdout 2>@ stderr
+  -rd critical_space=[join [lmap {layer space} $fill_critical_space {string cat $layer : $space}] ,] -rd keep_out_file=$::out_dir/9_fill_keep_out.txt -rd block_lefs= >@ stdout 2>@ stderr
 set channel [open $::out_dir/9_fill.txt]
 while {[gets $channel line] >= 0} {
   lassign $line layer x1 y1 x2 y2

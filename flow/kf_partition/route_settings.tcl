@@ -47,5 +47,7 @@ set fill_rules {
 set fill_datatype 22
 # Nets of paths under 0.6 ns of slow setup slack before fill keep fill 1 um away. Sign-off reads
 # about 0.22 ns less slack than the flow's extraction, so this covers its paths within about 0.4 ns.
+# On Metal2, which the banks keep from fill over a sixth of the partition, they keep 0.5 um, which
+# leaves the layer 35.4% against its 35% global density (34.9% at 1 um).
 set fill_critical_slack 0.6
-set fill_critical_space 1.0
+set fill_critical_space {Metal2 0.5 Metal3 1.0 Metal4 1.0 Metal5 1.0}
