@@ -99,5 +99,6 @@ set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core -max 18.0 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 # scan_en is held at 0 in this mode, so every scan flop loads its functional input and the scan inputs reach nothing;
-# the equivalence check with scan_en held at 0 proves it, and shifting is timed in the scan-shift mode
-set_false_path -from [get_ports scan_in*]
+# the equivalence check with scan_en held at 0 proves it, and shifting is timed in the scan-shift mode. Hold stays
+# timed, so that the repairs pad the scan inputs for shifting, where the tester drives them at the clock edge.
+set_false_path -setup -from [get_ports scan_in*]

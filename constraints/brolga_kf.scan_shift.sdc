@@ -33,7 +33,7 @@ set fabric [at_mean_arrival clk_fabric]
 set test [at_mean_arrival tck]
 
 # core ports, scan and the core reset, which test_mode takes straight to the flops
-set core_in [get_ports -filter "direction == input" {hit* seed* trk* rst_core_n scan_in*}]
+set core_in [get_ports -filter "direction == input" {hit* seed* trk* scan_in*}]
 set core_out [get_ports -filter "direction == output" {hit* seed* trk* scan_out*}]
 set_input_delay {*}$core -max 18.0 $core_in
 set_input_delay {*}$core -min 0.0 $core_in
@@ -41,7 +41,7 @@ set_output_delay {*}$core -max 18.0 $core_out
 set_output_delay {*}$core -min 0.0 $core_out
 
 # fabric ports
-set fabric_in [get_ports -filter "direction == input" {ahb_* rst_fabric_n}]
+set fabric_in [get_ports -filter "direction == input" ahb_*]
 set_input_delay {*}$fabric -max 18.0 $fabric_in
 set_input_delay {*}$fabric -min 0.0 $fabric_in
 set_output_delay {*}$fabric -max 18.0 [get_ports -filter "direction == output" ahb_*]
@@ -49,7 +49,22 @@ set_output_delay {*}$fabric -min 0.0 [get_ports -filter "direction == output" ah
 
 # tap
 # tap_tdo leaves on the falling edge of tck and the tester takes it on the next rising edge, so it has half a period less its budget
-set_input_delay {*}$test -max 18.0 [get_ports {tap_tms tap_tdi trst_n}]
-set_input_delay {*}$test -min 0.0 [get_ports {tap_tms tap_tdi trst_n}]
+set_input_delay {*}$test -max 18.0 [get_ports {tap_tms tap_tdi}]
+set_input_delay {*}$test -min 0.0 [get_ports {tap_tms tap_tdi}]
 set_output_delay {*}$test -max 18.0 [get_ports tap_tdo]
 set_output_delay {*}$test -min 0.0 [get_ports tap_tdo]
+
+# resets
+# the tester moves the resets only between shifts, and test_mode takes them straight to the flops, so they need a bound
+# within a shift cycle and no hold check; this bound also covers the falling-edge flop behind tap_tdo
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n trst_n}]
+# removal is not timed, since no reset moves during a shift
+set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n trst_n}]
+
+# functional crossings
+# scan_en high makes every scan flop take its scan input, so the data that the bridge and BIST crossings present at
+# the D pins of the other domain is never captured; the scan paths between the clocks, through the lockup latches and
+# the SCD pins, keep their hold check
+foreach {from to} {clk_fabric clk_core clk_core clk_fabric tck clk_core clk_core tck} {
+  set_false_path -hold -from [get_clocks $from] -to [get_pins -of_objects [all_registers -edge_triggered -clock $to] -filter "name == D"]
+}
