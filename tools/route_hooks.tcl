@@ -13,3 +13,10 @@ proc extract_at_corner_share {rules share} {
 proc prepare_routed_repair {} {
   set_opt_config -area_per_period 10
 }
+
+# the top's timing, repairs and reports read paths as sign-off will, crosstalk included, and its repairs
+# buy slack with area, since its rows are a fifth full
+proc aim_at_signoff {} {
+  set_signoff_aim
+  set_opt_config -area_per_period 30
+}
