@@ -188,6 +188,34 @@ module tb_merge;
       repeat (10) @(negedge clk);
     end
 
+    // Two tracks in a row from each partition alone. An odd partition is then chosen again right
+    // after its own turn with its neighbour empty, which one lane per partition never gives at the top.
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      repeat (2) begin
+        track_t track;
+        @(negedge clk);
+        if (credits[partition] == 0) begin
+          $error("partition %0d has no credit for its next track", partition);
+          errors++;
+        end
+        track = track_t'({$urandom, $urandom, $urandom, $urandom});
+        track.event_id = {2'(partition), 10'(sent[partition])};
+        res_valid[partition] = 1'b1;
+        res_data[partition] = track;
+        credits[partition]--;
+        sent[partition]++;
+        outstanding[track] = 1;
+        sent_cycle[track] = cycle;
+        @(negedge clk);
+        res_valid = '0;
+        repeat (12) @(negedge clk);
+        if (outstanding.size() != 0) begin
+          $error("partition %0d: a track sent alone was not delivered within 12 cycles", partition);
+          errors++;
+        end
+      end
+    end
+
     directed = 1'b0;
 
     // full rate with no back-pressure, then random back-pressure, then a long stall
