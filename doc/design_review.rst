@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below is a failing case that was worked through by hand, with the fix that the plan then took. A second set of cases (S1 to S5) was found later by reading the plan and the requirements. The top corridor over the partitions, a later change to the floorplan, was reviewed in the same way from the requirements, the plan and the changed floorplan text, and its cases are C1 to C6. The corridor was taken out again at commit 5618413, when the top logic band was made taller, so C1 and C3 to C5 no longer apply. The last column names the test or run that shows the fix, and says where that test is not yet in place.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below is a failing case that was worked through by hand, with the fix that the plan then took. A second set of cases (S1 to S5) was found later by reading the plan and the requirements. The top corridor over the partitions, a later change to the floorplan, was reviewed in the same way from the requirements, the plan and the changed floorplan text, and its cases are C1 to C6. The corridor was taken out again at commit 5618413, when the top logic band was made taller, so C1 and C3 to C5 no longer apply. The change of the result queue to one entry a partition and the floorplan with the taller top logic band, with the fill and shift-mode constraint changes that followed them, were reviewed in the same way from the requirements, the plan and the changed documents, and their cases are D1 to D8. The last column names the test or run that shows the fix, and says where that test is not yet in place.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,43 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - The plan's power section, the floorplan's placement text and the top corridor section were brought in line, with the router's figures.
      - documents only
+   * - D1
+     - With one entry a partition has one result in flight. Without contention a send returns as a credit 8 cycles later (pin flop, entry, count, grant, select, credit flop beside the output register, credit pin flop, credit count), so three lanes of a partition at ``LANES`` = 3 that finish in consecutive cycles send at 0, 8 and 16 cycles, where four entries would let them leave every 2 cycles.
+     - low
+     - None needed. A partition sends at most 3 tracks in a track time of 160 cycles, and a lane holds only when its own previous result still waits at the end of its next track, so no lane holds and the rate stands. The extra wait falls on tracks that finish together, which the latency limit does not cover.
+     - partition sign-off's bench after commit e38472b (40 cycles a track, 177 cycles latency); bench run backpressure
+   * - D2
+     - At ``RESULT_QUEUE_DEPTH`` = 1 the merge's count of queued words and the egress's credit count are one bit wide, so ``ungranted_within_credits`` and ``credits_within_queue`` (at most 1) can never fail. A word that reaches a queued entry, or a credit returned to an egress that holds one, wraps its count to 0, so a track is never granted or the partition never sends again, and no assertion names the cycle. With four entries the 3-bit counts could show 5 to 7.
+     - low
+     - Not yet fixed. Give both counts one bit more than the depth needs, or assert on the step itself (no arrival with the count at the depth, no returned credit with the credits at the depth).
+     - none yet; the bench scoreboard sees the lost track or the stall only at the end of a run
+   * - D3
+     - The taller top logic band moves the south band's spare groups, placed halfway between the hit buffers' halo and the partition row, from about y = 188 um to 219 um. The bottom corner of the hit-buffer row west of the first buffer, near (870, 15) um, is then 210.9 um from the nearest group (the band's at (914, 219) um and the row's at (670, 83) um), against the specification's 200 um. With the 85 um band it was about 180 um.
+     - medium
+     - Not yet fixed. Add a group at each end of the hit-buffer row beside the outer buffers at the row's lower edge, or place the south band's groups lower in the band.
+     - spare and decap check of the top's finished layout on the floorplan of commit 5618413 (210.9 um, a miss that the pending file does not list)
+   * - D4
+     - The floorplan chapter and the pending file keep the partition's utilisation miss with the reason that a north band of 50 um would win back under one point. The north band is 17 rows (64.26 um), sized for four entries a partition, and with one entry its cells take 17% of its rows. The least band of 50 um or more is 14 rows (52.92 um), which gives the partition three rows, 11.34 x 1,415.04 um = 16,047 um2, and a starting utilisation of 623,996 over 905,930 um2, 68.9%, so 1.2 points back.
+     - low
+     - Not yet fixed. Correct the figure and route a trial with a north band of 14 rows. The two result buses never share a stretch of the band, so about 131 wires meet about 250 horizontal tracks on Metal3 and Metal5 at any cut. The miss of 6.9 points would stay listed.
+     - none yet
+   * - D5
+     - The specification, the floorplan chapter's band table, R11 and the run record Routing the top to the end give the top logic band as 145.48 um, while its placed y range is 150 to 294.84 um (144.84 um), because the partition row starts on the row boundary nearest to 295.48 um. The earlier utilisation miss is 1.7 points in the floorplan chapter and 1.4 points in that run record, and the README still gives nine top chains and 49 in all, where there are 6 and 46.
+     - low
+     - Not yet fixed. Give the band as placed, one figure for the earlier miss, and the README's scan row as six top chains of 575 and 576 flops, at most 6.2% above the mean of all 46 chains (542.6 flops).
+     - documents only
+   * - D6
+     - In shift, ``test_mode`` takes ``trst_n`` straight to ``u_tap.tdo`` and the falling-edge reset synchroniser flops. The constraints chapter (Top ports) still says that the tester moves the resets with its clock within the 18 ns budget, and the integration notes (Clocks and resets) say the resets need no relation to their clocks. A tester that releases ``trst_n`` 18 ns after a rising ``tck`` edge reaches those flops 2 ns before their edge, where sign-off measured a recovery miss of 5.13 ns, so they can leave reset a cycle apart from the other TAP flops and spoil the pattern being shifted. The new 20 ns bound holds only if no reset moves while a clock runs, and no document gives the tester that rule. The partition's shift constraints still give ``rst_core_n`` 18 ns on ``clk_core``, and the constraints chapter still says that the scan inputs are cut by a false path in mission mode.
+     - medium
+     - Not yet fixed. State in the integration notes that with ``test_mode`` high every reset is held released through a shift and moves only while every clock is stopped, and bring the constraints chapter and the partition's shift constraints in line with that rule.
+     - none yet; the scan shift simulation holds every reset released and never releases one
+   * - D7
+     - The shift-mode hold exception to the ``D`` pins of another clock's registers would hide a scan path between clocks if a chain entered a register through its ``D`` pin.
+     - low
+     - None needed. Every register of the finished top is a scan flop (3,451 ``sg13g2_sdfrbpq`` cells), whose ``D`` is ignored with ``scan_en`` high, and the chains enter every flop at ``SCD``. The two crossings of the last top chain (``clk_core`` to ``clk_fabric`` and ``clk_fabric`` to the falling-edge ``tck`` flops) pass through lockup latches, which the exception leaves timed since it takes edge-triggered registers only. A partition has one clock.
+     - top scan chain report (chain 5, two lockup latches); scan shift simulation of the final netlists
+   * - D8
+     - The fill script cuts each close spot out with a box taken from the space check's markers, which are enlarged by one database unit, so every cut edge lies 1 nm off the kit's 5 nm grid. The shorter partition's finished layout holds 2,985 of its 168,410 Metal2 to Metal5 fill rectangles off the grid (a Metal2 piece starts at x = 1,255.666 um), and sign-off DRC on the filled GDS reports 4,569 Offgrid markers on the four filler layers, which no waiver may clear.
+     - high
+     - Not yet fixed. Take the markers without enlargement and round each cut box outward to the 5 nm grid, then check that Metal2 still reaches its 35% global density (35.4% now). The script's comment also gives pieces of 15 um on Metal2, which its empty table of sizes by layer does not.
+     - partition sign-off DRC of the finished layout after commit d8f1e05 (4,569 Offgrid markers, fail)
