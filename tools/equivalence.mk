@@ -28,7 +28,7 @@ equivalence_run = folder=$$(readlink -f $(1)); start=$$(date +%s); \
 
 equivalence: $(addprefix equivalence-,$(EQUIVALENCE_LEVELS))
 
-# reference, netlist and job; the newest of the clock-tree database, the placed database and the synthesized
+# reference, netlist and job; the newest of the routed, clock-tree and placed databases and the synthesized
 # netlist is taken, so that a stale layout is never checked
 $(addprefix equivalence-inputs-,$(LEVELS)): equivalence-inputs-%: $(BUILD)/%/synth.v tools/equivalence.job.in
 	rm -rf $(call equivalence_dir,$*)
@@ -36,7 +36,8 @@ $(addprefix equivalence-inputs-,$(LEVELS)): equivalence-inputs-%: $(BUILD)/%/syn
 	gatesyn ref --top $* $(foreach lib,$(equivalence_libs),--lib $(lib)) $(foreach module,$(hardened_$*),--blackbox $(module)) \
 	  --remove-port scan_out --findings $(call equivalence_dir,$*)/in/ref.findings -o $(call equivalence_dir,$*)/in/ref.v \
 	  $(call rtl_files,$*) > $(call equivalence_dir,$*)/ref.log 2>&1 || { tail -20 $(call equivalence_dir,$*)/ref.log; exit 1; }
-	placed=$$(ls -t $(BUILD)/$*/pnr/6_cts.odb $(BUILD)/$*/pnr/5_place.odb $< 2>/dev/null | head -1); \
+	placed=$$(ls -t $(BUILD)/$*/pnr/8_eco.odb $(BUILD)/$*/pnr/8_route.odb $(BUILD)/$*/pnr/6_cts.odb $(BUILD)/$*/pnr/5_place.odb $< \
+	  2>/dev/null | head -1); \
 	if test $$placed != $<; then \
 	  printf 'read_db %s\nwrite_verilog %s\n' $$placed $(call equivalence_dir,$*)/netlist.v > $(call equivalence_dir,$*)/write_netlist.tcl; \
 	  $(PNR) $(call equivalence_dir,$*)/write_netlist.tcl > $(call equivalence_dir,$*)/write_netlist.log 2>&1 \

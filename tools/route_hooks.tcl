@@ -14,9 +14,11 @@ proc prepare_routed_repair {} {
   set_opt_config -area_per_period 10
 }
 
-# the top's timing, repairs and reports read paths as sign-off will, crosstalk included, and its repairs
-# buy slack with area, since its rows are a fifth full
-proc aim_at_signoff {} {
-  set_signoff_aim
+# the top's repairs buy slack with area, since its rows are a fifth full
+proc price_top_repairs {} {
   set_opt_config -area_per_period 30
 }
+
+# on routed wires the repairs leave every cell where it stands, since a moved cell drags a routed
+# wire that the next detailed route may lengthen
+set routed_repair_options {-skip_cell_moves}
