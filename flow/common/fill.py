@@ -67,6 +67,15 @@ def um(value):
     return int(round(value / dbu))
 
 
+# the kit's drawing grid of 5 nm, on which every shape must lie
+grid = um(0.005)
+
+
+def outward(box):
+    return pya.Box(box.left // grid * grid, box.bottom // grid * grid,
+                   -(-box.right // grid) * grid, -(-box.top // grid) * grid)
+
+
 die = top.bbox()
 die_area = die.width() * die.height()
 inside = pya.Region(die).sized(-um(space_to_outline))
@@ -120,9 +129,9 @@ with open(out_file, "w") as out:
         pieces = (pieces - wide + opened(wide - cuts(not vertical, size))).merged()
 
         # opening the room can leave two pieces, or the arms of one, closer than the fill space: the spot is cut
-        # out first, and a piece that still breaks the space after that is dropped
-        close = pieces.space_check(um(space)).polygons(1)
-        pieces = opened(pieces - pya.Region([spot.bbox().enlarged(um(space), um(space)) for spot in close.each()]))
+        # out first, on the grid, and a piece that still breaks the space after that is dropped
+        close = pieces.space_check(um(space)).polygons(0)
+        pieces = opened(pieces - pya.Region([outward(spot.bbox().enlarged(um(space), um(space))) for spot in close.each()]))
         close = pieces.space_check(um(space)).polygons(1)
         pieces = pieces.not_interacting(close)
 
@@ -144,6 +153,8 @@ with open(out_file, "w") as out:
             if not piece.is_box():
                 raise RuntimeError(f"{name}: fill piece {piece} is not a rectangle")
             box = piece.bbox()
+            if any(value % grid for value in (box.left, box.bottom, box.right, box.top)):
+                raise RuntimeError(f"{name}: fill piece {box} is off the {grid * dbu * 1000:.0f} nm grid")
             out.write(f"{name} {box.left * dbu:.3f} {box.bottom * dbu:.3f} {box.right * dbu:.3f} {box.top * dbu:.3f}\n")
             area += box.area()
             count += 1
