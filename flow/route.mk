@@ -131,11 +131,28 @@ $(top_out)/final.gds: $(top_out)/final.def flow/common/gds.py $(part_out)/final.
 	  || { tail -25 $(top_route)/10_gds.log; exit 1; }
 	tail -1 $(top_route)/10_gds.log
 
+# the top's abstract and one timing view a corner, each in a session of its own, for the hand-off
+top_views = $(top_out)/views
+top_view_env = FLOW_DIR=flow PNR_OUT=$(top_route) SDC=constraints/brolga_kf.func.sdc VIEW_STAGE=9_final VIEW_DIR=$(top_views) \
+  BLOCK_LEFS="$(part_views)/kf_partition.lef"
+
+$(top_views)/brolga_kf.lef: $(top_route)/9_final.odb flow/brolga_kf/abstract.tcl
+	mkdir -p $(top_views)
+	$(top_view_env) $(PNR) flow/brolga_kf/abstract.tcl > $(top_route)/10_abstract.log 2>&1 \
+	  || { tail -25 $(top_route)/10_abstract.log; exit 1; }
+
+$(top_views)/brolga_kf_%.lib: $(top_route)/9_final.odb flow/brolga_kf/timing_view.tcl constraints/brolga_kf.func.sdc $(part_views)/kf_partition_%.lib
+	mkdir -p $(top_views)
+	$(top_view_env) CORNER=$* BLOCK_LIBS="$(part_views)/kf_partition_$*.lib" $(PNR) flow/brolga_kf/timing_view.tcl \
+	  > $(top_route)/10_timing_$*.log 2>&1 || { tail -25 $(top_route)/10_timing_$*.log; exit 1; }
+
+top-views: $(addprefix $(top_views)/brolga_kf,.lef _slow.lib _typ.lib _fast.lib)
+
 # the top's spare and decap targets, with the partitions' outlines left out of the spares' reach
 check-physical-brolga_kf: $(top_out)/final.def
 	python3 scripts/check_physical.py --level brolga_kf --def $< --lef $(part_views)/kf_partition.lef --map $(top_out)/spare_map.txt
 
-.PHONY: cts-brolga_kf global-route-brolga_kf route-brolga_kf eco-brolga_kf finish-brolga_kf gds-brolga_kf check-physical-brolga_kf
+.PHONY: cts-brolga_kf global-route-brolga_kf route-brolga_kf eco-brolga_kf finish-brolga_kf gds-brolga_kf check-physical-brolga_kf top-views
 cts-brolga_kf: $(call route_dir,brolga_kf)/6_cts.odb
 global-route-brolga_kf: $(call route_dir,brolga_kf)/7_global_route.odb
 route-brolga_kf: $(call route_dir,brolga_kf)/8_route.odb

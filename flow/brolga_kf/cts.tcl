@@ -21,6 +21,9 @@ set cts_options {}
 if {[info exists ::env(ROUTE_HOOKS)]} {
   source $::env(ROUTE_HOOKS)
 }
+if {[llength [info procs price_top_repairs]] > 0} {
+  price_top_repairs
+}
 
 # tree over the flops, clock gates and partition clock pins
 set detached [detach_sram_clocks $buffer_master]
@@ -40,7 +43,7 @@ report_corner_slack "tree" $corners
 
 # repair after the tree
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
@@ -76,6 +79,9 @@ for {set x $start} {$x < $core_right - 8.0} {set x [expr {$x + $step}]} {
   }
   incr index
 }
+# both ends of the hit-buffer row, whose bottom corners are over 200 um from the band's groups
+lappend groups [list west_end [expr {$buffers_left - [lindex $macro_halo 0] - 16.0}] $gap_y]
+lappend groups [list east_end [expr {$buffers_right + [lindex $macro_halo 2]}] $gap_y]
 # gaps between hit buffers, and the strips beside the row
 foreach left [lrange $buffers 0 end-1] right [lrange $buffers 1 end] {
   set x [expr {([dbu [[[lindex $left 1] getBBox] xMax]] + [dbu [[[lindex $right 1] getBBox] xMin]]) / 2 - 8.0}]

@@ -20,7 +20,13 @@ set_routing_layers -signal [join $signal_layers -]
 if {[info exists ::env(ROUTE_HOOKS)]} {
   source $::env(ROUTE_HOOKS)
 }
+if {[llength [info procs price_top_repairs]] > 0} {
+  price_top_repairs
+}
 set rules $::platform_dir/rcx_patterns.rules
+if {![info exists routed_repair_options]} {
+  set routed_repair_options {}
+}
 
 # first route
 detailed_route -output_drc $::out_dir/8_route_drc.rpt -verbose 1
@@ -44,7 +50,7 @@ global_route -start_incremental
 # one call on routed wires changes few cells, so it is repeated while it still gains
 set slack [worst_slack -max -corner slow]
 for {set round 0} {$round < $routed_repair_rounds} {incr round} {
-  repair_timing -setup -setup_margin $routed_setup_margin
+  repair_timing -setup -setup_margin $routed_setup_margin {*}$routed_repair_options
   set gain [expr {[worst_slack -max -corner slow] - $slack}]
   set slack [worst_slack -max -corner slow]
   puts [format "routed repair: round %d, slow setup wns %.3f ns" $round $slack]

@@ -20,38 +20,54 @@ foreach hooks {ROUTE_HOOKS ECO_HOOKS} {
     source $::env($hooks)
   }
 }
-set rules $::platform_dir/rcx_patterns.rules
-
-# slack on the routed wires, as the detailed route stage repaired it
-if {[llength [info procs extract_at_corner_share]] > 0} {
-  extract_at_corner_share $rules [expr {[dict get $corner_rc_scales slow] - 1}]
-} else {
-  extract_parasitics -ext_model_file $rules
-  write_spef $::out_dir/8_eco_first.spef
-  read_spef $::out_dir/8_eco_first.spef
+if {[llength [info procs price_top_repairs]] > 0} {
+  price_top_repairs
 }
-report_corner_slack "eco start" $corners
+set rules $::platform_dir/rcx_patterns.rules
+if {![info exists routed_repair_options]} {
+  set routed_repair_options {}
+}
 
-# The second detailed route moves wires that the repair had timed, so a few paths end short of
-# the margin again. Only cells on failing paths change here, and only their nets are routed anew.
+# slow corner on the routed wires, with the capacitance raised by its share, as sign-off reads it
+proc time_routed_wires {label} {
+  global rules corner_rc_scales corners
+  if {[llength [info procs extract_at_corner_share]] > 0} {
+    extract_at_corner_share $rules [expr {[dict get $corner_rc_scales slow] - 1}]
+  } else {
+    extract_parasitics -ext_model_file $rules
+    write_spef $::out_dir/8_eco_pass.spef
+    read_spef $::out_dir/8_eco_pass.spef
+  }
+  report_corner_slack $label $corners
+}
+
+# The detailed route moves wires that the repair had timed on estimates, so paths end short of the
+# margin again. Each pass changes only cells on failing paths, routes only their nets anew and
+# times the result, until the routed slack meets the margin or the passes run out.
 if {[llength [info procs prepare_eco_repair]] > 0} {
   prepare_eco_repair
 }
-global_route -start_incremental
-set slack [worst_slack -max -corner slow]
-for {set round 0} {$round < $eco_rounds} {incr round} {
-  repair_timing -setup -setup_margin $eco_setup_margin
-  set gain [expr {[worst_slack -max -corner slow] - $slack}]
+time_routed_wires "eco start"
+for {set pass 0} {$pass < $eco_passes && [worst_slack -max -corner slow] < 0} {incr pass} {
+  global_route -start_incremental
+  # slew and load first, which the detailed route can have broken on long nets
+  repair_design
   set slack [worst_slack -max -corner slow]
-  puts [format "eco repair: round %d, slow setup wns %.3f ns" $round $slack]
-  if {$slack >= $eco_setup_margin || $gain < 0.002} {
-    break
+  for {set round 0} {$round < $eco_rounds} {incr round} {
+    repair_timing -setup -setup_margin $eco_setup_margin {*}$routed_repair_options
+    set gain [expr {[worst_slack -max -corner slow] - $slack}]
+    set slack [worst_slack -max -corner slow]
+    puts [format "eco repair: pass %d, round %d, slow setup wns %.3f ns" $pass $round $slack]
+    if {$slack >= $eco_setup_margin || $gain < 0.002} {
+      break
+    }
   }
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::out_dir/8_eco_drc.rpt -verbose 1
+  time_routed_wires "eco pass $pass"
 }
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $::out_dir/8_eco_drc.rpt -verbose 1
 check_antennas
 check_placement -verbose
 save_stage 8_eco

@@ -15,6 +15,9 @@ load_stage 8_eco
 set ::clock_tree_built 1
 setup_timing $::env(SDC)
 set_routing_layers -signal [join $signal_layers -]
+if {[info exists ::env(ROUTE_HOOKS)]} {
+  source $::env(ROUTE_HOOKS)
+}
 
 # filler cells
 filler_placement -prefix FILLER_ $fill_cells
@@ -31,10 +34,27 @@ foreach inst [instances_of $partition_master] {
   }
 }
 close $channel
+
+# nets near the setup limit, timed on the routed wires before fill
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $::out_dir/9_unfilled.spef
+read_spef $::out_dir/9_unfilled.spef
+report_corner_slack "final, before fill" $corners
+set critical_nets {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $fill_critical_slack -group_path_count 1000000 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set critical_nets [get_full_name $net] 1
+    }
+  }
+}
 set channel [open $::out_dir/9_fill_critical_nets.txt w]
+puts $channel [join [dict keys $critical_nets] \n]
 close $channel
+puts "fill: [dict size $critical_nets] nets on paths under $fill_critical_slack ns kept $fill_critical_space um from fill"
 exec $::env(KLAYOUT) -zz -r $::env(FLOW_DIR)/common/fill.py -rd def_file=$::out_dir/8_eco.def \
-  -rd out_file=$::out_dir/9_fill.txt -rd nets_file=$::out_dir/9_fill_critical_nets.txt -rd critical_space=0 \
+  -rd out_file=$::out_dir/9_fill.txt -rd nets_file=$::out_dir/9_fill_critical_nets.txt -rd critical_space=$fill_critical_space \
   -rd keep_out_file=$::out_dir/9_fill_keep_out.txt -rd block_lefs=[join [block_lefs] " "] >@ stdout 2>@ stderr
 set channel [open $::out_dir/9_fill.txt]
 while {[gets $channel line] >= 0} {
@@ -56,16 +76,19 @@ close $rules
 density_fill -rules $::out_dir/9_fill_rules.json
 
 # the partitions own every layer under TopMetal1, so fill there is an error
+set outlines [lmap inst [instances_of $partition_master] {
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
 set misplaced 0
 foreach fill [[block] getFills] {
-  set layer [[$fill getTechLayer] getName]
-  if {$layer eq "TopMetal1"} {
+  if {[[$fill getTechLayer] getName] eq "TopMetal1"} {
     continue
   }
   set rect [$fill getRect]
-  foreach inst [instances_of $partition_master] {
-    set box [$inst getBBox]
-    if {[$rect xMax] > [$box xMin] && [$rect xMin] < [$box xMax] && [$rect yMax] > [$box yMin] && [$rect yMin] < [$box yMax]} {
+  foreach outline $outlines {
+    lassign $outline x0 y0 x1 y1
+    if {[$rect xMax] > $x0 && [$rect xMin] < $x1 && [$rect yMax] > $y0 && [$rect yMin] < $y1} {
       incr misplaced
     }
   }

@@ -20,6 +20,9 @@ set_routing_layers -signal [join $signal_layers -]
 if {[info exists ::env(ROUTE_HOOKS)]} {
   source $::env(ROUTE_HOOKS)
 }
+if {[llength [info procs price_top_repairs]] > 0} {
+  price_top_repairs
+}
 
 # The partition's abstract carries no antenna areas, so a diode goes beside each partition
 # input and beside each top cell input that a partition drives, before the first route.
@@ -37,9 +40,9 @@ report_corner_slack "global route" $corners
 
 # repair on the routed estimates, where setup misses or hold has less than its margin
 set hold_slack [tcl::mathfunc::min {*}[lmap corner $corners {worst_slack -min -corner $corner}]]
-if {[worst_slack -max -corner slow] < 0 || $hold_slack < $hold_margin} {
+if {[worst_slack -max -corner slow] < $global_route_setup_margin || $hold_slack < $hold_margin} {
   global_route -start_incremental
-  repair_timing -setup
+  repair_timing -setup -setup_margin $global_route_setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental -congestion_report_file $::out_dir/7_congestion_repair.rpt

@@ -18,7 +18,10 @@ set sram_clock_lead 0.4
 set sram_clock_reach 600.0
 
 # repair after the tree
+# The top's band wires read about 0.5 ns slower at sign-off than on the estimates, so setup is
+# repaired with that much in hand before the detailed route.
 set hold_margin 0.1
+set tree_setup_margin 0.5
 
 # global route
 # The bands' long buses run on Metal3 and Metal5, and Metal5 has no pins to reach, so those two
@@ -26,6 +29,7 @@ set hold_margin 0.1
 # route pass with demand that the detailed router could not place.
 set layer_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.2 Metal5 0.05 TopMetal1 0.1}
 set congestion_iterations 150
+set global_route_setup_margin 0.5
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
@@ -47,7 +51,11 @@ set fill_rules {
   TopMetal1 126 {10.0} {5.0} 3.0 4.9
 }
 set fill_datatype 22
+# nets of paths under 0.6 ns of slow setup slack before fill keep it 1 um away, as in the partition
+set fill_critical_slack 0.6
+set fill_critical_space 1.0
 
 # eco on the routed layout
 set eco_setup_margin 0.1
 set eco_rounds 10
+set eco_passes 3

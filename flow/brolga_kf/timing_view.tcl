@@ -1,0 +1,16 @@
+source $::env(FLOW_DIR)/common/procs.tcl
+source $::env(FLOW_DIR)/common/reports.tcl
+source $::env(FLOW_DIR)/brolga_kf/settings.tcl
+
+# one corner a session, with the partitions' view of the same corner
+set corner $::env(CORNER)
+read_timing_views $corner
+load_stage $::env(VIEW_STAGE)
+
+# the view leaves the port drivers out, which would otherwise count into every arc
+set ::without_port_drivers 1
+set ::clock_tree_built 1
+setup_timing $::env(SDC)
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+
+write_timing_model -library_name ${design}_$corner $::env(VIEW_DIR)/${design}_$corner.lib
