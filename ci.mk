@@ -26,6 +26,7 @@ ci-steps:
 	@$(call ci_step,partition_equivalence,$(MAKE) equivalence-kf_partition && $(MAKE) test-equivalence-kf_partition)
 	@$(call ci_step,partition_route,$(MAKE) route)
 	@$(call ci_step,partition_finish,$(MAKE) finish && $(MAKE) partition-views && $(MAKE) check-physical && $(MAKE) test-check-physical)
+	@$(call ci_step,partition_scan_shift,$(MAKE) -f tests/scan/scan.mk scan-shift-final-kf_partition scan-shift-final-fault BUILD=$(BUILD) SCAN_BUILD=$(CI_DIR)/scan)
 	@$(call ci_step,top_synthesis,$(MAKE) synth LEVEL=brolga_kf)
 	@$(call ci_step,top_placement,$(MAKE) place LEVEL=brolga_kf)
 	@$(call ci_step,top_early,signoff run signoff/brolga_kf.toml --early $(BUILD)/brolga_kf/placed.def --out $(CI_DIR)/signoff_brolga_kf_early)

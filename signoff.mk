@@ -7,7 +7,7 @@ FLAT_MODES = func scan_shift mbist
 FLAT_CORNERS = slow fast
 
 # the top's own stages after placement, as its flow names them
-TOP_BUILD_TARGETS ?= route-brolga_kf finish-brolga_kf gds-brolga_kf
+TOP_BUILD_TARGETS ?= route-brolga_kf eco-brolga_kf finish-brolga_kf gds-brolga_kf top-views
 
 # each level's netlist and extracted parasitics as sign-off writes them
 signoff_part = $(SIGNOFF_DIR)/kf_partition
@@ -110,6 +110,9 @@ signoff:
 	rm -f $(XLEVEL_DIR)/signoff_steps.log
 	@$(call signoff_step,partition_build,$(MAKE) -j4 place finish gds partition-views)
 	@$(call signoff_step,top_build,$(MAKE) $(TOP_BUILD_TARGETS))
+	@$(call signoff_step,route_check,$(MAKE) check-route)
+	@$(call signoff_step,physical_check,$(MAKE) check-physical && $(MAKE) check-physical-brolga_kf)
+	@$(call signoff_step,scan_shift_final,$(MAKE) -f tests/scan/scan.mk scan-shift-final BUILD=$(BUILD) SCAN_BUILD=$(BUILD)/scan)
 	@$(call signoff_step,partition_signoff,signoff run signoff/kf_partition.toml -j $(SIGNOFF_JOBS) --out $(signoff_part))
 	@$(call signoff_step,top_signoff,signoff run signoff/brolga_kf.toml -j $(SIGNOFF_JOBS) --out $(signoff_top))
 	@$(call signoff_step,flat_timing,$(MAKE) flat-timing)
