@@ -46,6 +46,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after the first global placement"
 
+# lockup latches where a scan chain passes between clock domains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latches, placed by the scan stitching where a chain passes from one clock domain to another; they hold the last bit of the earlier domain for half a cycle and are read only while scan_en is 1"
+
+# AHB-Lite inputs that a single-word register slave does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave answers every transfer as a single word, so burst type, protection and the sequential flag of htrans carry nothing it uses; htrans[1] marks a transfer"
+
 # resets
 [[crossing]]
 scheme = "other"
