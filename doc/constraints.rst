@@ -94,7 +94,9 @@ Every budget is the external part of the cycle, set as ``-max`` of the port dela
 
 ``tap_tdo`` is launched on the falling edge of ``tck`` and taken on the next rising edge, so it has 2 ns inside the block.
 
-In ``scan_shift`` every port has 18 ns in and out on the clock of its interface. The scan ports and the core reset go with ``clk_core``, ``rst_fabric_n`` with ``clk_fabric`` and ``trst_n`` with ``tck``, because the tester moves the resets with its clock while ``test_mode`` takes them straight to the flops.
+In ``scan_shift`` every data port has 18 ns in and out on the clock of its interface, and the scan ports go with ``clk_core``. The tester holds the three resets steady while it shifts and moves them only between shifts, with every clock stopped. ``test_mode`` takes them straight to the flops, so each has a bound of 20 ns, half a shift cycle, and no hold check. A test program that moved a reset within a shift would break this rule, and the bound would not cover it: the falling-edge flop behind ``tap_tdo`` then misses its recovery check by 5.13 ns at the slow corner (sign-off's timing of the top's first finished layout, flow of commit 88ccb99).
+
+While ``scan_en`` is high every scan flop takes its scan input, so the data that the bridge and BIST crossings present at the D pins of the other clock domain is never captured in shift. Hold from each clock to the D pins of the other clocks' registers is therefore not checked in ``scan_shift``. The scan paths between clocks run through the lockup latches and the flops' scan inputs and keep every check.
 
 Crossings and resets
 --------------------
@@ -120,7 +122,7 @@ In ``func`` and ``mbist`` no path between two clocks is timed as synchronous. Ea
      - ``tck``
      - BIST done, running and core-reset indicator (synchronised), fail bits (qualified by done)
 
-The reset ports ``rst_core_n``, ``rst_fabric_n`` and ``trst_n`` have no input delay in these modes. They feed only two-flop synchronisers and have the same 6.4 ns bound with no hold check. The scan ports keep their 18 ns shift budget on ``clk_core`` in every mode. Because ``scan_en`` is held low, the scan inputs select nothing, so their paths are cut by a false path, and the scan outputs, which ``scan_en`` gates, are constant.
+The reset ports ``rst_core_n``, ``rst_fabric_n`` and ``trst_n`` have no input delay in these modes. They feed only two-flop synchronisers and have the same 6.4 ns bound with no hold check. The scan ports keep their 18 ns shift budget on ``clk_core`` in every mode. Because ``scan_en`` is held low, the scan inputs select nothing, so their setup is cut by a false path. Their hold stays timed, so that the repairs pad the scan inputs, which the tester drives at the clock edge in shift. The scan outputs, which ``scan_en`` gates, are constant.
 
 Partition port budgets
 ----------------------

@@ -99,7 +99,7 @@ and the starting utilisation is the netlist's cell area over them, with every fl
    * - Placed cell area and utilisation, after repair
      - 687,104 um2, 77.2%
 
-The starting utilisation misses the target of 62% by 8.1 points. At the plan's partition height of 865.62 um the rows were 977,353 um2 and the miss was 1.7 points, and the 60.48 um that the top logic band took cost 87,470 um2 of rows. The top does not route without them (Outline). Narrower bank halos, a north band of 50 um or channels of 30 um would each win back under one point, and none is taken: the halos keep the banks' pins clear, the north band carries the result buses, and a narrower channel leaves no room for two spare groups beside the TopMetal1 pair. The partition routes with no violation at this utilisation, with +0.176 ns of setup slack at the slow corner on the flow's extraction.
+The starting utilisation misses the target of 62% by 8.1 points. At the plan's partition height of 865.62 um the rows were 977,353 um2 and the miss was 1.7 points, and the 60.48 um that the top logic band took cost 87,470 um2 of rows. The top does not route without them (Outline). Narrower bank halos or channels of 30 um would each win back under one point and a north band of 50 um about 1.2 points (three more rows, 68.9%), and none is taken: the halos keep the banks' pins clear, the north band carries the result buses, and a narrower channel leaves no room for two spare groups beside the TopMetal1 pair. The partition routes with no violation at this utilisation, with +0.176 ns of setup slack at the slow corner on the flow's extraction.
 
 Map banks
 ~~~~~~~~~

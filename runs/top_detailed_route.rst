@@ -136,4 +136,4 @@ The flow at commit 88ccb99, at 4 threads (slack on the nominal extraction, slow 
 
 The detailed route ended at -0.135 ns, on ``u_hit_buffer.mbist_fail[3]`` through the BIST compare logic, after its own repair had reached -0.062 ns on the raised slow extraction and stopped gaining. The second route moved wires that the repair had timed, so the eco stage repairs those paths on the routed database and routes only the nets it touched.
 
-The partition's starting utilisation now misses its target of 62% by 8.1 points, against 1.4 points before; this is listed in the pending file with the reason. The partition still routes with no violation and meets timing.
+The partition's starting utilisation now misses its target of 62% by 8.1 points, against 1.4 to 1.7 points in earlier placements at the old height; this is listed in the pending file with the reason. The partition still routes with no violation and meets timing.
