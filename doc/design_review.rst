@@ -145,13 +145,13 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - D3
      - The taller top logic band moves the south band's spare groups, placed halfway between the hit buffers' halo and the partition row, from about y = 188 um to 219 um. The bottom corner of the hit-buffer row west of the first buffer, near (870, 15) um, is then 210.9 um from the nearest group (the band's at (914, 219) um and the row's at (670, 83) um), against the specification's 200 um. With the 85 um band it was about 180 um.
      - medium
-     - Not yet fixed. Add a group at each end of the hit-buffer row beside the outer buffers at the row's lower edge, or place the south band's groups lower in the band.
-     - spare and decap check of the top's finished layout on the floorplan of commit 5618413 (210.9 um, a miss that the pending file does not list)
+     - Fixed at commit 0c9ece9: a spare group stands at each end of the hit-buffer row, at the row's lower half.
+     - spare and decap check of the top's finished layout of commit 433e168 (186.0 um, pass)
    * - D4
      - The floorplan chapter and the pending file keep the partition's utilisation miss with the reason that a north band of 50 um would win back under one point. The north band is 17 rows (64.26 um), sized for four entries a partition, and with one entry its cells take 17% of its rows. The least band of 50 um or more is 14 rows (52.92 um), which gives the partition three rows, 11.34 x 1,415.04 um = 16,047 um2, and a starting utilisation of 623,996 over 905,930 um2, 68.9%, so 1.2 points back.
      - low
-     - Not yet fixed. Correct the figure and route a trial with a north band of 14 rows. The two result buses never share a stretch of the band, so about 131 wires meet about 250 horizontal tracks on Metal3 and Metal5 at any cut. The miss of 6.9 points would stay listed.
-     - none yet
+     - Figure corrected in the floorplan chapter (about 1.2 points); a trial route with a north band of 14 rows was not run, and the miss stays listed.
+     - documents only
    * - D5
      - The specification, the floorplan chapter's band table, R11 and the run record Routing the top to the end give the top logic band as 145.48 um, while its placed y range is 150 to 294.84 um (144.84 um), because the partition row starts on the row boundary nearest to 295.48 um. The earlier utilisation miss is 1.7 points in the floorplan chapter and 1.4 points in that run record, and the README still gives nine top chains and 49 in all, where there are 6 and 46.
      - low
@@ -160,7 +160,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - D6
      - In shift, ``test_mode`` takes ``trst_n`` straight to ``u_tap.tdo`` and the falling-edge reset synchroniser flops. The constraints chapter (Top ports) still says that the tester moves the resets with its clock within the 18 ns budget, and the integration notes (Clocks and resets) say the resets need no relation to their clocks. A tester that releases ``trst_n`` 18 ns after a rising ``tck`` edge reaches those flops 2 ns before their edge, where sign-off measured a recovery miss of 5.13 ns, so they can leave reset a cycle apart from the other TAP flops and spoil the pattern being shifted. The new 20 ns bound holds only if no reset moves while a clock runs, and no document gives the tester that rule. The partition's shift constraints still give ``rst_core_n`` 18 ns on ``clk_core``, and the constraints chapter still says that the scan inputs are cut by a false path in mission mode.
      - medium
-     - Not yet fixed. State in the integration notes that with ``test_mode`` high every reset is held released through a shift and moves only while every clock is stopped, and bring the constraints chapter and the partition's shift constraints in line with that rule.
+     - Fixed in the constraints chapter at commit 7357269: the resets move only between shifts with every clock stopped, which the 20 ns bound assumes. The partition's shift constraints, which still give rst_core_n its 18 ns on clk_core, and the integration notes are not yet brought in line.
      - none yet; the scan shift simulation holds every reset released and never releases one
    * - D7
      - The shift-mode hold exception to the ``D`` pins of another clock's registers would hide a scan path between clocks if a chain entered a register through its ``D`` pin.
@@ -170,5 +170,5 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - D8
      - The fill script cuts each close spot out with a box taken from the space check's markers, which are enlarged by one database unit, so every cut edge lies 1 nm off the kit's 5 nm grid. The shorter partition's finished layout holds 2,985 of its 168,410 Metal2 to Metal5 fill rectangles off the grid (a Metal2 piece starts at x = 1,255.666 um), and sign-off DRC on the filled GDS reports 4,569 Offgrid markers on the four filler layers, which no waiver may clear.
      - high
-     - Not yet fixed. Take the markers without enlargement and round each cut box outward to the 5 nm grid, then check that Metal2 still reaches its 35% global density (35.4% now). The script's comment also gives pieces of 15 um on Metal2, which its empty table of sizes by layer does not.
-     - partition sign-off DRC of the finished layout after commit d8f1e05 (4,569 Offgrid markers, fail)
+     - Fixed at commit 5d4bc49: the markers are taken without enlargement, each cut box is rounded outward to the 5 nm grid, and a shape off the grid stops the script. Metal2 keeps 35.4%, and all 168,368 shapes lie on the grid.
+     - the partition's finishing stage (its grid check); partition sign-off DRC after commit 5d4bc49 not yet run at this writing

@@ -13,12 +13,11 @@ layers = [
     ("Metal5", 67, False, False),
 ]
 
-# the kit's filler rules: shapes at least 1 um wide, 0.42 um from wires and from each other; pieces are cut
-# to 5 um, and to 15 um on Metal2, whose cuts would otherwise cost the partition its 35% global density
+# the kit's filler rules: shapes at least 1 um wide, 0.42 um from wires and from each other; pieces are cut to 5 um,
+# which gave more fill than 3 or 15 um
 space = 0.42
 smallest = 1.0
 largest = 5.0
-largest_on = {}
 
 # the top's wires can end at the outline, so fill stays clear of it
 space_to_outline = 1.0
@@ -123,10 +122,9 @@ with open(out_file, "w") as out:
         room = opened(inside - keep_out)
 
         # the three-argument form, since with two the filter keeps only pieces of exactly that size
-        size = largest_on.get(name, largest)
-        pieces = opened(room - cuts(vertical, size))
-        wide = pieces.with_bbox_max(um(size) + 1, None, False)
-        pieces = (pieces - wide + opened(wide - cuts(not vertical, size))).merged()
+        pieces = opened(room - cuts(vertical, largest))
+        wide = pieces.with_bbox_max(um(largest) + 1, None, False)
+        pieces = (pieces - wide + opened(wide - cuts(not vertical, largest))).merged()
 
         # opening the room can leave two pieces, or the arms of one, closer than the fill space: the spot is cut
         # out first, on the grid, and a piece that still breaks the space after that is dropped
