@@ -56,8 +56,8 @@ set_output_delay {*}$test -min 0.0 [get_ports tap_tdo]
 
 # resets
 # the tester moves the resets only between shifts, and test_mode takes them straight to the flops, so they need a bound
-# within a shift cycle and no hold check; this bound also covers the falling-edge flop behind tap_tdo
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n trst_n}]
+# and no hold check; the bound is the mission mode's, the limit for an asynchronous input
+set_max_delay 6.4 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n trst_n}]
 # removal is not timed, since no reset moves during a shift
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n trst_n}]
 

@@ -94,7 +94,7 @@ Every budget is the external part of the cycle, set as ``-max`` of the port dela
 
 ``tap_tdo`` is launched on the falling edge of ``tck`` and taken on the next rising edge, so it has 2 ns inside the block.
 
-In ``scan_shift`` every data port has 18 ns in and out on the clock of its interface, and the scan ports go with ``clk_core``. The tester holds the three resets steady while it shifts and moves them only between shifts, with every clock stopped. ``test_mode`` takes them straight to the flops, so each has a bound of 20 ns, half a shift cycle, and no hold check. A test program that moved a reset within a shift would break this rule, and the bound would not cover it: the falling-edge flop behind ``tap_tdo`` then misses its recovery check by 5.13 ns at the slow corner (sign-off's timing of the top's first finished layout, flow of commit 88ccb99).
+In ``scan_shift`` every data port has 18 ns in and out on the clock of its interface, and the scan ports go with ``clk_core``. The tester holds the three resets steady while it shifts and moves them only between shifts, with every clock stopped. ``test_mode`` takes them straight to the flops, so each has the mission mode's bound of 6.4 ns, the limit for an asynchronous input, and no hold check. A test program that moved a reset within a shift would break this rule, and the bound would not cover it: the falling-edge flop behind ``tap_tdo`` then misses its recovery check by 5.13 ns at the slow corner (sign-off's timing of the top's first finished layout, flow of commit 88ccb99).
 
 While ``scan_en`` is high every scan flop takes its scan input, so the data that the bridge and BIST crossings present at the D pins of the other clock domain is never captured in shift. Hold from each clock to the D pins of the other clocks' registers is therefore not checked in ``scan_shift``. The scan paths between clocks run through the lockup latches and the flops' scan inputs and keep every check.
 
