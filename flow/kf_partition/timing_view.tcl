@@ -20,4 +20,8 @@ if {$stage eq "5_place"} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 }
 
+# scan_en left free, so that the view keeps the arcs of the scan outputs, which scan_en gates and the top's shift
+# mode times through the partition
+unset_case_analysis [get_ports scan_en]
+
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
