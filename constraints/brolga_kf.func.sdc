@@ -102,3 +102,7 @@ set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 # the equivalence check with scan_en held at 0 proves it, and shifting is timed in the scan-shift mode. Hold stays
 # timed, so that the repairs pad the scan inputs for shifting, where the tester drives them at the clock edge.
 set_false_path -setup -from [get_ports scan_in*]
+# the scan outputs are gated by scan_en, at the top and inside each partition, so they are constant in this mode; the
+# partitions' timing views leave scan_en free so that the shift mode times their scan outputs, and here the gate
+# that holds them is inside the view, where case analysis can't reach
+set_false_path -to [get_ports scan_out*]

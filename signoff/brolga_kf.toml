@@ -28,6 +28,15 @@ sdc = ["constraints/brolga_kf.scan_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/brolga_kf.mbist.sdc"]
 
+# supply
+# each rail is fed at six taps from the chip's TopMetal2 straps, three on each long edge at the three channels,
+# as the power stage writes them to supply_taps.txt
+[power]
+sources.VDD = [["TopMetal2", 1476.64, 35.12], ["TopMetal2", 1476.64, 1155.12], ["TopMetal2", 2941.60, 35.12],
+  ["TopMetal2", 2941.60, 1155.12], ["TopMetal2", 4406.56, 35.12], ["TopMetal2", 4406.56, 1155.12]]
+sources.VSS = [["TopMetal2", 1492.64, 15.12], ["TopMetal2", 1492.64, 1135.12], ["TopMetal2", 2957.60, 15.12],
+  ["TopMetal2", 2957.60, 1135.12], ["TopMetal2", 4422.56, 15.12], ["TopMetal2", 4422.56, 1135.12]]
+
 # scan ports keep their shift budget in every mode
 [[timing.port]]
 name = "scan_in*"
@@ -64,6 +73,13 @@ scheme = "other"
 from = ["rst_core_n", "rst_fabric_n", "trst_n"]
 modes = ["scan_shift"]
 reason = "test_mode takes each reset straight to the flops for shifting, and the tester moves it only between shifts"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_part0.rst_core_n", "u_part1.rst_core_n", "u_part2.rst_core_n", "u_part3.rst_core_n"]
+modes = ["func", "mbist"]
+reason = "each partition releases the core reset through a two-flop synchroniser of its own, which the partition's own sign-off checks as a reset crossing"
 
 [[crossing]]
 scheme = "reset"

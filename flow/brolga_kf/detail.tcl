@@ -10,6 +10,15 @@ set_routing_layers -signal [join $signal_layers -]
 # scan chains
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 
+# port buffers
+# every port that switches gets a buffer of its own, as in the partition
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+# the scan outputs are constant under the functional case analysis, which the port buffering skips
+foreach port [ports_matching {scan_out*}] {
+  insert_buffer -net [[[[block] findBTerm $port] getNet] getName] -buffer_cell $port_buffer
+}
+detailed_placement
+
 # electrical limits first, then one setup repair on the estimated wires
 estimate_parasitics -placement
 report_slack "global placement"

@@ -48,6 +48,7 @@ set sram_strap_offset 10.0
 # placement
 set placement_density 0.70
 set scan_enable_port scan_en
+set port_buffer sg13g2_buf_2
 set scan_chains 6
 set hit_links 4
 # share of a row that the held intake and configuration flops take, leaving the rest to their logic
