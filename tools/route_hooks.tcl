@@ -14,9 +14,10 @@ proc prepare_routed_repair {} {
   set_opt_config -area_per_period 10
 }
 
-# the top's repairs buy slack with area, since its rows are a fifth full
+# the top's repairs buy slack with area, since its rows are a fifth full, and keep the port buffers
 proc price_top_repairs {} {
   set_opt_config -area_per_period 30
+  set_opt_config -keep_port_buffers 1
 }
 
 # on routed wires the repairs leave every cell where it stands, since a moved cell drags a routed
