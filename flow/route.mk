@@ -159,3 +159,21 @@ route-brolga_kf: $(call route_dir,brolga_kf)/8_route.odb
 eco-brolga_kf: $(call route_dir,brolga_kf)/8_eco.odb
 finish-brolga_kf: $(top_out)/final.def
 gds-brolga_kf: $(top_out)/final.gds
+
+# a picture of each level's finished GDS, with the kit's layer colours and the metal fill hidden, and a small copy for
+# the README in 8 colours
+LAYER_PROPERTIES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+.PHONY: final-picture readme-final-picture
+
+$(BUILD)/%/final.png: $(BUILD)/%/final.gds flow/common/gds_image.py
+	$(KLAYOUT) -zz -r flow/common/gds_image.py -rd gds=$< -rd png=$@ -rd width=2400 -rd lyp=$(LAYER_PROPERTIES) \
+	  > $(BUILD)/$*/final_image.log 2>&1 || { tail -25 $(BUILD)/$*/final_image.log; exit 1; }
+	tail -1 $(BUILD)/$*/final_image.log
+
+doc/images/%_final.png: $(BUILD)/%/final.png
+	mkdir -p doc/images
+	$(MAGICK) $< -resize 1000x -colors 8 -define png:compression-level=9 $@
+	test $$(stat -c %s $@) -lt 300000
+
+final-picture: $(BUILD)/kf_partition/final.png $(BUILD)/brolga_kf/final.png
+readme-final-picture: doc/images/kf_partition_final.png doc/images/brolga_kf_final.png
