@@ -42,7 +42,7 @@ report_clock_skew
 report_corner_slack "tree" $corners
 
 # repair after the tree
-repair_design
+repair_design -max_wire_length $max_wire_length -slew_margin $tree_slew_margin -cap_margin $tree_cap_margin
 repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -48,10 +48,14 @@ if {[llength [info procs prepare_eco_repair]] > 0} {
   prepare_eco_repair
 }
 time_routed_wires "eco start"
-for {set pass 0} {$pass < $eco_passes && [worst_slack -max -corner slow] < 0} {incr pass} {
+proc eco_needed {} {
+  expr {[worst_slack -max -corner slow] < $::eco_pass_slack || [sta::max_slew_violation_count] > 0
+    || [sta::max_capacitance_violation_count] > 0}
+}
+for {set pass 0} {$pass < $eco_passes && [eco_needed]} {incr pass} {
   global_route -start_incremental
   # slew and load first, which the detailed route can have broken on long nets
-  repair_design
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   set slack [worst_slack -max -corner slow]
   for {set round 0} {$round < $eco_rounds} {incr round} {
     repair_timing -setup -setup_margin $eco_setup_margin {*}$routed_repair_options

@@ -6,7 +6,8 @@ set corner_rc_scales {slow 1.11 fast 0.89}
 # channel and die-end strip, at a third and two thirds of the row's height
 set spare_cells {sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_buf_2 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1
   sg13g2_xor2_1 sg13g2_sdfrbp_1 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a22oi_1 sg13g2_dfrbp_1}
-set spare_share 0.012
+# the repairs after the spares add about a tenth to the instances, with the slew margin of the tree's repair
+set spare_share 0.015
 set tie_cell sg13g2_tielo
 set tie_fanout 6
 
@@ -22,6 +23,12 @@ set sram_clock_reach 600.0
 # repaired with that much in hand before the detailed route.
 set hold_margin 0.1
 set tree_setup_margin 0.5
+# Sign-off found 1.9 to 2.4 mm band nets on single buffers over the slew limit, and weak inverters
+# on 0.4 pF wires into the partitions, which the estimates had passed. Long wires are cut and
+# slews kept well inside the limit while the nets are still unrouted.
+set max_wire_length 1000
+set tree_slew_margin 40
+set tree_cap_margin 20
 
 # global route
 # The bands' long buses run on Metal3 and Metal5, and Metal5 has no pins to reach, so those two
@@ -56,6 +63,12 @@ set fill_critical_slack 0.6
 set fill_critical_space 1.0
 
 # eco on the routed layout
-set eco_setup_margin 0.1
+# The raised extraction read 0.2 ns better than sign-off on the band's nets into the partitions,
+# so a pass runs until that much is in hand, or a slew or load limit is broken.
+set eco_setup_margin 0.3
+set eco_pass_slack 0.2
+set eco_slew_margin 20
+set eco_cap_margin 20
 set eco_rounds 10
-set eco_passes 3
+# each pass's detailed route gave back up to 0.3 ns of its repair on the band's long nets
+set eco_passes 5
