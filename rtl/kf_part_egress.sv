@@ -109,4 +109,10 @@ module kf_part_egress (
     credits <= CREDITS_AFTER_RESET
   );
 
+  // the step itself, since at one entry the count is one bit wide and would wrap to 0 unseen
+  no_credit_beyond_queue : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(credit_returned && !send && (credits == CREDITS_AFTER_RESET))
+  );
+
 endmodule

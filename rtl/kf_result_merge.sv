@@ -83,6 +83,17 @@ module kf_result_merge (
       @(posedge clk) disable iff (!rst_n)
       ungranted[partition] <= COUNT_W'(RESULT_QUEUE_DEPTH)
     );
+
+    // the steps themselves, since at one entry the count is one bit wide and would wrap unseen
+    no_arrival_beyond_queue : assert property (
+      @(posedge clk) disable iff (!rst_n)
+      !(arrived[partition] && !granted[partition] && (ungranted[partition] == COUNT_W'(RESULT_QUEUE_DEPTH)))
+    );
+
+    no_grant_from_empty_queue : assert property (
+      @(posedge clk) disable iff (!rst_n)
+      !(granted[partition] && !arrived[partition] && (ungranted[partition] == '0))
+    );
   end
 
   // round robin between the pairs and inside each, the side served last losing a tie

@@ -15,6 +15,7 @@ all: sync mbist mbist-violation
 SYNC_FILES := $(ROOT)/tests/part/tb_sync.sv $(ROOT)/rtl/kf_sync.sv $(ROOT)/rtl/kf_reset_sync.sv
 
 $(BUILD)/sync/Vtb_sync: $(SYNC_FILES)
+	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --top-module tb_sync -Mdir $(BUILD)/sync $(SYNC_FILES)
 
 sync: $(BUILD)/sync/Vtb_sync
@@ -22,6 +23,7 @@ sync: $(BUILD)/sync/Vtb_sync
 	grep -q "^PASS tb_sync" $(BUILD)/sync.log
 
 $(BUILD)/mbist/Vtb_mbist: $(MBIST_FILES)
+	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --top-module tb_mbist -Mdir $(BUILD)/mbist $(MBIST_FILES)
 
 mbist: $(BUILD)/mbist/Vtb_mbist
@@ -42,13 +44,32 @@ PARTITION_FILES := $(ROOT)/tests/part/tb_partition.sv $(ROOT)/tests/part/sg13g2_
 all: partition
 
 $(BUILD)/partition/Vtb_partition: $(PARTITION_FILES)
+	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --timescale 1ns/1ps --top-module tb_partition -Mdir $(BUILD)/partition $(PARTITION_FILES)
 
 partition: $(BUILD)/partition/Vtb_partition
 	$< +cases=$(ROOT)/tests/cases | tee $(BUILD)/partition.log
 	grep -q "^PASS tb_partition" $(BUILD)/partition.log
 
-# the same bench in the second simulator, which runs four-state
+EGRESS_FILES := $(ROOT)/rtl/kf_pkg.sv $(ROOT)/rtl/kf_part_egress.sv $(ROOT)/tests/part/tb_egress.sv
+
+.PHONY: egress egress-credit-fault
+all: egress egress-credit-fault
+
+$(BUILD)/egress/Vtb_egress: $(EGRESS_FILES)
+	mkdir -p $(@D)
+	verilator $(VERILATOR_FLAGS) --top-module tb_egress -Mdir $(BUILD)/egress $(EGRESS_FILES)
+
+egress: $(BUILD)/egress/Vtb_egress
+	$< | tee $(BUILD)/egress.log
+	grep -q "^PASS tb_egress" $(BUILD)/egress.log
+
+# the credit-step assertion must fire on a credit returned beyond those spent
+egress-credit-fault: $(BUILD)/egress/Vtb_egress
+	! $< +extra_credit > $(BUILD)/egress-credit-fault.log 2>&1
+	grep -q "no_credit_beyond_queue" $(BUILD)/egress-credit-fault.log
+
+# the same benches in the second simulator, which runs four-state
 include $(ROOT)/tools/tools.mk
 
 .PHONY: partition-sim
@@ -58,3 +79,11 @@ partition-sim: $(PARTITION_FILES)
 	mkdir -p $(BUILD)
 	$(SIM) -DFUNCTIONAL --timescale 1ns/1ps --top tb_partition $(PARTITION_FILES) +cases=$(ROOT)/tests/cases > $(BUILD)/partition-sim.log 2>&1 || { tail -20 $(BUILD)/partition-sim.log; exit 1; }
 	grep -q "^PASS tb_partition" $(BUILD)/partition-sim.log
+
+.PHONY: egress-sim
+all: egress-sim
+
+egress-sim: $(EGRESS_FILES)
+	mkdir -p $(BUILD)
+	$(SIM) -DFUNCTIONAL --timescale 1ns/1ps --top tb_egress $(EGRESS_FILES) > $(BUILD)/egress-sim.log 2>&1 || { tail -20 $(BUILD)/egress-sim.log; exit 1; }
+	grep -q "^PASS tb_egress" $(BUILD)/egress-sim.log

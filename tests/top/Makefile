@@ -27,13 +27,13 @@ bist_FILES := $(BIST_FILES)
 
 include $(ROOT)/tools/tools.mk
 
-.PHONY: all sim $(BENCHES) faults merge-credit-fault $(addsuffix -fault,$(BENCHES)) $(addsuffix -sim,$(BENCHES))
+.PHONY: all sim $(BENCHES) faults merge-credit-fault merge-arrival-assert-fault $(addsuffix -fault,$(BENCHES)) $(addsuffix -sim,$(BENCHES))
 
 all: $(BENCHES) faults sim
 
 sim: $(addsuffix -sim,$(BENCHES))
 
-faults: $(addsuffix -fault,$(BENCHES)) merge-credit-fault
+faults: $(addsuffix -fault,$(BENCHES)) merge-credit-fault merge-arrival-assert-fault
 
 $(BUILD)/dispatch/Vtb_dispatch: $(DISPATCH_FILES)
 	mkdir -p $(@D)
@@ -69,6 +69,11 @@ $(addsuffix -fault,$(BENCHES)): %-fault: $$(BUILD)/$$*/Vtb_$$*
 merge-credit-fault: $(BUILD)/merge/Vtb_merge
 	! $< +extra_credit > $(BUILD)/merge-credit-fault.log 2>&1
 	grep -q "sent a result while all .* entries were taken" $(BUILD)/merge-credit-fault.log
+
+# and with the bench's own check of that overrun off, the merge's assertion must fire
+merge-arrival-assert-fault: $(BUILD)/merge/Vtb_merge
+	! $< +extra_credit_unchecked > $(BUILD)/merge-arrival-assert-fault.log 2>&1
+	grep -q "no_arrival_beyond_queue" $(BUILD)/merge-arrival-assert-fault.log
 
 # the same benches in the four-state simulator
 $(addsuffix -sim,$(BENCHES)): %-sim:

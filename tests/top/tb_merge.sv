@@ -22,6 +22,7 @@ module tb_merge;
   int cycle = 0;
   bit fault = 1'b0;
   int start_credits = CREDITS;
+  bit overrun_checked = 1'b1;
 
   always #3.2 clk = ~clk;
 
@@ -78,7 +79,7 @@ module tb_merge;
           end
         end
         if (res_valid[partition]) begin
-          if (occupied[partition] >= CREDITS) begin
+          if (overrun_checked && occupied[partition] >= CREDITS) begin
             $error("partition %0d sent a result while all %0d of its entries were taken", partition, CREDITS);
             errors++;
           end
@@ -153,6 +154,13 @@ module tb_merge;
     if ($test$plusargs("extra_credit")) begin
       start_credits = CREDITS + 1;
     end
+
+    // the same start with the overrun left to the merge's own assertions
+    if ($test$plusargs("extra_credit_unchecked")) begin
+      start_credits = CREDITS + 1;
+      overrun_checked = 1'b0;
+    end
+
     for (int partition = 0; partition < PARTITIONS; partition++) begin
       credits[partition] = start_credits;
       sent[partition] = 0;
