@@ -15,9 +15,10 @@ ci:
 
 ci-steps:
 	@$(call ci_step,lock,signoff lock)
-	@$(call ci_step,partition_function,signoff run signoff/kf_partition.toml -j 8 --only lock$(comma)design$(comma)bench$(comma)mutants --out $(CI_DIR)/signoff_kf_partition_function)
-	@$(call ci_step,top_function,signoff run signoff/brolga_kf.toml -j 8 --only lock$(comma)design$(comma)bench$(comma)mutants --out $(CI_DIR)/signoff_brolga_kf_function)
+	@$(call ci_step,partition_function,signoff run signoff/kf_partition.toml -j 8 --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out $(CI_DIR)/signoff_kf_partition_function)
+	@$(call ci_step,top_function,signoff run signoff/brolga_kf.toml -j 8 --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out $(CI_DIR)/signoff_brolga_kf_function)
 	@$(call ci_step,reset_x_check,$(MAKE) xcheck && $(MAKE) test-xcheck)
+	@$(call ci_step,unit_benches,$(MAKE) -C tests/part all BUILD=$(abspath $(CI_DIR))/unit/part && $(MAKE) -C tests/top all BUILD=$(abspath $(CI_DIR))/unit/top)
 	@$(call ci_step,partition_synthesis,$(MAKE) synth LEVEL=kf_partition)
 	@$(call ci_step,partition_placement,$(MAKE) place LEVEL=kf_partition)
 	@$(call ci_step,partition_early,signoff run signoff/kf_partition.toml --early $(BUILD)/kf_partition/placed.def --out $(CI_DIR)/signoff_kf_partition_early)
