@@ -72,6 +72,9 @@ set_output_delay {*}$test -min 0.0 [get_ports tap_tdo]
 set_max_delay 6.4 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n trst_n}]
 # removal is left to the synchronisers, which a late release only delays by a cycle
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n trst_n}]
+# each partition's copy of the core reset keeps 3.4 ns of the bound for its own flops, which test_mode reaches
+# straight from the pin in scan shift, so the top reaches the partitions' reset pins in the rest
+set_max_delay 3.0 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_part*/rst_core_n]
 
 # bridge crossings
 # the fabric side holds request and data until the core acknowledges, and the core takes the data only behind its request synchroniser

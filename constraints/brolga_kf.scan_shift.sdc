@@ -60,6 +60,9 @@ set_output_delay {*}$test -min 0.0 [get_ports tap_tdo]
 set_max_delay 6.4 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n trst_n}]
 # removal is not timed, since no reset moves during a shift
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n trst_n}]
+# each partition's copy of the core reset keeps 3.4 ns of the bound for its own flops, which test_mode reaches
+# straight from the pin in scan shift, so the top reaches the partitions' reset pins in the rest
+set_max_delay 3.0 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_part*/rst_core_n]
 
 # functional crossings
 # scan_en high makes every scan flop take its scan input, so the data that the bridge and BIST crossings present at

@@ -53,8 +53,10 @@ set_input_delay {*}$core -max 3.3 [get_ports res_credit]
 set_input_delay {*}$core -min 0.0 [get_ports res_credit]
 
 # reset
-# the reset is asserted at any time and released through the partition's own two-flop synchroniser, so it needs a bound and no hold check
-set_max_delay 6.4 -ignore_clock_latency -from [get_ports rst_core_n]
+# The reset is asserted at any time and released through the partition's own two-flop synchroniser, so it needs a
+# bound and no hold check. The top spends up to 3.0 ns of the 6.4 ns bound for an asynchronous input on reaching this
+# pin, and the partition keeps the rest.
+set_max_delay 3.4 -ignore_clock_latency -from [get_ports rst_core_n]
 # removal is left to the synchroniser, which a late release only delays by a cycle
 set_false_path -hold -from [get_ports rst_core_n]
 

@@ -23,10 +23,17 @@ source $constraints/kf_partition.common.sdc
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 
-# tester ports, the reset included, since test_mode takes it straight to the flops
-set tester_in [get_ports -filter "direction == input" {dsp_* cfg_* mbist_* res_* rst_core_n scan_in*}]
+# tester ports
+set tester_in [get_ports -filter "direction == input" {dsp_* cfg_* mbist_* res_* scan_in*}]
 set tester_out [get_ports -filter "direction == output" {lane_credit* cfg_* mbist_* part_busy res_* scan_out*}]
 set_input_delay {*}$core -max 18.0 $tester_in
 set_input_delay {*}$core -min 0.0 $tester_in
 set_output_delay {*}$core -max 18.0 $tester_out
 set_output_delay {*}$core -min 0.0 $tester_out
+
+# reset
+# test_mode takes the reset straight to the flops, and the chip's bound of 6.4 ns for an asynchronous input runs from
+# the top's pin, so the partition keeps what the top leaves of it, as in mission mode
+set_max_delay 3.4 -ignore_clock_latency -from [get_ports rst_core_n]
+# removal is not timed, since the reset does not move during a shift
+set_false_path -hold -from [get_ports rst_core_n]

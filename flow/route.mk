@@ -5,8 +5,8 @@ ROUTE_HOOKS ?= tools/route_hooks.tcl
 # ROUTE_DIR and ROUTE_PLACED move the stages and their input away from the placement's folder
 route_dir = $(if $(ROUTE_DIR),$(ROUTE_DIR),$(call pnr_dir,$(1)))
 route_placed = $(if $(ROUTE_PLACED),$(ROUTE_PLACED),$(call pnr_dir,$(1))/5_place.odb)
-# the top's stages read its layout constraints, which leave test_mode free
-route_sdc_kf_partition = constraints/kf_partition.func.sdc
+# each level's stages read its layout constraints, which leave test_mode free
+route_sdc_kf_partition = constraints/kf_partition.flow.sdc
 route_sdc_brolga_kf = constraints/brolga_kf.flow.sdc
 route_common = flow/common/procs.tcl flow/common/reports.tcl flow/common/corners.tcl flow/$(1)/settings.tcl \
   flow/$(1)/route_settings.tcl constraints/$(1).func.sdc $(route_sdc_$(1)) $(ROUTE_HOOKS)
