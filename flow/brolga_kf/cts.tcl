@@ -31,6 +31,21 @@ puts "clock: [llength $detached] SRAM clock pins taken off the tree"
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size {*}$cts_options
 detailed_placement
 
+# partition clock pins
+# A partition's view loads its clock pin with its first buffer alone, not with the partition's wire to that
+# buffer, so the tree hangs each partition on a small leaf buffer that flat timing finds 0.5 ns slow.
+foreach inst [instances_of $partition_master] {
+  set net [[$inst findITerm clk_core] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      puts "clock: [$inst getName] driven by [$driver getName] ([[$driver getMaster] getName]), now $partition_clock_driver"
+      replace_cell [$driver getName] $partition_clock_driver
+    }
+  }
+}
+detailed_placement
+
 # hit buffer branches
 read_built_clock_constraints $::env(SDC)
 estimate_parasitics -placement

@@ -17,6 +17,7 @@ set clock_cluster_size 8
 set sram_clock_buffers {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8}
 set sram_clock_lead 0.4
 set sram_clock_reach 600.0
+set partition_clock_driver sg13g2_buf_16
 
 # repair after the tree
 # The top's band wires read about 0.5 ns slower at sign-off than on the estimates, so setup is
@@ -63,10 +64,10 @@ set fill_critical_slack 0.6
 set fill_critical_space 1.0
 
 # eco on the routed layout
-# The raised extraction read 0.2 ns better than sign-off on the band's nets into the partitions,
-# so a pass runs until that much is in hand, or a slew or load limit is broken.
-set eco_setup_margin 0.3
-set eco_pass_slack 0.2
+# The raised extraction read 0.1 to 0.3 ns better than sign-off on the long nets of the bands and
+# the bridge, so a pass runs until 0.4 ns is in hand, or a slew or load limit is broken.
+set eco_setup_margin 0.5
+set eco_pass_slack 0.4
 set eco_slew_margin 20
 set eco_cap_margin 20
 set eco_rounds 10
