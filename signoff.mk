@@ -7,7 +7,7 @@ FLAT_MODES = func scan_shift mbist
 FLAT_CORNERS = slow fast
 
 # the top's own stages after placement, as its flow names them
-TOP_BUILD_TARGETS ?= route-brolga_kf eco-brolga_kf finish-brolga_kf gds-brolga_kf top-views
+TOP_BUILD_TARGETS ?= route-brolga_kf eco-brolga_kf finish-brolga_kf gds-brolga_kf top-views signoff-eco-brolga_kf
 
 # each level's netlist and extracted parasitics as sign-off writes them
 signoff_part = $(SIGNOFF_DIR)/kf_partition

@@ -155,7 +155,20 @@ top-views: $(addprefix $(top_views)/brolga_kf,.lef _slow.lib _typ.lib _fast.lib)
 check-physical-brolga_kf: $(top_out)/final.def
 	python3 scripts/check_physical.py --level brolga_kf --def $< --lef $(part_views)/kf_partition.lef --map $(top_out)/spare_map.txt
 
-.PHONY: cts-brolga_kf global-route-brolga_kf route-brolga_kf eco-brolga_kf finish-brolga_kf gds-brolga_kf check-physical-brolga_kf top-views
+# The last repair reads sign-off's extraction of the finished top, writes the routed database anew,
+# and finishes it again. It runs after the top's views exist, outside CI.
+signoff_eco_dir = $(BUILD)/signoff_eco
+signoff-eco-brolga_kf: export BLOCK_LEFS = $(call block_lefs,brolga_kf)
+signoff-eco-brolga_kf: export BLOCK_LIBS = $(call block_libs,brolga_kf)
+signoff-eco-brolga_kf: $(top_out)/final.def $(addprefix $(top_views)/brolga_kf,.lef _slow.lib _typ.lib _fast.lib)
+	signoff run signoff/brolga_kf.toml --only parasitics -j 2 --out $(signoff_eco_dir) > $(top_route)/8_eco_signoff_extract.log 2>&1 \
+	  || { tail -25 $(top_route)/8_eco_signoff_extract.log; exit 1; }
+	ECO_SPEF_SLOW=$(signoff_eco_dir)/parasitics/slow_1p08V_125C.spef ECO_SPEF_FAST=$(signoff_eco_dir)/parasitics/fast_1p32V_m40C.spef \
+	  $(call route_stage,brolga_kf,eco_signoff,8_eco_signoff)
+	grep -E '^signoff eco|DRT-0199' $(top_route)/8_eco_signoff.log | tail -5
+	$(MAKE) --no-print-directory finish-brolga_kf gds-brolga_kf top-views check-physical-brolga_kf
+
+.PHONY: cts-brolga_kf global-route-brolga_kf route-brolga_kf eco-brolga_kf finish-brolga_kf gds-brolga_kf check-physical-brolga_kf top-views signoff-eco-brolga_kf
 cts-brolga_kf: $(call route_dir,brolga_kf)/6_cts.odb
 global-route-brolga_kf: $(call route_dir,brolga_kf)/7_global_route.odb
 route-brolga_kf: $(call route_dir,brolga_kf)/8_route.odb

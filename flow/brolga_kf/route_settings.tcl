@@ -73,3 +73,5 @@ set eco_cap_margin 20
 set eco_rounds 10
 # each pass's detailed route gave back up to 0.3 ns of its repair on the band's long nets
 set eco_passes 5
+# the last repair on sign-off's extraction of the finished layout
+set signoff_eco_margin 0.1
