@@ -1,16 +1,16 @@
 name,figure,value
 kf_partition,bench_cycles_per_track,40
 kf_partition,bench_latency_cycles,177
-kf_partition,cell_area_um2,743265
+kf_partition,cell_area_um2,745729
 kf_partition,core_area_um2,1.12861e+06
 kf_partition,die_area_um2,1.14703e+06
-kf_partition,excepted_endpoints,32
-kf_partition,exceptions,7
-kf_partition,hold_slack_ns,0.05221
-kf_partition,max_delays_ns,6.4
+kf_partition,excepted_endpoints,4674
+kf_partition,exceptions,9
+kf_partition,hold_slack_ns,0.036018
+kf_partition,max_delays_ns,3.4
 kf_partition,period_ns,6.4
-kf_partition,power_mw,14.8438
-kf_partition,setup_slack_ns,0.032816
+kf_partition,power_mw,14.8146
+kf_partition,setup_slack_ns,0.054717
 kf_partition,synth_cells,33926
 kf_partition,timed_endpoints,41218
-kf_partition,wire_length_um,2.86007e+06
+kf_partition,wire_length_um,2.86895e+06
