@@ -94,7 +94,7 @@ Every budget is the external part of the cycle, set as ``-max`` of the port dela
 
 ``tap_tdo`` is launched on the falling edge of ``tck`` and taken on the next rising edge, so it has 2 ns inside the block.
 
-In ``scan_shift`` every data port has 18 ns in and out on the clock of its interface, and the scan ports go with ``clk_core``. The tester holds the three resets steady while it shifts and moves them only between shifts, with every clock stopped. ``test_mode`` takes them straight to the flops, so each has the mission mode's bound of 6.4 ns, the limit for an asynchronous input, and no hold check. A test program that moved a reset within a shift would break this rule, and the bound would not cover it: the falling-edge flop behind ``tap_tdo`` then misses its recovery check by 5.13 ns at the slow corner (sign-off's timing of the top's first finished layout, flow of commit 88ccb99).
+In ``scan_shift`` every data port has 18 ns in and out on the clock of its interface, and the scan ports go with ``clk_core``. The tester holds the three resets steady while it shifts and moves them only between shifts, with every clock stopped. ``test_mode`` takes them straight to the flops, so each has the mission mode's bound of 6.4 ns, the limit for an asynchronous input, split for the core reset as below, and no hold check. A test program that moved a reset within a shift would break this rule, and the bound would not cover it: the falling-edge flop behind ``tap_tdo`` then misses its recovery check by 5.13 ns at the slow corner (sign-off's timing of the top's first finished layout, flow of commit 88ccb99).
 
 While ``scan_en`` is high every scan flop takes its scan input, so the data that the bridge and BIST crossings present at the D pins of the other clock domain is never captured in shift. Hold from each clock to the D pins of the other clocks' registers is therefore not checked in ``scan_shift``. The scan paths between clocks run through the lockup latches and the flops' scan inputs and keep every check.
 
@@ -122,7 +122,9 @@ In ``func`` and ``mbist`` no path between two clocks is timed as synchronous. Ea
      - ``tck``
      - BIST done, running and core-reset indicator (synchronised), fail bits (qualified by done)
 
-The reset ports ``rst_core_n``, ``rst_fabric_n`` and ``trst_n`` have no input delay in these modes. They feed only two-flop synchronisers and have the same 6.4 ns bound with no hold check. The scan ports keep their 18 ns shift budget on ``clk_core`` in every mode. Because ``scan_en`` is held low, the scan inputs select nothing, so their setup is cut by a false path. Their hold stays timed, so that the repairs pad the scan inputs, which the tester drives at the clock edge in shift. The scan outputs, which ``scan_en`` gates, are constant.
+The reset ports ``rst_core_n``, ``rst_fabric_n`` and ``trst_n`` have no input delay in these modes. They feed only two-flop synchronisers and have the same 6.4 ns bound with no hold check. The core reset also runs on to the partitions, whose own synchronisers and, in ``scan_shift``, whose flops it reaches through their reset pins. Its 6.4 ns is therefore split between the levels, 3.0 ns from the top's pin to each partition's ``rst_core_n`` and 3.4 ns inside the partition, in every mode. Flat timing of both levels found the reset 2.02 ns late at the partitions' flops in shift while each level met the whole bound on its own (run record Sign-off of both levels).
+
+The layout's stages of both levels read a file of their own (``LEVEL.flow.sdc``), which is the ``func`` file with ``test_mode`` left free. Their repairs then also meet the bounds on the reset paths that ``test_mode`` opens in ``scan_shift``, which mission mode alone never times. The scan ports keep their 18 ns shift budget on ``clk_core`` in every mode. Because ``scan_en`` is held low, the scan inputs select nothing, so their setup is cut by a false path. Their hold stays timed, so that the repairs pad the scan inputs, which the tester drives at the clock edge in shift. The scan outputs, which ``scan_en`` gates, are constant.
 
 Partition port budgets
 ----------------------
@@ -218,7 +220,7 @@ The longest top wires are the dispatch bus to the far partition (about 2.9 mm), 
      - 3.3 ns
      - 2.9 ns
 
-The budgets are the ``[[timing.port]]`` entries of the partition's sign-off configuration, and ``-min`` is 0 on every port. A top path that needs more than its budget must gain a register in the top. ``rst_core_n`` is asynchronous and bounded at 6.4 ns like the top's resets, and in ``scan_shift`` every partition port has 18 ns on ``clk_core``.
+The budgets are the ``[[timing.port]]`` entries of the partition's sign-off configuration, and ``-min`` is 0 on every port. A top path that needs more than its budget must gain a register in the top. ``rst_core_n`` is asynchronous and bounded at 3.4 ns in every mode, the share of the top's 6.4 ns that the top leaves to the partition, and in ``scan_shift`` every other partition port has 18 ns on ``clk_core``.
 
 Timing views
 ------------

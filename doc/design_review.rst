@@ -140,8 +140,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - D2
      - At ``RESULT_QUEUE_DEPTH`` = 1 the merge's count of queued words and the egress's credit count are one bit wide, so ``ungranted_within_credits`` and ``credits_within_queue`` (at most 1) can never fail. A word that reaches a queued entry, or a credit returned to an egress that holds one, wraps its count to 0, so a track is never granted or the partition never sends again, and no assertion names the cycle. With four entries the 3-bit counts could show 5 to 7.
      - low
-     - Not yet fixed. Give both counts one bit more than the depth needs, or assert on the step itself (no arrival with the count at the depth, no returned credit with the credits at the depth).
-     - none yet; the bench scoreboard sees the lost track or the stall only at the end of a run
+     - Fixed at commit 764a097 by assertions on the step itself: ``no_arrival_beyond_queue`` and ``no_grant_from_empty_queue`` in the merge, ``no_credit_beyond_queue`` in the egress. The counts keep their width.
+     - ``merge-arrival-assert-fault`` (merge unit bench with a credit too many and its own overrun check off) and ``egress-credit-fault`` (egress unit bench with a credit returned beyond those spent) fail on the assertion's name. No input at the merge's ports reaches ``no_grant_from_empty_queue``, since a grant needs a queued word, so it has no fault run
    * - D3
      - The taller top logic band moves the south band's spare groups, placed halfway between the hit buffers' halo and the partition row, from about y = 188 um to 219 um. The bottom corner of the hit-buffer row west of the first buffer, near (870, 15) um, is then 210.9 um from the nearest group (the band's at (914, 219) um and the row's at (670, 83) um), against the specification's 200 um. With the 85 um band it was about 180 um.
      - medium

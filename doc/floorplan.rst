@@ -363,7 +363,9 @@ Top routing
 
 The top's signals route on Metal2 to TopMetal1. Over the hit buffers only Metal5 and TopMetal1 are free, so a cut across the south bands over a buffer has 666 horizontal Metal5 tracks (15.12 to 294.84 um) and 382 Metal3 tracks above the buffer, 1,048 in all, against 760 with the plan's band of 85 um. Metal5 over a buffer can be reached only from the gaps beside it or through TopMetal1. The global router cuts Metal3 by 15% and Metal5 by 5%, because the bands' long buses run on them and Metal5 over the buffers has no pins to reach, and Metal2, Metal4 and TopMetal1 by 20%, 20% and 10%. It routes on the tracks only, since the detailed router can't follow wires that the global router puts between them.
 
-Each hit buffer's clock pins are taken off the tree and hung on a branch of their own, 0.36 to 0.45 ns ahead of the flops around the buffer, as in the partition.
+Each hit buffer's clock pins are taken off the tree and hung on a branch of their own, 0.36 to 0.45 ns ahead of the flops around the buffer, as in the partition. Each partition's clock pin is driven by ``sg13g2_buf_16`` once the tree is built, because the partition's view loads the pin with its first tree buffer alone and leaves out the partition's wire to it, on which the tree's own choice of a small leaf buffer ran 0.5 ns slow.
+
+Repairs after the tree keep 40% of the slew limit in hand and cut wires at 1,000 um. After the detailed route the eco stage repairs on the flow's extraction, raised by the slow corner's share, until 0.4 ns is in hand. A last stage then reads sign-off's own extraction of the finished top onto the routed database, repairs what it finds short without moving cells, routes the changed nets and finishes the layout again (``make signoff-eco-brolga_kf``), because the flow's extraction read some long bridge and band nets up to 0.6 ns faster than sign-off's.
 
 At commit 88ccb99 the global route ends with 83 gcell edges over the adjusted capacity, all with free tracks, and 5.7% of the die above what detailed routing can fill. The detailed route closes with no violation, and an eco stage on the routed database mends the setup paths that the second route left short, to +0.062 ns at the slow corner on the flow's extraction (Routing the top to the end). Before the band was made taller and the merge given one entry a partition, the global route stopped on congestion and trial detailed routes gave up at over 100,000 violations (Routing the top's south bands).
 

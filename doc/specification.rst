@@ -194,3 +194,29 @@ Power
 Partitions route on Metal1 to Metal5 and carry their grid on Metal5 (horizontal) and TopMetal1 (vertical), with supply pins on TopMetal1. TopMetal1 between a partition's supply straps is the top's over the whole partition. The top routes signals up to TopMetal1, and TopMetal2 carries power only. Each rail is fed at six taps from the chip's TopMetal2 straps, three on each long edge at the three channels. The static drop at 1.25 times the sustained workload's power is at most 2% per rail, shared as 1.2% for the top and 0.8% for a partition, because the drops of the two levels add. Sign-off measures drop at the workload's own power, so its limits are 0.96% at the top and 0.64% in a partition.
 
 Decap fills at least 60% of the free row sites. Spare cells are 1% of the instances at each level, in groups no more than 280 um apart, so that no point is more than 200 um from a group, with two groups in each channel and in each die-end strip at the top. Fill, decap and spares go into a layout whose timing is closed, and sign-off runs on the filled GDS.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 764a097, the last change to ``rtl/``, which added assertions on each step of the one-entry credit and queue counts (design review D2). Any later change to the RTL must name, in its commit, the sign-off report line, review item or failing test that calls for it.
+
+The floorplan uses the areas that synthesis and placement measured on the frozen RTL. Cell areas include the SRAMs (49,489 um2 each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells after synthesis
+     - Registers
+     - Cell area after synthesis
+     - Outline
+   * - ``kf_partition``
+     - 33,930
+     - 5,377
+     - 743,697 um2 with four SRAMs; 623,996 um2 of standard cells over 889,883 um2 of rows when placed (70.1%)
+     - 1,424.64 x 805.14 um, 1.147 mm2
+   * - ``brolga_kf``
+     - 10,442
+     - 3,451
+     - 631,370 um2 with eight SRAMs
+     - 5,900 x 1,180 um (5:1), 6.962 mm2, within the 7 mm2 limit
