@@ -197,7 +197,18 @@ One line per run that decided something. Slack is at the slow corner (1.08 V, 12
      - 0
      - 1.147 die
 
-``signoff.csv`` holds the figures that the sign-off command wrote with ``--record`` in the full partition run at commit bb954ee; later runs' record check compares against it.
+   * - Full sign-off of both levels, top repaired on sign-off's extraction
+     - 977015f
+     - ``kf_partition`` and ``brolga_kf``
+     - every sign-off check (partition OPEN, 27 passed; top FAIL, 26 passed, DRC on fill spacing and Metal1 pin grid, LVS inside the partition)
+     - partition +0.055, top +0.156, flat -0.071
+     - 0
+     - partition +0.036, top +0.069, flat +0.054
+     - not recorded
+     - 0
+     - 1.147 and 6.962 die
+
+``signoff.csv`` holds the figures that the sign-off command wrote with ``--record``: the partition's from its full run at commit 977015f, and the top's three timing figures from a run of its slack and record checks at the same commit.
 
 Records:
 
@@ -209,3 +220,4 @@ Records:
 - Routing the top to the end
 - First sign-off of the finished partition
 - Metal density of the finished partition
+- Sign-off of both levels

@@ -1,4 +1,7 @@
 name,figure,value
+brolga_kf,hold_slack_ns,0.068967
+brolga_kf,period_ns,6.4
+brolga_kf,setup_slack_ns,0.156092
 kf_partition,bench_cycles_per_track,40
 kf_partition,bench_latency_cycles,177
 kf_partition,cell_area_um2,745729
