@@ -371,6 +371,13 @@ At commit 88ccb99 the global route ends with 83 gcell edges over the adjusted ca
 
 Before detailed routing a diode (``sg13g2_antennanp``) is placed beside each partition input and beside each top cell input that a partition drives, because the partition's abstract carries no antenna areas. Spare groups stand every half hit buffer along both bands, beside the hit-buffer row, in each gap between hit buffers and twice in each channel and die-end strip.
 
+Fill and density
+----------------
+
+Metal density is a rule of the filled chip, so it is judged where every layer is present. Each partition fills Metal1 to Metal5 in its own layout, and the top fills its bands, channels and die ends on Metal1 to Metal5 and TopMetal1, and its straps cover TopMetal2. The partition's own DRC checks every rule but density. The top's DRC reads the merged GDS with the four partitions in it, so every density window is judged there, including those over a partition, where TopMetal2 comes only from the top's straps.
+
+The top's fill keeps the fill space (0.42 um) from each partition's outline on every layer it fills, because a partition's wires and pins reach its outline.
+
 Checks
 ------
 

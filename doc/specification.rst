@@ -14,15 +14,20 @@ Units and sizes
    * - Level
      - Units
      - Planned instances
+     - Cells of the frozen RTL
      - SRAMs
    * - ``brolga_kf``
      - ``kf_hit_intake``, ``kf_hit_buffer``, ``kf_dispatcher``, ``kf_result_merge`` with ``kf_merge_stage``, ``kf_ahb_bridge``, ``kf_regs``, ``kf_tap``, ``kf_mbist_sequencer``, ``kf_mbist``, reset synchronisers
      - 22,000
+     - 10,442
      - 8
    * - ``kf_partition`` (each of four)
      - ``kf_lane`` (``LANES`` copies, with ``kf_mac`` and ``kf_recip``), ``kf_map``, ``kf_layer_table``, ``kf_mbist``, ``kf_part_ingress``, ``kf_part_egress``, reset synchroniser
      - 28,500
+     - 33,930
      - 4
+
+The planned instances are the specification's estimate at two lanes a partition. The cells of the frozen RTL are counted after synthesis at one lane (RTL freeze). Sign-off's size check allows 44,000 cells at the top and 57,000 in the partition, twice each planned size, because synthesis settings alone can move a count by half.
 
 Every SRAM is ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (416.64 x 118.78 um) behind the wrapper ``kf_sram_256x32``. Clock gates, synchronisers and SRAMs are reached only through the wrappers ``kf_clock_gate``, ``kf_sync``, ``kf_reset_sync`` and ``kf_sram_256x32``.
 
