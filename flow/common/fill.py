@@ -117,8 +117,9 @@ with open(out_file, "w") as out:
         keep_out = metal.sized(um(space)) + critical.sized(um(critical_spaces.get(name, critical_spaces.get("", 0.0))))
         if off_banks:
             keep_out += banks.sized(um(space))
+        # the other level's wires reach its outline, so fill keeps the fill space from the outline too
         for x1, y1, x2, y2 in keep_out_areas.get(name, []):
-            keep_out += pya.Region(pya.Box(um(x1), um(y1), um(x2), um(y2)))
+            keep_out += pya.Region(pya.Box(um(x1), um(y1), um(x2), um(y2))).sized(um(space))
         room = opened(inside - keep_out)
 
         # the three-argument form, since with two the filter keeps only pieces of exactly that size
