@@ -225,7 +225,7 @@ The budgets are the ``[[timing.port]]`` entries of the partition's sign-off conf
 Timing views
 ------------
 
-A timing view of the partition is written from the mode file with ``::without_port_drivers`` set to 1, which leaves out ``kf_partition.drivers.sdc``. The abstract would otherwise count the slow driver into every arc. Each corner's view is written in a session of its own, so that no view takes another corner's clock to output.
+A timing view of the partition is written from the mode file with ``::without_port_drivers`` set to 1, which leaves out ``kf_partition.drivers.sdc``. The abstract would otherwise count the slow driver into every arc. Each corner's view is written in a session of its own, so that no view takes another corner's clock to output. The finished partition's views are timed on sign-off's extraction of the partition at that corner.
 
 Checks
 ------

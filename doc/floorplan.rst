@@ -334,7 +334,9 @@ The placed timing report uses the mode ``func`` constraints (with their 5% derat
      - -1.905 ns
      - +0.439 ns, 0.000 ns
 
-The partition's abstract and timing views are written from its placed database, each in a session of its own, because with several corners loaded every view takes the slow corner's clock-to-output. The abstract blocks every layer that the partition uses over its outline except its pins and TopMetal1 between the supply pins. Each timing view is a model made from the ``func`` constraints without the port drivers, which a model would otherwise count into every arc, with only its own corner's Liberty loaded. The top places the partitions as blocks of the abstract's size and times its paths into them with the slow view. The views carry ideal clocks until the partition has a clock tree.
+The partition's abstract and timing views are written in a session of its own for each view, because with several corners loaded every view takes the slow corner's clock-to-output. The abstract blocks every layer that the partition uses over its outline except its pins and TopMetal1 between the supply pins. Each timing view is a model made from the ``func`` constraints without the port drivers, which a model would otherwise count into every arc, with only its own corner's Liberty loaded. Views for the top's placement come from the partition's placed database with ideal clocks. The views that the top routes and signs off with come from the finished partition, timed on sign-off's own extraction of it at the view's corner, so that each input pin carries the capacitance of the partition's wire behind it (0.084 pF on ``mbist_start`` at the slow corner, where a view without wires gave 1.4 fF) and each arc carries the partition's own clock insertion delay.
+
+The tree builder balances a block's clock pin by the view's ``max_clock_tree_path``, which the model writes as the latest register (1.92 ns at the slow corner). The view therefore lowers that table to the mean arrival at the partition's 5,377 registers (1.49 ns slow, 0.93 ns typical, 0.62 ns fast), which the top's registers must match, and keeps the earliest sink in ``min_clock_tree_path``. Timing does not read these tables, since the arcs carry each register's own latency.
 
 Each stage writes a DEF and a database under ``build/LEVEL/pnr``, and the next stage starts from the database of the one before it.
 
@@ -363,7 +365,7 @@ Top routing
 
 The top's signals route on Metal2 to TopMetal1. Over the hit buffers only Metal5 and TopMetal1 are free, so a cut across the south bands over a buffer has 666 horizontal Metal5 tracks (15.12 to 294.84 um) and 382 Metal3 tracks above the buffer, 1,048 in all, against 760 with the plan's band of 85 um. Metal5 over a buffer can be reached only from the gaps beside it or through TopMetal1. The global router cuts Metal3 by 15% and Metal5 by 5%, because the bands' long buses run on them and Metal5 over the buffers has no pins to reach, and Metal2, Metal4 and TopMetal1 by 20%, 20% and 10%. It routes on the tracks only, since the detailed router can't follow wires that the global router puts between them.
 
-Each hit buffer's clock pins are taken off the tree and hung on a branch of their own, 0.36 to 0.45 ns ahead of the flops around the buffer, as in the partition. Each partition's clock pin is driven by ``sg13g2_buf_16`` once the tree is built, because the partition's view loads the pin with its first tree buffer alone and leaves out the partition's wire to it, on which the tree's own choice of a small leaf buffer ran 0.5 ns slow.
+Each hit buffer's clock pins are taken off the tree and hung on a branch of their own, 0.36 to 0.45 ns ahead of the flops around the buffer, as in the partition. The partitions' clock pins are sinks of the tree with the views' insertion delay, so the tree reaches them that much ahead of the top's registers.
 
 Repairs after the tree keep 40% of the slew limit in hand and cut wires at 1,000 um. After the detailed route the eco stage repairs on the flow's extraction, raised by the slow corner's share, until 0.4 ns is in hand. A last stage then reads sign-off's own extraction of the finished top onto the routed database, repairs what it finds short without moving cells, routes the changed nets and finishes the layout again (``make signoff-eco-brolga_kf``), because the flow's extraction read some long bridge and band nets up to 0.6 ns faster than sign-off's.
 

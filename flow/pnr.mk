@@ -4,7 +4,8 @@ MAGICK ?= magick
 PNR_LEVELS = $(if $(LEVEL),$(LEVEL),kf_partition brolga_kf)
 
 pnr_dir = $(BUILD)/$(1)/pnr
-pnr_common = flow/common/procs.tcl flow/common/scan.tcl flow/common/scan_stitch.tcl flow/common/reports.tcl flow/$(1)/settings.tcl
+pnr_common = flow/common/procs.tcl flow/common/scan.tcl flow/common/scan_stitch.tcl flow/common/reports.tcl flow/common/corners.tcl \
+  flow/$(1)/settings.tcl $(wildcard flow/$(1)/layer_rc.tcl)
 
 # hardened blocks that a level places as abstracts, in the views of their finished layout
 pnr_blocks_brolga_kf = kf_partition

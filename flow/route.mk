@@ -9,7 +9,7 @@ route_placed = $(if $(ROUTE_PLACED),$(ROUTE_PLACED),$(call pnr_dir,$(1))/5_place
 route_sdc_kf_partition = constraints/kf_partition.flow.sdc
 route_sdc_brolga_kf = constraints/brolga_kf.flow.sdc
 route_common = flow/common/procs.tcl flow/common/reports.tcl flow/common/corners.tcl flow/$(1)/settings.tcl \
-  flow/$(1)/route_settings.tcl constraints/$(1).func.sdc $(route_sdc_$(1)) $(ROUTE_HOOKS)
+  flow/$(1)/route_settings.tcl $(wildcard flow/$(1)/layer_rc.tcl) constraints/$(1).func.sdc $(route_sdc_$(1)) $(ROUTE_HOOKS)
 
 route_env = FLOW_DIR=flow PNR_OUT=$(call route_dir,$(1)) SDC=$(route_sdc_$(1)) \
   PLACED_DB=$(call route_placed,$(1)) ROUTE_HOOKS=$(ROUTE_HOOKS)
@@ -68,9 +68,22 @@ $(part_views)/kf_partition.lef: $(part_route)/9_final.odb flow/kf_partition/abst
 	mkdir -p $(part_views)
 	VIEW_STAGE=9_final VIEW_DIR=$(part_views) $(call pnr_stage,kf_partition,abstract,10_abstract)
 
-$(part_views)/kf_partition_%.lib: $(part_route)/9_final.odb flow/kf_partition/timing_view.tcl constraints/kf_partition.func.sdc
+# The views are timed on sign-off's own extraction of the finished partition. The flow's extraction
+# leaves the port nets' wires out of the pins' loads, and the top then drives 0.08 pF as 1.4 fF.
+part_extract = $(part_out)/signoff_extract
+part_spef_slow = $(part_extract)/parasitics/slow_1p08V_125C.spef
+part_spef_typ = $(part_extract)/parasitics/typ_1p20V_25C.spef
+part_spef_fast = $(part_extract)/parasitics/fast_1p32V_m40C.spef
+
+$(part_spef_slow) $(part_spef_typ) $(part_spef_fast) &: $(part_out)/final.def $(part_out)/final.gds
+	signoff run signoff/kf_partition.toml --only parasitics -j 2 --out $(part_extract) > $(part_route)/10_signoff_extract.log 2>&1 \
+	  || { tail -25 $(part_route)/10_signoff_extract.log; exit 1; }
+
+.SECONDEXPANSION:
+$(part_views)/kf_partition_%.lib: $(part_route)/9_final.odb flow/kf_partition/timing_view.tcl constraints/kf_partition.func.sdc $$(part_spef_$$*)
 	mkdir -p $(part_views)
-	VIEW_STAGE=9_final VIEW_DIR=$(part_views) CORNER=$* $(call pnr_stage,kf_partition,timing_view,10_timing_$*)
+	VIEW_STAGE=9_final VIEW_DIR=$(part_views) CORNER=$* VIEW_SPEF=$(part_spef_$*) $(call pnr_stage,kf_partition,timing_view,10_timing_$*)
+	grep '^view:' $(part_route)/10_timing_$*.log
 
 .PHONY: finish gds partition-views check-physical test-check-physical check-route test-check-route
 
@@ -78,7 +91,11 @@ finish: $(part_out)/final.def
 gds: $(part_out)/final.gds
 partition-views: $(addprefix $(part_views)/kf_partition,.lef _slow.lib _typ.lib _fast.lib)
 
-check-physical: $(part_out)/final.def
+# each finished level's spare-cell map, which the physical check holds to the layout
+$(part_out)/spare_map.txt: $(part_out)/final.def scripts/spare_map.py
+	python3 scripts/spare_map.py --level kf_partition --def $< --out $@
+
+check-physical: $(part_out)/final.def $(part_out)/spare_map.txt
 	python3 scripts/check_physical.py --level kf_partition --def $< --map $(part_out)/spare_map.txt
 
 # router violations, antennas, unrouted nets and slack of each level's last routing stage
@@ -91,12 +108,19 @@ test-check-route:
 	  --label route --pending /dev/null > $(BUILD)/check_route_bad.log 2>&1; test $$? -eq 1
 	test $$(grep -c '^MISS' $(BUILD)/check_route_bad.log) -eq 4
 
-# the check must reject the finished layout without its decap and spare cells
-test-check-physical: $(part_out)/final.def
+# the check must reject the finished layout without its decap and spare cells, a map without every other row of
+# groups, and a missing map
+test-check-physical: $(part_out)/final.def $(part_out)/spare_map.txt
 	grep -v -e ' DECAP_' -e ' spare_' $< > $(part_route)/check_physical_bad.def
-	python3 scripts/check_physical.py --level kf_partition --def $(part_route)/check_physical_bad.def --pending /dev/null \
-	  > $(part_route)/check_physical_bad.log 2>&1; test $$? -eq 1
-	test $$(grep -c '^MISS' $(part_route)/check_physical_bad.log) -eq 3
+	python3 scripts/check_physical.py --level kf_partition --def $(part_route)/check_physical_bad.def --map $(part_out)/spare_map.txt \
+	  --pending /dev/null > $(part_route)/check_physical_bad.log 2>&1; test $$? -eq 1
+	test $$(grep -c '^MISS' $(part_route)/check_physical_bad.log) -eq 4
+	awk '/^cells$$/ { table = 1 } !(table && $$1 ~ /^[0-9]+_[02468]$$/)' $(part_out)/spare_map.txt > $(part_route)/check_physical_bad_map.txt
+	python3 scripts/check_physical.py --level kf_partition --def $< --map $(part_route)/check_physical_bad_map.txt --pending /dev/null \
+	  > $(part_route)/check_physical_bad_map.log 2>&1; test $$? -eq 1
+	test $$(grep -c '^MISS' $(part_route)/check_physical_bad_map.log) -eq 3
+	python3 scripts/check_physical.py --level kf_partition --def $< --map $(part_route)/no_spare_map.txt --pending /dev/null \
+	  > $(part_route)/check_physical_no_map.log 2>&1; test $$? -eq 2
 
 # the top's stages take the partition's abstract and its timing view of each corner
 $(eval $(call route_rules,brolga_kf))
@@ -152,7 +176,10 @@ $(top_views)/brolga_kf_%.lib: $(top_route)/9_final.odb flow/brolga_kf/timing_vie
 top-views: $(addprefix $(top_views)/brolga_kf,.lef _slow.lib _typ.lib _fast.lib)
 
 # the top's spare and decap targets, with the partitions' outlines left out of the spares' reach
-check-physical-brolga_kf: $(top_out)/final.def
+$(top_out)/spare_map.txt: $(top_out)/final.def $(part_views)/kf_partition.lef scripts/spare_map.py
+	python3 scripts/spare_map.py --level brolga_kf --def $< --lef $(part_views)/kf_partition.lef --out $@
+
+check-physical-brolga_kf: $(top_out)/final.def $(top_out)/spare_map.txt
 	python3 scripts/check_physical.py --level brolga_kf --def $< --lef $(part_views)/kf_partition.lef --map $(top_out)/spare_map.txt
 
 # The last repair reads sign-off's extraction of the finished top, writes the routed database anew,

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a finished layout to the spare-cell and decap targets; exit 1 on a miss, 2 on an input that cannot be read."""
+"""Hold a finished layout and its spare-cell map to the spare-cell and decap targets; exit 1 on a miss, 2 on an input that cannot be read."""
 import argparse
 import math
 import os
@@ -19,6 +19,7 @@ DECAP_SHARE = 0.60
 DECAP = re.compile(r"^sg13g2_decap_")
 FILL = re.compile(r"^sg13g2_fill_")
 SPARE = re.compile(r"^spare_(.+)_(\d+)$")
+PLACE_TOLERANCE = 0.005
 
 
 class InputError(Exception):
@@ -80,6 +81,25 @@ def read_def(path):
     return layout
 
 
+def read_map(path):
+    """The cells table of a spare-cell map: instance, group, master, lower-left corner in um and whether it is taken."""
+    cells = {}
+    in_cells = False
+    for text in path.read_text().splitlines():
+        words = text.split()
+        if words == ["cells"]:
+            in_cells = True
+        elif in_cells and words and words[0] != "group":
+            if len(words) < 5:
+                raise InputError(f"{path}: short line in the cells table: {text}")
+            # a cell with an input on a functional net has been taken by a change and is no longer spare
+            taken = len(words) > 6 and any(not source.startswith("spare_") for source in words[6].split(";"))
+            cells[words[1]] = (words[0], words[2], float(words[3]), float(words[4]), taken)
+    if not in_cells:
+        raise InputError(f"{path}: no cells table")
+    return cells
+
+
 def line(verdict, name, figure):
     print(f"{verdict} {name}: {figure}")
 
@@ -89,7 +109,7 @@ def main():
     parser.add_argument("--def", dest="def_file", default=str(ROOT / "build" / "kf_partition" / "final.def"))
     parser.add_argument("--level", default="kf_partition")
     parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"))
-    parser.add_argument("--map", help="write the spare cells, a line each, to this file")
+    parser.add_argument("--map", required=True, help="spare-cell map of the same layout")
     parser.add_argument("--lef", action="append", default=[], help="abstract of a hardened block placed in the layout")
     arguments = parser.parse_args()
 
@@ -99,6 +119,7 @@ def main():
         for path in arguments.lef:
             macro_sizes |= read_sizes(Path(path))
         layout = read_def(Path(arguments.def_file))
+        spare_map = read_map(Path(arguments.map))
     except (OSError, InputError, ValueError, IndexError) as error:
         print(f"ERROR {error}")
         return 2
@@ -120,23 +141,35 @@ def main():
             line("MISS", name, figure)
             misses += 1
 
-    # spare cells: their share of the instances, and the reach of the groups
+    # spare cells: the map against the layout, their share of the instances, and the reach of the groups
     instances = [component for component in layout["components"]
                  if not DECAP.match(component[1]) and not FILL.match(component[1])]
+    placed = {name: (master, x / units, y / units) for name, master, x, y in layout["components"]}
     groups = {}
-    spare_map = []
-    for name, master, x, y in instances:
-        match = SPARE.match(name)
-        if match and master in sizes:
-            width, height = sizes[master]
-            groups.setdefault(match.group(1), []).append((x / units + width / 2, y / units + height / 2))
-            spare_map.append(f"{match.group(1)} {name} {master} {x / units:.2f} {y / units:.2f}")
-    if arguments.map:
-        Path(arguments.map).write_text("group instance master x_um y_um\n" + "\n".join(sorted(spare_map)) + "\n")
+    wrong = []
+    taken = 0
+    for name, (group, master, x, y, used) in spare_map.items():
+        found = placed.get(name)
+        if found is None or found[0] != master or master not in sizes \
+                or abs(found[1] - x) > PLACE_TOLERANCE or abs(found[2] - y) > PLACE_TOLERANCE:
+            wrong.append(name)
+            continue
+        if used:
+            taken += 1
+            continue
+        width, height = sizes[master]
+        groups.setdefault(group, []).append((x + width / 2, y + height / 2))
+    unlisted = [name for name, master, _, _ in instances if SPARE.match(name) and name not in spare_map]
+    example = (wrong + unlisted)[:1]
+    check(not wrong and not unlisted, "spare_map",
+          f"{len(spare_map)} cells in the map, {len(wrong)} of them not in the layout as listed, "
+          f"{len(unlisted)} spare cells of the layout not listed" + (f", such as {example[0]}" if example else ""))
+
     spares = sum(len(cells) for cells in groups.values())
     share = spares / len(instances)
     check(share >= SPARE_SHARE, "spare_share",
-          f"{spares} spare cells in {len(groups)} groups, {100 * share:.2f}% of {len(instances)} instances, against {100 * SPARE_SHARE:.0f}%")
+          f"{spares} mapped spare cells in {len(groups)} groups and {taken} taken, {100 * share:.2f}% of {len(instances)} instances, "
+          f"against {100 * SPARE_SHARE:.0f}%")
 
     centres = [(sum(x for x, _ in cells) / len(cells), sum(y for _, y in cells) / len(cells)) for cells in groups.values()]
 

@@ -15,7 +15,7 @@ foreach lib [block_libs] {
 }
 read_db $::env(PLACED_DB)
 setup_timing $::env(SDC)
-set_corner_wire_rc $corner_rc_scales
+set_fitted_wire_rc $layer_rc_file
 set_routing_layers -signal [join $signal_layers -]
 set cts_options {}
 if {[info exists ::env(ROUTE_HOOKS)]} {
@@ -32,19 +32,15 @@ clock_tree_synthesis -sink_clustering_size $clock_cluster_size {*}$cts_options
 detailed_placement
 
 # partition clock pins
-# A partition's view loads its clock pin with its first buffer alone, not with the partition's wire to that
-# buffer, so the tree hangs each partition on a small leaf buffer that flat timing finds 0.5 ns slow.
 foreach inst [instances_of $partition_master] {
   set net [[$inst findITerm clk_core] getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-      puts "clock: [$inst getName] driven by [$driver getName] ([[$driver getMaster] getName]), now $partition_clock_driver"
-      replace_cell [$driver getName] $partition_clock_driver
+      puts "clock: [$inst getName] driven by [$driver getName] ([[$driver getMaster] getName])"
     }
   }
 }
-detailed_placement
 
 # hit buffer branches
 read_built_clock_constraints $::env(SDC)
@@ -59,7 +55,7 @@ report_corner_slack "tree" $corners
 # repair after the tree
 repair_design -max_wire_length $max_wire_length -slew_margin $tree_slew_margin -cap_margin $tree_cap_margin
 repair_timing -setup -setup_margin $tree_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $tree_hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,10 +1,13 @@
 source $::env(FLOW_DIR)/common/procs.tcl
 source $::env(FLOW_DIR)/common/reports.tcl
+source $::env(FLOW_DIR)/common/corners.tcl
 source $::env(FLOW_DIR)/brolga_kf/settings.tcl
 
 read_timing_views
 load_stage 4_global_place
 setup_timing $::env(SDC)
+# one corner, the slow one, in these stages
+set_fitted_wire_rc $::env(FLOW_DIR)/brolga_kf/layer_rc.tcl slow
 set_routing_layers -signal [join $signal_layers -]
 
 # scan chains

@@ -32,16 +32,8 @@ if {![info exists routed_repair_options]} {
 detailed_route -output_drc $::out_dir/8_route_drc.rpt -verbose 1
 check_antennas
 
-# repair on extracted wires
-# the slow corner reads the extracted capacitance raised by its share where the router can,
-# and the nominal extraction otherwise
-if {[llength [info procs extract_at_corner_share]] > 0} {
-  extract_at_corner_share $rules [expr {[dict get $corner_rc_scales slow] - 1}]
-} else {
-  extract_parasitics -ext_model_file $rules
-  write_spef $::out_dir/8_route_first.spef
-  read_spef $::out_dir/8_route_first.spef
-}
+# repair on extracted wires, each corner as sign-off reads it
+extract_corner_wires $rules $cut_resistances $extraction_corner_scales $::out_dir/8_route_first
 report_corner_slack "first route" $corners
 if {[llength [info procs prepare_routed_repair]] > 0} {
   prepare_routed_repair
@@ -66,10 +58,8 @@ check_antennas
 check_placement -verbose
 save_stage 8_route
 
-# timing on the nominal extraction
-extract_parasitics -ext_model_file $rules
-write_spef $::out_dir/8_route.spef
-read_spef $::out_dir/8_route.spef
+# timing on the extraction by corner
+extract_corner_wires $rules $cut_resistances $extraction_corner_scales $::out_dir/8_route
 report_corner_slack "route, extracted" $corners
 report_checks -path_delay max -group_path_count 10 -format end > $::out_dir/8_route_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format end -corner fast > $::out_dir/8_route_hold.rpt

@@ -28,16 +28,10 @@ if {![info exists routed_repair_options]} {
   set routed_repair_options {}
 }
 
-# slow corner on the routed wires, with the capacitance raised by its share, as sign-off reads it
+# each corner on the routed wires as sign-off reads it
 proc time_routed_wires {label} {
-  global rules corner_rc_scales corners
-  if {[llength [info procs extract_at_corner_share]] > 0} {
-    extract_at_corner_share $rules [expr {[dict get $corner_rc_scales slow] - 1}]
-  } else {
-    extract_parasitics -ext_model_file $rules
-    write_spef $::out_dir/8_eco_pass.spef
-    read_spef $::out_dir/8_eco_pass.spef
-  }
+  global rules cut_resistances extraction_corner_scales corners
+  extract_corner_wires $rules $cut_resistances $extraction_corner_scales $::out_dir/8_eco_pass
   report_corner_slack $label $corners
 }
 
@@ -76,10 +70,8 @@ check_antennas
 check_placement -verbose
 save_stage 8_eco
 
-# timing on the nominal extraction
-extract_parasitics -ext_model_file $rules
-write_spef $::out_dir/8_eco.spef
-read_spef $::out_dir/8_eco.spef
+# timing on the extraction by corner
+extract_corner_wires $rules $cut_resistances $extraction_corner_scales $::out_dir/8_eco
 report_corner_slack "eco, extracted" $corners
 report_checks -path_delay max -group_path_count 10 -format end > $::out_dir/8_eco_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format end -corner fast > $::out_dir/8_eco_hold.rpt

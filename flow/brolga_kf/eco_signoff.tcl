@@ -49,7 +49,5 @@ check_placement -verbose
 save_stage 8_eco
 
 # the changed nets on the flow's extraction, since sign-off's no longer holds for them
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-write_spef $::out_dir/8_eco_signoff.spef
-read_spef $::out_dir/8_eco_signoff.spef
+extract_corner_wires $::platform_dir/rcx_patterns.rules $cut_resistances $extraction_corner_scales $::out_dir/8_eco_signoff
 report_corner_slack "signoff eco, extracted" $corners

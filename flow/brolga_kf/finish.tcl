@@ -36,9 +36,7 @@ foreach inst [instances_of $partition_master] {
 close $channel
 
 # nets near the setup limit, timed on the routed wires before fill
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-write_spef $::out_dir/9_unfilled.spef
-read_spef $::out_dir/9_unfilled.spef
+extract_corner_wires $::platform_dir/rcx_patterns.rules $cut_resistances $extraction_corner_scales $::out_dir/9_unfilled
 report_corner_slack "final, before fill" $corners
 set critical_nets {}
 foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $fill_critical_slack -group_path_count 1000000 -endpoint_path_count 1] {
@@ -100,10 +98,8 @@ puts "fill: [llength [[block] getFills]] shapes"
 save_stage 9_final
 write_verilog $::out_dir/9_final.v
 
-# timing on the nominal extraction
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-write_spef $::out_dir/9_final.spef
-read_spef $::out_dir/9_final.spef
+# timing on the extraction by corner
+extract_corner_wires $::platform_dir/rcx_patterns.rules $cut_resistances $extraction_corner_scales $::out_dir/9_final
 report_corner_slack "final, extracted" $corners
 report_checks -path_delay max -group_path_count 10 -format end > $::out_dir/9_final_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format end -corner fast > $::out_dir/9_final_hold.rpt

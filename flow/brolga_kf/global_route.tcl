@@ -15,7 +15,7 @@ foreach lib [block_libs] {
 load_stage 6_cts
 set ::clock_tree_built 1
 setup_timing $::env(SDC)
-set_corner_wire_rc $corner_rc_scales
+set_fitted_wire_rc $layer_rc_file
 set_routing_layers -signal [join $signal_layers -]
 if {[info exists ::env(ROUTE_HOOKS)]} {
   source $::env(ROUTE_HOOKS)

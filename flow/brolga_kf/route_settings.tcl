@@ -1,5 +1,11 @@
-# wire estimates at the slow and fast corners, against the nominal extraction
+# platform wire estimates scaled by corner, which the top's estimate script still reads
 set corner_rc_scales {slow 1.11 fast 0.89}
+# the stages' estimates take the values fitted to sign-off's extraction of the routed top
+set layer_rc_file $::env(FLOW_DIR)/brolga_kf/layer_rc.tcl
+# routed extraction as sign-off makes it: the cut resistances of the kit's technology LEF, and
+# capacitance scaled by corner with resistance left alone
+set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set extraction_corner_scales {slow 1.12 fast 0.88}
 
 # spare cells
 # groups every half hit buffer along both bands, in every gap between hit buffers, and two in each
@@ -17,13 +23,16 @@ set clock_cluster_size 8
 set sram_clock_buffers {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8}
 set sram_clock_lead 0.4
 set sram_clock_reach 600.0
-set partition_clock_driver sg13g2_buf_16
 
 # repair after the tree
 # The top's band wires read about 0.5 ns slower at sign-off than on the estimates, so setup is
 # repaired with that much in hand before the detailed route.
 set hold_margin 0.1
 set tree_setup_margin 0.5
+# Hold on the result ports at the fast corner read 0.27 ns worse at global route than on the tree's
+# estimates, and the route's own repair then crowded the ports' corner of the north band with delay
+# cells. The tree's repair leaves that much in hand while the cells can still be placed freely.
+set tree_hold_margin 0.35
 # Sign-off found 1.9 to 2.4 mm band nets on single buffers over the slew limit, and weak inverters
 # on 0.4 pF wires into the partitions, which the estimates had passed. Long wires are cut and
 # slews kept well inside the limit while the nets are still unrouted.
@@ -37,7 +46,9 @@ set tree_cap_margin 20
 # route pass with demand that the detailed router could not place.
 set layer_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.2 Metal5 0.05 TopMetal1 0.1}
 set congestion_iterations 150
-set global_route_setup_margin 0.5
+# The fitted estimates on the global routes read setup within 0.08 ns of sign-off on the mean, where
+# the platform's values read 0.96 ns better, so the repair at global route keeps 0.25 ns in hand.
+set global_route_setup_margin 0.25
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 

@@ -12,5 +12,7 @@ set ::without_port_drivers 1
 set ::clock_tree_built 1
 setup_timing $::env(SDC)
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $::env(VIEW_DIR)/${design}_$corner.spef
+read_spef $::env(VIEW_DIR)/${design}_$corner.spef
 
 write_timing_model -library_name ${design}_$corner $::env(VIEW_DIR)/${design}_$corner.lib
