@@ -12,6 +12,7 @@ include tb/bench.mk
 include tests/xcheck/xcheck.mk
 include ci.mk
 include signoff.mk
+include handoff.mk
 
 .PHONY: all synth early floorplan pdn place $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 

@@ -2,7 +2,7 @@
 XLEVEL_DIR = $(BUILD)/xlevel
 SIGNOFF_DIR ?= $(BUILD)/signoff
 HANDOFF_DIR ?= $(BUILD)/handoff
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 FLAT_MODES = func scan_shift mbist
 FLAT_CORNERS = slow fast
 
@@ -113,38 +113,10 @@ signoff:
 	@$(call signoff_step,route_check,$(MAKE) check-route)
 	@$(call signoff_step,physical_check,$(MAKE) check-physical && $(MAKE) check-physical-brolga_kf)
 	@$(call signoff_step,scan_shift_final,$(MAKE) -f tests/scan/scan.mk scan-shift-final BUILD=$(BUILD) SCAN_BUILD=$(BUILD)/scan)
-	@$(call signoff_step,partition_signoff,signoff run signoff/kf_partition.toml -j $(SIGNOFF_JOBS) --out $(signoff_part))
-	@$(call signoff_step,top_signoff,signoff run signoff/brolga_kf.toml -j $(SIGNOFF_JOBS) --out $(signoff_top))
+	@$(call signoff_step,partition_signoff,signoff run signoff/kf_partition.toml -j $(SIGNOFF_JOBS) --record --out $(signoff_part))
+	@$(call signoff_step,top_signoff,signoff run signoff/brolga_kf.toml -j $(SIGNOFF_JOBS) --record --out $(signoff_top))
 	@$(call signoff_step,flat_timing,$(MAKE) flat-timing)
 	@$(call signoff_step,clock_levels,$(MAKE) clock-levels)
 	@$(call signoff_step,ir_split,$(MAKE) ir-split)
 	@$(call signoff_step,handoff,$(MAKE) handoff)
 	@! grep -q 'FAILED$$' $(XLEVEL_DIR)/signoff_steps.log
-
-# hand-off views of each level in one folder: GDS, LEF, Liberty a corner, netlist, SPEF a corner and SDC a mode
-part_handoff = $(HANDOFF_DIR)/kf_partition
-top_handoff = $(HANDOFF_DIR)/brolga_kf
-views_kf_partition = $(BUILD)/kf_partition/views
-views_brolga_kf = $(BUILD)/brolga_kf/views
-
-define handoff_rules
-$(HANDOFF_DIR)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
-$(HANDOFF_DIR)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
-$(HANDOFF_DIR)/$(1)/$(1).lef: $(views_$(1))/$(1).lef
-$(foreach corner,slow typ fast,
-$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib: $(views_$(1))/$(1)_$(corner).lib
-$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef: $(SIGNOFF_DIR)/$(1)/parasitics/$(corner_$(corner)).spef)
-$(foreach part,$(FLAT_MODES) common drivers,
-$(HANDOFF_DIR)/$(1)/$(1).$(part).sdc: constraints/$(1).$(part).sdc)
-
-handoff_files_$(1) = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .v .lef _slow.lib _typ.lib _fast.lib _slow.spef _typ.spef _fast.spef \
-  .func.sdc .scan_shift.sdc .mbist.sdc .common.sdc .drivers.sdc)
-endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
-
-$(foreach level,$(LEVELS),$(handoff_files_$(level))):
-	mkdir -p $(@D)
-	cp $< $@
-
-handoff: $(foreach level,$(LEVELS),$(handoff_files_$(level)))
-	cd $(HANDOFF_DIR) && sha256sum */* > SHA256SUMS
