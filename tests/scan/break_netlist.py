@@ -3,6 +3,7 @@
 
 swap: the scan data of the first two scan flops are exchanged.
 lockups: every lockup latch becomes a buffer, so a bit can pass through it in the same edge.
+scan-enable: every scan flop has its scan enable tied high, so it shifts in the capture cycle.
 """
 import re
 import sys
@@ -26,6 +27,11 @@ elif fault == "lockups":
     if count == 0:
         sys.exit(f"{source}: no lockup latch")
     print(f"{count} lockup latches made buffers")
+elif fault == "scan-enable":
+    text, count = re.subn(r"\.SCE\([^()]*\)", ".SCE(1'b1)", text)
+    if count == 0:
+        sys.exit(f"{source}: no scan flop")
+    print(f"{count} scan enables tied high")
 else:
     sys.exit(f"unknown fault {fault}")
 

@@ -94,6 +94,12 @@ module tb_scan_shift;
   );
 `endif
 
+`ifdef SCAN_CAPTURE
+  // one capture cycle after the chains are loaded, with the flops' own D pins as the expectation
+  bit capturing = 1'b0;
+`include "capture_probes.svh"
+`endif
+
   // expected chain lengths, in scan_out order
   int length [CHAINS];
   int cycles;
@@ -136,17 +142,39 @@ module tb_scan_shift;
 
     // the input changes a quarter period after the rising edge and the output is taken just before the next one
     for (int t = 0; t < cycles; t++) begin
+`ifdef SCAN_CAPTURE
+      if (t == longest) begin
+        capture(longest);
+      end
+`endif
       #(PERIOD / 4);
+`ifdef SCAN_CAPTURE
+      if (t == longest) begin
+        capturing = 1'b0;
+        scan_en = 1'b1;
+      end
+`endif
       for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[chain] = sent[chain][t];
       end
       #(PERIOD * 3 / 4 - 1ns);
       for (int chain = 0; chain < CHAINS; chain++) begin
-        if (t >= length[chain]) begin
+        logic expected;
+        bit known;
+        known = t >= length[chain];
+        expected = known ? sent[chain][t - length[chain]] : 1'bx;
+`ifdef SCAN_CAPTURE
+        // the first bits after the capture are the captured ones, last flop first
+        if (t >= longest && t - longest < length[chain]) begin
+          known = 1'b1;
+          expected = probe_expected[PROBE_BASE[chain] + length[chain] - 1 - (t - longest)];
+        end
+`endif
+        if (known) begin
           checked[chain]++;
-          if (scan_out[chain] !== sent[chain][t - length[chain]]) begin
+          if (scan_out[chain] !== expected) begin
             if (wrong[chain] < 3) begin
-              $display("chain %0d cycle %0d: scan_out %b, sent %b", chain, t, scan_out[chain], sent[chain][t - length[chain]]);
+              $display("chain %0d cycle %0d: scan_out %b, expected %b", chain, t, scan_out[chain], expected);
             end
             wrong[chain]++;
           end
@@ -169,8 +197,69 @@ module tb_scan_shift;
         $error("chain %0d does not shift its pattern intact", chain);
       end
     end
+`ifdef SCAN_CAPTURE
+    report_capture();
+`endif
     $display("scan shift: %0d chains, %0d cycles", CHAINS, cycles);
     $finish;
   end
+
+`ifdef SCAN_CAPTURE
+  // the chains hold the last bits sent, the latest in the first flop; scan_en is low from a
+  // quarter period after one rising edge to a quarter period after the next (raised in the
+  // shift loop), so every flop sees exactly one edge of its own clock pin unless its clock
+  // gate is closed
+  int loaded_wrong [CHAINS];
+
+  task automatic capture(int longest);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (PROBE_BASE[chain] + length[chain] != (chain + 1 < CHAINS ? PROBE_BASE[chain + 1] : PROBE_FLOPS)) begin
+        $fatal(1, "chain %0d: the probes do not hold %0d flops", chain, length[chain]);
+      end
+    end
+    #(PERIOD / 4);
+    probe_sample_loaded();
+    for (int index = 0; index < PROBE_FLOPS; index++) begin
+      probe_expected[index] = probe_loaded[index];
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int position = 0; position < length[chain]; position++) begin
+        if (probe_loaded[PROBE_BASE[chain] + position] !== sent[chain][longest - 1 - position]) begin
+          loaded_wrong[chain]++;
+        end
+      end
+    end
+    scan_en = 1'b0;
+    capturing = 1'b1;
+    @(posedge clock);
+  endtask
+
+  task automatic report_capture();
+    int clocked;
+    int changed;
+    int unknown;
+    int total_changed;
+    total_changed = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      clocked = 0;
+      changed = 0;
+      unknown = 0;
+      for (int position = 0; position < length[chain]; position++) begin
+        int index;
+        index = PROBE_BASE[chain] + position;
+        clocked += probe_clocked[index];
+        changed += probe_expected[index] !== probe_loaded[index];
+        unknown += $isunknown(probe_expected[index]);
+      end
+      total_changed += changed;
+      $display("capture chain %0d: %0d flops, %0d loaded wrong, %0d clocked, %0d changed, %0d unknown",
+               chain, length[chain], loaded_wrong[chain], clocked, changed, unknown);
+      if (loaded_wrong[chain] > 0) begin
+        $error("chain %0d does not load its pattern", chain);
+      end
+    end
+    $display("scan capture: %0d flops, %0d changed by the capture", PROBE_FLOPS, total_changed);
+  endtask
+`endif
 
 endmodule
