@@ -15,4 +15,11 @@ extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 write_spef $::env(VIEW_DIR)/${design}_$corner.spef
 read_spef $::env(VIEW_DIR)/${design}_$corner.spef
 
-write_timing_model -library_name ${design}_$corner $::env(VIEW_DIR)/${design}_$corner.lib
+set view_file $::env(VIEW_DIR)/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $view_file
+
+# insertion delay of each clock, as in the partition's views
+source $::env(FLOW_DIR)/common/clock.tcl
+foreach clock_port {clk_core clk_fabric tck} {
+  set_view_insertion_delay $view_file $clock_port
+}

@@ -203,3 +203,50 @@ proc report_clock_arrivals {label master_name} {
       [expr {[mean $around] - $arrival}]]
   }
 }
+
+# the view's max_clock_tree_path of a clock port moved to the mean arrival at the registers of the clock of that name,
+# the earliest sink left in min
+proc set_view_insertion_delay {view_file clock_port} {
+  # registers on the falling edge arrive half a period later and are left out, as the model leaves them out
+  set clock [get_clocks $clock_port]
+  set half_period [expr {[get_property $clock period] / 2.0}]
+  set arrivals {}
+  foreach register [all_registers -clock $clock -edge_triggered] {
+    set pin [get_pins -quiet [get_full_name $register]/CLK]
+    if {$pin ne ""} {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival < $half_period} {
+        lappend arrivals $arrival
+      }
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "view: no registers on $clock_port"
+  }
+  set insertion [mean $arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set shift [expr {$insertion - $latest}]
+  puts [format "view: %s, %d registers, insertion delay mean %.3f ns, latest %.3f ns, max_clock_tree_path moved by %.3f ns" \
+    $clock_port [llength $arrivals] $insertion $latest $shift]
+  set channel [open $view_file]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$clock_port\")" $text]
+  if {$start >= 0} {
+    set start [string first "timing_type : max_clock_tree_path;" $text $start]
+  }
+  if {$start < 0} {
+    error "view: $view_file has no max_clock_tree_path on $clock_port"
+  }
+  foreach table {cell_rise cell_fall} {
+    if {![regexp -indices -start $start "$table\\(\[^)\]*\\)\[^v\]*values\\(\"(\[^\"\]*)\"" $text -> values]} {
+      error "view: no $table table under max_clock_tree_path in $view_file"
+    }
+    lassign $values first last
+    set moved [lmap value [split [string range $text $first $last] ,] {format %.5f [expr {$value + $shift}]}]
+    set text [string replace $text $first $last [join $moved ,]]
+  }
+  set channel [open $view_file w]
+  puts -nonewline $channel $text
+  close $channel
+}

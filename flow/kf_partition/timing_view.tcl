@@ -34,39 +34,8 @@ write_timing_model -library_name ${design}_$corner $view_file
 
 # insertion delay
 # The tree builder balances a block's clock pin by the view's max_clock_tree_path, which the model gives as the
-# latest register. The view therefore moves that table down to the mean arrival at the registers, which is what
-# the top's tree must match, and keeps the earliest sink in min_clock_tree_path. The arcs carry each register's own latency.
+# latest register, so the view moves that table to the registers' mean arrival. The arcs carry each register's own latency.
 if {$stage ne "5_place"} {
   source $::env(FLOW_DIR)/common/clock.tcl
-  # spare flops have no clock
-  set arrivals {}
-  foreach inst [all_flops] {
-    set arrival [clock_pin_arrival $inst CLK]
-    if {$arrival > -1e30} {
-      lappend arrivals $arrival
-    }
-  }
-  set insertion [mean $arrivals]
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  set shift [expr {$insertion - $latest}]
-  puts [format "view: %d registers, insertion delay mean %.3f ns, latest %.3f ns, max_clock_tree_path moved by %.3f ns" \
-    [llength $arrivals] $insertion $latest $shift]
-  set channel [open $view_file]
-  set text [read $channel]
-  close $channel
-  set start [string first "timing_type : max_clock_tree_path;" $text]
-  if {$start < 0} {
-    error "view: $view_file has no max_clock_tree_path"
-  }
-  foreach table {cell_rise cell_fall} {
-    if {![regexp -indices -start $start "$table\\(\[^)\]*\\)\[^v\]*values\\(\"(\[^\"\]*)\"" $text -> values]} {
-      error "view: no $table table under max_clock_tree_path in $view_file"
-    }
-    lassign $values first last
-    set moved [lmap value [split [string range $text $first $last] ,] {format %.5f [expr {$value + $shift}]}]
-    set text [string replace $text $first $last [join $moved ,]]
-  }
-  set channel [open $view_file w]
-  puts -nonewline $channel $text
-  close $channel
+  set_view_insertion_delay $view_file clk_core
 }
