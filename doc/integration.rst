@@ -1,33 +1,393 @@
 Integration notes
 =================
 
-Brolga-KF is delivered as one hard block, ``brolga_kf``, with its four partitions already merged into its GDS. The chip sees only the top's ports, its abstract and its timing views. This chapter gives what chip integration must provide and what it must do to bring the block up.
+Brolga-KF is delivered as one hard block, ``brolga_kf``, of 5,900 x 1,180 um (6.962 mm2). Its GDS contains the top level, the four partitions ``u_part0`` to ``u_part3``, the 24 SRAMs and the standard cells' layouts, and it is filled on all layers. The block sits between the hit preprocessor to the south and the trigger output block to the north. The hit, seed and core clock pins are at the middle of the south edge, the track pins at the middle of the north edge, and the configuration, TAP and scan pins on the west edge. The chip sees the block only through its ports, its abstract, its timing views and the other hand-off files.
+
+The block is not signed off, and the items still open are listed at the end of this chapter. Unless a table names another run, its figures come from the layouts of commit 977015f, which the full sign-off of both levels judged (run record Sign-off of both levels). Commits after it changed the partition's timing views, the top's wire model, the top's fill keep-out and the GDS merge, and no full run has checked them yet, so the tables that name a run will be refreshed after the next one.
 
 Placement in the die
 --------------------
 
-The block is a fixed 5:1 rectangle placed between the hit preprocessor to the south and the trigger output block to the north. Hit and seed pins lie at the centre of the south edge, the track pins at the centre of the north edge, and the AHB-Lite, TAP, scan and fabric clock pins on the west edge. Pin positions and the outline are in Floorplan.
+The block is placed R0, since its pin edges follow the data flow of the die. Its signal tracks start at its lower left corner with a pitch of 0.48 um in x and 0.42 um in y (Floorplan), so an origin on the chip's track grid puts every pin on a chip track.
 
-The block routes signals up to TopMetal1. TopMetal2 over the block carries only the block's supply straps, which the chip's own TopMetal2 straps must join at six taps per rail, three on each long edge at the three channels between partitions. The static drop inside the block is budgeted at 1.2% of the supply at the top and 0.8% in a partition at 1.25 times the sustained workload's power, and the chip's grid must keep its own share within the rest of the 2% that the specification allows per rail.
+Pins
+~~~~
 
-Clocks and resets
------------------
+Each signal pin is a 0.2 x 0.72 um rectangle on the outline. Buses are placed in bit order, with bit 0 to the west on the south and north edges and to the south on the west edge. Pins on one layer are two tracks apart, 0.96 um on Metal2 and Metal4 and 0.84 um on Metal3. The east edge has no pin.
 
-``clk_core`` (156.25 MHz), ``clk_fabric`` (100 MHz) and ``tck`` (25 MHz) are asynchronous to each other and enter the block unbalanced: each has its own tree inside. The resets may be asserted at any time and are synchronised inside, so they need no relation to their clocks. ``test_mode`` and ``scan_en`` must be held low in mission mode and during memory BIST, and come from the tester during scan.
+.. list-table:: Pins in the final DEF of commit 977015f
+   :header-rows: 1
 
-Timing views are given for the modes ``func``, ``scan_shift`` and ``mbist`` at the slow (1.08 V, 125 C) and fast corners. The I/O budgets are measured from the mean clock arrival at the block's port registers: 2.6 ns in and out on the hit and seed links, 2.9 ns on the track link, 5.0 ns on the AHB-Lite port and 18 ns on the TAP, with an ``sg13g2_buf_4`` driver and 15 fF of load at every port.
+   * - Edge
+     - Span (um)
+     - Ports, in order
+     - Layer
+   * - south
+     - x = 2,846.40 to 2,939.52
+     - ``seed_data``, ``seed_ready``, ``seed_valid``
+     - Metal2
+   * - south
+     - x = 2,949.60 and 2,954.40
+     - ``clk_core``, ``rst_core_n``
+     - Metal4
+   * - south
+     - x = 2,977.92 to 3,009.60
+     - ``hit1_data``, ``hit1_ready``, ``hit1_valid``
+     - Metal2
+   * - south
+     - x = 3,028.80 to 3,060.48
+     - ``hit0_data``, ``hit0_ready``, ``hit0_valid``
+     - Metal2
+   * - south
+     - x = 3,065.28 to 3,096.96
+     - ``hit2_data``, ``hit2_ready``, ``hit2_valid``
+     - Metal2
+   * - south
+     - x = 3,065.28 to 3,096.96, over the ``hit2`` pins
+     - ``hit3_data``, ``hit3_ready``, ``hit3_valid``
+     - Metal4
+   * - north
+     - x = 2,943.36 to 3,067.20
+     - ``trk_data``, ``trk_ready``, ``trk_valid``
+     - Metal2
+   * - west
+     - y = 129.36 to 210.00
+     - ``ahb_haddr``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hrdata``, ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hsel``, ``ahb_hsize``, ``ahb_htrans``, ``ahb_hwdata``, ``ahb_hwrite``
+     - Metal3
+   * - west
+     - y = 210.84 to 217.56
+     - ``clk_fabric``, ``rst_fabric_n``, ``tap_tdi``, ``tap_tdo``, ``tap_tms``, ``tck``, ``trst_n``, ``scan_en``, ``test_mode``
+     - Metal3
+   * - west
+     - y = 218.40 to 294.84
+     - ``scan_in[45:0]``, ``scan_out[45:0]``
+     - Metal3
+   * - all
+     - every TopMetal2 strap, to the west and east edges
+     - ``VDD``, ``VSS``
+     - TopMetal2
+
+The Floorplan chapter gives the spans and layers that the pin placer may use. The table gives what it chose.
+
+Abstract and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract ``brolga_kf.lef`` is written from the finished layout by ``flow/brolga_kf/abstract.tcl``. It blocks Metal1 to TopMetal2 over the whole outline, so the chip cannot route over the block on any layer and reaches it only at its pins. Each connected signal pin carries its antenna areas, so the chip's router can check antennas across the boundary. The inputs that the block does not read (``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``) connect to nothing inside and carry none. The supply pins are the block's TopMetal2 straps along their whole length.
+
+The chip keeps its cells and wires outside the outline and approaches each pin from outside on the pin's layer. Its metal fill must stay at least the fill space (0.42 um) from the outline on every layer, because the block's pins, wires and TopMetal2 straps reach the outline. The top keeps the same distance from each partition for the same reason (Floorplan, Fill and density).
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal. Inside, it is carried on Metal1 rails, vertical TopMetal1 pairs and horizontal TopMetal2 straps 12 um wide, one pair every 40 um over the whole die, with VSS lowest at y = 15.12 um and VDD highest at y = 1,155.12 um (Floorplan, Power grid). TopMetal2 carries the supply alone.
+
+Each rail is fed at six taps from the chip's TopMetal2 straps, three on each long edge, on the rail's outermost strap at the three channels between partitions. The chip must bring a TopMetal2 strap of the right rail to each tap. Sign-off's IR analysis takes these taps as its only sources (``signoff/brolga_kf.toml``, section ``power``).
+
+.. list-table:: Supply taps, in um from the block's origin
+   :header-rows: 1
+
+   * - Rail
+     - Layer
+     - x
+     - y, south edge
+     - y, north edge
+   * - VDD
+     - TopMetal2
+     - 1,476.64, 2,941.60 and 4,406.56
+     - 35.12
+     - 1,155.12
+   * - VSS
+     - TopMetal2
+     - 1,492.64, 2,957.60 and 4,422.56
+     - 15.12
+     - 1,135.12
+
+Note that on each long edge the outermost strap belongs to one rail only, VSS on the south edge (y = 9.12 to 21.12 um) and VDD on the north edge (y = 1,149.12 to 1,161.12 um). The south VDD taps and the north VSS taps lie behind that strap. TopMetal2 is the highest metal of the kit and the abstract blocks it over the outline, so a chip strap cannot reach these six taps from outside without crossing the other rail. The straps of both rails do end on the west and east edges, where the abstract offers it as a pin. How the chip feeds the inner taps is not settled (Open items), and until it is, the IR figures below rest on a feed that the chip cannot build as drawn.
+
+The static drop is limited to 2% of the supply per rail at 1.25 times the power of the sustained workload, counted from the taps. The drops of the two levels add, so the 2% is shared as 1.2% for the top and 0.8% for a partition, and sign-off, which measures at the workload's own power, holds them to 0.96% and 0.64%. The two levels take the whole 2%, so the drop of the chip's own grid up to the taps lies outside this budget and must be budgeted by the chip.
+
+.. list-table:: Static IR drop, full sign-off of commit 977015f
+   :header-rows: 1
+
+   * - Level
+     - Share at 1.25 times the workload
+     - Sign-off limit at the workload
+     - VDD
+     - VSS
+   * - ``kf_partition``
+     - 0.8%
+     - 0.64%
+     - 0.113%
+     - 0.072%
+   * - ``brolga_kf``, top grid
+     - 1.2%
+     - 0.96%
+     - 0.317%
+     - 0.291%
+   * - both levels, each partition's drop added to the top's at its pins
+     - 2%
+     - 1.60%
+     - 0.300% or less
+     - 0.300% or less
+
+In the same runs the block draws 90.31 mW at the sustained workload, and a partition alone 14.82 mW.
+
+Clocks
+------
+
+``clk_core``, ``clk_fabric`` and ``tck`` are asynchronous to each other in mission mode and memory BIST, and each has a separate tree inside the block, so the chip needs no relation between them there. Their periods and uncertainties are in Constraints, Clocks.
+
+The block's timing counts each port budget from the mean clock arrival at the registers behind the ports of that clock. The chip's tree must therefore treat each clock pin as a sink with the insertion delay below, and reach it that much earlier than the chip's own registers that talk to the block. Sign-off also holds every port register within 0.5 ns of that mean (1.2 ns for ``tck`` and in shift), and the last column gives the farthest one.
+
+.. list-table:: Clock arrival at the block's port registers, full sign-off of commit 977015f (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Mean, slow
+     - Mean, typical
+     - Mean, fast
+     - Farthest port register from the mean, slow
+   * - ``clk_core``
+     - 2.085
+     - 1.320
+     - 0.885
+     - 0.166
+   * - ``clk_fabric``
+     - 0.582
+     - 0.389
+     - 0.280
+     - 0.007
+   * - ``tck``
+     - 0.875
+     - 0.580
+     - 0.408
+     - 0.028
+
+The arrivals are sign-off's, measured from the pin on sign-off's extraction. The clock levels check of both levels on the same layouts (``make clock-levels``) puts the mean ``clk_core`` arrival at all of the top's own registers at 2.190 ns slow and 0.929 ns fast, at each partition's registers at 2.440 to 2.541 ns slow and 1.021 to 1.108 ns fast, and over all 24,791 registers at 2.448 ns and 1.043 ns. In the hand-off Liberty of commit 977015f the ``max_clock_tree_path`` table of ``clk_core`` reads less, 1.27 to 1.74 ns slow and 0.56 to 0.81 ns fast over its range of input slew, because those views were timed without wires, and a tree builder that balanced by it would clock the block late by about 0.7 ns at the slow corner. From commit cfdcd8a each clock pin's table gives the mean arrival at that clock's rising-edge registers, which a tree builder balances by. Until a full run has produced views of that kind, the chip's tree must be balanced to the means above (Open items).
+
+The chip's registers at the other end of a port are taken to be clocked at the block's mean arrival. Any offset of theirs from it comes out of the chip's part of the cycle.
+
+In scan shift the three clocks come from one tester source and are timed together, defined at their pins with the same edge. The chip must bring them to the pins with matched delay, or time the difference in its own shift analysis.
+
+Resets
+------
+
+Each reset is active low, may be asserted at any time and asynchronously, and is released inside through a two-flop synchroniser of its domain, in the top and in each partition. In mission mode and memory BIST a reset therefore needs no timing relation to its clock, but its clock must run for the release to take effect. A transfer may start in the first cycle after the reset has ended for the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Reset ends for the ports on
+     - Ports while in reset
+   * - ``rst_core_n``
+     - ``clk_core``
+     - the third rising edge of ``clk_core`` after the release
+     - ``hitN_ready``, ``seed_ready`` and ``trk_valid`` low, configuration transfers answered with ERROR
+   * - ``rst_fabric_n``
+     - ``clk_fabric``
+     - the second rising edge of ``clk_fabric`` after the release
+     - ``ahb_hreadyout`` high, and the AHB-Lite master keeps ``ahb_htrans`` at IDLE
+   * - ``trst_n``
+     - ``tck``
+     - the second falling edge of ``tck`` after the release
+     - TAP in Test-Logic-Reset with IDCODE selected
+
+What a reset of one domain alone does to a transfer in the others is in Interface, Resets. The fabric side learns of the end of a core reset through a synchroniser, so a configuration transfer that starts within 8 ``clk_fabric`` cycles of it may still get ERROR.
+
+In scan shift ``test_mode`` takes every reset straight to the flops. The tester must then hold the three resets steady while it shifts and move them only between shifts, with every clock stopped, because the reset paths are timed only as asynchronous inputs bounded at 6.4 ns from the pin. A reset moved within a shift would miss recovery at the falling-edge TAP flops (Constraints, Top ports).
+
+Port budgets
+------------
+
+The budgets of the top ports are in Constraints, Top ports. A budget is the part of the cycle outside the block, set as the maximum input or output delay against the mean clock arrival at the block's registers, and the minimum is 0. A link's budget holds in both directions. The block was timed with an ``sg13g2_buf_4`` driving every input and 15 fF on every output. A weaker driver, or more load than that on an output pin, must be buffered by the chip next to the pin.
+
+The minimum of 0 means that the chip must not change an input at the pin before the clock edge as it arrives at the block's registers, and that an output holds its value until that edge. ``tap_tdo`` is launched on the falling edge of ``tck``. The scan ports keep their shift budget on ``clk_core`` in every mode, and the reset ports have no budget, since they are asynchronous.
+
+The hand-off SDC holds each budget already placed against the clock pin of the block's register nearest the mean arrival at that corner (``-reference_pin``). Each corner's file must therefore be used at its own corner, and the chip's timer must accept ``-reference_pin``. The hand-off Liberty views are models of the ``func`` constraints, which also stand for ``mbist``. Shift timing needs the netlist, the SPEF and the ``scan_shift`` SDC.
+
+Test
+----
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - Timed in
+   * - mission
+     - 0
+     - 0
+     - three asynchronous clocks
+     - ``func``
+   * - memory BIST
+     - 0
+     - 0
+     - as in mission, ``clk_core`` at 156.25 MHz
+     - ``mbist``
+   * - scan shift
+     - 1
+     - 1
+     - all three from one tester source at 25 MHz
+     - ``scan_shift``
+   * - scan capture
+     - 1
+     - 0 for one rising edge
+     - as in shift
+     - not timed
+
+``test_mode`` bypasses the reset synchronisers, and ``scan_en`` selects the scan input of each flop, opens the clock gates and lets the scan outputs through. Capture is not a timed mode. Hold from one clock to the data pins of another clock's registers is not checked in any mode, so a pattern that captures across clocks rests on unchecked timing.
+
+Scan chains
+~~~~~~~~~~~
+
+The block has 46 chains, one on each bit of ``scan_in`` and ``scan_out``. Bits 0 to 5 are the top's chains of 575 to 576 flops. Partition ``p`` takes bits ``6 + 10 p`` to ``15 + 10 p``, ten chains of 537 to 538 flops that pass straight through the top to the partition's own ports. A load therefore takes 576 shift cycles. Each ``scan_out`` bit is its chain's last flop gated by ``scan_en``, so it is 0 outside shift. Chain 5 holds the falling-edge ``tck`` flops and the two lockup latches, which add no shift stage. The order of every chain is in the chain report that the placement stage writes (``build/LEVEL/pnr/scan_chains.rpt``, described in Scan, Stitching). That report is not part of the hand-off set, and the chip's pattern generation must take it from the same layout as the netlist.
+
+The shift through all 46 chains of the final netlists, and a load, capture and unload of each chain, are recorded in Scan, Results and in the run record Netlist simulation of memory BIST and scan. The capture of the top's chain 5 is open (Open items).
+
+Memory BIST through the TAP
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The TAP has a 4-bit instruction register, and its instructions and data registers are in Interface, TAP. A run tests all 24 SRAMs with March C- and an address-line walk (Memory BIST).
+
+1. Hold ``test_mode`` and ``scan_en`` low, release ``rst_core_n`` and run ``clk_core`` at 156.25 MHz.
+2. Load MBIST_CTRL (``1000``) and shift in 1. The run starts on the rising edge of this request as the core sees it. A request raised while the core is in reset is refused and sets bit 3 of MBIST_STATUS.
+3. Keep ``trk_ready`` high. The block closes its hit, seed and configuration ports and starts the engines only after every accepted seed has left as a track.
+4. Load MBIST_STATUS (``1001``) and poll its 28 bits until done (bit 2) is set. Bits 11:4 are the fail bits of the eight hit buffers, and bit ``12 + 4 p + b`` is the fail bit of map bank ``b`` in partition ``p``. They are valid while done is set.
+5. Shift 0 into MBIST_CTRL before the next run, since only a rising request starts one.
+6. Load the maps again and clear map stale (Bring-up, steps 2 and 3), because the SRAMs hold test data after a run.
+
+In the gate-level runs on the final netlists of commit 977015f, done was read 18.9 us after the update of MBIST_CTRL, with and without sign-off's delays. A TAP reset during a run leaves it running, and a core reset cuts it and leaves partial test data.
 
 Bring-up
 --------
 
-1. Release the three resets. The SRAM contents are undefined after power-up.
-2. Load the lane configuration table and the material map of every partition over AHB-Lite (a broadcast write reaches all four partitions, Interface). The tables must be loaded again after every core reset, the maps only after power-up and after memory BIST.
-3. Write 1 to CONTROL bit 0 to clear map stale.
-4. Start the links. Every accepted seed gives one track on ``trk_*`` within 180 cycles when nothing waits.
+1. Hold the three resets asserted through power-up, with ``test_mode`` and ``scan_en`` low and the clocks running, then release them. The SRAM contents are undefined after power-up.
+2. Load the lane configuration table and the material map of each partition over AHB-Lite. A broadcast write reaches all four partitions (Interface, Configuration). The tables must be loaded again after every core reset, the maps only after power-up and after memory BIST.
+3. Write 1 to bit 0 of CONTROL to clear map stale.
+4. Start the links. Each accepted seed gives one track on ``trk_*``, within 180 cycles when nothing waits.
 
-Hits must keep the slot rule of the interface: a slot that an accepted seed refers to is not rewritten until 64 cycles after that seed's acceptance.
+The upstream must not rewrite a hit slot that an accepted seed refers to until 64 cycles after that seed was accepted (Interface, Hits and seeds).
 
-Memory BIST
+Fill and density
+----------------
+
+The block is delivered filled. Each partition fills Metal1 to Metal5, the top fills its bands, channels and die ends on Metal1 to Metal5 and TopMetal1, and the top's straps cover 60% of TopMetal2. Density is judged by the top's DRC on the merged GDS with the four partitions in it, because a partition carries no TopMetal2 and its TopMetal2 density is met only by the top's straps over it. The chip adds no fill inside the outline. Density windows that straddle the outline are judged by the chip's own DRC.
+
+Spare cells
 -----------
 
-Select MBIST_CTRL on the TAP and shift in 1 to raise the start request. The block closes its input ports, drains every track already accepted, runs both tests on all 24 SRAMs at 156.25 MHz and opens the ports again. Poll MBIST_STATUS until done is set, then read the fail bits. Shift 0 into MBIST_CTRL before the next run, since only a rising request starts one. The maps hold test data afterwards and must be loaded again (step 2 above).
+Each level has spare groups of its own. The top's stand outside the partitions, in the bands, in the gaps between hit buffers and in each channel and die end. A partition group contains 20 cells (inverters, buffers, NAND, NOR, AOI, OAI, a multiplexer, an XOR, a flop with reset and a scan flop) and a top group contains four (an inverter, a NAND, a NOR and a buffer). The signal, clock and reset inputs of a spare are held low by an ``sg13g2_tielo`` of its group, with no more than six inputs on one tie. Cells are named ``spare_GROUP_N``, their ties ``spare_GROUP_tieN`` and the tie nets ``spare_GROUP_lowN``. The flow marks them ``dont_touch``, so no repair or tree uses them.
+
+.. list-table:: Spare groups, spare-cell maps of the layouts of commit 977015f
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Share of the instances, fill and decap left out
+     - Farthest point of the rows from a group
+   * - ``kf_partition``
+     - 28
+     - 560
+     - 1.21%
+     - 148.6 um
+   * - ``brolga_kf``
+     - 77
+     - 308
+     - 1.49%
+     - 185.2 um
+
+The map ``LEVEL_spares.txt`` gives each group's centre, cell count and ties, and each spare cell with its master, lower left corner, orientation and the tie that drives it. The physical check holds the map to the final DEF, both ways.
+
+A metal-only change takes a spare as follows.
+
+1. Find the group nearest the logic to be changed, and in it a cell of the needed function whose inputs still come from a tie.
+2. Move each input that is used from its tie net to the functional net, and connect the output. Unused inputs stay on the tie net. The tie cell stays where it is, even if it then drives nothing, to keep the base layers unchanged.
+3. A spare flop needs its clock pin on the nearest clock net of its domain and its reset pin on that domain's reset net. Its clock then arrives outside the balanced tree and must be timed. It stays off the scan chains, since stitching it in is not a metal-only change.
+4. Route the changed nets on the placed cells, then run extraction, timing in all modes and corners, DRC and LVS on the changed layout, and rebuild the hand-off set. The new map lists the taken cell with its functional nets, and the physical check no longer counts it as a spare.
+
+A change inside the partition changes all four copies, because they are one master. The top's GDS must then be merged again (``make gds-brolga_kf``) and both levels signed off.
+
+Hand-off
+--------
+
+``make handoff`` writes the views of both levels into ``build/handoff``, one folder a level, and a ``SHA256SUMS`` file over all of them. It takes them from each level's finished layout and from sign-off's extraction and database of it, runs no layout step, and fails on a missing input. It also fails when sign-off's report names another final DEF than the build folder holds, since the SPEF and database would then describe another layout. ``make signoff`` rebuilds every level from a clean checkout to the merged GDS and runs sign-off on it, and must come first. ``BUILD``, ``SIGNOFF_DIR`` and ``HANDOFF_DIR`` point the target at other folders.
+
+.. list-table:: Files of each level, ``LEVEL`` being ``brolga_kf`` or ``kf_partition``
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - filled layout, with the partitions merged into the top's
+   * - ``LEVEL.lef``
+     - abstract
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing views at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+   * - ``LEVEL.v``
+     - final netlist, with fill and decap cells
+   * - ``LEVEL.pg.v``
+     - netlist with supply connections and without physical-only cells, as LVS reads it
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - sign-off's extraction of the finished layout
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - plain SDC of ``func``, ``scan_shift`` and ``mbist`` at each corner, with the port budgets resolved
+   * - ``LEVEL_spares.txt``
+     - spare-cell map
+
+The chip needs the ``brolga_kf`` folder, and the ``kf_partition`` netlists as well for simulation, LVS and flat timing, because the top's netlists instantiate ``kf_partition`` as a cell. The last line of each SDC sets on-chip variation analysis, which the timer's ``write_sdc`` does not carry. ``make check-handoff-sdc``, part of ``make handoff``, reads each hand-off SDC in a plain timing session with the hand-off netlist, Liberty and SPEF and fails when its worst setup or hold slack differs from sign-off's by more than 1 ps. On the layouts of commit 977015f every file matched. ``make test-check-handoff-sdc`` shows the comparison failing on an SDC whose budgets have lost their reference pins. The gate-level BIST and scan runs on the final netlists are ``make -f tests/netlist/netlist.mk netlist``.
+
+Open items
+----------
+
+The first ten items are those of ``signoff/pending``, with their figures from the full sign-off of commit 977015f and the checks run on its layouts. The last two are not listed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Effect on integration
+   * - ``floorplan_utilisation_kf_partition``
+     - partition starts at 70.1% against 62% (placement of commit 5618413)
+     - none, the partition routes with no violation
+   * - ``flat_timing``
+     - -0.071 ns setup (TNS -0.088 ns) in ``func`` and ``mbist`` at the slow corner, from ``u_mbist_sequencer.mbist_start`` to ``u_part3/bist_start``, hold +0.054 ns or more
+     - the block passes when the partitions are timed by their views, and misses when both levels are timed flat
+   * - ``clock_balance_partitions``
+     - partition registers +0.252 to +0.351 ns after the top's at the slow corner against 0.3 ns, 599 of the top's 972 port registers over 0.3 ns from the mean of all registers
+     - the top's port skew check passes
+   * - ``sram_lead_hit_buffers``
+     - hit buffer of bank 6 clocked 0.512 ns ahead of its flops against 0.3 to 0.5 ns
+     - none outside the block
+   * - ``brolga_kf:drc:rule/M3Fil.c``
+     - 97 markers of Metal3 fill within 0.42 um of Metal3 at the partitions' edges
+     - fill keep-out grown at commit a3efebf, not yet checked by a full run
+   * - ``brolga_kf:drc:rule/M5Fil.c``
+     - 104 markers, as for M3Fil.c on Metal5
+     - as above
+   * - ``brolga_kf:drc:rule/metal1_pin_Offgrid``
+     - 8,192 markers (the deck's cap) of Metal1 pin shapes off the 5 nm grid in the merged GDS
+     - GDS merge changed at commit a3efebf, not yet checked by a full run
+   * - ``brolga_kf:lvs:inside/kf_partition``
+     - the top's LVS takes the partition as clean only after a partition run whose DRC passed, and that run is open on TopMetal2 density alone
+     - the partition's LVS passed all 10 items on the same GDS
+   * - ``brolga_kf:levels:kf_partition``
+     - the partition's full run ends SIGNOFF OPEN on TopMetal2 density
+     - as above
+   * - ``netlist_scan_capture_top_chain5``
+     - top chain 5 loads one flop wrong and unloads 3 wrong bits in the gate-level capture, the other 45 chains pass
+     - capture patterns through chain 5 are not yet proven
+   * - inner supply taps
+     - the south VDD taps and north VSS taps lie behind the other rail's outermost TopMetal2 strap
+     - the chip cannot feed them on TopMetal2 as the IR analysis assumes
+   * - ``clk_core`` insertion in the hand-off Liberty
+     - ``max_clock_tree_path`` 1.27 to 1.74 ns slow against a mean arrival of 2.085 ns in the views of commit 977015f, set to the mean arrival from commit cfdcd8a
+     - the chip's tree must be balanced to the measured arrival until a full run has produced the new views
