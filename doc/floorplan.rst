@@ -99,7 +99,7 @@ and the starting utilisation is the netlist's cell area over them, with every fl
    * - Placed cell area and utilisation, after repair
      - 687,104 um2, 77.2%
 
-The starting utilisation misses the target of 62% by 8.1 points. At the plan's partition height of 865.62 um the rows were 977,353 um2 and the miss was 1.7 points, and the 60.48 um that the top logic band took cost 87,470 um2 of rows. The top does not route without them (Outline). Narrower bank halos or channels of 30 um would each win back under one point and a north band of 50 um about 1.2 points (three more rows, 68.9%), and none is taken: the halos keep the banks' pins clear, the north band carries the result buses, and a narrower channel leaves no room for two spare groups beside the TopMetal1 pair. The partition routes with no violation at this utilisation, with +0.176 ns of setup slack at the slow corner on the flow's extraction.
+The starting utilisation misses the target of 62% by 8.1 points, and stays a listed miss. Three changes were made to bring it down. The lane's multiply-adds take 16-bit windows of their 24-bit operands (Lane arithmetic), which keeps each multiplier at 16 x 16 bits. The partition holds one lane instead of the planned two (Specification, Units and sizes), which roughly halved its logic. The banks' halos went from 40 um on the pin side and 20 um on the short side to 20 um and 10 um, which gave back 40,482 um2 of rows (2.8 points). The best figure is this one, 70.1% (placement of commit 5618413, unchanged at the RTL freeze). What limits it is the outline. At the plan's partition height of 865.62 um the rows were 977,353 um2 and the miss was 1.7 points, but the top's south bands need 145.48 um to route their buses (Outline), and the 60.48 um that the top logic band took cost 87,470 um2 of the partition's rows, while the die is held to 7 mm2. Channels of 30 um would win back under one point and a north band of 50 um about 1.2 points (three more rows, 68.9%), and neither is taken: the north band carries the result buses, and a narrower channel leaves no room for two spare groups beside the TopMetal1 pair. The partition routes with no violation at this utilisation, with +0.176 ns of setup slack at the slow corner on the flow's extraction.
 
 Map banks
 ~~~~~~~~~
