@@ -139,4 +139,4 @@ Both runs took the layouts of commit 977015f, rebuilt from a clean build folder,
            error inside/kf_partition: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
    SIGNOFF FAIL brolga_kf (not signed off): 26 passed; failed: drc, lvs, record; open: levels, goals; not applicable: frozen, rebuilt, faults
 
-The fill markers sit along the partitions' north and south edges, where the top's fill keeps off the partitions' outlines but not by the fill space. The Metal1 pin markers were not traced before the session ended. The partition's own GDS passes that rule. Neither was fixed, and the top's DRC was not run again. The LVS error follows from the partition's open TopMetal2 density. The top's run was made without ``--record``, so its record check found no row. A later run of its slack and record checks alone, with ``--record``, wrote its three timing figures to ``runs/signoff.csv``; its other figures are in the full run's report only. Every miss is listed in ``signoff/pending``, and the IR split of the two runs passes, at most 0.300% for a partition's drop added to the top's at its pins, against 1.60%.
+The fill markers sit along the partitions' north and south edges, where the top's fill keeps off the partitions' outlines but not by the fill space. The Metal1 pin markers were not traced for this record. The partition's own GDS passes that rule. Neither was fixed, and the top's DRC was not run again. The LVS error follows from the partition's open TopMetal2 density. The top's run was made without ``--record``, so its record check found no row. A later run of its slack and record checks alone, with ``--record``, wrote its three timing figures to ``runs/signoff.csv``; its other figures are in the full run's report only. Every miss is listed in ``signoff/pending``, and the IR split of the two runs passes, at most 0.300% for a partition's drop added to the top's at its pins, against 1.60%.
