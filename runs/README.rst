@@ -207,6 +207,16 @@ One line per run that decided something. Slack is at the slow corner (1.08 V, 12
      - not recorded
      - 0
      - 1.147 and 6.962 die
+   * - Top rebuilt on views timed by sign-off's extraction and wire RC fitted to it
+     - b2cd926
+     - ``brolga_kf``
+     - filled GDS, repair on sign-off's extraction (nothing to mend), flat timing and clock levels
+     - top +0.205 (sign-off's extraction), flat +0.054
+     - 0
+     - top +0.198 (flow's extraction), flat +0.110
+     - 161 over the adjusted capacity, all with free tracks
+     - 0
+     - 6.962 die
 
 ``signoff.csv`` holds the figures that the sign-off command wrote with ``--record``: the partition's from its full run at commit 977015f, and the top's three timing figures from a run of its slack and record checks at the same commit.
 
@@ -221,3 +231,6 @@ Records:
 - First sign-off of the finished partition
 - Metal density of the finished partition
 - Sign-off of both levels
+- Wire RC of the top fitted to sign-off's extraction
+- Netlist simulation of memory BIST and scan
+- Closure of both levels
