@@ -63,7 +63,7 @@ Every violation after the first microsecond is a hold check of the SRAM model th
 Scan capture
 ------------
 
-``tests/scan/tb_scan_shift.sv`` with ``SCAN_CAPTURE`` defined loads every chain, lowers ``scan_en`` for one rising edge and unloads while the next pattern is shifted in. The expected captured value of each flop is its ``D`` pin at the edge of its own clock pin in the capture cycle, or its loaded value where its clock gate stays closed, so the prediction is the netlist's own logic from the loaded state. The probes are generated from the chain reports by ``tests/netlist/capture_probes.py``.
+``tests/scan/tb_scan_shift.sv`` with ``SCAN_CAPTURE`` defined loads every chain, lowers ``scan_en`` for one rising edge and unloads while the next pattern is shifted in. The bench runs a model of every chain in the order of the chain report on both edges of the tester clock. Each flop takes its predecessor, or ``scan_in``, on its own clock edge, each lockup latch is open while its launching flop's clock is low, and in the capture cycle each flop takes its ``D`` pin at its own edge, or keeps its value where its clock gate stays closed. The load and the unload are compared with the model bit by bit, and an unknown model value counts as wrong. The probes, with each flop's edge and any lockup latch ahead of it, are generated from the chain reports by ``tests/netlist/capture_probes.py``.
 
 .. list-table::
    :header-rows: 1
@@ -84,8 +84,8 @@ Scan capture
      - 46
      - see below
      - see below
-     - fail, chain 5
-     - 10 s
+     - pass (24,959 flops)
+     - 9 s
    * - partition, two scan inputs swapped
      - 10
      - 2,203
@@ -99,7 +99,7 @@ Scan capture
      - fails on captured bits only, as it must
      - 2 s
 
-At the top, chains 0 to 4 and the 40 partition chains load, capture and unload intact. Chain 5 has one flop whose loaded value disagrees with the pattern and three wrong bits in the unload. This chain holds the falling-edge ``tck`` flops and both lockup latches, and the miss is still open: the prediction for a falling-edge flop has not been checked against the shift timing, so it is not yet known whether the bench or the netlist is at fault.
+Every chain of the top loads, captures and unloads as the model predicts. A first version of the bench expected chain 5 to fail with one flop loaded wrong and three bits wrong, because it predicted the three flops on the falling edge of ``tck`` as if they were clocked on the rising edge. ``scan_en`` falls a quarter period after the last rising load edge, so those flops never take their last shift bit, and it rises again before the next falling edge, so they shift once more before the first rising unload edge. The chain itself is stitched as doc/scan.rst gives it: ``u_fabric_reset.released`` on the rising edge of ``clk_fabric``, the lockup latch ``scan_lockup_5_1``, then ``u_tap.tdo``, ``u_tck_reset.stage`` and ``u_tck_reset.released`` on the falling edge of ``tck``, then ``u_tap.instruction[2]`` on its rising edge. On the top with its lockup latches made buffers the bench fails on all 12 seeds tried.
 
 Targets
 -------
@@ -115,3 +115,5 @@ Not covered
 -----------
 
 The capture runs use no delays. Only about 40% of the flops are clocked in the capture, because clock gates follow their functional enables when ``scan_en`` is low, and the unknown values from the SRAM outputs are carried as X. A chain report must belong to the same layout as the netlist. A report from another layout loads with about half the bits wrong. The SDF runs annotate the maximum delay of each corner only. The benches have not been run in Verilator.
+
+A stuck scan enable on ``u_tck_reset.released`` survives all 12 seeds. With this capture timing its captured value is overwritten by the falling edge that follows before ``u_tap.instruction[2]`` can take it, so no pattern can observe it. A second capture run with ``scan_en`` low from three quarters of a period to three quarters of a period would observe every falling-edge flop, and has not been written. Both lockup latches take their ``GATE_N`` from another leaf of the clock tree than their launching flop (``clknet_leaf_0_clk_fabric`` against ``leaf_1``, and ``clknet_leaf_15__00989_`` against ``leaf_16``), because the tree split the net that the stitching used. Both leaves have the same driver and polarity, and the hold of the latches is left to sign-off's ``scan_shift`` mode. The run that swaps two scan inputs fails chain 5 only, where doc/scan.rst expects chains 0 and 5.

@@ -151,6 +151,7 @@ module tb_scan_shift;
 `ifdef SCAN_CAPTURE
       if (t == longest) begin
         capturing = 1'b0;
+        model_capture();
         scan_en = 1'b1;
       end
 `endif
@@ -164,10 +165,10 @@ module tb_scan_shift;
         known = t >= length[chain];
         expected = known ? sent[chain][t - length[chain]] : 1'bx;
 `ifdef SCAN_CAPTURE
-        // the first bits after the capture are the captured ones, last flop first
+        // the first bits after the capture are the captured ones, as the chain model shifts them out
         if (t >= longest && t - longest < length[chain]) begin
           known = 1'b1;
-          expected = probe_expected[PROBE_BASE[chain] + length[chain] - 1 - (t - longest)];
+          expected = model_flop[PROBE_BASE[chain] + length[chain] - 1];
         end
 `endif
         if (known) begin
@@ -205,10 +206,61 @@ module tb_scan_shift;
   end
 
 `ifdef SCAN_CAPTURE
-  // the chains hold the last bits sent, the latest in the first flop; scan_en is low from a
-  // quarter period after one rising edge to a quarter period after the next (raised in the
-  // shift loop), so every flop sees exactly one edge of its own clock pin unless its clock
-  // gate is closed
+  // a falling-edge flop misses its last shift edge, which falls after scan_en is lowered, and
+  // takes one more shift edge before the first rising edge of the unload; the load and the
+  // unload are therefore predicted by a model of every chain in the report's order, run on
+  // both edges of the tester clock
+  int model_chain [PROBE_FLOPS];
+  logic model_flop [PROBE_FLOPS];
+  logic model_latch [PROBE_FLOPS];
+  logic model_next [PROBE_FLOPS];
+
+  initial begin
+    for (int chain = 0; chain < PROBE_CHAINS; chain++) begin
+      for (int index = PROBE_BASE[chain]; index < PROBE_FLOPS; index++) begin
+        model_chain[index] = chain;
+      end
+    end
+  end
+
+  function automatic logic model_input(int index);
+    if (index == PROBE_BASE[model_chain[index]]) begin
+      return scan_in[model_chain[index]];
+    end
+    return probe_lockup[index] ? model_latch[index] : model_flop[index - 1];
+  endfunction
+
+  // a lockup latch is open while the clock pin of the flop ahead of it is low
+  function automatic void model_settle(bit clock_low);
+    for (int index = 1; index < PROBE_FLOPS; index++) begin
+      if (probe_lockup[index] && probe_falling[index - 1] != clock_low) begin
+        model_latch[index] = model_flop[index - 1];
+      end
+    end
+  endfunction
+
+  // in the capture cycle the flops hold, and take the sampled D values when it ends
+  function automatic void model_edge(bit falling);
+    if (scan_en) begin
+      for (int index = 0; index < PROBE_FLOPS; index++) begin
+        model_next[index] = probe_falling[index] == falling ? model_input(index) : model_flop[index];
+      end
+      model_flop = model_next;
+    end
+    model_settle(falling);
+  endfunction
+
+  always @(posedge clock) model_edge(1'b0);
+  always @(negedge clock) model_edge(1'b1);
+
+  function automatic void model_capture();
+    model_flop = probe_expected;
+    model_settle(!clock);
+  endfunction
+
+  // scan_en is low from a quarter period after one rising edge to a quarter period after the
+  // next (raised in the shift loop), so every flop sees exactly one edge of its own clock pin
+  // unless its clock gate is closed
   int loaded_wrong [CHAINS];
 
   task automatic capture(int longest);
@@ -224,7 +276,9 @@ module tb_scan_shift;
     end
     for (int chain = 0; chain < CHAINS; chain++) begin
       for (int position = 0; position < length[chain]; position++) begin
-        if (probe_loaded[PROBE_BASE[chain] + position] !== sent[chain][longest - 1 - position]) begin
+        int index;
+        index = PROBE_BASE[chain] + position;
+        if ($isunknown(model_flop[index]) || probe_loaded[index] !== model_flop[index]) begin
           loaded_wrong[chain]++;
         end
       end
