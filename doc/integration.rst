@@ -249,7 +249,7 @@ Scan chains
 
 The block has 46 chains, one on each bit of ``scan_in`` and ``scan_out``. Bits 0 to 5 are the top's chains of 575 to 576 flops. Partition ``p`` takes bits ``6 + 10 p`` to ``15 + 10 p``, ten chains of 537 to 538 flops that pass straight through the top to the partition's own ports. A load therefore takes 576 shift cycles. Each ``scan_out`` bit is its chain's last flop gated by ``scan_en``, so it is 0 outside shift. Chain 5 holds the falling-edge ``tck`` flops and the two lockup latches, which add no shift stage. The order of every chain is in the chain report that the placement stage writes (``build/LEVEL/pnr/scan_chains.rpt``, described in Scan, Stitching). That report is not part of the hand-off set, and the chip's pattern generation must take it from the same layout as the netlist.
 
-The shift through all 46 chains of the final netlists, and a load, capture and unload of each chain, are recorded in Scan, Results and in the run record Netlist simulation of memory BIST and scan. The capture of the top's chain 5 is open (Open items).
+The shift through all 46 chains of the final netlists, and a load, capture and unload of each chain, are recorded in Scan, Results and in the run record Netlist simulation of memory BIST and scan. Every chain loads, captures and unloads as predicted, with the falling-edge ``tck`` flops of chain 5 shifted on their own edge.
 
 Memory BIST through the TAP
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -382,9 +382,6 @@ The first ten items are those of ``signoff/pending``, with their figures from th
    * - ``brolga_kf:levels:kf_partition``
      - the partition's full run ends SIGNOFF OPEN on TopMetal2 density
      - as above
-   * - ``netlist_scan_capture_top_chain5``
-     - top chain 5 loads one flop wrong and unloads 3 wrong bits in the gate-level capture, the other 45 chains pass
-     - capture patterns through chain 5 are not yet proven
    * - inner supply taps
      - the south VDD taps and north VSS taps lie behind the other rail's outermost TopMetal2 strap
      - the chip cannot feed them on TopMetal2 as the IR analysis assumes
