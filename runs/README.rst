@@ -217,8 +217,18 @@ One line per run that decided something. Slack is at the slow corner (1.08 V, 12
      - 161 over the adjusted capacity, all with free tracks
      - 0
      - 6.962 die
+   * - make signoff from a clean clone, both levels signed off
+     - 1627f50
+     - ``kf_partition`` and ``brolga_kf``
+     - every sign-off check (partition PASS, 28 passed; top PASS, 30 passed), flat timing, clock levels, IR split and hand-off
+     - partition +0.055, top +0.296, flat +0.054
+     - 0
+     - partition +0.036, top +0.175, flat +0.110
+     - 161 over the adjusted capacity, all with free tracks
+     - 0
+     - 1.147 and 6.962 die
 
-``signoff.csv`` holds the figures that the sign-off command wrote with ``--record``: the partition's from its full run at commit 977015f, and the top's three timing figures from a run of its slack and record checks at the same commit.
+``signoff.csv`` holds the figures that the sign-off command wrote with ``--record`` in the full runs of both levels inside ``make signoff`` at commit 1627f50.
 
 Records:
 
@@ -234,3 +244,4 @@ Records:
 - Wire RC of the top fitted to sign-off's extraction
 - Netlist simulation of memory BIST and scan
 - Closure of both levels
+- Make signoff at commit 1627f50

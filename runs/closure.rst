@@ -109,3 +109,8 @@ Starting utilisation
 --------------------
 
 The partition's starting utilisation stays at 70.1% against 62%, listed with the three changes made and what limits it (Floorplan, Partition, Outline). No further rework was done.
+
+The full run
+------------
+
+``make signoff`` on a clean clone of commit 1627f50 rebuilt both levels from their RTL and ended with both levels SIGNOFF PASS (run record Make signoff at commit 1627f50): the partition with 28 checks passed, the top with 30, its DRC clean on the merged GDS and its LVS taking the partition as clean. The rebuilt layouts came out as the figures above, and the top's sign-off read setup +0.296 ns and hold +0.175 ns.
