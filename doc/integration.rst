@@ -3,7 +3,7 @@ Integration notes
 
 Brolga-KF is delivered as one hard block, ``brolga_kf``, of 5,900 x 1,180 um (6.962 mm2). Its GDS contains the top level, the four partitions ``u_part0`` to ``u_part3``, the 24 SRAMs and the standard cells' layouts, and it is filled on all layers. The block sits between the hit preprocessor to the south and the trigger output block to the north. The hit, seed and core clock pins are at the middle of the south edge, the track pins at the middle of the north edge, and the configuration, TAP and scan pins on the west edge. The chip sees the block only through its ports, its abstract, its timing views and the other hand-off files.
 
-The block is not signed off, and the items still open are listed at the end of this chapter. Unless a table names another run, its figures come from the layouts of commit 977015f, which the full sign-off of both levels judged (run record Sign-off of both levels). Commits after it changed the partition's timing views, the top's wire model, the top's fill keep-out and the GDS merge, and no full run has checked them yet, so the tables that name a run will be refreshed after the next one.
+The block is signed off: ``make signoff`` at commit 1627f50 ended SIGNOFF PASS at both levels (run record Make signoff at commit 1627f50). The items still open are listed at the end of this chapter. Unless a table names another run, its figures come from the layouts of commit 977015f (run record Sign-off of both levels). The layouts of commit 1627f50 differ in the partition's timing views, the top's wire model and tree, the top's fill keep-out and the GDS merge, and their figures are in the run records of that run and in the README.
 
 Placement in the die
 --------------------
