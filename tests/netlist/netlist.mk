@@ -17,10 +17,12 @@ CHECK = python3 tests/netlist/check_netlist.py
 .PHONY: netlist netlist-bist netlist-bist-clean netlist-bist-fault netlist-bist-expect-fault
 .PHONY: netlist-bist-sdf netlist-bist-sdf-slow netlist-bist-sdf-fast
 .PHONY: netlist-scan netlist-scan-kf_partition netlist-scan-brolga_kf netlist-scan-fault netlist-scan-capture-fault
+.PHONY: netlist-scan-late-kf_partition netlist-scan-late-brolga_kf netlist-scan-late-fault
 
 netlist: netlist-bist netlist-scan
 netlist-bist: netlist-bist-clean netlist-bist-fault netlist-bist-expect-fault
-netlist-scan: netlist-scan-kf_partition netlist-scan-brolga_kf netlist-scan-fault netlist-scan-capture-fault
+netlist-scan: netlist-scan-kf_partition netlist-scan-brolga_kf netlist-scan-fault netlist-scan-capture-fault \
+  netlist-scan-late-kf_partition netlist-scan-late-brolga_kf netlist-scan-late-fault
 
 # memory BIST through the TAP
 bist_files = rtl/kf_pkg.sv $(scan_models) $(NETLIST_PART) $(NETLIST_TOP) tb/kf_tap_driver.sv \
@@ -106,14 +108,19 @@ capture_netlist_kf_partition = $(NETLIST_PART)
 capture_netlist_brolga_kf = $(NETLIST_PART) $(NETLIST_TOP) +define+SCAN_TOP
 capture_netlist_fault = $(SCAN_SIM_DIR)/final_broken.v
 capture_netlist_capture-fault = $(NETLIST_OUT)/scan_enable_tied.v
+capture_netlist_late-fault = $(NETLIST_PART) $(NETLIST_OUT)/top_scan_enable_tied.v +define+SCAN_TOP
 capture_probes_kf_partition = kf_partition
 capture_probes_brolga_kf = brolga_kf
 capture_probes_fault = kf_partition
 capture_probes_capture-fault = kf_partition
+capture_probes_late-fault = brolga_kf
 capture_chains_kf_partition = 10
 capture_chains_brolga_kf = 46
 capture_chains_fault = 10
 capture_chains_capture-fault = 10
+capture_chains_late-fault = 46
+capture_window_late-fault = +late_capture
+netlist_files = $(filter %.v,$(1))
 
 .SECONDEXPANSION:
 $(NETLIST_OUT)/capture-%.f: $$(NETLIST_OUT)/probes/$$(capture_probes_$$*)/capture_probes.svh $(SCAN_SIM_DIR)/cells.v
@@ -128,16 +135,28 @@ netlist-scan-kf_partition netlist-scan-brolga_kf: netlist-scan-%: $(NETLIST_OUT)
 	  || { grep -E '^(chain|capture|scan)|rror' $(NETLIST_OUT)/capture-$*.log | head -60; exit 1; }
 	$(CHECK) scan $(NETLIST_OUT)/capture-$*.log $(capture_chains_$*)
 
-# the check must fail on a partition whose chains are broken, and on one whose flops all
-# take their scan input in the capture cycle, which still loads its chains
-netlist-scan-fault netlist-scan-capture-fault: netlist-scan-%: $(NETLIST_OUT)/capture-%.f $(NETLIST_OUT)/capture-%.lengths $$(capture_netlist_$$*)
-	-$(call netlist_simulate,tb_scan_shift,$<,+lengths=$(NETLIST_OUT)/capture-$*.lengths) > $(NETLIST_OUT)/capture-$*.log 2>&1
+# the same capture with scan_en low from three quarters of a period to three quarters of the
+# next, so that a falling edge falls inside it and every falling-edge flop is observed
+netlist-scan-late-kf_partition netlist-scan-late-brolga_kf: netlist-scan-late-%: $(NETLIST_OUT)/capture-%.f $(NETLIST_OUT)/capture-%.lengths
+	$(call timed,$(call netlist_simulate,tb_scan_shift,$<,+lengths=$(NETLIST_OUT)/capture-$*.lengths +late_capture) > $(NETLIST_OUT)/capture-late-$*.log 2>&1,$(NETLIST_OUT)/capture-late-$*.log) \
+	  || { grep -E '^(chain|capture|scan)|rror' $(NETLIST_OUT)/capture-late-$*.log | head -60; exit 1; }
+	$(CHECK) scan $(NETLIST_OUT)/capture-late-$*.log $(capture_chains_$*)
+
+# the check must fail on a partition whose chains are broken, and on netlists whose flops all
+# take their scan input in the capture cycle, which still load their chains: the partition in
+# the early window and the top's own flops in the late one
+netlist-scan-fault netlist-scan-capture-fault netlist-scan-late-fault: netlist-scan-%: $(NETLIST_OUT)/capture-%.f $(NETLIST_OUT)/capture-%.lengths $$(call netlist_files,$$(capture_netlist_$$*))
+	-$(call timed,$(call netlist_simulate,tb_scan_shift,$<,+lengths=$(NETLIST_OUT)/capture-$*.lengths $(capture_window_$*)) > $(NETLIST_OUT)/capture-$*.log 2>&1,$(NETLIST_OUT)/capture-$*.log)
 	$(CHECK) scan $(NETLIST_OUT)/capture-$*.log $(capture_chains_$*) > $(NETLIST_OUT)/capture-$*.check; test $$? -eq 1
 	! grep -E 'chains (shifted|captured), expected' $(NETLIST_OUT)/capture-$*.check
 	grep -c 'bits wrong' $(NETLIST_OUT)/capture-$*.check
-	$(if $(filter capture-fault,$*),! grep 'not loaded' $(NETLIST_OUT)/capture-$*.check)
+	$(if $(filter capture-fault late-fault,$*),! grep 'not loaded' $(NETLIST_OUT)/capture-$*.check)
 	tail -1 $(NETLIST_OUT)/capture-$*.check
 
 $(NETLIST_OUT)/scan_enable_tied.v: $(NETLIST_PART) tests/scan/break_netlist.py
+	mkdir -p $(@D)
+	python3 tests/scan/break_netlist.py scan-enable $< $@
+
+$(NETLIST_OUT)/top_scan_enable_tied.v: $(NETLIST_TOP) tests/scan/break_netlist.py
 	mkdir -p $(@D)
 	python3 tests/scan/break_netlist.py scan-enable $< $@

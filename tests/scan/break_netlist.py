@@ -4,11 +4,13 @@
 swap: the scan data of the first two scan flops are exchanged.
 lockups: every lockup latch becomes a buffer, so a bit can pass through it in the same edge.
 scan-enable: every scan flop has its scan enable tied high, so it shifts in the capture cycle.
+scan-enable FLOP: the same for the one scan flop FLOP, named as in the chain report.
 """
 import re
 import sys
 
 fault, source, target = sys.argv[1], sys.argv[2], sys.argv[3]
+flop = sys.argv[4] if len(sys.argv) > 4 else None
 text = open(source).read()
 
 if fault == "swap":
@@ -27,6 +29,15 @@ elif fault == "lockups":
     if count == 0:
         sys.exit(f"{source}: no lockup latch")
     print(f"{count} lockup latches made buffers")
+elif fault == "scan-enable" and flop:
+    instance = re.search(r"\\" + re.escape(flop) + r"\s+\((.*?)\);", text, flags=re.S)
+    if not instance:
+        sys.exit(f"{source}: no instance {flop}")
+    pins, count = re.subn(r"\.SCE\([^()]*\)", ".SCE(1'b1)", instance[1])
+    if count != 1:
+        sys.exit(f"{source}: {flop} is not a scan flop")
+    text = text[:instance.start(1)] + pins + text[instance.end(1):]
+    print(f"scan enable of {flop} tied high")
 elif fault == "scan-enable":
     text, count = re.subn(r"\.SCE\([^()]*\)", ".SCE(1'b1)", text)
     if count == 0:

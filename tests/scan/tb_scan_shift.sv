@@ -97,6 +97,7 @@ module tb_scan_shift;
 `ifdef SCAN_CAPTURE
   // one capture cycle after the chains are loaded, with the flops' own D pins as the expectation
   bit capturing = 1'b0;
+  bit late_capture;
 `include "capture_probes.svh"
 `endif
 
@@ -127,6 +128,9 @@ module tb_scan_shift;
       longest = length[chain] > longest ? length[chain] : longest;
     end
     $fclose(file);
+`ifdef SCAN_CAPTURE
+    late_capture = $test$plusargs("late_capture");
+`endif
 
     // a random pattern a chain, long enough to fill the longest chain and then leave it whole
     cycles = 2 * longest + MARGIN;
@@ -148,13 +152,6 @@ module tb_scan_shift;
       end
 `endif
       #(PERIOD / 4);
-`ifdef SCAN_CAPTURE
-      if (t == longest) begin
-        capturing = 1'b0;
-        model_capture();
-        scan_en = 1'b1;
-      end
-`endif
       for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[chain] = sent[chain][t];
       end
@@ -206,10 +203,9 @@ module tb_scan_shift;
   end
 
 `ifdef SCAN_CAPTURE
-  // a falling-edge flop misses its last shift edge, which falls after scan_en is lowered, and
-  // takes one more shift edge before the first rising edge of the unload; the load and the
-  // unload are therefore predicted by a model of every chain in the report's order, run on
-  // both edges of the tester clock
+  // with the early window a falling-edge flop misses its last shift edge and takes one more
+  // before the first rising edge of the unload, so the load and the unload are predicted by a
+  // model of every chain in the report's order, run on both edges of the tester clock
   int model_chain [PROBE_FLOPS];
   logic model_flop [PROBE_FLOPS];
   logic model_latch [PROBE_FLOPS];
@@ -258,9 +254,11 @@ module tb_scan_shift;
     model_settle(!clock);
   endfunction
 
-  // scan_en is low from a quarter period after one rising edge to a quarter period after the
-  // next (raised in the shift loop), so every flop sees exactly one edge of its own clock pin
-  // unless its clock gate is closed
+  // scan_en is low for one period from a quarter period after a rising edge, or from three
+  // quarters with +late_capture, so every flop sees exactly one edge of its own clock pin unless
+  // its clock gate is closed. The early window loses the capture of the last falling-edge flop
+  // ahead of a rising-edge one, which the next falling edge overwrites before the unload starts,
+  // and the late window observes it.
   int loaded_wrong [CHAINS];
 
   task automatic capture(int longest);
@@ -269,7 +267,7 @@ module tb_scan_shift;
         $fatal(1, "chain %0d: the probes do not hold %0d flops", chain, length[chain]);
       end
     end
-    #(PERIOD / 4);
+    #(late_capture ? PERIOD * 3 / 4 : PERIOD / 4);
     probe_sample_loaded();
     for (int index = 0; index < PROBE_FLOPS; index++) begin
       probe_expected[index] = probe_loaded[index];
@@ -285,6 +283,14 @@ module tb_scan_shift;
     end
     scan_en = 1'b0;
     capturing = 1'b1;
+    fork
+      begin
+        #(PERIOD);
+        capturing = 1'b0;
+        model_capture();
+        scan_en = 1'b1;
+      end
+    join_none
     @(posedge clock);
   endtask
 
@@ -312,7 +318,8 @@ module tb_scan_shift;
         $error("chain %0d does not load its pattern", chain);
       end
     end
-    $display("scan capture: %0d flops, %0d changed by the capture", PROBE_FLOPS, total_changed);
+    $display("scan capture: %0d flops, %0d changed by the capture in the %s window", PROBE_FLOPS, total_changed,
+             late_capture ? "late" : "early");
   endtask
 `endif
 
