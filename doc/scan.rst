@@ -113,6 +113,8 @@ Shift simulation
 
 The cell models switch ``Q`` in the same instant as the clock, so a bit could race through to a flop whose clock passes one more gate. The run therefore uses a copy of the cell models, made in the build folder, with 50 ps on each flop's and latch's ``Q`` in place of its clock-to-output delay.
 
+With ``SCAN_CAPTURE`` defined, the same bench loads every chain, holds ``scan_en`` low for one period and unloads while the next pattern goes in. The value that each flop is expected to capture is its own ``D`` pin at its clock edge, and a model of every chain predicts the load and the unload on both edges of the tester clock. In the early window ``scan_en`` is low from a quarter period after a rising edge, and with ``+late_capture`` from three quarters. Only the late window observes the capture of a falling-edge flop that is followed by a rising-edge one (``u_tck_reset.released`` at the top), because in the early window the next falling edge shifts over it before the unload starts. The capture runs are recorded in the run record Netlist simulation of memory BIST and scan.
+
 .. code-block:: sh
 
    make -f tests/scan/scan.mk scan-shift-final BUILD=build  # final netlists of both levels and two fault runs
@@ -126,7 +128,7 @@ The cell models switch ``Q`` in the same instant as the clock, so a bit could ra
 Results
 -------
 
-Taken at commit 9f8e309 on the final netlists of both levels and on stitched copies of their global placements. The copies' chain reports are identical to those that the placement stage wrote.
+Taken at commit 9f8e309 on the final netlists of both levels and on stitched copies of their global placements. The copies' chain reports are identical to those that the placement stage wrote. The four runs on the final netlists were repeated on the rebuild of commit 470d005 (its ``make signoff``) with the same figures, and their rows name the failing chains of that run. The stitched copies were not made again.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +160,7 @@ Taken at commit 9f8e309 on the final netlists of both levels and on stitched cop
      - 0
      - 1,140
      - 602 to 603
-     - chains 0 and 5 fail, as they must
+     - chain 5 fails, as it must
    * - top, final, lockup latches made buffers
      - 46
      - 537 to 576
@@ -186,7 +188,7 @@ Taken at commit 9f8e309 on the final netlists of both levels and on stitched cop
      - 0
      - 1,140
      - 602 to 603
-     - chains 0 and 5 fail, as they must
+     - fails, as it must
    * - top, stitched copy, lockup latches made buffers
      - 46
      - 537 to 576
@@ -197,6 +199,6 @@ Taken at commit 9f8e309 on the final netlists of both levels and on stitched cop
 
 All 46 chains lie within 6.16% of their mean of 542.6 flops. The top's six chains of 575 to 576 flops are the farthest from it, because the partitions' 40 chains set the mean. The unbalanced report gave its two misses.
 
-The final netlists carry the clock trees, the hold and repair buffers, the spare cells and the fill and decap cells of the routed layouts, and the 24,959 flops of the 46 chains shifted every bit intact through them. The partition's 56 spare flops lie on no chain. The two scan flops swapped in the partition's fault run sit in chains 0 and 5, so both chains fail. With its lockup latches made buffers the top's last chain gets 310 of its 641 bits wrong, the first at cycle 576.
+The final netlists carry the clock trees, the hold and repair buffers, the spare cells and the fill and decap cells of the routed layouts, and the 24,959 flops of the 46 chains shifted every bit intact through them. The partition's 56 spare flops lie on no chain. The two scan flops swapped in the partition's fault run are the first two in the netlist's order, ``access_addr[0]`` and ``access_addr[10]``. On the rebuild both sit in chain 5, as its 422nd and 400th flops from ``scan_in``. The swap therefore closes the 22 flops from the 400th to the 421st into a ring of their own and leaves chain 5 with 515 flops, so chain 5 alone fails, with 302 of its 603 bits wrong. The chains that this run reaches follow from where the stitching places those two flops. With its lockup latches made buffers the top's last chain gets 310 of its 641 bits wrong, the first at cycle 576.
 
 On four threads the four runs of ``scan-shift-final`` take 8 s together, 0.9 s for the partition and 2.3 s for the top. Shift timing is judged by sign-off in the ``scan_shift`` mode, not here. The runs take no delays from the layout, so they prove each chain's order and length but not its hold margins. The simulation has not been run in Verilator.
