@@ -12,7 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 PARTITIONS = ("u_part0", "u_part1", "u_part2", "u_part3")
 NETS = ("VDD", "VSS")
-ITEM = re.compile(r"^([\d.]+) % .*?, ([\d.]+) mV")
+ITEM = re.compile(r"^([\d.]+) % .*?, ([\d.]+) mV at (\S+) ")
 
 
 class InputError(Exception):
@@ -27,7 +27,8 @@ def drop_limit(path):
 
 
 def supply_volts(folder, net):
-    # the supply that sign-off's percentage refers to, from its own item for the net, to the millivolt
+    # The supply that sign-off's percentage refers to. The worst instance's voltage from the table and sign-off's
+    # percentage give it to the microvolt, where the rounded millivolts of the report are a thousandth off.
     path = folder / "report.json"
     if not path.exists():
         raise InputError(f"{path}: no sign-off report")
@@ -36,7 +37,13 @@ def supply_volts(folder, net):
         if item.get("name") == f"drop/{net}":
             match = ITEM.match(item.get("text", ""))
             if match and float(match.group(1)) > 0:
-                return round(float(match.group(2)) / 1000 / (float(match.group(1)) / 100), 3)
+                share = float(match.group(1)) / 100
+                worst = [volts for instance, _, volts in read_voltages(folder, net) if instance == match.group(3)]
+                if not worst:
+                    raise InputError(f"{path}: the worst instance {match.group(3)} of drop/{net} is not in the voltage table")
+                if net == "VSS":
+                    return max(worst) / share
+                return min(worst) / (1 - share)
     raise InputError(f"{path}: no ir item drop/{net} with a figure")
 
 
