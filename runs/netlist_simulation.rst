@@ -1,7 +1,7 @@
 Netlist simulation of memory BIST and scan
 ==========================================
 
-The final netlists of both levels, from the layout of commit 977015f, were run through memory BIST at the top and through a scan load, capture and unload at each level. The scan capture was run again, in a second capture window too, on the final netlists of the rebuild at commit 470d005 (its ``make signoff``). The top reads the partition's final netlist for all four partitions. The SRAMs use the kit's behavioural model, and every cell model is the kit's own.
+The final netlists of both levels were run through memory BIST at the top and through a scan load, capture and unload at each level, first on the layout of commit 977015f and again on the release layout, which ``make signoff`` rebuilt at commit 470d005. The tables give the release runs, with the scan capture in a second window too. On the release layout every run took the ``make netlist`` targets of commit f1cb00f, and the whole set with both SDF corners took 143 s on four threads. The top reads the partition's final netlist for all four partitions. The SRAMs use the kit's behavioural model, and every cell model is the kit's own.
 
 Memory BIST
 -----------
@@ -22,43 +22,43 @@ The fault run sets ``+stuck_at`` to hold bit 7 of word 0x5A at 1 in map bank 2 o
      - none
      - none
      - pass
-     - 4 s
-   * - stuck-at cells
-     - none
-     - hit_buffer.bank5, part1.map_bank2
-     - pass, exactly the two
      - 5 s
+   * - stuck-at cells
+     - none
+     - hit_buffer.bank5, part1.map_bank2
+     - pass, exactly the two
+     - 4 s
    * - clean
      - slow corner
      - none
      - pass
+     - 16 s
+   * - stuck-at cells
+     - slow corner
+     - hit_buffer.bank5, part1.map_bank2
+     - pass, exactly the two
      - 15 s
-   * - stuck-at cells
-     - slow corner
-     - hit_buffer.bank5, part1.map_bank2
-     - pass, exactly the two
-     - 13 s
    * - clean
      - fast corner
      - none
      - pass
-     - 11 s
+     - 10 s
    * - stuck-at cells
      - fast corner
      - hit_buffer.bank5, part1.map_bank2
      - pass, exactly the two
-     - 10 s
+     - 9 s
 
-Done is read back 18.9 us after the update of ``MBIST_CTRL`` in every run. The check refuses the fault run against a list that leaves out part1.map_bank2 and against one that adds part3.map_bank0.
+Done is read back 18.9 us after the update of ``MBIST_CTRL`` in every run, as on the layout of commit 977015f. The check refuses the fault run against a list that leaves out part1.map_bank2 and against one that adds part3.map_bank0.
 
 The simulator annotates SDF. Each corner's SDF is written by OpenROAD from sign-off's database and extraction of each level (``tests/netlist/write_sdf.tcl``), with the mbist constraints, and the partition's SDF is annotated on each of the four instances. The top's SDF also times the partitions at their pins from their Liberty views, and that shell is left out (the partitions are timed through their own netlists). Timing checks only report:
 
 .. code-block:: text
 
-   slow: 56043 violation(s) on 655 instance(s)
-   fast: 784405 violation(s) on 228 instance(s)
+   slow: 25219 violation(s) on 594 instance(s)
+   fast: 797759 violation(s) on 46 instance(s)
 
-Every violation after the first microsecond is a hold check of the SRAM model that keeps the model's own 1.0 ns limit, because the SDF's conditions on those checks do not match the model's and so do not replace it. The remaining 590 (slow) and 204 (fast) violations fall in the reset phase, while flops still start from X. No violation with a limit taken from the SDF occurs during the run.
+Every violation after the first microsecond (24,624 slow and 797,737 fast) is a hold check of the SRAM model that keeps the model's own 1.0 ns limit, because the SDF's conditions on those checks do not match the model's and so do not replace it. The remaining 595 (slow) and 22 (fast) violations are setup checks of scan flops and clock gates in the reset phase, while flops still start from X. No violation with a limit taken from the SDF occurs after the first microsecond. On the layout of commit 977015f the counts were 56,043 and 784,405, with the same split.
 
 Scan capture
 ------------
