@@ -3,7 +3,7 @@ Integration notes
 
 Brolga-KF is delivered as one hard block, ``brolga_kf``, of 5,900 x 1,180 um (6.962 mm2). Its GDS contains the top level, the four partitions ``u_part0`` to ``u_part3``, the 24 SRAMs and the standard cells' layouts, and it is filled on all layers. The block sits between the hit preprocessor to the south and the trigger output block to the north. The hit, seed and core clock pins are at the middle of the south edge, the track pins at the middle of the north edge, and the configuration, TAP and scan pins on the west edge. The chip sees the block only through its ports, its abstract, its timing views and the other hand-off files.
 
-The block is signed off: ``make signoff`` at commit 1627f50 ended SIGNOFF PASS at both levels (run record Make signoff at commit 1627f50). The items still open are listed at the end of this chapter. Unless a table names another run, its figures come from the layouts of commit 977015f (run record Sign-off of both levels). The layouts of commit 1627f50 differ in the partition's timing views, the top's wire model and tree, the top's fill keep-out and the GDS merge, and their figures are in the run records of that run and in the README.
+The block is signed off as release 1.0: ``make signoff`` at commit 470d005 ended SIGNOFF PASS at both levels (run record Release 1.0). Every figure in this chapter comes from the layouts and sign-off runs of that ``make signoff``. The items still open are listed at the end of this chapter.
 
 Placement in the die
 --------------------
@@ -15,7 +15,7 @@ Pins
 
 Each signal pin is a 0.2 x 0.72 um rectangle on the outline. Buses are placed in bit order, with bit 0 to the west on the south and north edges and to the south on the west edge. Pins on one layer are two tracks apart, 0.96 um on Metal2 and Metal4 and 0.84 um on Metal3. The east edge has no pin.
 
-.. list-table:: Pins in the final DEF of commit 977015f
+.. list-table:: Pins in the final DEF of commit 470d005
    :header-rows: 1
 
    * - Edge
@@ -106,7 +106,7 @@ Note that on each long edge the outermost strap belongs to one rail only, VSS on
 
 The static drop is limited to 2% of the supply per rail at 1.25 times the power of the sustained workload, counted from the taps. The drops of the two levels add, so the 2% is shared as 1.2% for the top and 0.8% for a partition, and sign-off, which measures at the workload's own power, holds them to 0.96% and 0.64%. The two levels take the whole 2%, so the drop of the chip's own grid up to the taps lies outside this budget and must be budgeted by the chip.
 
-.. list-table:: Static IR drop, full sign-off of commit 977015f
+.. list-table:: Static IR drop, make signoff at commit 470d005
    :header-rows: 1
 
    * - Level
@@ -122,15 +122,15 @@ The static drop is limited to 2% of the supply per rail at 1.25 times the power 
    * - ``brolga_kf``, top grid
      - 1.2%
      - 0.96%
-     - 0.317%
-     - 0.291%
+     - 0.286%
+     - 0.295%
    * - both levels, each partition's drop added to the top's at its pins
      - 2%
      - 1.60%
-     - 0.300% or less
-     - 0.300% or less
+     - 0.307% or less
+     - 0.256% or less
 
-In the same runs the block draws 90.31 mW at the sustained workload, and a partition alone 14.82 mW.
+In the same runs the block draws 91.69 mW at the sustained workload, and a partition alone 14.81 mW.
 
 Clocks
 ------
@@ -139,7 +139,7 @@ Clocks
 
 The block's timing counts each port budget from the mean clock arrival at the registers behind the ports of that clock. The chip's tree must therefore treat each clock pin as a sink with the insertion delay below, and reach it that much earlier than the chip's own registers that talk to the block. Sign-off also holds every port register within 0.5 ns of that mean (1.2 ns for ``tck`` and in shift), and the last column gives the farthest one.
 
-.. list-table:: Clock arrival at the block's port registers, full sign-off of commit 977015f (ns)
+.. list-table:: Clock arrival at the block's port registers, make signoff at commit 470d005 (ns)
    :header-rows: 1
 
    * - Clock
@@ -148,22 +148,22 @@ The block's timing counts each port budget from the mean clock arrival at the re
      - Mean, fast
      - Farthest port register from the mean, slow
    * - ``clk_core``
-     - 2.085
-     - 1.320
-     - 0.885
-     - 0.166
+     - 2.246
+     - 1.432
+     - 0.972
+     - 0.184
    * - ``clk_fabric``
-     - 0.582
-     - 0.389
-     - 0.280
-     - 0.007
+     - 0.757
+     - 0.501
+     - 0.356
+     - 0.012
    * - ``tck``
-     - 0.875
-     - 0.580
-     - 0.408
-     - 0.028
+     - 0.844
+     - 0.573
+     - 0.418
+     - 0.041
 
-The arrivals are sign-off's, measured from the pin on sign-off's extraction. The clock levels check of both levels on the same layouts (``make clock-levels``) puts the mean ``clk_core`` arrival at all of the top's own registers at 2.190 ns slow and 0.929 ns fast, at each partition's registers at 2.440 to 2.541 ns slow and 1.021 to 1.108 ns fast, and over all 24,791 registers at 2.448 ns and 1.043 ns. In the hand-off Liberty of commit 977015f the ``max_clock_tree_path`` table of ``clk_core`` reads less, 1.27 to 1.74 ns slow and 0.56 to 0.81 ns fast over its range of input slew, because those views were timed without wires, and a tree builder that balanced by it would clock the block late by about 0.7 ns at the slow corner. From commit cfdcd8a each clock pin's table gives the mean arrival at that clock's rising-edge registers, which a tree builder balances by. Until a full run has produced views of that kind, the chip's tree must be balanced to the means above (Open items).
+The arrivals are sign-off's, measured from the pin on sign-off's extraction. The clock levels check of both levels on the same layouts (``make clock-levels``) puts the mean ``clk_core`` arrival at all of the top's own registers at 2.358 ns slow and 1.020 ns fast, and over all 24,791 registers at 2.412 ns and 1.057 ns. Each partition's registers lie -0.002 to +0.102 ns from the top's at the slow corner. In the hand-off Liberty each clock pin's ``max_clock_tree_path`` gives the mean arrival at that clock's rising-edge registers, which a tree builder balances by. For ``clk_core`` it reads 2.04 to 2.76 ns slow, 1.31 to 1.85 ns typical and 0.90 to 1.27 ns fast over its range of input slew, and 2.24 ns slow at an input slew of 0.33 ns. The top's views were timed on the flow's nominal extraction at every corner (Open items).
 
 The chip's registers at the other end of a port are taken to be clocked at the block's mean arrival. Any offset of theirs from it comes out of the chip's part of the cycle.
 
@@ -238,7 +238,7 @@ Modes
      - ``scan_shift``
    * - scan capture
      - 1
-     - 0 for one rising edge
+     - 0 for one period, holding one edge of each clock
      - as in shift
      - not timed
 
@@ -249,7 +249,7 @@ Scan chains
 
 The block has 46 chains, one on each bit of ``scan_in`` and ``scan_out``. Bits 0 to 5 are the top's chains of 575 to 576 flops. Partition ``p`` takes bits ``6 + 10 p`` to ``15 + 10 p``, ten chains of 537 to 538 flops that pass straight through the top to the partition's own ports. A load therefore takes 576 shift cycles. Each ``scan_out`` bit is its chain's last flop gated by ``scan_en``, so it is 0 outside shift. Chain 5 holds the falling-edge ``tck`` flops and the two lockup latches, which add no shift stage. The order of every chain is in the chain report that the placement stage writes (``build/LEVEL/pnr/scan_chains.rpt``, described in Scan, Stitching). That report is not part of the hand-off set, and the chip's pattern generation must take it from the same layout as the netlist.
 
-The shift through all 46 chains of the final netlists, and a load, capture and unload of each chain, are recorded in Scan, Results and in the run record Netlist simulation of memory BIST and scan. Every chain loads, captures and unloads as predicted, with the falling-edge ``tck`` flops of chain 5 shifted on their own edge.
+The shift through all 46 chains of the final netlists, and a load, capture and unload of each chain, are recorded in Scan, Results and in the run record Netlist simulation of memory BIST and scan. The capture was run with ``scan_en`` low from a quarter period after a rising edge and from three quarters after one, so that the captures of the rising-edge and of the falling-edge flops both reach ``scan_out``. Every chain loads, captures and unloads as predicted in both windows, with the falling-edge ``tck`` flops of chain 5 shifted on their own edge.
 
 Memory BIST through the TAP
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,7 +263,7 @@ The TAP has a 4-bit instruction register, and its instructions and data register
 5. Shift 0 into MBIST_CTRL before the next run, since only a rising request starts one.
 6. Load the maps again and clear map stale (Bring-up, steps 2 and 3), because the SRAMs hold test data after a run.
 
-In the gate-level runs on the final netlists of commit 977015f, done was read 18.9 us after the update of MBIST_CTRL, with and without sign-off's delays. A TAP reset during a run leaves it running, and a core reset cuts it and leaves partial test data.
+In the gate-level runs on the final netlists of commit 470d005, done was read 18.9 us after the update of MBIST_CTRL, with and without sign-off's delays. A TAP reset during a run leaves it running, and a core reset cuts it and leaves partial test data.
 
 Bring-up
 --------
@@ -283,9 +283,9 @@ The block is delivered filled. Each partition fills Metal1 to Metal5, the top fi
 Spare cells
 -----------
 
-Each level has spare groups of its own. The top's stand outside the partitions, in the bands, in the gaps between hit buffers and in each channel and die end. A partition group contains 20 cells (inverters, buffers, NAND, NOR, AOI, OAI, a multiplexer, an XOR, a flop with reset and a scan flop) and a top group contains four (an inverter, a NAND, a NOR and a buffer). The signal, clock and reset inputs of a spare are held low by an ``sg13g2_tielo`` of its group, with no more than six inputs on one tie. Cells are named ``spare_GROUP_N``, their ties ``spare_GROUP_tieN`` and the tie nets ``spare_GROUP_lowN``. The flow marks them ``dont_touch``, so no repair or tree uses them.
+Each level has spare groups of its own. The top's stand outside the partitions, in the bands, in the gaps between hit buffers and in each channel and die end. A partition group contains 20 cells (inverters, buffers, NAND, NOR, AOI, OAI, a multiplexer, an XOR, a flop with reset and a scan flop) and a top group contains five (an inverter, a NAND, a NOR, a buffer and an AOI). The signal, clock and reset inputs of a spare are held low by an ``sg13g2_tielo`` of its group, with no more than six inputs on one tie. Cells are named ``spare_GROUP_N``, their ties ``spare_GROUP_tieN`` and the tie nets ``spare_GROUP_lowN``. The flow marks them ``dont_touch``, so no repair or tree uses them.
 
-.. list-table:: Spare groups, spare-cell maps of the layouts of commit 977015f
+.. list-table:: Spare groups, spare-cell maps of the layouts of commit 470d005
    :header-rows: 1
 
    * - Level
@@ -300,9 +300,9 @@ Each level has spare groups of its own. The top's stand outside the partitions, 
      - 148.6 um
    * - ``brolga_kf``
      - 77
-     - 308
-     - 1.49%
-     - 185.2 um
+     - 385
+     - 1.65%
+     - 186.6 um
 
 The map ``LEVEL_spares.txt`` gives each group's centre, cell count and ties, and each spare cell with its master, lower left corner, orientation and the tie that drives it. The physical check holds the map to the final DEF, both ways.
 
@@ -342,12 +342,12 @@ Hand-off
    * - ``LEVEL_spares.txt``
      - spare-cell map
 
-The chip needs the ``brolga_kf`` folder, and the ``kf_partition`` netlists as well for simulation, LVS and flat timing, because the top's netlists instantiate ``kf_partition`` as a cell. The last line of each SDC sets on-chip variation analysis, which the timer's ``write_sdc`` does not carry. ``make check-handoff-sdc``, part of ``make handoff``, reads each hand-off SDC in a plain timing session with the hand-off netlist, Liberty and SPEF and fails when its worst setup or hold slack differs from sign-off's by more than 1 ps. On the layouts of commit 977015f every file matched. ``make test-check-handoff-sdc`` shows the comparison failing on an SDC whose budgets have lost their reference pins. The gate-level BIST and scan runs on the final netlists are ``make -f tests/netlist/netlist.mk netlist``.
+The chip needs the ``brolga_kf`` folder, and the ``kf_partition`` netlists as well for simulation, LVS and flat timing, because the top's netlists instantiate ``kf_partition`` as a cell. The last line of each SDC sets on-chip variation analysis, which the timer's ``write_sdc`` does not carry. ``make check-handoff-sdc``, part of ``make handoff``, reads each hand-off SDC in a plain timing session with the hand-off netlist, Liberty and SPEF and fails when its worst setup or hold slack differs from sign-off's by more than 1 ps. On the layouts of commit 470d005 every file matched, the largest difference being below 0.1 ps. ``make test-check-handoff-sdc`` shows the comparison failing on an SDC whose budgets have lost their reference pins. The gate-level BIST and scan runs on the final netlists are ``make -f tests/netlist/netlist.mk netlist``.
 
 Open items
 ----------
 
-The first ten items are those of ``signoff/pending``, with their figures from the full sign-off of commit 977015f and the checks run on its layouts. The last two are not listed there.
+The first three items are those of ``signoff/pending``. The others are known weaknesses of the hand-off set and of the checks behind it. Every figure comes from ``make signoff`` at commit 470d005 and the runs on its layouts.
 
 .. list-table::
    :header-rows: 1
@@ -356,35 +356,26 @@ The first ten items are those of ``signoff/pending``, with their figures from th
      - Figure
      - Effect on integration
    * - ``floorplan_utilisation_kf_partition``
-     - partition starts at 70.1% against 62% (placement of commit 5618413)
-     - none, the partition routes with no violation
-   * - ``flat_timing``
-     - -0.071 ns setup (TNS -0.088 ns) in ``func`` and ``mbist`` at the slow corner, from ``u_mbist_sequencer.mbist_start`` to ``u_part3/bist_start``, hold +0.054 ns or more
-     - the block passes when the partitions are timed by their views, and misses when both levels are timed flat
-   * - ``clock_balance_partitions``
-     - partition registers +0.252 to +0.351 ns after the top's at the slow corner against 0.3 ns, 599 of the top's 972 port registers over 0.3 ns from the mean of all registers
-     - the top's port skew check passes
-   * - ``sram_lead_hit_buffers``
-     - hit buffer of bank 6 clocked 0.512 ns ahead of its flops against 0.3 to 0.5 ns
-     - none outside the block
-   * - ``brolga_kf:drc:rule/M3Fil.c``
-     - 97 markers of Metal3 fill within 0.42 um of Metal3 at the partitions' edges
-     - fill keep-out grown at commit a3efebf, not yet checked by a full run
-   * - ``brolga_kf:drc:rule/M5Fil.c``
-     - 104 markers, as for M3Fil.c on Metal5
-     - as above
-   * - ``brolga_kf:drc:rule/metal1_pin_Offgrid``
-     - 8,192 markers (the deck's cap) of Metal1 pin shapes off the 5 nm grid in the merged GDS
-     - GDS merge changed at commit a3efebf, not yet checked by a full run
-   * - ``brolga_kf:lvs:inside/kf_partition``
-     - the top's LVS takes the partition as clean only after a partition run whose DRC passed, and that run is open on TopMetal2 density alone
-     - the partition's LVS passed all 10 items on the same GDS
-   * - ``brolga_kf:levels:kf_partition``
-     - the partition's full run ends SIGNOFF OPEN on TopMetal2 density
-     - as above
-   * - inner supply taps
-     - the south VDD taps and north VSS taps lie behind the other rail's outermost TopMetal2 strap
-     - the chip cannot feed them on TopMetal2 as the IR analysis assumes
-   * - ``clk_core`` insertion in the hand-off Liberty
-     - ``max_clock_tree_path`` 1.27 to 1.74 ns slow against a mean arrival of 2.085 ns in the views of commit 977015f, set to the mean arrival from commit cfdcd8a
-     - the chip's tree must be balanced to the measured arrival until a full run has produced the new views
+     - the partition starts at 70.1% utilisation against 62%
+     - none, the partition routes with no violation and meets timing
+   * - ``sram_lead_u_hit_buffer.g_bank[2]`` and ``[3]``
+     - hit-buffer SRAMs 2 and 3 are clocked 0.515 ns and 0.187 ns ahead of the registers around them at the slow corner, against 0.3 to 0.5 ns
+     - none outside the block, since sign-off times their paths with these arrivals and meets setup and hold
+   * - ``supply_taps_inner_straps``
+     - the south VDD taps and the north VSS taps lie behind the other rail's outermost TopMetal2 strap
+     - the chip cannot feed them on TopMetal2 as the IR analysis assumes, and must feed them from above the straps or settle another feed and have the drop analysed again
+   * - top timing views
+     - the top's Liberty views are timed on the flow's nominal extraction at every corner, where the partition's are timed on sign-off's extraction of each corner
+     - the top's arcs at the slow and fast corners carry nominal wire delays, so the chip's final timing should use the netlist, SPEF and SDC of the hand-off set
+   * - lockup latches
+     - both lockup latches of chain 5 take ``GATE_N`` from another leaf of the clock tree than their launching flop
+     - none found, sign-off's ``scan_shift`` mode meets hold on them, and the shift passes on the final netlist
+   * - hand-off SDC comparison
+     - ``make check-handoff-sdc`` compares only the worst setup and the worst hold slack of each mode and corner with sign-off's
+     - a difference on another path would not be seen
+   * - scan capture check
+     - the capture runs expect each flop's own ``D`` value, so they test the scan path, clocking and capture but not the logic ahead of ``D``, and with the default seed 19% of the partition's flops are clocked in the capture
+     - pattern generation and its fault coverage are the chip's
+   * - ``u_tck_reset.released``
+     - the scan enable of this flop is redundant, because its ``D`` and ``SCD`` are one net, so no pattern can observe a fault on it
+     - the chip's pattern generation should classify it as redundant
