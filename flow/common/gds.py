@@ -73,5 +73,8 @@ if renamed:
     raise RuntimeError(f"renamed cells left after the merge: {', '.join(sorted(renamed)[:10])}")
 print(f"gds: {len(copies)} copies of the kit's and the blocks' cells merged into their originals")
 
-layout.write(gds_file)
+# A GDS carries its write time in its library and structure headers. Zero times make a rebuild byte for byte the same.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"gds: {gds_file}, top cell {top[0].name}, {len(list(layout.each_cell()))} cells")
