@@ -8,6 +8,7 @@ include tools/tools.mk
 include tools/equivalence.mk
 include flow/pnr.mk
 include flow/route.mk
+include flow/taps.mk
 include tb/bench.mk
 include tests/xcheck/xcheck.mk
 include ci.mk

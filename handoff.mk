@@ -53,24 +53,28 @@ $(1): $(2)
 
 endef
 
+# each level's finished layout: the top's is release 1.0's with the supply taps drawn in
+layout_kf_partition = $(BUILD)/kf_partition
+layout_brolga_kf = $(BUILD)/brolga_kf/taps
+
 define handoff_rules
-$(call copy,$(HANDOFF_DIR)/$(1)/$(1).gds,$(BUILD)/$(1)/final.gds)
-$(call copy,$(HANDOFF_DIR)/$(1)/$(1).v,$(BUILD)/$(1)/final.v)
+$(call copy,$(HANDOFF_DIR)/$(1)/$(1).gds,$(layout_$(1))/final.gds)
+$(call copy,$(HANDOFF_DIR)/$(1)/$(1).v,$(layout_$(1))/final.v)
 $(call copy,$(HANDOFF_DIR)/$(1)/$(1).pg.v,$(SIGNOFF_DIR)/$(1)/layout/final.pg.v)
-$(call copy,$(HANDOFF_DIR)/$(1)/$(1).lef,$(BUILD)/$(1)/views/$(1).lef)
-$(foreach corner,$(CORNERS),$(call copy,$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib,$(BUILD)/$(1)/views/$(1)_$(corner).lib))
+$(call copy,$(HANDOFF_DIR)/$(1)/$(1).lef,$(layout_$(1))/views/$(1).lef)
+$(foreach corner,$(CORNERS),$(call copy,$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib,$(layout_$(1))/views/$(1)_$(corner).lib))
 $(foreach corner,$(CORNERS),$(call copy,$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef,$(SIGNOFF_DIR)/$(1)/parasitics/$(corner_$(corner)).spef))
 
 # sign-off's extraction and database must be of the finished layout
 $(HANDOFF_DIR)/$(1)/$(1).pg.v $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef): $(HANDOFF_WORK)/$(1)_layout.ok
-$(HANDOFF_WORK)/$(1)_layout.ok: $(BUILD)/$(1)/final.def $(SIGNOFF_DIR)/$(1)/report.json
+$(HANDOFF_WORK)/$(1)_layout.ok: $(layout_$(1))/final.def $(SIGNOFF_DIR)/$(1)/report.json
 	mkdir -p $$(@D)
-	python3 -c 'import hashlib, json, sys; judged = json.load(open(sys.argv[2]))["inputs"].get("build/$(1)/final.def"); \
+	python3 -c 'import hashlib, json, sys; judged = json.load(open(sys.argv[2]))["inputs"].get(sys.argv[1]); \
 	  sys.exit(None if judged == hashlib.sha256(open(sys.argv[1], "rb").read()).hexdigest() else \
 	  f"sign-off judged another layout of $(1) than {sys.argv[1]}")' $$^
 	touch $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_spares.txt: $(BUILD)/$(1)/final.def $(call block_lefs_$(1)) scripts/spare_map.py
+$(HANDOFF_DIR)/$(1)/$(1)_spares.txt: $(layout_$(1))/final.def $(call block_lefs_$(1)) scripts/spare_map.py
 	mkdir -p $$(@D)
 	python3 scripts/spare_map.py --level $(1) --def $$< $(addprefix --lef ,$(call block_lefs_$(1))) --out $$@
 

@@ -6,8 +6,10 @@ SIGNOFF_JOBS ?= 6
 FLAT_MODES = func scan_shift mbist
 FLAT_CORNERS = slow fast
 
-# the top's own stages after placement, as its flow names them
-TOP_BUILD_TARGETS ?= route-brolga_kf eco-brolga_kf finish-brolga_kf gds-brolga_kf top-views signoff-eco-brolga_kf
+# the top's own stages after placement, as its flow names them: up to signoff-eco-brolga_kf they build release 1.0,
+# and the taps stage makes release 1.1 from it
+RELEASE_1_0_TARGETS = route-brolga_kf eco-brolga_kf finish-brolga_kf gds-brolga_kf top-views signoff-eco-brolga_kf
+TOP_BUILD_TARGETS ?= $(RELEASE_1_0_TARGETS) taps-brolga_kf
 
 # each level's netlist and extracted parasitics as sign-off writes them
 signoff_part = $(SIGNOFF_DIR)/kf_partition
@@ -111,7 +113,7 @@ signoff:
 	@$(call signoff_step,partition_build,$(MAKE) -j4 place finish gds partition-views)
 	@$(call signoff_step,top_build,$(MAKE) $(TOP_BUILD_TARGETS))
 	@$(call signoff_step,route_check,$(MAKE) check-route)
-	@$(call signoff_step,physical_check,$(MAKE) check-physical && $(MAKE) check-physical-brolga_kf)
+	@$(call signoff_step,physical_check,$(MAKE) check-physical && $(MAKE) check-physical-brolga_kf && $(MAKE) check-physical-taps)
 	@$(call signoff_step,scan_shift_final,$(MAKE) -f tests/scan/scan.mk scan-shift-final BUILD=$(BUILD) SCAN_BUILD=$(BUILD)/scan)
 	@$(call signoff_step,partition_signoff,signoff run signoff/kf_partition.toml -j $(SIGNOFF_JOBS) --record --out $(signoff_part))
 	@$(call signoff_step,top_signoff,signoff run signoff/brolga_kf.toml -j $(SIGNOFF_JOBS) --record --out $(signoff_top))

@@ -188,7 +188,8 @@ signoff_eco_dir = $(BUILD)/signoff_eco
 signoff-eco-brolga_kf: export BLOCK_LEFS = $(call block_lefs,brolga_kf)
 signoff-eco-brolga_kf: export BLOCK_LIBS = $(call block_libs,brolga_kf)
 signoff-eco-brolga_kf: $(top_out)/final.def $(addprefix $(top_views)/brolga_kf,.lef _slow.lib _typ.lib _fast.lib)
-	signoff run signoff/brolga_kf.toml --only parasitics -j 2 --out $(signoff_eco_dir) > $(top_route)/8_eco_signoff_extract.log 2>&1 \
+	signoff run signoff/brolga_kf.toml -D layout=$(top_out) --only parasitics -j 2 --out $(signoff_eco_dir) \
+	  > $(top_route)/8_eco_signoff_extract.log 2>&1 \
 	  || { tail -25 $(top_route)/8_eco_signoff_extract.log; exit 1; }
 	ECO_SPEF_SLOW=$(signoff_eco_dir)/parasitics/slow_1p08V_125C.spef ECO_SPEF_FAST=$(signoff_eco_dir)/parasitics/fast_1p32V_m40C.spef \
 	  $(call route_stage,brolga_kf,eco_signoff,8_eco_signoff)

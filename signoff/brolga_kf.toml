@@ -1,10 +1,23 @@
 include = "signoff/brolga_kf.limits.toml"
 design = "designs/brolga_kf.json"
 
+# the finished top is release 1.0's layout with the supply taps drawn in by the taps stage; release 1.0's last repair
+# reads sign-off's extraction of its own layout, with -D layout=build/brolga_kf
+[vars]
+layout = "build/brolga_kf/taps"
+
 [files]
 synth = "build/brolga_kf/synth.v"
-def = "build/brolga_kf/final.def"
-gds = "build/brolga_kf/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# The taps stage changes TopMetal2 alone, on release 1.0's finished database. The start is that database's DEF,
+# because sign-off's OpenROAD reads no database of the flow's newer schema.
+[frozen]
+start = "build/brolga_kf/final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2"]
+reason = "release 1.1 cuts the outermost TopMetal2 straps and adds the twelve supply taps, and changes no cell, signal wire or layer below TopMetal2"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -29,13 +42,13 @@ name = "mbist"
 sdc = ["constraints/brolga_kf.mbist.sdc"]
 
 # supply
-# each rail is fed at six taps from the chip's TopMetal2 straps, three on each long edge at the three channels,
-# as the power stage writes them to supply_taps.txt
+# each rail is fed at six taps from the chip's TopMetal2 straps, three on each long edge at the three channels, on
+# each tap's centre line 1 um inside the die edge, as the taps stage writes them to supply_taps.txt
 [power]
-sources.VDD = [["TopMetal2", 1476.64, 35.12], ["TopMetal2", 1476.64, 1155.12], ["TopMetal2", 2941.60, 35.12],
-  ["TopMetal2", 2941.60, 1155.12], ["TopMetal2", 4406.56, 35.12], ["TopMetal2", 4406.56, 1155.12]]
-sources.VSS = [["TopMetal2", 1492.64, 15.12], ["TopMetal2", 1492.64, 1135.12], ["TopMetal2", 2957.60, 15.12],
-  ["TopMetal2", 2957.60, 1135.12], ["TopMetal2", 4422.56, 15.12], ["TopMetal2", 4422.56, 1135.12]]
+sources.VDD = [["TopMetal2", 1489.64, 1.0], ["TopMetal2", 1489.64, 1179.0], ["TopMetal2", 2954.60, 1.0],
+  ["TopMetal2", 2954.60, 1179.0], ["TopMetal2", 4419.56, 1.0], ["TopMetal2", 4419.56, 1179.0]]
+sources.VSS = [["TopMetal2", 1469.64, 1.0], ["TopMetal2", 1469.64, 1179.0], ["TopMetal2", 2934.60, 1.0],
+  ["TopMetal2", 2934.60, 1179.0], ["TopMetal2", 4399.56, 1.0], ["TopMetal2", 4399.56, 1179.0]]
 
 # scan ports keep their shift budget in every mode
 [[timing.port]]

@@ -11,9 +11,14 @@ load_stage $::env(VIEW_STAGE)
 set ::without_port_drivers 1
 set ::clock_tree_built 1
 setup_timing $::env(SDC)
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-write_spef $::env(VIEW_DIR)/${design}_$corner.spef
-read_spef $::env(VIEW_DIR)/${design}_$corner.spef
+# sign-off's own extraction of this corner where it is given, else the flow's nominal one
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::env(VIEW_DIR)/${design}_$corner.spef
+  read_spef $::env(VIEW_DIR)/${design}_$corner.spef
+}
 
 set view_file $::env(VIEW_DIR)/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner $view_file
