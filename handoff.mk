@@ -20,7 +20,6 @@ HANDOFF_WORK = $(BUILD)/handoff_work
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 OPENROAD ?= openroad
-STA ?= sta
 
 MODES = func scan_shift mbist
 CORNERS = slow typ fast
@@ -91,42 +90,45 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(SIGNOFF_DIR)/$(1)/layout/final.odb $(H
 	  RESOLVE_SDC=constraints/$(1).$(2).sdc RESOLVE_OUT=$$@ $(OPENROAD) -no_init -no_splash -exit scripts/resolve_sdc.tcl \
 	  > $(HANDOFF_WORK)/resolve_$(1)_$(2)_$(3).log 2>&1 || { rm -f $$@; tail -5 $(HANDOFF_WORK)/resolve_$(1)_$(2)_$(3).log; exit 1; }
 
-$(HANDOFF_WORK)/$(1)_$(2)_$(3).txt: $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc $(HANDOFF_DIR)/$(1)/$(1).v \
-  $(HANDOFF_DIR)/$(1)/$(1)_$(3).spef $(call block_libs_$(1),$(3)) scripts/handoff_timing.tcl
-	$(call timing_session,$(1),$(3),$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc,$(HANDOFF_WORK)/$(1)_$(2)_$(3).txt)
+$(HANDOFF_WORK)/$(1)_$(2)_$(3).txt: $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc $(SIGNOFF_DIR)/$(1)/layout/final.odb \
+  $(HANDOFF_DIR)/$(1)/$(1)_$(3).spef $(call block_libs_$(1),$(3)) $(wildcard constraints/$(1).*.sdc) scripts/handoff_timing.tcl
+	$(call timing_session,$(1),$(2),$(3),$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc,$(HANDOFF_WORK)/$(1)_$(2)_$(3).txt)
 
 endef
 
-# $(call timing_session,LEVEL,CORNER,SDC,REPORT)
-# a session that fails leaves no report, so the comparison fails rather than reading an old one
-timing_session = CHECK_LIBS="$(call timing_libs,$(1),$(2))" CHECK_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v CHECK_TOP=$(1) \
-  CHECK_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef CHECK_SDC=$(3) CHECK_REPORT=$(4) \
-  $(STA) -no_splash -exit scripts/handoff_timing.tcl > $(basename $(4)).log 2>&1 || { rm -f $(4); tail -5 $(basename $(4)).log; exit 1; }
+# $(call timing_session,LEVEL,MODE,CORNER,SDC,REPORT)
+# one session on sign-off's database and SPEF times the project's SDC and then the hand-off SDC; a session that fails
+# leaves no report, so the comparison fails rather than reading an old one
+timing_session = CHECK_LIBS="$(call timing_libs,$(1),$(3))" CHECK_DB=$(SIGNOFF_DIR)/$(1)/layout/final.odb \
+  CHECK_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef CHECK_PROJECT_SDC=constraints/$(1).$(2).sdc CHECK_SDC=$(4) CHECK_REPORT=$(5) \
+  $(OPENROAD) -no_init -no_splash -exit scripts/handoff_timing.tcl > $(basename $(5)).log 2>&1 \
+  || { rm -f $(5); tail -5 $(basename $(5)).log; exit 1; }
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 .PHONY: handoff check-handoff-sdc test-check-handoff-sdc
 
-# worst setup and hold of every hand-off SDC against sign-off's own reports
-check-handoff-sdc: $(foreach level,$(LEVELS),$(call timing_reports,$(level)))
-	python3 scripts/check_handoff_sdc.py --reports $(HANDOFF_WORK) --signoff $(SIGNOFF_DIR) --table $(HANDOFF_WORK)/sdc_slack.txt
+# every endpoint's setup and hold slack under each hand-off SDC against the project's own SDC
+check-handoff-sdc: $(foreach level,$(LEVELS),$(call timing_reports,$(level))) scripts/check_handoff_sdc.py
+	python3 scripts/check_handoff_sdc.py --reports $(HANDOFF_WORK) --table $(HANDOFF_WORK)/sdc_slack.txt
 
 handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) check-handoff-sdc
 	cd $(HANDOFF_DIR) && rm -f SHA256SUMS && sha256sum */* > SHA256SUMS
 
 # the comparison must reject an SDC whose budgets lost their reference pins, and a session that left no report
 bad_sdc_dir = $(HANDOFF_WORK)/test
-test-check-handoff-sdc: $(HANDOFF_DIR)/kf_partition/kf_partition_func_slow.sdc $(HANDOFF_DIR)/kf_partition/kf_partition.v \
-  $(HANDOFF_DIR)/kf_partition/kf_partition_slow.spef scripts/handoff_timing.tcl
+test-check-handoff-sdc: $(HANDOFF_DIR)/kf_partition/kf_partition_func_slow.sdc $(SIGNOFF_DIR)/kf_partition/layout/final.odb \
+  $(HANDOFF_DIR)/kf_partition/kf_partition_slow.spef $(wildcard constraints/kf_partition.*.sdc) scripts/handoff_timing.tcl \
+  scripts/check_handoff_sdc.py
 	mkdir -p $(bad_sdc_dir)
 	rm -f $(bad_sdc_dir)/*
 	sed -e 's/ -reference_pin \[get_pins {[^}]*}\]//' $< > $(bad_sdc_dir)/kf_partition_func_slow.sdc
 	test $$(grep -c reference_pin $(bad_sdc_dir)/kf_partition_func_slow.sdc) -eq 0
-	$(call timing_session,kf_partition,slow,$(bad_sdc_dir)/kf_partition_func_slow.sdc,$(bad_sdc_dir)/kf_partition_func_slow.txt)
-	python3 scripts/check_handoff_sdc.py --reports $(bad_sdc_dir) --signoff $(SIGNOFF_DIR) --levels kf_partition --modes func \
-	  --corners slow > $(bad_sdc_dir)/compare.log 2>&1; test $$? -eq 1
+	$(call timing_session,kf_partition,func,slow,$(bad_sdc_dir)/kf_partition_func_slow.sdc,$(bad_sdc_dir)/kf_partition_func_slow.txt)
+	python3 scripts/check_handoff_sdc.py --reports $(bad_sdc_dir) --levels kf_partition --modes func --corners slow \
+	  > $(bad_sdc_dir)/compare.log 2>&1; test $$? -eq 1
 	test $$(grep -c '^MISS' $(bad_sdc_dir)/compare.log) -eq 2
-	python3 scripts/check_handoff_sdc.py --reports $(bad_sdc_dir) --signoff $(SIGNOFF_DIR) --levels kf_partition --modes func \
-	  --corners typ > $(bad_sdc_dir)/compare_missing.log 2>&1; test $$? -eq 2
+	python3 scripts/check_handoff_sdc.py --reports $(bad_sdc_dir) --levels kf_partition --modes func --corners typ \
+	  > $(bad_sdc_dir)/compare_missing.log 2>&1; test $$? -eq 2
 
 endif
