@@ -342,7 +342,43 @@ Hand-off
    * - ``LEVEL_spares.txt``
      - spare-cell map
 
-The chip needs the ``brolga_kf`` folder, and the ``kf_partition`` netlists as well for simulation, LVS and flat timing, because the top's netlists instantiate ``kf_partition`` as a cell. The last line of each SDC sets on-chip variation analysis, which the timer's ``write_sdc`` does not carry. ``make check-handoff-sdc``, part of ``make handoff``, reads each hand-off SDC in a plain timing session with the hand-off netlist, Liberty and SPEF and fails when its worst setup or hold slack differs from sign-off's by more than 1 ps. On the layouts of commit 470d005 every file matched, the largest difference being below 0.1 ps. ``make test-check-handoff-sdc`` shows the comparison failing on an SDC whose budgets have lost their reference pins. The gate-level BIST and scan runs on the final netlists are ``make -f tests/netlist/netlist.mk netlist``.
+The chip needs the ``brolga_kf`` folder, and the ``kf_partition`` netlists as well for simulation, LVS and flat timing, because the top's netlists instantiate ``kf_partition`` as a cell. The last line of each SDC sets on-chip variation analysis, which the timer's ``write_sdc`` does not carry. ``make check-handoff-sdc``, part of ``make handoff``, holds each hand-off SDC to the project's own SDC of its mode, from which it was resolved. One timing session for each level, mode and corner loads sign-off's database, that corner's Liberty (at the top with the partition's hand-off view) and the hand-off SPEF once. It sources the project's SDC and reports the setup and hold slack of every timed endpoint, then reads the hand-off SDC and reports them again. The timer has no command that clears constraints alone, so each SDC is read into a timing mode of its own, with a scene on the same libraries and the same loaded extraction, and each report keeps to its scene. The project's SDC is read first, because its budgets take the mean clock arrival over every scene in the session. The check fails when the slack of an endpoint in a path group differs by more than 1 ps, when an endpoint is timed under one SDC only, and when a session leaves no complete report. ``build/handoff_work/sdc_slack.txt`` gives, for each mode and corner, the endpoint counts, the worst setup and hold slack under both SDCs and the largest difference.
+
+.. list-table:: Hand-off SDC against the project's SDC on the release 1.0 layouts, in ns
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Setup endpoints
+     - Worst setup, slow / typ / fast
+     - Hold endpoints
+     - Worst hold, slow / typ / fast
+   * - ``kf_partition``
+     - ``func``, ``mbist``
+     - 13,733
+     - +0.055 / +0.903 / +1.179
+     - 13,730
+     - +0.346 / +0.194 / +0.107
+   * - ``kf_partition``
+     - ``scan_shift``
+     - 13,752
+     - +0.762 / +1.749 / +2.309
+     - 11,431
+     - +0.196 / +0.100 / +0.036
+   * - ``brolga_kf``
+     - ``func``, ``mbist``
+     - 9,497
+     - +0.296 / +1.436 / +1.537
+     - 9,362
+     - +0.569 / +0.319 / +0.175
+   * - ``brolga_kf``
+     - ``scan_shift``
+     - 9,432
+     - +1.266 / +1.436 / +1.537
+     - 8,416
+     - +0.569 / +0.319 / +0.175
+
+Every one of the 407,025 endpoint slacks in the 18 sessions was the same under both SDCs to the reports' sixth decimal, and no endpoint was timed under one SDC only. The partition's endpoints are its own, and the top's include the partitions' pins as cells of their Liberty view. ``make test-check-handoff-sdc`` removes the reference pins from the partition's ``func`` SDC at the slow corner and shows the check failing on it, with 321 port paths off by 1.567 ns in setup and 1.418 ns in hold. The gate-level BIST and scan runs on the final netlists are ``make -f tests/netlist/netlist.mk netlist``.
 
 Open items
 ----------
@@ -370,9 +406,6 @@ The first three items are those of ``signoff/pending``. The others are known wea
    * - lockup latches
      - both lockup latches of chain 5 take ``GATE_N`` from another leaf of the clock tree than their launching flop
      - none found, sign-off's ``scan_shift`` mode meets hold on them, and the shift passes on the final netlist
-   * - hand-off SDC comparison
-     - ``make check-handoff-sdc`` compares only the worst setup and the worst hold slack of each mode and corner with sign-off's
-     - a difference on another path would not be seen
    * - scan capture check
      - the capture runs expect each flop's own ``D`` value, so they test the scan path, clocking and capture but not the logic ahead of ``D``, and with the default seed 19% of the partition's flops are clocked in the capture
      - pattern generation and its fault coverage are the chip's
