@@ -256,3 +256,4 @@ Records:
 - Closure of both levels
 - Make signoff at commit 1627f50
 - Release 1.0
+- Hand-off SDC timed endpoint by endpoint
