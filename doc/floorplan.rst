@@ -246,7 +246,7 @@ Signals route on Metal2 to TopMetal1, and TopMetal2 carries the supply alone.
      - single
      - TopMetal2
    * - TopMetal2
-     - horizontal straps over the whole die, from VSS at y = 15.12 um to VDD at y = 1,155.12 um
+     - horizontal straps over the whole die, from VSS at y = 15.12 um to VDD at y = 1,155.12 um, and the supply taps (Supply taps)
      - 12 um
      - 40 um
      - the partitions' TopMetal1 pins, the top's TopMetal1 straps
@@ -262,26 +262,39 @@ The grid is cut where a partition stands, so the top's TopMetal1 straps never cr
 Supply taps
 ~~~~~~~~~~~
 
-Each rail is fed at six taps from the chip's TopMetal2 straps, on the rail's outermost TopMetal2 strap at each long edge, at each of the three channels, on the x of the channel's TopMetal1 strap of that rail. The power stage writes them to ``supply_taps.txt`` beside its database.
+Each rail is fed at six taps from the chip's TopMetal2 straps, three on each long edge, one at each of the three channels. A tap is a TopMetal2 wire of its rail, 12 um wide like the straps, so that a chip strap of that width lands on it. It runs from the die edge across the full width of its rail's outermost strap on that edge, and it lies over its rail's TopMetal1 strap of the channel pair, whose two straps (VSS to the west, VDD to the east) are 6 um apart. The two taps of a channel are 8 um apart, centred on the pair, so each overlaps its own TopMetal1 strap by 9 um. The chip's straps continue the taps outside the block, and two TopMetal2 lines of 5 um or wider that run side by side for more than 50 um need 5 um between them, which 4 um would break.
 
-.. list-table::
+On each long edge the outermost strap belongs to one rail, VSS on the south edge (y = 9.12 to 21.12 um) and VDD on the north edge (y = 1,149.12 to 1,161.12 um). The other rail's tap passes it through a gap that keeps 5 um on each side of the tap, and reaches that rail's next strap. Each of the four pieces left of a cut strap keeps 12 or 13 TopVia2 arrays onto TopMetal1 straps of its rail, so it stays on its rail through the TopMetal1 pairs under it. The taps add no cut, and no layer below TopMetal2 changes.
+
+The taps are drawn by the taps stage (``flow/brolga_kf/taps.tcl``) on the finished release 1.0 top, after its last repair and its fill, and the stage writes them to ``supply_taps.txt`` beside its database. Each tap is also a pin of its rail in the DEF and in the abstract. A change in the power stage would reach placement and the repairs on extracted wires, and a change drawn into the GDS alone would leave the database, the abstract and sign-off's checks on the uncut straps, so neither is used. The stage starts only after the build has matched the release 1.0 files that carry no write time (final DEF, database and netlist, abstract and timing views of both levels) against ``runs/release_1_0.sha256``, and sign-off's ``frozen`` check compares its result with the release 1.0 DEF.
+
+.. list-table:: Supply taps in the final DEF of the taps stage (um)
    :header-rows: 1
 
    * - Rail
-     - Layer
-     - x
-     - y south
-     - y north
-   * - VDD
-     - TopMetal2
-     - 1,476.64, 2,941.60 and 4,406.56
-     - 35.12
-     - 1,155.12
+     - Edge
+     - x spans, channels 1 to 3
+     - y span
    * - VSS
-     - TopMetal2
-     - 1,492.64, 2,957.60 and 4,422.56
-     - 15.12
-     - 1,135.12
+     - south
+     - 1,463.64 to 1,475.64, 2,928.60 to 2,940.60 and 4,393.56 to 4,405.56
+     - 0 to 21.12
+   * - VDD
+     - south
+     - 1,483.64 to 1,495.64, 2,948.60 to 2,960.60 and 4,413.56 to 4,425.56
+     - 0 to 41.12
+   * - VSS
+     - north
+     - as on the south edge
+     - 1,129.12 to 1,180
+   * - VDD
+     - north
+     - as on the south edge
+     - 1,149.12 to 1,180
+
+The gaps in the outermost straps are 22 um wide, from 1,478.64 to 1,500.64 um (south, VSS) and from 1,458.64 to 1,480.64 um (north, VDD) at channel 1, and 1,464.96 um further east at each later channel. Sign-off's IR analysis feeds each rail at its six taps, on the tap's centre line 1 um inside the die edge (``signoff/brolga_kf.toml``, section ``power``), so it counts the drop from where the chip feeds.
+
+Release 1.0 fed each rail on its outermost strap at the channel, and left the south VDD taps and the north VSS taps behind the other rail's strap, where a chip strap could not reach them.
 
 Scan
 ----

@@ -62,8 +62,12 @@ Each signal pin is a 0.2 x 0.72 um rectangle on the outline. Buses are placed in
      - y = 218.40 to 294.84
      - ``scan_in[45:0]``, ``scan_out[45:0]``
      - Metal3
-   * - all
-     - every TopMetal2 strap, to the west and east edges
+   * - south and north
+     - the supply taps, three of each rail on each edge (Supply)
+     - ``VDD``, ``VSS``
+     - TopMetal2
+   * - west and east
+     - every TopMetal2 strap
      - ``VDD``, ``VSS``
      - TopMetal2
 
@@ -72,37 +76,47 @@ The Floorplan chapter gives the spans and layers that the pin placer may use. Th
 Abstract and keep-outs
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The abstract ``brolga_kf.lef`` is written from the finished layout by ``flow/brolga_kf/abstract.tcl``. It blocks Metal1 to TopMetal2 over the whole outline, so the chip cannot route over the block on any layer and reaches it only at its pins. Each connected signal pin carries its antenna areas, so the chip's router can check antennas across the boundary. The inputs that the block does not read (``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``) connect to nothing inside and carry none. The supply pins are the block's TopMetal2 straps along their whole length.
+The abstract ``brolga_kf.lef`` is written from the finished layout by ``flow/brolga_kf/abstract.tcl``. It blocks Metal1 to TopMetal2 over the whole outline, so the chip cannot route over the block on any layer and reaches it only at its pins. Each connected signal pin carries its antenna areas, so the chip's router can check antennas across the boundary. The inputs that the block does not read (``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``) connect to nothing inside and carry none. The supply pins are the twelve supply taps and the block's TopMetal2 straps along their whole length.
 
-The chip keeps its cells and wires outside the outline and approaches each pin from outside on the pin's layer. Its metal fill must stay at least the fill space (0.42 um) from the outline on every layer, because the block's pins, wires and TopMetal2 straps reach the outline. The top keeps the same distance from each partition for the same reason (Floorplan, Fill and density).
+The chip keeps its cells and wires outside the outline and approaches each pin from outside on the pin's layer. Its metal fill must stay at least the fill space (0.42 um) from the outline on every layer, because the block's pins, wires and TopMetal2 straps reach the outline, and 3 um from the supply taps and their straps on TopMetal2. The top keeps the same distance from each partition for the same reason (Floorplan, Fill and density).
 
 Supply
 ------
 
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal. Inside, it is carried on Metal1 rails, vertical TopMetal1 pairs and horizontal TopMetal2 straps 12 um wide, one pair every 40 um over the whole die, with VSS lowest at y = 15.12 um and VDD highest at y = 1,155.12 um (Floorplan, Power grid). TopMetal2 carries the supply alone.
 
-Each rail is fed at six taps from the chip's TopMetal2 straps, three on each long edge, on the rail's outermost strap at the three channels between partitions. The chip must bring a TopMetal2 strap of the right rail to each tap. Sign-off's IR analysis takes these taps as its only sources (``signoff/brolga_kf.toml``, section ``power``).
+Each rail is fed at six taps, three on each long edge, one at each of the three channels between partitions. Every tap is a TopMetal2 wire of its rail, 12 um wide, that starts at the die edge and runs across the rail's outermost strap on that edge, and the abstract offers it as a TopMetal2 pin of its rail on that edge. The chip must bring a TopMetal2 strap of the right rail, 12 um wide, to each tap, straight out from the edge. The two taps of a channel are 8 um apart, so the chip's two straps that continue them keep the kit's wide-metal spacing on TopMetal2 (5 um for lines of 5 um or wider that run side by side for more than 50 um). The chip's TopMetal2 fill must keep 3 um from the taps and from the chip straps on them, not the layer's 0.42 um fill space. Sign-off's IR analysis takes the taps as its only sources, on each tap's centre line 1 um inside the edge (``signoff/brolga_kf.toml``, section ``power``).
 
-.. list-table:: Supply taps, in um from the block's origin
+.. list-table:: Supply taps in the final DEF of make signoff at commit 0309d59, in um from the block's origin
    :header-rows: 1
 
    * - Rail
-     - Layer
-     - x
-     - y, south edge
-     - y, north edge
-   * - VDD
-     - TopMetal2
-     - 1,476.64, 2,941.60 and 4,406.56
-     - 35.12
-     - 1,155.12
+     - Edge
+     - x span of the tap at channel 1, 2 and 3
+     - Width
+     - y span inside the block
    * - VSS
-     - TopMetal2
-     - 1,492.64, 2,957.60 and 4,422.56
-     - 15.12
-     - 1,135.12
+     - south
+     - 1,463.64 to 1,475.64, 2,928.60 to 2,940.60, 4,393.56 to 4,405.56
+     - 12
+     - 0 to 21.12
+   * - VDD
+     - south
+     - 1,483.64 to 1,495.64, 2,948.60 to 2,960.60, 4,413.56 to 4,425.56
+     - 12
+     - 0 to 41.12
+   * - VSS
+     - north
+     - 1,463.64 to 1,475.64, 2,928.60 to 2,940.60, 4,393.56 to 4,405.56
+     - 12
+     - 1,129.12 to 1,180
+   * - VDD
+     - north
+     - 1,483.64 to 1,495.64, 2,948.60 to 2,960.60, 4,413.56 to 4,425.56
+     - 12
+     - 1,149.12 to 1,180
 
-Note that on each long edge the outermost strap belongs to one rail only, VSS on the south edge (y = 9.12 to 21.12 um) and VDD on the north edge (y = 1,149.12 to 1,161.12 um). The south VDD taps and the north VSS taps lie behind that strap. TopMetal2 is the highest metal of the kit and the abstract blocks it over the outline, so a chip strap cannot reach these six taps from outside without crossing the other rail. The straps of both rails do end on the west and east edges, where the abstract offers it as a pin. How the chip feeds the inner taps is not settled (Open items), and until it is, the IR figures below rest on a feed that the chip cannot build as drawn.
+On each long edge the outermost strap belongs to one rail, VSS on the south edge and VDD on the north edge. The other rail's tap passes it through a 22 um gap, 5 um clear of the tap on each side, and each piece of the cut strap stays on its rail through the TopMetal1 pairs under it (Floorplan, Supply taps). The straps of both rails also end on the west and east edges, where the abstract offers them as pins too, but the IR figures below count only the twelve taps.
 
 The static drop is limited to 2% of the supply per rail at 1.25 times the power of the sustained workload, counted from the taps. The drops of the two levels add, so the 2% is shared as 1.2% for the top and 0.8% for a partition, and sign-off, which measures at the workload's own power, holds them to 0.96% and 0.64%. The two levels take the whole 2%, so the drop of the chip's own grid up to the taps lies outside this budget and must be budgeted by the chip.
 
@@ -163,7 +177,7 @@ The block's timing counts each port budget from the mean clock arrival at the re
      - 0.418
      - 0.041
 
-The arrivals are sign-off's, measured from the pin on sign-off's extraction. The clock levels check of both levels on the same layouts (``make clock-levels``) puts the mean ``clk_core`` arrival at all of the top's own registers at 2.358 ns slow and 1.020 ns fast, and over all 24,791 registers at 2.412 ns and 1.057 ns. Each partition's registers lie -0.002 to +0.102 ns from the top's at the slow corner. In the hand-off Liberty each clock pin's ``max_clock_tree_path`` gives the mean arrival at that clock's rising-edge registers, which a tree builder balances by. For ``clk_core`` it reads 2.04 to 2.76 ns slow, 1.31 to 1.85 ns typical and 0.90 to 1.27 ns fast over its range of input slew, and 2.24 ns slow at an input slew of 0.33 ns. The top's views were timed on the flow's nominal extraction at every corner (Open items).
+The arrivals are sign-off's, measured from the pin on sign-off's extraction. The clock levels check of both levels on the same layouts (``make clock-levels``) puts the mean ``clk_core`` arrival at all of the top's own registers at 2.358 ns slow and 1.020 ns fast, and over all 24,791 registers at 2.412 ns and 1.057 ns. Each partition's registers lie -0.002 to +0.102 ns from the top's at the slow corner. In the hand-off Liberty each clock pin's ``max_clock_tree_path`` gives the mean arrival at that clock's rising-edge registers, which a tree builder balances by. For ``clk_core`` it reads 2.04 to 2.76 ns slow, 1.31 to 1.85 ns typical and 0.90 to 1.27 ns fast over its range of input slew, and 2.24 ns slow at an input slew of 0.33 ns. Each corner's view of either level is timed in a session of its own on sign-off's extraction of that corner, so that the fast view carries the fast corner's delays.
 
 The chip's registers at the other end of a port are taken to be clocked at the block's mean arrival. Any offset of theirs from it comes out of the chip's part of the cycle.
 
@@ -341,6 +355,8 @@ Hand-off
      - plain SDC of ``func``, ``scan_shift`` and ``mbist`` at each corner, with the port budgets resolved
    * - ``LEVEL_spares.txt``
      - spare-cell map
+
+Every GDS is written with zero time stamps in its library and structure headers, so that a rebuild of the same commit gives the same file byte for byte. Release 1.0's GDS files carry their write time and differ from build to build there alone.
 
 The chip needs the ``brolga_kf`` folder, and the ``kf_partition`` netlists as well for simulation, LVS and flat timing, because the top's netlists instantiate ``kf_partition`` as a cell. The last line of each SDC sets on-chip variation analysis, which the timer's ``write_sdc`` does not carry. ``make check-handoff-sdc``, part of ``make handoff``, holds each hand-off SDC to the project's own SDC of its mode, from which it was resolved. One timing session for each level, mode and corner loads sign-off's database, that corner's Liberty (at the top with the partition's hand-off view) and the hand-off SPEF once. It sources the project's SDC and reports the setup and hold slack of every timed endpoint, then reads the hand-off SDC and reports them again. The timer has no command that clears constraints alone, so each SDC is read into a timing mode of its own, with a scene on the same libraries and the same loaded extraction, and each report keeps to its scene. The project's SDC is read first, because its budgets take the mean clock arrival over every scene in the session. The check fails when the slack of an endpoint in a path group differs by more than 1 ps, when an endpoint is timed under one SDC only, and when a session leaves no complete report. ``build/handoff_work/sdc_slack.txt`` gives, for each mode and corner, the endpoint counts, the worst setup and hold slack under both SDCs and the largest difference.
 
