@@ -91,13 +91,13 @@ check-physical-taps: $(taps_out)/final.def $(taps_out)/spare_map.txt
 
 taps-brolga_kf: $(taps_out)/final.gds taps-views check-physical-taps
 
-# pictures of the finished top with TopMetal2 drawn, whole, and at the middle channel's two long edges with the two top
-# metals and the vias between them alone
+# pictures of the finished top's TopMetal2 alone, and of the two top metals and the vias between them at the middle
+# channel's two long edges
 taps_picture = $(KLAYOUT) -zz -r flow/common/gds_image.py -rd gds=$< -rd lyp=$(LAYER_PROPERTIES) -rd show=134
 .PHONY: taps-picture readme-taps-picture
 
 $(taps_out)/final.png: $(taps_out)/final.gds flow/common/gds_image.py
-	$(taps_picture) -rd png=$@ -rd width=2400 > $(taps_out)/final_image.log 2>&1 || { tail -25 $(taps_out)/final_image.log; exit 1; }
+	$(taps_picture) -rd only=134 -rd png=$@ -rd width=2000 > $(taps_out)/final_image.log 2>&1 || { tail -25 $(taps_out)/final_image.log; exit 1; }
 	tail -1 $(taps_out)/final_image.log
 
 $(taps_out)/taps_south.png $(taps_out)/taps_north.png &: $(taps_out)/final.gds flow/common/gds_image.py
@@ -111,7 +111,7 @@ taps-picture: $(taps_out)/final.png $(taps_out)/taps_south.png $(taps_out)/taps_
 
 doc/images/brolga_kf_taps_final.png: $(taps_out)/final.png
 	mkdir -p doc/images
-	$(MAGICK) $< -resize 1000x -colors 8 -define png:compression-level=9 $@
+	$(MAGICK) $< -colors 8 -define png:compression-level=9 $@
 	test $$(stat -c %s $@) -lt 300000
 
 # the north edge above the south edge, as they lie on the die
