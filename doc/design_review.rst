@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below is a failing case that was worked through by hand, with the fix that the plan then took. A second set of cases (S1 to S5) was found later by reading the plan and the requirements. The top corridor over the partitions, a later change to the floorplan, was reviewed in the same way from the requirements, the plan and the changed floorplan text, and its cases are C1 to C6. The corridor was taken out again at commit 5618413, when the top logic band was made taller, so C1 and C3 to C5 no longer apply. The change of the result queue to one entry a partition and the floorplan with the taller top logic band, with the fill and shift-mode constraint changes that followed them, were reviewed in the same way from the requirements, the plan and the changed documents, and their cases are D1 to D8. The last column names the test or run that shows the fix, and says where that test is not yet in place.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below is a failing case that was worked through by hand, with the fix that the plan then took. A second set of cases (S1 to S5) was found later by reading the plan and the requirements. The top corridor over the partitions, a later change to the floorplan, was reviewed in the same way from the requirements, the plan and the changed floorplan text, and its cases are C1 to C6. The corridor was taken out again at commit 5618413, when the top logic band was made taller, so C1 and C3 to C5 no longer apply. The change of the result queue to one entry a partition and the floorplan with the taller top logic band, with the fill and shift-mode constraint changes that followed them, were reviewed in the same way from the requirements, the plan and the changed documents, and their cases are D1 to D8. The supply taps of release 1.1 were reviewed from the requirements, the plan's changes for release 1.1 and the integration notes of release 1.0, and their cases are R14 and R15. The last column names the test or run that shows the fix, and says where that test is not yet in place.
 
 .. list-table::
    :header-rows: 1
@@ -77,6 +77,16 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - Two spare groups in each channel and die-end strip.
      - spare and decap check of the finished layout (partition: 139.3 um); the top's spares are placed by its clock-tree stage (187.4 um on that layout), and its finished layout does not exist yet
+   * - R14
+     - The supply taps of release 1.1 drawn into the GDS alone fail sign-off's DRC and LVS, which compare the GDS with the database, and leave the IR check and the abstract on the uncut straps. Drawn in the power stage, they reach placement and the repairs on extracted wires, and the top's worst path starts under the middle south VDD tap.
+     - high
+     - A scripted taps stage on the finished release 1.0 database, started only when the rebuilt release 1.0 files match their recorded checksums, with sign-off's frozen check against the release 1.0 layout.
+     - frozen check of the top in make signoff (19 of 19 items, no change below TopMetal2); make test-check-release-1-0 and a changed release 1.0 netlist fail the checksum check (run record Release 1.1)
+   * - R15
+     - The VDD and VSS taps of a channel 4 um apart, each 12 um wide, make the chip's two straps that continue them break the kit's wide-metal spacing on TopMetal2 (5 um for lines of 5 um or wider over more than 50 um).
+     - high
+     - The taps of a channel are 8 um apart, each over its own rail's TopMetal1 strap, and the integration notes give the chip the spacing.
+     - tap table of the integration notes from the final DEF; the top's DRC on the merged GDS (run record Release 1.1)
    * - S1
      - Lowest-numbered-first credits: a second seed 20 cycles after the first queues behind the busy lane 0 and leaves after 313 cycles while seven lanes are idle.
      - high
