@@ -3,7 +3,7 @@ Integration notes
 
 Brolga-KF is delivered as one hard block, ``brolga_kf``, of 5,900 x 1,180 um (6.962 mm2). Its GDS contains the top level, the four partitions ``u_part0`` to ``u_part3``, the 24 SRAMs and the standard cells' layouts, and it is filled on all layers. The block sits between the hit preprocessor to the south and the trigger output block to the north. The hit, seed and core clock pins are at the middle of the south edge, the track pins at the middle of the north edge, and the configuration, TAP and scan pins on the west edge. The chip sees the block only through its ports, its abstract, its timing views and the other hand-off files.
 
-The block is signed off as release 1.0: ``make signoff`` at commit 470d005 ended SIGNOFF PASS at both levels (run record Release 1.0). Every figure in this chapter comes from the layouts and sign-off runs of that ``make signoff``. The items still open are listed at the end of this chapter.
+The block is signed off as release 1.1: ``make signoff`` at commit 0309d59 ended SIGNOFF PASS at both levels (run record Release 1.1). Release 1.1 is release 1.0 with supply taps that the chip can reach, drawn on the finished release 1.0 top, and its netlists, cells and signal wires are those of release 1.0 byte for byte. Every figure in this chapter comes from the layouts and sign-off runs of that ``make signoff``, unless it names another run. The items still open are listed at the end of this chapter.
 
 Placement in the die
 --------------------
@@ -15,7 +15,7 @@ Pins
 
 Each signal pin is a 0.2 x 0.72 um rectangle on the outline. Buses are placed in bit order, with bit 0 to the west on the south and north edges and to the south on the west edge. Pins on one layer are two tracks apart, 0.96 um on Metal2 and Metal4 and 0.84 um on Metal3. The east edge has no pin.
 
-.. list-table:: Pins in the final DEF of commit 470d005
+.. list-table:: Pins in the final DEF of make signoff at commit 0309d59
    :header-rows: 1
 
    * - Edge
@@ -120,7 +120,7 @@ On each long edge the outermost strap belongs to one rail, VSS on the south edge
 
 The static drop is limited to 2% of the supply per rail at 1.25 times the power of the sustained workload, counted from the taps. The drops of the two levels add, so the 2% is shared as 1.2% for the top and 0.8% for a partition, and sign-off, which measures at the workload's own power, holds them to 0.96% and 0.64%. The two levels take the whole 2%, so the drop of the chip's own grid up to the taps lies outside this budget and must be budgeted by the chip.
 
-.. list-table:: Static IR drop, make signoff at commit 470d005
+.. list-table:: Static IR drop, make signoff at commit 0309d59
    :header-rows: 1
 
    * - Level
@@ -133,16 +133,18 @@ The static drop is limited to 2% of the supply per rail at 1.25 times the power 
      - 0.64%
      - 0.113%
      - 0.072%
-   * - ``brolga_kf``, top grid
+   * - ``brolga_kf``, top grid, fed at the twelve taps
      - 1.2%
      - 0.96%
-     - 0.286%
-     - 0.295%
+     - 0.322%
+     - 0.334%
    * - both levels, each partition's drop added to the top's at its pins
      - 2%
      - 1.60%
-     - 0.307% or less
-     - 0.256% or less
+     - 0.345% or less
+     - 0.293% or less
+
+The top's worst points are ``fanout63586`` at (3,366.27, 230.41) um on VDD and ``clkbuf_leaf_276_clk_core`` at (2,606.28, 286.90) um on VSS, in the top logic band below ``u_part2`` and ``u_part1``, where release 1.0 had them too. Fed at the die edge instead of on the outermost straps, each rail drops about 0.04 points more (release 1.0: 0.286% and 0.295%).
 
 In the same runs the block draws 91.69 mW at the sustained workload, and a partition alone 14.81 mW.
 
@@ -153,7 +155,7 @@ Clocks
 
 The block's timing counts each port budget from the mean clock arrival at the registers behind the ports of that clock. The chip's tree must therefore treat each clock pin as a sink with the insertion delay below, and reach it that much earlier than the chip's own registers that talk to the block. Sign-off also holds every port register within 0.5 ns of that mean (1.2 ns for ``tck`` and in shift), and the last column gives the farthest one.
 
-.. list-table:: Clock arrival at the block's port registers, make signoff at commit 470d005 (ns)
+.. list-table:: Clock arrival at the block's port registers, make signoff at commit 0309d59 (ns)
    :header-rows: 1
 
    * - Clock
@@ -177,7 +179,7 @@ The block's timing counts each port budget from the mean clock arrival at the re
      - 0.418
      - 0.041
 
-The arrivals are sign-off's, measured from the pin on sign-off's extraction. The clock levels check of both levels on the same layouts (``make clock-levels``) puts the mean ``clk_core`` arrival at all of the top's own registers at 2.358 ns slow and 1.020 ns fast, and over all 24,791 registers at 2.412 ns and 1.057 ns. Each partition's registers lie -0.002 to +0.102 ns from the top's at the slow corner. In the hand-off Liberty each clock pin's ``max_clock_tree_path`` gives the mean arrival at that clock's rising-edge registers, which a tree builder balances by. For ``clk_core`` it reads 2.04 to 2.76 ns slow, 1.31 to 1.85 ns typical and 0.90 to 1.27 ns fast over its range of input slew, and 2.24 ns slow at an input slew of 0.33 ns. Each corner's view of either level is timed in a session of its own on sign-off's extraction of that corner, so that the fast view carries the fast corner's delays.
+The arrivals are sign-off's, measured from the pin on sign-off's extraction. The clock levels check of both levels on the same layouts (``make clock-levels``) puts the mean ``clk_core`` arrival at all of the top's own registers at 2.358 ns slow and 1.020 ns fast, and over all 24,791 registers at 2.412 ns and 1.057 ns. Each partition's registers lie -0.002 to +0.102 ns from the top's at the slow corner. In the hand-off Liberty each clock pin's ``max_clock_tree_path`` gives the mean arrival at that clock's rising-edge registers, which a tree builder balances by. For ``clk_core`` it reads 2.15 to 2.87 ns slow, 1.37 to 1.88 ns typical and 0.95 to 1.30 ns fast over its range of input slew, and 2.35 ns slow at an input slew of 0.33 ns, close to the clock levels check's 2.358 ns. Release 1.0's views, timed on the flow's nominal extraction, read 0.11 ns less at the slow corner. Each corner's view of either level is timed in a session of its own on sign-off's extraction of that corner, so that the fast view carries the fast corner's delays.
 
 The chip's registers at the other end of a port are taken to be clocked at the block's mean arrival. Any offset of theirs from it comes out of the chip's part of the cycle.
 
@@ -277,7 +279,7 @@ The TAP has a 4-bit instruction register, and its instructions and data register
 5. Shift 0 into MBIST_CTRL before the next run, since only a rising request starts one.
 6. Load the maps again and clear map stale (Bring-up, steps 2 and 3), because the SRAMs hold test data after a run.
 
-In the gate-level runs on the final netlists of commit 470d005, done was read 18.9 us after the update of MBIST_CTRL, with and without sign-off's delays. A TAP reset during a run leaves it running, and a core reset cuts it and leaves partial test data.
+In the gate-level runs on the final netlists of commit 470d005, which release 1.1 keeps byte for byte, done was read 18.9 us after the update of MBIST_CTRL, with and without sign-off's delays. A TAP reset during a run leaves it running, and a core reset cuts it and leaves partial test data.
 
 Bring-up
 --------
@@ -299,7 +301,7 @@ Spare cells
 
 Each level has spare groups of its own. The top's stand outside the partitions, in the bands, in the gaps between hit buffers and in each channel and die end. A partition group contains 20 cells (inverters, buffers, NAND, NOR, AOI, OAI, a multiplexer, an XOR, a flop with reset and a scan flop) and a top group contains five (an inverter, a NAND, a NOR, a buffer and an AOI). The signal, clock and reset inputs of a spare are held low by an ``sg13g2_tielo`` of its group, with no more than six inputs on one tie. Cells are named ``spare_GROUP_N``, their ties ``spare_GROUP_tieN`` and the tie nets ``spare_GROUP_lowN``. The flow marks them ``dont_touch``, so no repair or tree uses them.
 
-.. list-table:: Spare groups, spare-cell maps of the layouts of commit 470d005
+.. list-table:: Spare groups, spare-cell maps of the layouts of make signoff at commit 0309d59
    :header-rows: 1
 
    * - Level
@@ -399,7 +401,7 @@ Every one of the 407,025 endpoint slacks in the 18 sessions was the same under b
 Open items
 ----------
 
-The first three items are those of ``signoff/pending``. The others are known weaknesses of the hand-off set and of the checks behind it. Every figure comes from ``make signoff`` at commit 470d005 and the runs on its layouts.
+The first two items are those of ``signoff/pending``. The others are known weaknesses of the hand-off set and of the checks behind it. Every figure comes from ``make signoff`` at commit 0309d59 and the runs on its layouts.
 
 .. list-table::
    :header-rows: 1
@@ -413,12 +415,6 @@ The first three items are those of ``signoff/pending``. The others are known wea
    * - ``sram_lead_u_hit_buffer.g_bank[2]`` and ``[3]``
      - hit-buffer SRAMs 2 and 3 are clocked 0.515 ns and 0.187 ns ahead of the registers around them at the slow corner, against 0.3 to 0.5 ns
      - none outside the block, since sign-off times their paths with these arrivals and meets setup and hold
-   * - ``supply_taps_inner_straps``
-     - the south VDD taps and the north VSS taps lie behind the other rail's outermost TopMetal2 strap
-     - the chip cannot feed them on TopMetal2 as the IR analysis assumes, and must feed them from above the straps or settle another feed and have the drop analysed again
-   * - top timing views
-     - the top's Liberty views are timed on the flow's nominal extraction at every corner, where the partition's are timed on sign-off's extraction of each corner
-     - the top's arcs at the slow and fast corners carry nominal wire delays, so the chip's final timing should use the netlist, SPEF and SDC of the hand-off set
    * - lockup latches
      - both lockup latches of chain 5 take ``GATE_N`` from another leaf of the clock tree than their launching flop
      - none found, sign-off's ``scan_shift`` mode meets hold on them, and the shift passes on the final netlist
@@ -428,3 +424,9 @@ The first three items are those of ``signoff/pending``. The others are known wea
    * - ``u_tck_reset.released``
      - the scan enable of this flop is redundant, because its ``D`` and ``SCD`` are one net, so no pattern can observe a fault on it
      - the chip's pattern generation should classify it as redundant
+   * - port budgets in the project's own cross-level checks
+     - flat timing and the clock levels check read the project's SDC in the place-and-route tool, whose port-budget helper picked another reference register than sign-off's when the hand-off SDC was resolved there, which moved 169 of the partition's port endpoints by up to 48 ps
+     - none on the hand-off set, whose SDC and views come from sign-off's own session; the flat figures of port paths may differ from sign-off's by that much, and flat timing was not run again in OpenROAD
+   * - mutants that survive
+     - six of sign-off's mutants survive the benches (top 26 of 30 and 19 of 20 in control logic caught, partition 29 of 30 and 20 of 20), and each is shown in ``tb/README.rst`` to be out of reach at the ports, such as a missing reset on a register that every reset overwrites
+     - none known; a fault of that kind on silicon would not be seen at the ports either
