@@ -169,7 +169,7 @@ Signals route on Metal2 to Metal5. The supply is on Metal1 rails, TopMetal1 stra
 Over the logic the rails climb straight to TopMetal1, which leaves Metal5 to the signals. The stacks under a strap are limited to four cuts (1.7 um wide) so that most vertical tracks on Metal2 and Metal4 under the straps stay free. The straps cover 27.8% of the partition, inside the kit's global TopMetal1 density window of 25 to 70%, so the partition needs no TopMetal1 fill and leaves the rest of the layer to the top.
 
 Top wires over the partition
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partition keeps every layer up to Metal5 over its whole outline. Its abstract opens TopMetal1 between the supply pins, so that the top can cross the partition there. From commit 4ef8266 to commit 5618413 the partition also left the bottom 200 um of its Metal5 to the top as a corridor for the south bands' buses. The top could reach that strip only through TopMetal1 and the channels, and its detailed route failed there, so the corridor was taken out when the top logic band was made taller (Routing the top to the end).
 

@@ -237,8 +237,18 @@ One line per run that decided something. Slack is at the slow corner (1.08 V, 12
      - 102 tracks on 93 gcell edges over the adjusted capacity (the global route's last line), 3 edges short of tracks; no router violation after detailed routing
      - 0
      - 1.147 and 6.962 die
+   * - Release 1.1: make signoff from a clean clone with the taps stage on the rebuilt release 1.0 top, then the release runs of both levels
+     - 0309d59
+     - ``kf_partition`` and ``brolga_kf``
+     - every sign-off check (partition PASS, 28 passed; top PASS, 31 passed, frozen against release 1.0 included), flat timing, clock levels, IR split and hand-off, then ``--release`` on each level (partition PASS, 29 passed; top PASS, 32 passed)
+     - partition +0.055, top +0.296, flat +0.054
+     - 0
+     - partition +0.036, top +0.175, flat +0.110
+     - as release 1.0, since the taps stage changes no signal wire
+     - 0
+     - 1.147 and 6.962 die
 
-``signoff.csv`` holds the figures that the sign-off command wrote with ``--record`` in the full runs of both levels inside ``make signoff`` at commit 1627f50, and the run at commit 470d005 wrote them again unchanged.
+``signoff.csv`` holds the figures that the sign-off command wrote with ``--record`` in the full runs of both levels inside ``make signoff`` at commit 1627f50, and the runs at commits 470d005 and 0309d59 wrote them again unchanged.
 
 Records:
 
@@ -257,3 +267,4 @@ Records:
 - Make signoff at commit 1627f50
 - Release 1.0
 - Hand-off SDC timed endpoint by endpoint
+- Release 1.1
