@@ -248,6 +248,17 @@ One line per run that decided something. Slack is at the slow corner (1.08 V, 12
      - 0
      - 1.147 and 6.962 die
 
+   * - Area breakdown of the partition, units kept apart (``make area-breakdown``)
+     - 64730c9
+     - ``kf_partition``
+     - synthesis
+     - 
+     - 
+     - not run
+     - not run
+     - not run
+     - 0.630 standard cells, flops at the scan twin's area
+
 ``signoff.csv`` holds the figures that the sign-off command wrote with ``--record`` in the full runs of both levels inside ``make signoff`` at commit 1627f50, and the runs at commits 470d005 and 0309d59 wrote them again unchanged.
 
 Records:
@@ -268,3 +279,4 @@ Records:
 - Release 1.0
 - Hand-off SDC timed endpoint by endpoint
 - Release 1.1
+- Partition area for release 1.2
