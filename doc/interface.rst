@@ -340,7 +340,7 @@ Every partition input is captured by a flop and every output comes from one. No 
      - levels
    * - ``res_valid``, ``res_data[127:0]``
      - out
-     - one track word a cycle, sent only while a credit is held (one after reset)
+     - one track word a cycle, sent only while a credit is held (one after reset), ``res_data`` valid only with ``res_valid``
    * - ``res_credit``
      - in
      - one-cycle pulse returning a credit

@@ -487,7 +487,7 @@ The partition now holds one lane. The figures below come from the project's synt
      - 737,639
      - 0.008
 
-No value is held twice. The egress keeps only a full bit for the lane, with no round-robin state at one lane, and sends the track word from the lane's own result register, which is not written again until the egress has sent it. The record slot takes each beat straight from the partition's pin flops, because the slot is empty from the first beat on, and the running record leaves out layer 0, whose hit is read from the slot as the record moves in. The reciprocal reads its mantissa and table line in place in its later stages. No line of its table reaches 2\ :sup:`15`, so its base, its result and w are kept in 15 bits and -w in 16. The interpolation terms MX0, MX2, ME0 and ME2 are kept in 18 bits, because their weights are at most 4096 and their map words and differences at most 16 bits wide, and they are read sign-extended. The operand multiplexers pick each source once, with the phases that read it, and fold the column of the measured coordinate into those selects, so ``measure_z`` enters the selects rather than a multiplexer in front of them.
+No value is held twice. The egress keeps only a full bit for the lane, with no round-robin state at one lane, and drives ``res_data`` straight from the lane's own result register, which is not written again until the cycle after the egress has sent it. The record slot takes each beat straight from the partition's pin flops, because the slot is empty from the first beat on, and the running record leaves out layer 0, whose hit is read from the slot as the record moves in. The reciprocal reads its mantissa and table line in place in its later stages. No line of its table reaches 2\ :sup:`15`, so its base, its result and w are kept in 15 bits and -w in 16. The interpolation terms MX0, MX2, ME0 and ME2 are kept in 18 bits, because their weights are at most 4096 and their map words and differences at most 16 bits wide, and they are read sign-extended. The operand multiplexers pick each source once, with the phases that read it, and fold the column of the measured coordinate into those selects, so ``measure_z`` enters the selects rather than a multiplexer in front of them.
 
 The synthesis aims at the whole period, so the estimated slack stays close to 0 while the operand selection, the windows and the 16 x 8 products of stage 1, and the product sum, shift and saturation of stage 2, are sized up to meet it.
 

@@ -30,12 +30,14 @@ module kf_part_egress (
     end
   end
 
-  // A lane's own result register holds its track word until the lane sees res_free again, so
-  // the egress keeps only the full bits and sends the word from the lane.
+  // A lane's own result register holds its track word until the lane sees res_free again, one
+  // cycle after the send at the earliest, so res_data is taken from that register and the egress
+  // keeps only the full bits.
   logic [kf_pkg::LANES-1:0] full;
 
   // round-robin pick after the last lane served, which a single lane does without
   logic [LANE_INDEX_W-1:0] chosen;
+  logic [LANE_INDEX_W-1:0] served;
   logic found;
   logic [CREDIT_W-1:0] credits;
   logic send;
@@ -66,10 +68,16 @@ module kf_part_egress (
         last_served <= chosen;
       end
     end
+
+    assign served = last_served;
   end else begin : g_single
     assign chosen = '0;
+    assign served = '0;
     assign found = full[0];
   end
+
+  // the lane last served stays selected until the next send
+  assign res_data = res_track[served];
 
   assign send = found && (credits != '0);
 
@@ -78,7 +86,6 @@ module kf_part_egress (
       full <= '0;
       credits <= CREDITS_AFTER_RESET;
       res_valid <= 1'b0;
-      res_data <= '0;
     end else begin
       for (int lane = 0; lane < kf_pkg::LANES; lane++) begin
         if (res_write[lane]) begin
@@ -89,9 +96,6 @@ module kf_part_egress (
       end
       credits <= credits - CREDIT_W'(send) + CREDIT_W'(credit_returned);
       res_valid <= send;
-      if (send) begin
-        res_data <= res_track[chosen];
-      end
     end
   end
 
@@ -107,6 +111,12 @@ module kf_part_egress (
   credits_within_queue : assert property (
     @(posedge clk) disable iff (!rst_n)
     credits <= CREDITS_AFTER_RESET
+  );
+
+  // the word on res_data is the lane's register, which a new result may replace only after the send
+  word_held_while_sent : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    res_valid |-> !res_write[served]
   );
 
   // the step itself, since at one entry the count is one bit wide and would wrap to 0 unseen

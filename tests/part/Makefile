@@ -53,8 +53,8 @@ partition: $(BUILD)/partition/Vtb_partition
 
 EGRESS_FILES := $(ROOT)/rtl/kf_pkg.sv $(ROOT)/rtl/kf_part_egress.sv $(ROOT)/tests/part/tb_egress.sv
 
-.PHONY: egress egress-credit-fault
-all: egress egress-credit-fault
+.PHONY: egress egress-credit-fault egress-held-fault
+all: egress egress-credit-fault egress-held-fault
 
 $(BUILD)/egress/Vtb_egress: $(EGRESS_FILES)
 	mkdir -p $(@D)
@@ -68,6 +68,11 @@ egress: $(BUILD)/egress/Vtb_egress
 egress-credit-fault: $(BUILD)/egress/Vtb_egress
 	! $< +extra_credit > $(BUILD)/egress-credit-fault.log 2>&1
 	grep -q "no_credit_beyond_queue" $(BUILD)/egress-credit-fault.log
+
+# the held-word assertion must fire on a lane that replaces its result while it is sent
+egress-held-fault: $(BUILD)/egress/Vtb_egress
+	! $< +fast_lane > $(BUILD)/egress-held-fault.log 2>&1
+	grep -q "word_held_while_sent" $(BUILD)/egress-held-fault.log
 
 # the same benches in the second simulator, which runs four-state
 include $(ROOT)/tools/tools.mk

@@ -59,10 +59,19 @@ module tb_egress;
     return lane * SEQUENCES + index;
   endfunction
 
+  // A lane sends on res_free as it was in the cycle before, as its result register does, and not
+  // twice in a row; +fast_lane lets it write in the cycle in which res_free rises, which replaces
+  // the word while the egress still sends it.
+  bit free_before [LANES];
+  bit fast_lane = $test$plusargs("fast_lane");
+
   always @(negedge clk) begin
+    logic [LANES-1:0] wrote;
+    wrote = res_write;
     res_write = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (rst_n && res_free[lane] && (pending[lane] > 0) && ($urandom_range(0, 99) < write_rate)) begin
+      if (rst_n && (fast_lane ? res_free[lane] : (free_before[lane] && !wrote[lane])) && res_free[lane]
+          && (pending[lane] > 0) && ($urandom_range(0, 99) < write_rate)) begin
         track_t track;
         track = track_t'({$urandom, $urandom, $urandom, $urandom});
         track.event_id = EVENT_W'(key(lane, written[lane]));
@@ -73,6 +82,7 @@ module tb_egress;
         written[lane]++;
         pending[lane]--;
       end
+      free_before[lane] = res_free[lane];
     end
   end
 
