@@ -328,7 +328,7 @@ Every partition input is captured by a flop and every output comes from one. No 
      - one-cycle pulse per freed record slot, the first in the fourth cycle after the partition's reset ends
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[11:0]``, ``cfg_wdata[31:0]``
      - in
-     - one-cycle request, one access outstanding
+     - one-cycle request, one access outstanding, with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` held from ``cfg_valid`` until ``cfg_ack``
    * - ``cfg_ack``, ``cfg_rdata[31:0]``
      - out
      - one-cycle answer, read data with it and 0 at all other times

@@ -168,7 +168,7 @@ Here s is the cycle of ``start`` and L = s + 2599 the cycle of the last read. ``
 Read timing
 -----------
 
-Both ports of the wrapper have the same latency. A read requested in cycle t is registered at the macro's pins in t + 1, read by the macro at the end of t + 1 and captured by the output flop at the end of t + 2, so ``rdata`` holds the word from cycle t + 3 until the next read. A write leaves ``rdata`` unchanged, because the wrapper drives ``A_REN`` low on writes and the macro holds ``A_DOUT`` until its next read. The engine compares in cycle t + 3 and sets the fail bit at the end of that cycle.
+Both ports of the wrapper have the same latency. The map banks are built without the wrapper's write data register (``DATA_REGISTER`` = 0): the map keeps one register for its four banks, loaded in the same cycle as the wrappers' address registers with the March data in BIST and with the configuration word otherwise, since every bank writes the same word. A read requested in cycle t is registered at the macro's pins in t + 1, read by the macro at the end of t + 1 and captured by the output flop at the end of t + 2, so ``rdata`` holds the word from cycle t + 3 until the next read. A write leaves ``rdata`` unchanged, because the wrapper drives ``A_REN`` low on writes and the macro holds ``A_DOUT`` until its next read. The engine compares in cycle t + 3 and sets the fail bit at the end of that cycle.
 
 Reset
 -----

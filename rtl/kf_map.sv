@@ -49,11 +49,8 @@ module kf_map (
 
   assign lane_read = |map_req;
 
-  // pending configuration access
+  // pending configuration access; the request's write, offset and data hold until the answer
   logic pending;
-  logic pending_write;
-  logic [9:0] pending_offset;
-  logic [31:0] pending_wdata;
   logic config_issue;
   logic config_refused;
 
@@ -70,20 +67,12 @@ module kf_map (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cfg_valid) begin
-      pending_write <= cfg_write;
-      pending_offset <= cfg_offset;
-      pending_wdata <= cfg_wdata;
-    end
-  end
-
   // configuration cell {layer, y, z} sits in bank {z[0], y[0]} at word {layer, y[3:1], z[2:1]}
   logic [1:0] config_bank;
   logic [7:0] config_word;
 
-  assign config_bank = {pending_offset[0], pending_offset[3]};
-  assign config_word = {pending_offset[9:7], pending_offset[6:4], pending_offset[2:1]};
+  assign config_bank = {cfg_offset[0], cfg_offset[3]};
+  assign config_word = {cfg_offset[9:7], cfg_offset[6:4], cfg_offset[2:1]};
 
   // bank requests
   logic [3:0] bank_req;
@@ -106,21 +95,28 @@ module kf_map (
         bank_addr[bank] = {read_layer, y_high, z_high};
       end else begin
         bank_req[bank] = config_issue && (config_bank == 2'(bank));
-        bank_write[bank] = pending_write;
+        bank_write[bank] = cfg_write;
         bank_addr[bank] = config_word;
       end
     end
   end
 
+  // one write data register for the four banks, which write the same word or March data
+  logic [31:0] bank_wdata;
+
+  always_ff @(posedge clk) begin
+    bank_wdata <= bist_mode ? bist_wdata : cfg_wdata;
+  end
+
   // banks
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    kf_sram_256x32 u_bank (
+    kf_sram_256x32 #(.DATA_REGISTER(1'b0)) u_bank (
       .clk(clk),
       .rst_n(rst_n),
       .req(bank_req[bank]),
       .write(bank_write[bank]),
       .addr(bank_addr[bank]),
-      .wdata(pending_wdata),
+      .wdata(bank_wdata),
       .rdata(bank_rdata[bank]),
       .bist_mode(bist_mode),
       .bist_req(bist_req),
@@ -140,7 +136,7 @@ module kf_map (
     if (!rst_n) begin
       config_return <= 3'b000;
     end else begin
-      config_return <= {config_return[1:0], config_issue && !pending_write};
+      config_return <= {config_return[1:0], config_issue && !cfg_write};
     end
   end
 
@@ -173,13 +169,18 @@ module kf_map (
     if (!rst_n) begin
       write_done <= 1'b0;
     end else begin
-      write_done <= (config_issue && pending_write) || config_refused;
+      write_done <= (config_issue && cfg_write) || config_refused;
     end
   end
 
   assign cfg_ack = write_done || config_return[2];
   assign cfg_rdata = config_return[2] ? bank_rdata[bank_return[2]] : 32'h0;
   assign cfg_busy = pending || write_done || (config_return != 3'b000);
+
+  request_held_until_answer : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    pending |-> (!cfg_valid && $stable(cfg_write) && $stable(cfg_offset) && $stable(cfg_wdata))
+  );
 
   // lanes keep distinct read phases and leave the banks alone during BIST
   one_lane_read_a_cycle : assert property (

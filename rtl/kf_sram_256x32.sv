@@ -1,4 +1,8 @@
-module kf_sram_256x32 (
+module kf_sram_256x32 #(
+  // without the data register the caller drives wdata from a register of its own, with the BIST
+  // data already chosen, so that banks that write the same word share one
+  parameter bit DATA_REGISTER = 1'b1
+) (
   input  logic clk,
   input  logic rst_n,
 
@@ -61,7 +65,14 @@ module kf_sram_256x32 (
 
   always_ff @(posedge clk) begin
     address <= bist_mode ? bist_addr : addr;
-    data_in <= bist_mode ? bist_wdata : wdata;
+  end
+
+  if (DATA_REGISTER) begin : g_data_register
+    always_ff @(posedge clk) begin
+      data_in <= bist_mode ? bist_wdata : wdata;
+    end
+  end else begin : g_data_shared
+    assign data_in = wdata;
   end
 
   // macro

@@ -51,6 +51,14 @@ partition: $(BUILD)/partition/Vtb_partition
 	$< +cases=$(ROOT)/tests/cases | tee $(BUILD)/partition.log
 	grep -q "^PASS tb_partition" $(BUILD)/partition.log
 
+# the map's held-request assertion must fire when the request's fields change before the answer
+.PHONY: partition-held-fault
+all: partition-held-fault
+
+partition-held-fault: $(BUILD)/partition/Vtb_partition
+	! $< +cases=$(ROOT)/tests/cases +early_release > $(BUILD)/partition-held-fault.log 2>&1
+	grep -q "request_held_until_answer" $(BUILD)/partition-held-fault.log
+
 EGRESS_FILES := $(ROOT)/rtl/kf_pkg.sv $(ROOT)/rtl/kf_part_egress.sv $(ROOT)/tests/part/tb_egress.sv
 
 .PHONY: egress egress-credit-fault egress-held-fault

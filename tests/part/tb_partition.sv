@@ -103,7 +103,7 @@ module tb_partition;
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
         if (u_dut.u_map.bank_req[bank] && u_dut.u_map.bank_write[bank] && !u_dut.bist_running) begin
-          map_model[bank][u_dut.u_map.bank_addr[bank]] = u_dut.u_map.pending_wdata;
+          map_model[bank][u_dut.u_map.bank_addr[bank]] = u_dut.u_map.cfg_wdata;
           write_issue_cycle = int'(cycle);
         end
       end
@@ -246,9 +246,11 @@ module tb_partition;
     acks_expected = 1;
     @(negedge clk_core);
     cfg_valid = 1'b0;
-    cfg_write = $urandom();
-    cfg_addr = $urandom();
-    cfg_wdata = $urandom();
+    if ($test$plusargs("early_release")) begin
+      cfg_write = $urandom();
+      cfg_addr = $urandom();
+      cfg_wdata = $urandom();
+    end
     waited = 0;
     while (!cfg_ack && (waited < 100)) begin
       @(negedge clk_core);
@@ -256,6 +258,10 @@ module tb_partition;
     end
     check(cfg_ack, $sformatf("no ack for address %03h", address));
     rdata = cfg_rdata;
+    // the request's fields hold until the answer, as the bridge holds them, and are free after it
+    cfg_write = $urandom();
+    cfg_addr = $urandom();
+    cfg_wdata = $urandom();
     @(negedge clk_core);
     bus.put(1);
   endtask
