@@ -36,17 +36,17 @@ The specification holds every chain of the design within 10% of the mean length 
      - Flops a chain
      - Window for that level's flop count
    * - partition
-     - 5,377
-     - 10
-     - 537 to 538
-     - 5,151 to 6,486
+     - 5,110
+     - 9
+     - 567 to 568
+     - 4,628 to 5,847
    * - top
      - 3,451
      - 6
      - 575 to 576
-     - 2,861 to 3,602
+     - 3,016 to 3,810
 
-The window is the range over which that level's flop count can move, with the other level held, before a chain leaves the 10% band. When a count leaves it, ``T`` is set again to the nearest whole number to ``P * Nt / Np``.
+The window is the range over which that level's flop count can move, with the other level held, before a chain leaves the 10% band. When a count leaves it, ``T`` is set again to the nearest whole number to ``P * Nt / Np``. The partition had 5,377 flops in 10 chains until the area changes of release 1.2 took it to 5,110 (synthesis of commit bb82cad), below its window of 5,151 to 6,486, where the top's chains would sit 10.7% above the mean of 519.4. Nine partition chains with six at the top give a mean of 568.8 over 42 chains, with the partition's chains 0.2% below it and the top's 1.1% above. The Results below are those of the 46 chains of release 1.1.
 
 Stitching
 ---------

@@ -13,7 +13,7 @@ package kf_pkg;
   localparam int MAP_DATA_CYCLE = 8;
 
   // scan chains, chosen from the flop counts so that every chain is within 10% of the mean
-  localparam int PART_SCAN_CHAINS = 10;
+  localparam int PART_SCAN_CHAINS = 9;
   localparam int TOP_SCAN_CHAINS = 6;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + PARTITIONS * PART_SCAN_CHAINS;
 

@@ -38,5 +38,5 @@ set sram_strap_offset 5.0
 set placement_density 0.80
 set lane_pattern {^g_lane\\?\[([0-9]+)\\?\]\.}
 set scan_enable_port scan_en
-set scan_chains 8
+set scan_chains 9
 set port_buffer sg13g2_buf_2

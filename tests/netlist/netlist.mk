@@ -114,11 +114,11 @@ capture_probes_brolga_kf = brolga_kf
 capture_probes_fault = kf_partition
 capture_probes_capture-fault = kf_partition
 capture_probes_late-fault = brolga_kf
-capture_chains_kf_partition = 10
-capture_chains_brolga_kf = 46
-capture_chains_fault = 10
-capture_chains_capture-fault = 10
-capture_chains_late-fault = 46
+capture_chains_kf_partition = 9
+capture_chains_brolga_kf = 42
+capture_chains_fault = 9
+capture_chains_capture-fault = 9
+capture_chains_late-fault = 42
 capture_window_late-fault = +late_capture
 netlist_files = $(filter %.v,$(1))
 
