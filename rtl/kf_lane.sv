@@ -9,6 +9,7 @@ module kf_lane (
   output logic start_req,
   input  logic start_grant,
   output logic step_last,
+  output logic table_sample,
   output logic map_req,
   output logic [2:0] map_layer,
   output logic [3:0] map_cell_y,
@@ -103,6 +104,7 @@ module kf_lane (
       credit <= 1'b0;
       start_req <= 1'b0;
       step_last <= 1'b0;
+      table_sample <= 1'b0;
       map_req <= 1'b0;
       busy <= 1'b0;
     end else begin
@@ -122,6 +124,9 @@ module kf_lane (
       credit <= (age[1] && !age[2]) || load;
       start_req <= !running_next && !holding_next && held_valid_next;
       step_last <= running_next && (cycle_next == 5'd19);
+      // a step can begin only with start_req or in step cycle 19, and the variance is taken in
+      // step cycle 1, so the table may steer its lane outputs for a read in every other cycle
+      table_sample <= (!running_next && !holding_next && held_valid_next) || (running_next && ((cycle_next == 5'd19) || (cycle_next == 5'd1)));
       map_req <= running && (cycle == 5'd4);
       busy <= running_next || holding_next || held_valid_next;
     end
@@ -292,6 +297,8 @@ module kf_lane (
   always_ff @(posedge variance_clk) begin
     step_variance <= variance;
   end
+
+  table_sampled_in_flagged_cycle: assert property (@(posedge clk) disable iff (!rst_n) (step_begin || (running && (cycle == 5'd1))) |-> table_sample);
 
   // starting coordinates: the first valid hit of each coordinate
   logic signed [15:0] first_y;

@@ -12,6 +12,7 @@ module kf_layer_table #(
   output logic [31:0] cfg_rdata,
   input  logic [LANES-1:0][2:0] lane_layer,
   input  logic [LANES-1:0][4:0] lane_width,
+  input  logic [LANES-1:0] lane_sample,
   output kf_pkg::layer_cfg_t [LANES-1:0] lane_layer_cfg,
   output logic [LANES-1:0][kf_pkg::VARIANCE_W-1:0] lane_variance,
   output kf_pkg::lane_cfg_t cfg
@@ -19,6 +20,24 @@ module kf_layer_table #(
 
   localparam int W = kf_pkg::LANE_W;
   localparam int C = kf_pkg::CONSTANT_W;
+
+  // A read borrows lane 0's selection in a cycle in which that lane does not sample it, and
+  // waits with its offset held while the lane does.
+  logic read_request;
+  logic read_pending;
+  logic read_steer;
+  logic [9:0] pending_offset;
+  logic [9:0] offset;
+
+  assign read_request = cfg_valid && !cfg_write;
+  assign read_steer = (read_request || read_pending) && !lane_sample[0];
+  assign offset = read_pending ? pending_offset : cfg_offset;
+
+  always_ff @(posedge clk) begin
+    if (read_request) begin
+      pending_offset <= cfg_offset;
+    end
+  end
 
   // address decode
   logic layer_word;
@@ -32,16 +51,16 @@ module kf_layer_table #(
   logic [1:0] hypothesis_index;
   logic eloss_field;
 
-  assign layer_word = cfg_offset < kf_pkg::TABLE_VARIANCE;
-  assign layer_index = cfg_offset[6:4];
-  assign layer_field = cfg_offset[3:0];
-  assign variance_word = (cfg_offset >= kf_pkg::TABLE_VARIANCE) && (cfg_offset < kf_pkg::TABLE_VARIANCE + 10'(kf_pkg::WIDTH_CLASSES));
-  assign variance_index = cfg_offset[4:0];
-  assign start_word = (cfg_offset >= kf_pkg::TABLE_START) && (cfg_offset < kf_pkg::TABLE_START + 10'd5);
-  assign start_index = cfg_offset[2:0];
-  assign hypothesis_word = (cfg_offset >= kf_pkg::TABLE_HYPOTHESIS) && (cfg_offset < kf_pkg::TABLE_HYPOTHESIS + 10'(2 * kf_pkg::HYPOTHESES));
-  assign hypothesis_index = cfg_offset[2:1];
-  assign eloss_field = cfg_offset[0];
+  assign layer_word = offset < kf_pkg::TABLE_VARIANCE;
+  assign layer_index = offset[6:4];
+  assign layer_field = offset[3:0];
+  assign variance_word = (offset >= kf_pkg::TABLE_VARIANCE) && (offset < kf_pkg::TABLE_VARIANCE + 10'(kf_pkg::WIDTH_CLASSES));
+  assign variance_index = offset[4:0];
+  assign start_word = (offset >= kf_pkg::TABLE_START) && (offset < kf_pkg::TABLE_START + 10'd5);
+  assign start_index = offset[2:0];
+  assign hypothesis_word = (offset >= kf_pkg::TABLE_HYPOTHESIS) && (offset < kf_pkg::TABLE_HYPOTHESIS + 10'(2 * kf_pkg::HYPOTHESES));
+  assign hypothesis_index = offset[2:1];
+  assign eloss_field = offset[0];
 
   // stored words, each on a clock gate of its own that opens for its write
   kf_pkg::layer_cfg_t [kf_pkg::LAYERS-1:0] layer;
@@ -193,11 +212,21 @@ module kf_layer_table #(
     assign cfg.eloss[hypothesis] = eloss[hypothesis];
   end
 
-  // each lane gets the constants of the layer after its current one, and the variance of its
-  // current hit
+  // Each lane gets the constants of the layer after its current one and the variance of its
+  // current hit. A read takes lane 0's selection over while it steers.
+  logic [LANES-1:0][2:0] select_layer;
+  logic [LANES-1:0][4:0] select_width;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    assign lane_layer_cfg[lane] = layer[lane_layer[lane] + 3'd1];
-    assign lane_variance[lane] = variance[lane_width[lane]];
+    if (lane == 0) begin : g_shared
+      assign select_layer[lane] = read_steer ? layer_index : lane_layer[lane] + 3'd1;
+      assign select_width[lane] = read_steer ? variance_index : lane_width[lane];
+    end else begin : g_own
+      assign select_layer[lane] = lane_layer[lane] + 3'd1;
+      assign select_width[lane] = lane_width[lane];
+    end
+    assign lane_layer_cfg[lane] = layer[select_layer[lane]];
+    assign lane_variance[lane] = variance[select_width[lane]];
   end
 
   // read data, 0 outside the stored bits
@@ -207,20 +236,20 @@ module kf_layer_table #(
     read_value = 32'd0;
     if (layer_word) begin
       case (layer_field)
-        4'd0: read_value = 32'(unsigned'(layer[layer_index].dx));
-        4'd1: read_value = 32'(unsigned'(layer[layer_index].a));
-        4'd2: read_value = 32'(unsigned'(layer[layer_index].b));
-        4'd3: read_value = 32'(unsigned'(layer[layer_index].inv_y));
-        4'd4: read_value = 32'(unsigned'(layer[layer_index].offset_y));
-        4'd5: read_value = 32'(unsigned'(layer[layer_index].inv_a_y));
-        4'd6: read_value = 32'(unsigned'(layer[layer_index].inv_z));
-        4'd7: read_value = 32'(unsigned'(layer[layer_index].offset_z));
-        4'd8: read_value = 32'(cfg.measure_z[layer_index]);
+        4'd0: read_value = 32'(unsigned'(lane_layer_cfg[0].dx));
+        4'd1: read_value = 32'(unsigned'(lane_layer_cfg[0].a));
+        4'd2: read_value = 32'(unsigned'(lane_layer_cfg[0].b));
+        4'd3: read_value = 32'(unsigned'(lane_layer_cfg[0].inv_y));
+        4'd4: read_value = 32'(unsigned'(lane_layer_cfg[0].offset_y));
+        4'd5: read_value = 32'(unsigned'(lane_layer_cfg[0].inv_a_y));
+        4'd6: read_value = 32'(unsigned'(lane_layer_cfg[0].inv_z));
+        4'd7: read_value = 32'(unsigned'(lane_layer_cfg[0].offset_z));
+        4'd8: read_value = 32'(measure_z[layer_index]);
         default: read_value = 32'd0;
       endcase
     end
     if (variance_word) begin
-      read_value = 32'(variance[variance_index]);
+      read_value = 32'(lane_variance[0]);
     end
     if (start_word) begin
       read_value = 32'(start_var[start_index]);
@@ -230,14 +259,22 @@ module kf_layer_table #(
     end
   end
 
+  // a write is answered at once, a read in the cycle after it steers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_pending <= 1'b0;
       cfg_ack <= 1'b0;
       cfg_rdata <= 32'd0;
     end else begin
-      cfg_ack <= cfg_valid;
-      cfg_rdata <= (cfg_valid && !cfg_write) ? read_value : 32'd0;
+      read_pending <= (read_request || read_pending) && lane_sample[0];
+      cfg_ack <= (cfg_valid && cfg_write) || read_steer;
+      cfg_rdata <= read_steer ? read_value : 32'd0;
     end
   end
+
+  no_access_while_read_waits : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    cfg_valid |-> !read_pending
+  );
 
 endmodule

@@ -108,6 +108,7 @@ module kf_partition (
   logic [LANES-1:0][kf_pkg::VARIANCE_W-1:0] lane_variance;
   logic [LANES-1:0][4:0] lane_width;
   logic [LANES-1:0][2:0] map_layer;
+  logic [LANES-1:0] table_sample;
   logic table_ack;
   logic [31:0] table_rdata;
 
@@ -123,6 +124,7 @@ module kf_partition (
     .cfg_rdata(table_rdata),
     .lane_layer(map_layer),
     .lane_width(lane_width),
+    .lane_sample(table_sample),
     .lane_layer_cfg(lane_layer_cfg),
     .lane_variance(lane_variance),
     .cfg(lane_cfg)
@@ -157,6 +159,7 @@ module kf_partition (
       .start_req(start_req[lane]),
       .start_grant(start_grant[lane]),
       .step_last(step_last[lane]),
+      .table_sample(table_sample[lane]),
       .map_req(map_req[lane]),
       .map_layer(map_layer[lane]),
       .map_cell_y(map_cell_y[lane]),

@@ -25,6 +25,7 @@ module tb_kf_lane;
   logic [kf_pkg::VARIANCE_W-1:0] variance;
   logic [2:0] map_layer;
   logic [4:0] hit_width;
+  logic table_sample;
 
   kf_layer_table #(.LANES(1)) u_table (
     .clk(clk),
@@ -38,6 +39,7 @@ module tb_kf_lane;
     .cfg_rdata(cfg_rdata),
     .lane_layer(map_layer),
     .lane_width(hit_width),
+    .lane_sample(table_sample),
     .lane_layer_cfg(layer_cfg),
     .lane_variance(variance),
     .cfg(lane_cfg)
@@ -71,6 +73,7 @@ module tb_kf_lane;
     .start_req(start_req),
     .start_grant(start_grant),
     .step_last(step_last),
+    .table_sample(table_sample),
     .map_req(map_req),
     .map_layer(map_layer),
     .map_cell_y(map_cell_y),
@@ -308,6 +311,114 @@ module tb_kf_lane;
     read_table(10'h09E, 32'd0);
   endtask
 
+  // Table reads while the lane runs. A read that meets a cycle in which the lane may sample
+  // the table waits for the first cycle in which it does not, and is answered in the next.
+  bit probing;
+  int probe_count [4];
+  int probe_longest;
+
+  function automatic bit lane_samples();
+    return start_req || step_last || (u_lane.running && (u_lane.cycle == 5'd1));
+  endfunction
+
+  function automatic bit probe_moment(input int kind);
+    case (kind)
+      0: return step_last;
+      1: return u_lane.running && (u_lane.cycle == 5'd1);
+      2: return start_req;
+      default: return busy && !lane_samples();
+    endcase
+  endfunction
+
+  function automatic logic [31:0] table_word(input logic [9:0] offset);
+    if (offset >= kf_pkg::TABLE_VARIANCE) begin
+      return 32'(u_table.variance[offset[4:0]]);
+    end
+    case (offset[2:0])
+      3'd0: return 32'(unsigned'(u_table.layer[offset[6:4]].dx));
+      3'd1: return 32'(unsigned'(u_table.layer[offset[6:4]].a));
+      3'd2: return 32'(unsigned'(u_table.layer[offset[6:4]].b));
+      3'd3: return 32'(unsigned'(u_table.layer[offset[6:4]].inv_y));
+      3'd4: return 32'(unsigned'(u_table.layer[offset[6:4]].offset_y));
+      3'd5: return 32'(unsigned'(u_table.layer[offset[6:4]].inv_a_y));
+      3'd6: return 32'(unsigned'(u_table.layer[offset[6:4]].inv_z));
+      default: return 32'(unsigned'(u_table.layer[offset[6:4]].offset_z));
+    endcase
+  endfunction
+
+  task automatic probe_read(input logic [9:0] offset, output int waited);
+    logic [31:0] value;
+    value = table_word(offset);
+    waited = 0;
+    cfg_valid = 1'b1;
+    cfg_write = 1'b0;
+    cfg_offset = offset;
+    cfg_wdata = '0;
+    while (lane_samples()) begin
+      @(negedge clk);
+      cfg_valid = 1'b0;
+      cfg_offset = 10'($urandom());
+      waited++;
+      if (cfg_ack) begin
+        $error("table read of %h answered after a lane sampling cycle", offset);
+        failures++;
+      end
+    end
+    @(negedge clk);
+    cfg_valid = 1'b0;
+    cfg_offset = 10'($urandom());
+    if (!cfg_ack) begin
+      $error("table read of %h not answered after %0d sampling cycles", offset, waited);
+      failures++;
+    end else if (cfg_rdata !== value) begin
+      $error("table read of %h returned %h, expected %h", offset, cfg_rdata, value);
+      failures++;
+    end
+  endtask
+
+  // the kinds take turns, but a start request is rare and is taken whenever it comes
+  task automatic probe_reads();
+    int kind;
+    int taken;
+    int waited;
+    int timeout;
+    logic [9:0] offset;
+    kind = 0;
+    while (probing) begin
+      @(negedge clk);
+      timeout = 0;
+      while (probing && !probe_moment(kind) && !start_req && (timeout < 400)) begin
+        @(negedge clk);
+        timeout++;
+      end
+      if (probing && (probe_moment(kind) || start_req)) begin
+        taken = start_req ? 2 : kind;
+        if ($urandom_range(0, 3) == 0) begin
+          offset = kf_pkg::TABLE_VARIANCE + 10'($urandom_range(0, kf_pkg::WIDTH_CLASSES - 1));
+        end else begin
+          offset = {3'b000, 3'($urandom()), 1'b0, 3'($urandom())};
+        end
+        probe_read(offset, waited);
+        probe_count[taken]++;
+        if (waited > probe_longest) begin
+          probe_longest = waited;
+        end
+      end
+      kind = (kind + 1) % 4;
+    end
+  endtask
+
+  task automatic run_probed(input string name, input int wait_grant, input int drain, input int spacing, input bit hold);
+    probing = 1'b1;
+    fork
+      begin
+        run_set(name, wait_grant, drain, spacing, hold);
+        probing = 1'b0;
+      end
+      probe_reads();
+    join
+  endtask
+
   task automatic run_set(input string name, input int wait_grant, input int drain, input int spacing, input bit hold);
     string path;
     for (int index = 0; index < MAX_TRACKS; index++) begin
@@ -376,10 +487,19 @@ module tb_kf_lane;
     loads = 0;
     now = 0;
     map_requests = 0;
+    probing = 1'b0;
+    probe_longest = 0;
+    for (int kind = 0; kind < 4; kind++) begin
+      probe_count[kind] = 0;
+    end
     for (int index = 0; index < CONFIG_WORDS; index++) begin
       config_words[index] = '0;
     end
     $readmemh("tests/cases/config.hex", config_words);
+    // with the lane's sampling cycles hidden from the table, reads must be seen to fail
+    if ($test$plusargs("no_wait")) begin
+      force u_table.lane_sample = '0;
+    end
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     load_config();
@@ -389,16 +509,28 @@ module tb_kf_lane;
       $error("latency %0d cycles, expected 162", result_time[0] - load_time[0]);
       failures++;
     end
-    run_set("edges", 3, 2, 0, 0);
-    run_set("offsets", 1, 30, 5, 0);
-    run_set("missing", 0, 0, 200, 0);
-    run_set("mismatch", 2, 5, 0, 0);
-    run_set("workload", 0, 1, 0, 1);
+    run_probed("edges", 3, 2, 0, 0);
+    run_probed("offsets", 1, 30, 5, 0);
+    run_probed("missing", 0, 0, 200, 0);
+    run_probed("mismatch", 2, 5, 0, 0);
+    run_probed("workload", 0, 1, 0, 1);
     if (hold_cycles < 300) begin
       $display("ERROR the lane held for %0d cycles only", hold_cycles);
       failures++;
     end
-    run_set("workload", 0, 0, 0, 0);
+    run_probed("workload", 0, 0, 0, 0);
+    $display("table reads: %0d in step cycle 19, %0d in step cycle 1, %0d with start_req, %0d in free cycles, longest wait %0d cycles",
+             probe_count[0], probe_count[1], probe_count[2], probe_count[3], probe_longest);
+    for (int kind = 0; kind < 4; kind++) begin
+      if (probe_count[kind] == 0) begin
+        $display("ERROR no table read of kind %0d was made", kind);
+        failures++;
+      end
+    end
+    if (probe_longest < 2) begin
+      $display("ERROR no table read waited more than one cycle");
+      failures++;
+    end
     // a second record without a credit must trip the lane's slot assertion
     if ($test$plusargs("overload")) begin
       for (int index = 0; index < 3; index++) begin
@@ -449,6 +581,19 @@ module tb_kf_lane;
     end
     if (rst_n && step_last && phase != 19) begin
       $error("last step cycle flagged in step cycle %0d", phase);
+    end
+  end
+
+  // the lane never samples the table while a read steers its selection
+  lane_idle_while_read_steers: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    u_table.read_steer |-> !(u_lane.step_begin || (u_lane.running && (u_lane.cycle == 5'd1)))
+  );
+
+  always @(posedge clk) begin
+    if (rst_n && !cfg_ack && (cfg_rdata !== 32'd0)) begin
+      $error("layer table read data %h outside an acknowledge", cfg_rdata);
+      failures <= failures + 1;
     end
   end
 
