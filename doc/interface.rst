@@ -331,7 +331,7 @@ Every partition input is captured by a flop and every output comes from one. No 
      - one-cycle request, one access outstanding
    * - ``cfg_ack``, ``cfg_rdata[31:0]``
      - out
-     - one-cycle answer, read data with it and 0 at all other times
+     - one-cycle answer after a wait that depends on the target, read data with it and 0 at all other times
    * - ``mbist_start``
      - in
      - one-cycle pulse, sent only while the partition is empty
@@ -344,5 +344,7 @@ Every partition input is captured by a flop and every output comes from one. No 
    * - ``res_credit``
      - in
      - one-cycle pulse returning a credit
+
+With ``cfg_valid`` in cycle t, a register access is answered in cycle t + 2 and a table write in t + 3. A map access waits for a cycle in which no lane reads the map. A table read waits in the same way while the lane samples the table (Lane arithmetic, Configuration table), which adds at most two cycles to t + 3. The bridge holds the AHB transfer in wait states until ``cfg_ack``, so a longer wait shows only as more wait states.
 
 The dispatch record is 200 bits: event[11:0], hypothesis[1:0], qop[9:0] and mask[7:0] from the seed, then for layers 7 down to 0 the stored coordinate[15:0] and width class[4:0]. A masked-out layer carries 0. A layer that failed the hit check carries coordinate 0 and width class 31, with its mask bit cleared.

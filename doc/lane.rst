@@ -142,6 +142,8 @@ The table occupies word offsets 0x000 to 0x3EF of partition region 01 (partition
 
 The grid origin is the position of cell 0. The map word of a cell holds the material at the cell's position, and the lane interpolates between cell positions. The table gives each lane only the eight constants of the layer after the lane's ``map_layer`` and the variance of the width class on its ``hit_width``, and every lane reads ``measure_z``, ``start_var`` and the hypothesis constants whole. The lane samples a layer's constants and the hypothesis constants in the cycle before that layer's step begins and the variance in step cycle 1, so a table write takes effect for every step that starts after it, unless it changes the variance of that step's own hit during its first two cycles. ``inv_a_y`` must equal ``inv_y`` x ``a`` / 2\ :sup:`20` for the map to be read at the predicted crossing. A different value moves only the material lookup.
 
+A configuration read of a layer constant or a variance goes through lane 0's selection. The lane marks the cycles in which it may sample the table with ``table_sample``, which is registered from its next state. In any other cycle a read steers that selection to its own layer and width class and is answered in the next cycle, because the lane ignores ``layer_cfg`` and ``variance`` then. The read-back multiplexer therefore picks only among the selected layer's constants, the selected variance, ``measure_z``, ``start_var`` and the hypothesis constants. A read that arrives in a marked cycle holds its offset and waits for the first unmarked one. Marked cycles come at most two in a row (step cycle 19 followed by a start request), so with one lane a table read is answered at most two cycles later than in an idle partition. Table writes never wait, and the lane's sampling cycles are unchanged, so the rule for table writes above still holds.
+
 Starting state
 --------------
 
@@ -389,6 +391,9 @@ Lane control
    * - ``step_last``
      - out
      - high in step cycle 19 of every step while the lane runs
+   * - ``table_sample``
+     - out
+     - high in every cycle in which the lane may sample ``layer_cfg`` or ``variance``: with ``start_req``, in step cycle 19 and in step cycle 1
    * - ``map_req``, ``map_layer``, ``map_cell_y``, ``map_cell_z``
      - out
      - high in step cycle 5 with the clamped lower corner. ``map_layer`` is the current layer, and 7 while the lane is idle or holds a finished track
