@@ -373,6 +373,9 @@ module tb_kf_lane;
     end else if (cfg_rdata !== value) begin
       $error("table read of %h returned %h, expected %h", offset, cfg_rdata, value);
       failures++;
+    end else if ((grant_wait == 0) && (waited > 2)) begin
+      $error("table read of %h waited %0d cycles with the start granted at once", offset, waited);
+      failures++;
     end
   endtask
 
