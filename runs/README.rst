@@ -247,6 +247,16 @@ One line per run that decided something. Slack is at the slow corner (1.08 V, 12
      - as release 1.0, since the taps stage changes no signal wire
      - 0
      - 1.147 and 6.962 die
+   * - Height of the top's bands: eleven global routes of the top with smaller bands against a stretched partition abstract
+     - 64730c9
+     - ``brolga_kf``
+     - global route (eight passed, two failed after the repair, one with congestion left)
+     - +0.194 to +0.434 at placement
+     - 
+     - not run
+     - 94 to 1,298 gcell edges over in the first route
+     - not run
+     - 6.962 die
 
 ``signoff.csv`` holds the figures that the sign-off command wrote with ``--record`` in the full runs of both levels inside ``make signoff`` at commit 1627f50, and the runs at commits 470d005 and 0309d59 wrote them again unchanged.
 
@@ -268,3 +278,4 @@ Records:
 - Release 1.0
 - Hand-off SDC timed endpoint by endpoint
 - Release 1.1
+- Height of the top's bands
