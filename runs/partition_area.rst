@@ -189,7 +189,62 @@ Scan chains
 
 The five RTL changes take the partition from 5,377 to about 5,110 flops, and the top keeps 3,451. With 10 chains a partition and 6 at the top, the mean over all 46 chains becomes 519.4 flops and the top's chains of 575.2 sit 10.7% above it, outside the band of 10% (design review, case R17). Nine chains a partition and six at the top give 567.8 and 575.2 flops against a mean of 568.8 (42 chains, -0.2% and +1.1%). Ten and seven give 511.0 and 493.0 against 508.3 (47 chains, +0.5% and -3.0%). Nine and six is chosen, so the design has 42 scan ports in place of 46, and the counts are checked again on the measured flops.
 
+Measured
+--------
+
+Each change was synthesized with the flow's own partition synthesis (``make synth-kf_partition``), and the area is that of the netlist's cells with every flop at its scan twin's area, which is the figure that the floorplan check takes at placement (the synthesis of commit 64730c9 gives its 623,996 um2 exactly). Utilisation is over release 1.1's 889,883 um2 of rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Commit
+     - Flops
+     - Area (um2)
+     - Gain (um2)
+     - Expected
+     - Utilisation
+     - Estimated slack (ns)
+   * - release 1.1
+     - 64730c9
+     - 5,377
+     - 623,996
+     -
+     -
+     - 70.1%
+     - +0.001
+   * - result word from the lane's register
+     - fe0549f
+     - 5,249
+     - 607,822
+     - 16,174
+     - 10,900
+     - 68.3%
+     - +0.007
+   * - one write data register for the map banks, and the map's request from the configuration pins
+     - bb82cad
+     - 5,110
+     - 603,740
+     - 4,082
+     - 9,400
+     - 67.8%
+     - +0.008
+   * - table read-back through the lane's selection
+     - 47b3efb
+     - 5,122
+     - 586,615
+     - 17,125
+     - 13,000
+     - 65.9%
+     - +0.020
+
+The write data register alone, synthesized on commit 794f35f, gave 2,101 um2 against the 6,400 expected: the four banks' registers leave, but the shared register drives the four banks across the partition and synthesis keeps its BIST multiplexer. The first change gave more than expected, since the egress's enables and the output multiplexer of its copy go with it. Differences of a few hundred um2 between runs are within the spread of synthesis. The three changes together give 37,381 um2, against 33,300 expected for them.
+
+The narrower shifter was built and proved equal to the unit of commit 64730c9 bit for bit, both by an equivalence proof of the two units and on the partition's netlist, and the benches passed. It tests the 32-bit product against the shift count for a fit in 26 signed bits, which saturates alike for any 25-bit addend, and shifts only the 25 bits below the sign. The unit alone came to 23,650 um2 from 24,208, but the partition grew from 743,697 to 750,883 um2 of synthesized area (flops at their own area), and two other narrowed forms gave 746,154 and 746,655 um2, since the unit's area moves by more than its gain with its surroundings (26,100 to 31,700 um2 for six identical units). The change was not taken.
+
+The trials of the top's bands (run record Height of the top's bands) find that the north band can give five rows at 45.36 um with a first global route as clean as today's, and that the top logic band keeps its 145.48 um until about 100 wires leave its middle cut. With the north band at 45.36 um the rows become 916,628 um2 and the partition of commit 47b3efb would start at 64.0%, so about 18,300 um2 of cell area, or the top logic band at 137.9 um and about 11,700 um2, are still to be found.
+
 Not run
 -------
 
-The breakdown is of one synthesis with kept units. The gains of the changes are estimates until each is synthesized, and the band heights until the top is routed at them.
+The breakdown is of one synthesis with kept units, and the gains are those of synthesis alone. The partition has not been placed with the changes, so the floorplan check's figure, placement and routing of the new netlist, and the band heights at the new partition height are still to be run.
