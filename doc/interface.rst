@@ -255,6 +255,7 @@ Where requests meet:
 
 - A map write and a lane's map read never share a cycle, because the write waits for a cycle in which no lane reads. A lane read in any cycle after the write sees the new word. A map written while tracks are being fitted gives those tracks old or new material layer by layer, so software loads the maps while the block is idle.
 - A table write takes effect for every step that starts after it. A track that is being fitted while the table changes may use old and new constants.
+- A table read and the lane's sampling of the table never share a cycle, because the read waits for a cycle in which the lane does not sample. The read returns the stored word and leaves the lane's constants unchanged.
 - Configuration accesses are performed one at a time in the order of the AHB transfers. A read after a write to the same address returns the written value.
 - A broadcast write is performed in all four partitions before the transfer completes.
 

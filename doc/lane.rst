@@ -405,10 +405,10 @@ Lane control
      - ``measure_z`` of every layer, ``start_var`` and the hypothesis constants
    * - ``layer_cfg``
      - in
-     - the eight constants of layer ``map_layer`` + 1 (modulo 8)
+     - the eight constants of layer ``map_layer`` + 1 (modulo 8), needed only in cycles with ``table_sample`` high
    * - ``variance``
      - in
-     - the variance of width class ``hit_width``, 0 for classes 30 and 31
+     - the variance of width class ``hit_width``, 0 for classes 30 and 31, needed only in cycles with ``table_sample`` high
    * - ``map_data``
      - in
      - the four map words, read in step cycle 8
@@ -491,6 +491,13 @@ The partition now holds one lane. The figures below come from the project's synt
      - 5,377
      - 737,639
      - 0.008
+   * - table read through lane 0's selection
+     - 32,174
+     - 5,389
+     - 726,545
+     - 0.015
+
+The last row was measured against the preceding RTL synthesized again with the same synthesis build, which gave 33,930 cells, 5,377 registers, 743,697 um\ :sup:`2` and 0.001 ns. Reading the table through the lane's selection therefore saves 17,152 um\ :sup:`2` and 1,756 cells, and adds 12 registers (the held read offset, the waiting read and ``table_sample``).
 
 No value is held twice. The egress keeps only a full bit for the lane, with no round-robin state at one lane, and sends the track word from the lane's own result register, which is not written again until the egress has sent it. The record slot takes each beat straight from the partition's pin flops, because the slot is empty from the first beat on, and the running record leaves out layer 0, whose hit is read from the slot as the record moves in. The reciprocal reads its mantissa and table line in place in its later stages. No line of its table reaches 2\ :sup:`15`, so its base, its result and w are kept in 15 bits and -w in 16. The interpolation terms MX0, MX2, ME0 and ME2 are kept in 18 bits, because their weights are at most 4096 and their map words and differences at most 16 bits wide, and they are read sign-extended. The operand multiplexers pick each source once, with the phases that read it, and fold the column of the measured coordinate into those selects, so ``measure_z`` enters the selects rather than a multiplexer in front of them.
 
