@@ -24,7 +24,9 @@ ci_command_partition_function = signoff run signoff/kf_partition.toml -j $(CI_PA
   --out $(CI_DIR)/signoff_kf_partition_function
 ci_command_reset_x_check = $(MAKE) xcheck && $(MAKE) test-xcheck
 ci_command_unit_benches = $(MAKE) -C tests/part all BUILD=$(abspath $(CI_DIR))/unit/part \
-  && $(MAKE) -C tests/top all BUILD=$(abspath $(CI_DIR))/unit/top
+  && $(MAKE) -C tests/top all BUILD=$(abspath $(CI_DIR))/unit/top \
+  && LANE_BUILD=$(CI_DIR)/unit/lane tests/lane/run.sh > $(CI_DIR)/unit/lane.log \
+  && ! LANE_BUILD=$(CI_DIR)/unit/lane tests/lane/run.sh +no_wait > $(CI_DIR)/unit/lane_no_wait.log
 ci_command_partition_synthesis = $(MAKE) synth LEVEL=kf_partition
 ci_command_top_synthesis = $(MAKE) synth LEVEL=brolga_kf
 ci_command_floorplan_check_rejects_bad_input = $(MAKE) test-check-floorplan
