@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below is a failing case that was worked through by hand, with the fix that the plan then took. A second set of cases (S1 to S5) was found later by reading the plan and the requirements. The top corridor over the partitions, a later change to the floorplan, was reviewed in the same way from the requirements, the plan and the changed floorplan text, and its cases are C1 to C6. The corridor was taken out again at commit 5618413, when the top logic band was made taller, so C1 and C3 to C5 no longer apply. The change of the result queue to one entry a partition and the floorplan with the taller top logic band, with the fill and shift-mode constraint changes that followed them, were reviewed in the same way from the requirements, the plan and the changed documents, and their cases are D1 to D8. The supply taps of release 1.1 were reviewed from the requirements, the plan's changes for release 1.1 and the integration notes of release 1.0, and their cases are R14 and R15. The last column names the test or run that shows the fix, and says where that test is not yet in place.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below is a failing case that was worked through by hand, with the fix that the plan then took. A second set of cases (S1 to S5) was found later by reading the plan and the requirements. The top corridor over the partitions, a later change to the floorplan, was reviewed in the same way from the requirements, the plan and the changed floorplan text, and its cases are C1 to C6. The corridor was taken out again at commit 5618413, when the top logic band was made taller, so C1 and C3 to C5 no longer apply. The change of the result queue to one entry a partition and the floorplan with the taller top logic band, with the fill and shift-mode constraint changes that followed them, were reviewed in the same way from the requirements, the plan and the changed documents, and their cases are D1 to D8. The supply taps of release 1.1 were reviewed from the requirements, the plan's changes for release 1.1 and the integration notes of release 1.0, and their cases are R14 and R15. The area recovery of release 1.2 was reviewed from the requirements and the plan's changes for release 1.2, and its cases are R16 to R18. The last column names the test or run that shows the fix, and says where that test is not yet in place.
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +87,21 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - The taps of a channel are 8 um apart, each over its own rail's TopMetal1 strap, and the integration notes give the chip the spacing.
      - tap table of the integration notes from the final DEF; the top's DRC on the merged GDS (run record Release 1.1)
+   * - R16
+     - The configuration table moved into a map bank to save its flops finds no free word, since the map fills all 1,024 words of the four banks. Even with room, a core reset must clear every table word and a read after it returns the SRAM's old word, and a BIST run leaves March data in it.
+     - high
+     - The table's 1,856 bits stay in flops. Only its selection is rebuilt, and the area comes from other logic and from the bands' height.
+     - bench runs reset_core and config, which read the table after a core reset and after writes
+   * - R17
+     - Removing flops from the partition while the scan ports stay pushes the top's chains more than 10% above the mean of all chains (at 5,147 flops a partition and 46 chains, 10.1%).
+     - high
+     - The chain counts of both levels are chosen again from the new flop counts: nine chains a partition and six at the top, 42 scan ports.
+     - the floorplan check's chain balance (9 chains within 0.2% at the partition's placement in CI); the scan shift through every chain on the final netlists is not yet run on the release 1.2 layouts
+   * - R18
+     - A plan that aims the partition below 62% can land outside the floorplan check's one point when the changes beat their estimates, and cannot be padded back.
+     - high
+     - Aim at 62.0% and trim with the band height once the cell area is measured, each row moving the figure by about 0.4 points.
+     - the floorplan check's utilisation item in CI and in make signoff; the band height is not yet chosen
    * - S1
      - Lowest-numbered-first credits: a second seed 20 cycles after the first queues behind the busy lane 0 and leaves after 313 cycles while seven lanes are idle.
      - high

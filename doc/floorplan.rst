@@ -32,12 +32,12 @@ The outline is a 5:1 rectangle of at most 7 mm2, so its height is at most 1,183.
      - 150 to 294.84
      - bank registers, dispatcher, dispatch and configuration buses
    * - partition row
-     - 805.14 um
-     - 294.84 to 1,099.98
+     - 824.04 um
+     - 294.84 to 1,118.88
      - ``u_part0`` to ``u_part3``, channels and die ends
    * - north band
-     - 64.26 um
-     - 1,099.98 to 1,164.24
+     - 45.36 um
+     - 1,118.88 to 1,164.24
      - result merge
    * - edge
      - 15.76 um
@@ -48,9 +48,9 @@ The core starts at y = 15.12 um, the first multiple of the 0.42 um track pitch a
 
 The top logic band is taller than the plan's 85 um. With bands of 85 um the top's detailed route did not close: the global router put 16% of the die above what detailed routing can fill, and trial detailed routes stopped at over 100,000 violations in the south bands and in the corridor that the partitions then left them. At 145.48 um the south bands carry every bus themselves, and the top routes with no violation (Routing the top to the end).
 
-The north band holds the result merge. Its first stage of each pair sits at the result pins of ``u_part1`` and ``u_part2``, with one entry for each partition, and its last stage at the middle under the ``trk_*`` pins. The band's 64 um were sized for four entries a partition, when the merge held 2,230 flops and the placed band 182,931 um2 of cells. With one entry the merge holds 664 flops, and the placed band of commit 5618413 holds 63,315 um2 of cells, 17% of its rows. The band keeps its height for the two 130-bit result buses that run along it. The settings ask for at least 64 um (``north_band``), and the floorplan stops with an error if the rows above the partitions are fewer.
+The north band holds the result merge. Its first stage of each pair sits at the result pins of ``u_part1`` and ``u_part2``, with one entry for each partition, and its last stage at the middle under the ``trk_*`` pins. The band's 64 um were sized for four entries a partition, when the merge held 2,230 flops and the placed band 182,931 um2 of cells. With one entry the merge holds 664 flops, and the placed band of commit 5618413 holds 63,315 um2 of cells, 17% of its rows. Release 1.1 kept the band's 64.26 um for the two 130-bit result buses that run along it. Trial global routes of the top (run record Height of the top's bands) found the band's worst cut at 240 nets against 260 tracks at 45.36 um, with a first route as clean as at 64.26 um, and 254 nets against 244 tracks at 41.58 um, where the two result buses alone exceed the tracks. The settings therefore ask for at least 45 um (``north_band``), which gives the partition five rows, and the floorplan stops with an error if the rows above the partitions are fewer.
 
-The partition row takes the rest of the height. Its top is the last row boundary that leaves the north band its 64 um, so the partition is 213 rows (805.14 um) tall.
+The partition row takes the rest of the height. Its top is the last row boundary that leaves the north band its 45 um, so the partition is 218 rows (824.04 um) tall, against 213 rows (805.14 um) in release 1.1.
 
 Partition row
 ~~~~~~~~~~~~~
@@ -71,7 +71,7 @@ Partition
 Outline
 ~~~~~~~
 
-The partition's die is the block that the top's partition row allots, 1,424.64 x 805.14 um. Its core is inset by 4.8 um (10 sites) on the west and east edges and by one row on the south and north edges, which leaves 1,415.04 x 797.58 um (211 rows).
+The partition's die is the block that the top's partition row allots, 1,424.64 x 824.04 um. Its core is inset by 4.8 um (10 sites) on the west and east edges and by one row on the south and north edges, which leaves 1,415.04 x 816.48 um (216 rows). The utilisation table below is that of release 1.1, whose partition was 805.14 um tall.
 
 The four map banks (416.64 x 118.78 um) sit in the corners of the core, so each has a halo on its two inner sides only. With halos ``hx`` and ``hy``, bank width ``w`` and height ``h``, the rows that remain for standard cells are
 

@@ -3,7 +3,7 @@ Integration notes
 
 Brolga-KF is delivered as one hard block, ``brolga_kf``, of 5,900 x 1,180 um (6.962 mm2). Its GDS contains the top level, the four partitions ``u_part0`` to ``u_part3``, the 24 SRAMs and the standard cells' layouts, and it is filled on all layers. The block sits between the hit preprocessor to the south and the trigger output block to the north. The hit, seed and core clock pins are at the middle of the south edge, the track pins at the middle of the north edge, and the configuration, TAP and scan pins on the west edge. The chip sees the block only through its ports, its abstract, its timing views and the other hand-off files.
 
-The block is signed off as release 1.1: ``make signoff`` at commit 0309d59 ended SIGNOFF PASS at both levels (run record Release 1.1). Release 1.1 is release 1.0 with supply taps that the chip can reach, drawn on the finished release 1.0 top, and its netlists, cells and signal wires are those of release 1.0 byte for byte. Every figure in this chapter comes from the layouts and sign-off runs of that ``make signoff``, unless it names another run. The items still open are listed at the end of this chapter.
+These notes describe release 1.1, built from commit 0309d59. The work towards release 1.2 on later commits changes the scan ports to 42 (nine chains a partition, Scan, Chain counts), the partition's height to 824.04 um and its configuration answer (Interface, Partition ports), and the notes will follow its layouts. The block is signed off as release 1.1: ``make signoff`` at commit 0309d59 ended SIGNOFF PASS at both levels (run record Release 1.1). Release 1.1 is release 1.0 with supply taps that the chip can reach, drawn on the finished release 1.0 top, and its netlists, cells and signal wires are those of release 1.0 byte for byte. Every figure in this chapter comes from the layouts and sign-off runs of that ``make signoff``, unless it names another run. The items still open are listed at the end of this chapter.
 
 Placement in the die
 --------------------

@@ -346,6 +346,6 @@ Every partition input is captured by a flop and every output comes from one. No 
      - in
      - one-cycle pulse returning a credit
 
-With ``cfg_valid`` in cycle t, a register access is answered in cycle t + 2 and a table write in t + 3. A map access waits for a cycle in which no lane reads the map. A table read waits in the same way while the lane samples the table (Lane arithmetic, Configuration table), which adds at most two cycles to t + 3. The bridge holds the AHB transfer in wait states until ``cfg_ack``, so a longer wait shows only as more wait states.
+With ``cfg_valid`` in cycle t, a register access is answered in cycle t + 2 and a table write in t + 3. A map access waits for a cycle in which no lane reads the map. A table read waits in the same way while the lane samples the table (Lane arithmetic, Configuration table), which adds at most two cycles to t + 3 with one lane a partition (with more lanes, a start request held back by another lane's step adds a cycle for each). The bridge holds the AHB transfer in wait states until ``cfg_ack``, so a longer wait shows only as more wait states.
 
 The dispatch record is 200 bits: event[11:0], hypothesis[1:0], qop[9:0] and mask[7:0] from the seed, then for layers 7 down to 0 the stored coordinate[15:0] and width class[4:0]. A masked-out layer carries 0. A layer that failed the hit check carries coordinate 0 and width class 31, with its mask bit cleared.

@@ -6,7 +6,7 @@ set aspect_ratio 5.0
 set edge_band 15.0
 set hit_buffer_band 135.0
 set top_logic_band 145.48
-set north_band 64.0
+set north_band 45.0
 set core_margin_x 4.8
 set site CoreSite
 

@@ -3,7 +3,7 @@ set design kf_partition
 # floorplan
 # the outline is the top's share of its fixed die, derived in the floorplan chapter
 set die_width 1424.64
-set die_height 805.14
+set die_height 824.04
 set target_utilisation 0.62
 set core_margin_x 4.8
 set core_margin_y 3.78
