@@ -242,7 +242,7 @@ The write data register alone, synthesized on commit 794f35f, gave 2,101 um2 aga
 
 The narrower shifter was built and proved equal to the unit of commit 64730c9 bit for bit, both by an equivalence proof of the two units and on the partition's netlist, and the benches passed. It tests the 32-bit product against the shift count for a fit in 26 signed bits, which saturates alike for any 25-bit addend, and shifts only the 25 bits below the sign. The unit alone came to 23,650 um2 from 24,208, but the partition grew from 743,697 to 750,883 um2 of synthesized area (flops at their own area), and two other narrowed forms gave 746,154 and 746,655 um2, since the unit's area moves by more than its gain with its surroundings (26,100 to 31,700 um2 for six identical units). The change was not taken.
 
-The trials of the top's bands (run record Height of the top's bands) find that the north band can give five rows at 45.36 um with a first global route as clean as today's, and that the top logic band keeps its 145.48 um until about 100 wires leave its middle cut. With the north band at 45.36 um the rows become 916,628 um2 and the partition of commit 47b3efb would start at 64.0%, so about 18,300 um2 of cell area, or the top logic band at 137.9 um and about 11,700 um2, are still to be found.
+The trials of the top's bands (run record Height of the top's bands) find that the north band can give five rows at 45.36 um with a first global route as clean as today's, and that the top logic band keeps its 145.48 um until about 100 wires leave its middle cut. Commit eb7a4ac takes the north band to 45.36 um and the partition to 824.04 um (218 rows), so the rows become 916,628 um2 and the partition starts at 64.0%. The continuous-integration build of commit ff5df3d, with the new partition and the old bands, stopped in the top's detailed route with 739 violations (410 spacing, 318 shorts), all in the south bands between x = 2,500 and 3,500 um, where the trials also put the tightest area. A build of the same RTL with the new heights (``make route-brolga_kf eco-brolga_kf`` from a clean clone) routed the partition and the top with no violation, at +0.188 ns of setup in the partition and +0.417 ns at the top after its ECO, both on the flow's extraction at the slow corner. About 18,300 um2 of cell area, or the top logic band at 137.9 um and about 11,700 um2, are still to be found for 62%.
 
 Not run
 -------
