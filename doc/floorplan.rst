@@ -48,7 +48,7 @@ The core starts at y = 15.12 um, the first multiple of the 0.42 um track pitch a
 
 The top logic band is taller than the plan's 85 um. With bands of 85 um the top's detailed route did not close: the global router put 16% of the die above what detailed routing can fill, and trial detailed routes stopped at over 100,000 violations in the south bands and in the corridor that the partitions then left them. At 145.48 um the south bands carry every bus themselves, and the top routes with no violation (Routing the top to the end).
 
-The north band holds the result merge. Its first stage of each pair sits at the result pins of ``u_part1`` and ``u_part2``, with one entry for each partition, and its last stage at the middle under the ``trk_*`` pins. The band's 64 um were sized for four entries a partition, when the merge held 2,230 flops and the placed band 182,931 um2 of cells. With one entry the merge holds 664 flops, and the placed band of commit 5618413 holds 63,315 um2 of cells, 17% of its rows. Release 1.1 kept the band's 64.26 um for the two 130-bit result buses that run along it. Trial global routes of the top (run record Height of the top's bands) found the band's worst cut at 240 nets against 260 tracks at 45.36 um, with a first route as clean as at 64.26 um, and 254 nets against 244 tracks at 41.58 um, where the two result buses alone exceed the tracks. The settings therefore ask for at least 45 um (``north_band``), which gives the partition five rows, and the floorplan stops with an error if the rows above the partitions are fewer.
+The north band holds the result merge. Its first stage of each pair sits at the result pins of ``u_part1`` and ``u_part2``, with one entry for each partition, and its last stage at the middle under the ``trk_*`` pins. The band's 64 um were sized for four entries a partition, when the merge held 2,230 flops and the placed band 182,931 um2 of cells. With one entry the merge holds 664 flops, and the placed band of commit 5618413 holds 63,315 um2 of cells, 17% of its rows. Release 1.1 kept the band's 64.26 um for the two 130-bit result buses that run along it. Trial global routes of the top (run record Height of the top's bands) found the band's worst cut at 240 nets against 260 tracks at 45.36 um, with a first route as clean as at 64.26 um. At 41.58 um the same cut asks for more than its tracks in the first route, yet three placements routed with no violation, so 41.58 um is the next step of the trim once the partition's area is known. The settings therefore ask for at least 45 um (``north_band``), which gives the partition five rows, and the floorplan stops with an error if the rows above the partitions are fewer.
 
 The partition row takes the rest of the height. Its top is the last row boundary that leaves the north band its 45 um, so the partition is 218 rows (824.04 um) tall, against 213 rows (805.14 um) in release 1.1.
 

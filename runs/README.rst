@@ -247,15 +247,15 @@ One line per run that decided something. Slack is at the slow corner (1.08 V, 12
      - as release 1.0, since the taps stage changes no signal wire
      - 0
      - 1.147 and 6.962 die
-   * - Height of the top's bands: eleven global routes of the top with smaller bands against a stretched partition abstract
+   * - Height of the top's bands: 38 global routes of the top with smaller bands against a stretched partition abstract, 23 of them taken through the detailed route
      - 64730c9
      - ``brolga_kf``
-     - global route (eight passed, two failed after the repair, one with congestion left)
-     - +0.194 to +0.434 at placement
+     - detailed route (29 global routes passed, 7 stopped with congestion, 2 failed after the repair)
+     - -0.363 to +0.228 after the detailed route
      - 
-     - not run
-     - 94 to 1,298 gcell edges over in the first route
-     - not run
+     - +0.123 to +0.222
+     - 54 to 2,091 gcell edges over in the first route
+     - 0 in 18 detailed routes, 752 to 1,291 left in 5
      - 6.962 die
 
    * - Area breakdown of the partition, units kept apart (``make area-breakdown``)
