@@ -282,8 +282,6 @@ module kf_ahb_bridge (
       core_state <= CORE_IDLE;
       busy <= 1'b0;
       ack <= 1'b0;
-      answer_error <= 1'b0;
-      answer_rdata <= '0;
       pending <= '0;
       top_pending <= 1'b0;
     end else begin
@@ -291,12 +289,9 @@ module kf_ahb_bridge (
         CORE_IDLE: begin
           if (request_edge) begin
             busy <= 1'b1;
-            answer_rdata <= '0;
             if (ports_open || request_top_read) begin
-              answer_error <= 1'b0;
               core_state <= CORE_ISSUE;
             end else begin
-              answer_error <= 1'b1;
               ack <= 1'b1;
               core_state <= CORE_ACK;
             end
@@ -309,7 +304,6 @@ module kf_ahb_bridge (
         end
         CORE_WAIT: begin
           pending <= pending_next;
-          answer_rdata <= answer_rdata | rdata_in | reg_rdata;
           if (reg_ack) begin
             top_pending <= 1'b0;
           end
@@ -326,6 +320,17 @@ module kf_ahb_bridge (
           end
         end
       endcase
+    end
+  end
+
+  // not reset: the fabric side can still see the acknowledge high for two cycles after a core
+  // reset has cleared it, and then takes this answer, which must be the one the core gave
+  always_ff @(posedge clk_core) begin
+    if ((core_state == CORE_IDLE) && request_edge) begin
+      answer_rdata <= '0;
+      answer_error <= !(ports_open || request_top_read);
+    end else if (core_state == CORE_WAIT) begin
+      answer_rdata <= answer_rdata | rdata_in | reg_rdata;
     end
   end
 

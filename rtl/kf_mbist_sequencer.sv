@@ -110,7 +110,6 @@ module kf_mbist_sequencer (
       ports_open <= 1'b1;
       running <= 1'b0;
       done <= 1'b0;
-      fail <= '0;
       mbist_start <= 1'b0;
       map_stale_set <= 1'b0;
       engine_started <= '0;
@@ -143,7 +142,6 @@ module kf_mbist_sequencer (
         default: begin
           engine_started <= engine_started | ~engine_done;
           if ((&engine_started) && (&engine_done)) begin
-            fail <= {part_fail_in, hit_fail};
             done <= 1'b1;
             running <= 1'b0;
             ports_open <= 1'b1;
@@ -151,6 +149,14 @@ module kf_mbist_sequencer (
           end
         end
       endcase
+    end
+  end
+
+  // not reset: the TAP can still see done high for two tck cycles after a core reset has
+  // cleared it, and then shows these bits, which must be the run's
+  always_ff @(posedge clk) begin
+    if ((state == STATE_RUN) && (&engine_started) && (&engine_done)) begin
+      fail <= {part_fail_in, hit_fail};
     end
   end
 

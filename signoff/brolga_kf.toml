@@ -119,7 +119,7 @@ reason = "held from the request's rise until the acknowledge falls, and taken on
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.answer_rdata", "u_bridge.answer_error"]
-reason = "held while the acknowledge is high, and taken only behind the synchronised acknowledge"
+reason = "held from the acknowledge's rise until the next request, through a core reset too, and taken only behind the synchronised acknowledge"
 
 # bist start and status
 [[crossing]]
@@ -135,7 +135,7 @@ reason = "status levels back to the TAP"
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist_sequencer.fail"]
-reason = "the fail bits do not change while done is set, and the TAP reads them only behind the synchronised done"
+reason = "the fail bits change only as a run ends, never by the core reset, and the TAP reads them only behind the synchronised done"
 
 # core state seen by the other domains
 [[crossing]]
