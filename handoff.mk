@@ -52,7 +52,7 @@ $(1): $(2)
 
 endef
 
-# each level's finished layout: the top's is release 1.0's with the supply taps drawn in
+# each level's finished layout, the top's with the supply taps drawn in
 layout_kf_partition = $(BUILD)/kf_partition
 layout_brolga_kf = $(BUILD)/brolga_kf/taps
 

@@ -6,10 +6,9 @@ SIGNOFF_JOBS ?= 6
 FLAT_MODES = func scan_shift mbist
 FLAT_CORNERS = slow fast
 
-# the top's own stages after placement, as its flow names them: up to signoff-eco-brolga_kf they build release 1.0,
-# and the taps stage makes release 1.1 from it
-RELEASE_1_0_TARGETS = route-brolga_kf eco-brolga_kf finish-brolga_kf gds-brolga_kf top-views signoff-eco-brolga_kf
-TOP_BUILD_TARGETS ?= $(RELEASE_1_0_TARGETS) taps-brolga_kf
+# the top's own stages after placement, as its flow names them, up to the finished top and the taps stage on it
+TOP_FINISH_TARGETS = route-brolga_kf eco-brolga_kf finish-brolga_kf gds-brolga_kf top-views signoff-eco-brolga_kf
+TOP_BUILD_TARGETS ?= $(TOP_FINISH_TARGETS) taps-brolga_kf
 
 # each level's netlist and extracted parasitics as sign-off writes them
 signoff_part = $(SIGNOFF_DIR)/kf_partition

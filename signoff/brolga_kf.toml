@@ -1,8 +1,8 @@
 include = "signoff/brolga_kf.limits.toml"
 design = "designs/brolga_kf.json"
 
-# the finished top is release 1.0's layout with the supply taps drawn in by the taps stage; release 1.0's last repair
-# reads sign-off's extraction of its own layout, with -D layout=build/brolga_kf
+# the finished top with the supply taps drawn in by the taps stage; the last repair before the taps reads sign-off's
+# extraction of the finished top, with -D layout=build/brolga_kf
 [vars]
 layout = "build/brolga_kf/taps"
 
@@ -11,13 +11,13 @@ synth = "build/brolga_kf/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# The taps stage changes TopMetal2 alone, on release 1.0's finished database. The start is that database's DEF,
-# because sign-off's OpenROAD reads no database of the flow's newer schema.
+# The taps stage changes TopMetal2 alone, on the finished database. The start is that database's DEF, because
+# sign-off's OpenROAD reads no database of the flow's newer schema.
 [frozen]
 start = "build/brolga_kf/final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pin_order", "outline"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2"]
-reason = "release 1.1 cuts the outermost TopMetal2 straps and adds the twelve supply taps, and changes no cell, signal wire or layer below TopMetal2"
+reason = "the taps stage cuts the outermost TopMetal2 straps and adds the twelve supply taps, and changes no cell, signal wire or layer below TopMetal2"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/common/procs.tcl
 source $::env(FLOW_DIR)/brolga_kf/settings.tcl
 
-# the finished release 1.0 top, after its last repair and its fill
+# the finished top, after its last repair and its fill
 read_db $::env(TAPS_START)
 set tech [ord::get_db_tech]
 set top_layer [$tech findLayer $top_supply_layer]
