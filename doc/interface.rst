@@ -22,7 +22,7 @@ Clocks and resets
      - 40 ns
      - TAP controller and its data registers
 
-The three clocks are asynchronous. Each reset (``rst_core_n``, ``rst_fabric_n``, ``trst_n``) is active low, asserted asynchronously and released through a two-flop synchroniser of its own domain. The logic behind the fabric port leaves reset on the second rising edge of ``clk_fabric`` after ``rst_fabric_n`` rises, the TAP on the second falling edge of ``tck`` after ``trst_n`` rises, and the core ports on the third rising edge of ``clk_core`` after ``rst_core_n`` rises, because the core's released reset is registered once more in each band of the die. That edge ends the reset for the port. Until then ``hitN_ready``, ``seed_ready`` and ``trk_valid`` stay low and ``ahb_hreadyout`` stays high, and the AHB-Lite master must keep ``ahb_htrans`` at IDLE. A transfer may start in the first cycle after the reset ends. With ``test_mode`` high the synchronisers are bypassed, which is used only in scan shift. ``test_mode`` and ``scan_en`` are held low in mission mode and during memory BIST.
+The three clocks are asynchronous. Each reset (``rst_core_n``, ``rst_fabric_n``, ``trst_n``) is active low, asserted asynchronously and released through a two-flop synchroniser of its own domain. The logic behind the fabric port leaves reset on the second rising edge of ``clk_fabric`` after ``rst_fabric_n`` rises, the TAP on the second falling edge of ``tck`` after ``trst_n`` rises, and the core ports on the third rising edge of ``clk_core`` after ``rst_core_n`` rises, because the core's released reset is registered once more in each band of the die. That edge ends the reset for the port. Until then ``hitN_ready``, ``seed_ready`` and ``trk_valid`` stay low and ``ahb_hreadyout`` stays high, and the AHB-Lite master must keep ``ahb_htrans`` at IDLE. A transfer may start in the first cycle after the reset ends. ``hitN_ready`` rises in the second cycle after the reset ends. With ``test_mode`` high the synchronisers are bypassed, which is used only in scan shift. ``test_mode`` and ``scan_en`` are held low in mission mode and during memory BIST.
 
 Top ports
 ---------
@@ -137,7 +137,7 @@ Track word (128 bits):
      - chi-square, saturating at 65535
    * - 17:14
      - ndf
-     - layers updated with a hit, 0 to 8
+     - layers with a valid hit, 0 to 8
    * - 13:4
      - qop_var
      - variance of q/p, saturating
@@ -150,7 +150,7 @@ Hits and seeds
 
 Each hit stream is queued in a four-entry FIFO, and each layer's bank takes one write a cycle. ``hitN_ready`` falls when its FIFO is full. A full-rate stream to one bank is therefore throttled by the other streams that target the same bank, and never loses a word.
 
-A seed sees every hit that was accepted before it or in the same cycle, on any stream. A seed is accepted only when a lane is free for it, and its bank reads are done within 24 cycles of its acceptance. The upstream must not rewrite a slot that an accepted seed refers to until 64 cycles after that seed's acceptance. A stored word is checked when it is read: its layer field must equal the bank's layer and its slot field the seed's slot, and its width class must be below 30. A layer that fails the check is treated as missing and the track is flagged (flag bit 0). The check catches a slot that was never written since BIST or power-up, but not a slot rewritten too early, which the 64-cycle rule excludes.
+A seed sees every hit that was accepted before it or in the same cycle, on any stream. A seed is accepted only when a lane is free for it, and its bank reads are done within 24 cycles of its acceptance. The upstream must not rewrite a slot that an accepted seed refers to until 64 cycles after that seed's acceptance. Two hits to one slot that come on different streams fewer than 24 cycles apart may be stored in either order; further apart, the later one is kept. A stored word is checked when it is read: its layer field must equal the bank's layer and its slot field the seed's slot, and its width class must be below 30. Only layers whose mask bit is set are read and checked. A layer that fails the check is treated as missing and the track is flagged (flag bit 0). The check catches a slot that was never written since BIST or power-up, but not a slot rewritten too early, which the 64-cycle rule excludes.
 
 ``seed_ready`` is high only when the seed register is empty and a lane is free. A free lane is one whose next-track record is empty. Lanes are handed out in the order in which they became free, so an idle lane is used before one that has just started a track.
 
@@ -159,7 +159,7 @@ Tracks
 
 Every accepted seed gives exactly one track word on ``trk_*``. The order between tracks is free, and each track carries its event number. Results are merged in two round-robin stages, partitions 0 and 1 and partitions 2 and 3 in the first and the two pairs in the second. A track may wait any time while ``trk_ready`` is low, and ``trk_valid`` with ``trk_data`` are held until the transfer.
 
-With no contention, seed acceptance to ``trk_valid`` takes at most 180 cycles for an eight-layer track. With all lanes busy the block accepts a seed every 20 cycles on average, and holds that rate while all four hit streams run at one word a cycle.
+With no contention, seed acceptance to ``trk_valid`` takes at most 180 cycles for an eight-layer track. With all lanes busy the block accepts a seed every 160 / (4 x LANES) cycles on average, 40 at the built LANES = 1, and holds that rate while all four hit streams run at one word a cycle.
 
 Configuration
 -------------
@@ -185,7 +185,7 @@ The AHB-Lite slave accepts word transfers only (``ahb_hsize`` = 3'b010, ``ahb_ha
      - none
      - ERROR
 
-A transfer also gets ERROR when the size or alignment is wrong and while the core is in reset. While the ports are closed for memory BIST, every transfer but a read of the top registers gets ERROR, so STATUS can be polled during a run. An ERROR transfer has no effect. The fabric side learns of the core's reset through a synchroniser, so a transfer that starts within 8 ``clk_fabric`` cycles after the core's reset ends may still get ERROR, and later ones are performed.
+A transfer also gets ERROR when the size or alignment is wrong and while the core is in reset. While the ports are closed for memory BIST, every transfer but a read of the top registers gets ERROR, so STATUS can be polled during a run. An ERROR transfer has no effect, except a write that a core reset cuts, which may have been performed. The fabric side learns of the core's reset through a synchroniser, so a transfer that starts within 8 ``clk_fabric`` cycles after the core's reset ends may still get ERROR, and later ones are performed.
 
 Top registers:
 
@@ -245,7 +245,7 @@ Partition word addresses (12 bits, of which the AHB map reaches bits 10:0):
    * - 0x7F0
      - partition identifier, RO: lanes in bits 31:24, map banks in 23:16, 0x4B46 in 15:0
    * - 0x7F1
-     - partition status, RO: busy lanes in bits 7:0, map BIST done in bit 8, map BIST fail in bits 12:9, partition busy in bit 16
+     - partition status, RO: a busy bit for each lane in bits 7:0, lane l in bit l, map BIST done in bit 8, map BIST fail in bits 12:9, partition busy in bit 16
    * - 0x7F2 to 0x7FF
      - read 0, writes ignored
 
@@ -283,12 +283,12 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0b
      - BYPASS
      - 1 bit
 
-MBIST_STATUS: bit 0 core in reset, bit 1 running, bit 2 done, bit 3 start refused, bits 11:4 fail of hit-buffer banks 0 to 7, bits 27:12 fail of the map banks (partition p, bank b at bit 12 + 4p + b). Fail bits are valid while done is set.
+MBIST_STATUS: bit 0 core in reset, bit 1 running, bit 2 done, bit 3 start refused (kept until a later request starts a run or the TAP reaches Test-Logic-Reset), bits 11:4 fail of hit-buffer banks 0 to 7, bits 27:12 fail of the map banks (partition p, bank b at bit 12 + 4p + b). Fail bits are valid while done is set.
 
 Memory BIST
 -----------
 
-A run starts on a rising edge of the start request as seen in the core. A request that is already high when the core leaves reset starts nothing, nor does one that a TAP reset drops. A request raised while the core is in reset is refused and sets start refused. Once started, the hit, seed and configuration ports close (``hitN_ready`` and ``seed_ready`` low, configuration transfers ERROR except reads of the top registers), and the engines start only when every accepted seed has been delivered as a track and the intake, dispatch and result paths are empty. All 24 SRAMs are then tested at once with March C- followed by an address-line walking test (Memory BIST). STATUS bit 0 (map stale) is set as the engines start. At the end the ports open again and done is set with the fail bits.
+A run starts on a rising edge of the start request as seen in the core. A request that is already high when the core leaves reset starts nothing, nor does one that a TAP reset drops. A request raised while the core is in reset is refused and sets start refused. Once started, the hit, seed and configuration ports close (``hitN_ready`` and ``seed_ready`` low, configuration transfers ERROR except reads of the top registers), and the engines start only when every accepted seed has been delivered as a track and the intake, dispatch and result paths are empty. All 24 SRAMs are then tested at once with March C- followed by an address-line walking test (Memory BIST). STATUS bit 0 (map stale) is set as the engines start. At the end the ports open again and done is set with the fail bits. A run clears done as it starts.
 
 Resets
 ------
@@ -301,7 +301,7 @@ While the core is in reset ``hitN_ready``, ``seed_ready`` and ``trk_valid`` are 
    * - Reset alone
      - Effect
    * - ``rst_core_n``
-     - Every seed, hit and track in flight is dropped, the registers, counts, lane tables and BIST engines are cleared, and SRAM contents are kept. A transfer on the AHB waiting for the core ends with ERROR. A hit or a seed may be taken in the first cycle after the reset ends, as soon as its ready is high.
+     - Every seed, hit and track in flight is dropped, the registers, counts, lane tables and BIST engines are cleared, and SRAM contents are kept. A transfer on the AHB waiting for the core ends with ERROR, and a write may already have been performed. A transfer that the core had already answered when the reset came may instead end with that answer, which for a read is OKAY with the word read. A hit or a seed may be taken in the first cycle after the reset ends, as soon as its ready is high.
    * - ``rst_fabric_n``
      - The AHB slave and the fabric side of the bridge are cleared. A core-side access already started is completed with the address and data it was given, and its answer is dropped. A transfer started in the first cycle after the reset ends waits in wait states until the core side is idle, and is then performed normally.
    * - ``trst_n``

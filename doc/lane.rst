@@ -23,7 +23,7 @@ The material terms are added after the update. The slope variances C\ :sub:`11` 
 Number formats
 --------------
 
-Every register of the state, the covariance and the intermediate results holds a 24-bit two's-complement integer. The state and covariance units are chosen so that the unit of C\ :sub:`ij` is 16 times the product of the units of x\ :sub:`i` and x\ :sub:`j`. With this relation a single set of propagation constants serves the state and the covariance, and the chi-square increment r\ :sup:`2`/S comes out in units of 2\ :sup:`-8`.
+Every register of the state, the covariance and the intermediate results holds a 24-bit two's-complement integer. The state and covariance units are chosen so that the unit of C\ :sub:`ij` is 256 times the product of the units of x\ :sub:`i` and x\ :sub:`j`. With this relation a single set of propagation constants serves the state and the covariance, and the chi-square increment r\ :sup:`2`/S comes out in units of 2\ :sup:`-8`.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +140,7 @@ The table occupies word offsets 0x000 to 0x3EF of partition region 01 (partition
      - ``eloss``
      - E\ :sub:`h` x 2\ :sup:`14`
 
-The grid origin is the position of cell 0. The map word of a cell holds the material at the cell's position, and the lane interpolates between cell positions. The table gives each lane only the eight constants of the layer after the lane's ``map_layer`` and the variance of the width class on its ``hit_width``, and every lane reads ``measure_z``, ``start_var`` and the hypothesis constants whole. The lane samples a layer's constants and the hypothesis constants in the cycle before that layer's step begins and the variance in step cycle 1, so a table write takes effect for every step that starts after it, unless it changes the variance of that step's own hit during its first two cycles. ``inv_a_y`` must equal ``inv_y`` x ``a`` / 2\ :sup:`20` for the map to be read at the predicted crossing. A different value moves only the material lookup.
+The grid origin is the position of cell 0. The map word of a cell holds the material at the cell's position, and the lane interpolates between cell positions. The table gives each lane only the eight constants of the layer after the lane's ``map_layer`` and the variance of the width class on its ``hit_width``, and every lane reads ``measure_z``, ``start_var`` and the hypothesis constants whole. The lane samples a layer's constants and the hypothesis constants in the cycle before that layer's step begins and the variance in step cycle 1, so a table write takes effect for every step that starts after it, unless it changes the variance of that step's own hit during its first two cycles. ``inv_a_y`` must equal ``inv_y`` x ``a`` / 2\ :sup:`17` for the map to be read at the predicted crossing. A different value moves only the material lookup.
 
 A configuration read of a layer constant or a variance goes through lane 0's selection. The lane marks the cycles in which it may sample the table with ``table_sample``, which is registered from its next state. In any other cycle a read steers that selection to its own layer and width class and is answered in the next cycle, because the lane ignores ``layer_cfg`` and ``variance`` then. The read-back multiplexer therefore picks only among the selected layer's constants, the selected variance, ``measure_z``, ``start_var`` and the hypothesis constants. A read that arrives in a marked cycle holds its offset and waits for the first unmarked one. Marked cycles come at most two in a row (step cycle 19 followed by a start request), so with one lane a table read is answered at most two cycles later than in an idle partition. Table writes never wait, and the lane's sampling cycles are unchanged, so the rule for table writes above still holds.
 
@@ -333,7 +333,7 @@ is the bilinear interpolation between the four cell positions, each product roun
 Layers without an update
 ------------------------
 
-A layer whose mask bit is clear is propagated and gets its material terms, and w is forced to 0, so the update operations leave C', x' and the chi-square unchanged. A width class of 30 or 31 is treated the same way. The dispatcher marks a layer whose hit failed its check with width class 31 and a cleared mask bit (Interface, Hits and seeds), and any layer of the record with width class 31 sets ``FLAG_MISMATCH``. The count of updated layers (``ndf``) counts only layers with an update.
+A layer whose mask bit is clear is propagated and gets its material terms, and w is forced to 0, so the update operations leave C', x' and the chi-square unchanged. A width class of 30 or 31 is treated the same way. The dispatcher marks a layer whose hit failed its check with width class 31 and a cleared mask bit (Interface, Hits and seeds), and any layer of the record with width class 31 sets ``FLAG_MISMATCH``. ``ndf`` counts every layer with a valid hit, one whose update S <= 0 skipped included.
 
 Hypothesis code 3 is fitted with the pion's constants (h = 2) and sets ``FLAG_HYPOTHESIS``. The track word returns the seed's code unchanged.
 
@@ -359,7 +359,7 @@ Result word
    * - chi2
      - accumulator >> 4 (units of 1/16), limited to 0 to 65535
    * - ndf
-     - layers updated, 0 to 8
+     - layers with a valid hit, 0 to 8
    * - qop_var
      - C\ :sub:`44` >> 8 (units of 2\ :sup:`-18` per GeV\ :sup:`2`), limited to 0 to 1023
    * - flags
