@@ -353,6 +353,62 @@ module tb_bist;
     repeat (10) @(posedge tck);
     expect_status("second run", ALL, {16'h5555, 8'h20, 4'b0100});
 
+    // core reset up to three tck cycles before a capture of MBIST_STATUS; the TAP's done lags
+    // the core by two tck cycles, and a capture that still shows done must carry the run's fail bits
+    begin
+      logic [23:0] run_fail;
+      int with_done;
+      int without_done;
+      int wrong_fail;
+      run_fail = {16'h5555, 8'h00};
+      if (fault) begin
+        run_fail = ~run_fail;
+      end
+      with_done = 0;
+      without_done = 0;
+      wrong_fail = 0;
+      for (int lead = 5; lead < 120; lead += 10) begin
+        logic [31:0] status;
+        set_start(1'b0);
+        starts_before = bist_starts;
+        set_start(1'b1);
+        wait (bist_starts == starts_before + 1);
+        wait (u_dut.u_mbist_sequencer.done);
+        repeat (4) @(posedge tck);
+
+        // the capture is on the third rising edge of tck in jtag_dr
+        jtag_ir(TAP_MBIST_STATUS);
+        fork
+          jtag_dr(4 + MBIST_BANKS, 32'd0, status);
+          begin
+            #(120 - lead);
+            rst_core_n = 1'b0;
+            repeat (3) @(posedge clk_core);
+            #1 rst_core_n = 1'b1;
+          end
+        join
+
+        if (!status[2]) begin
+          without_done++;
+        end else if (status[27:4] === run_fail) begin
+          with_done++;
+        end else begin
+          wrong_fail++;
+          $error("core reset %0d ns before the capture: MBIST_STATUS %h shows done with fail bits %h, expected %h",
+            lead, status, status[27:4], run_fail);
+          errors++;
+        end
+        repeat (40) @(posedge clk_core);
+        repeat (2) @(posedge tck);
+      end
+      $display("core reset before an MBIST_STATUS capture: %0d done with the run's fail bits, %0d done with other fail bits, %0d not done",
+        with_done, wrong_fail, without_done);
+      if (with_done + wrong_fail == 0 || without_done == 0) begin
+        $error("core reset before an MBIST_STATUS capture: the placements do not reach both done and not done");
+        errors++;
+      end
+    end
+
     if (errors == 0) begin
       $display("PASS tb_bist");
     end else begin

@@ -310,6 +310,114 @@ module tb_bridge;
     return {3'(AHB_TARGET_PART0 + partition), 11'(word), 2'b00};
   endfunction
 
+  // core reset falls 1 ns either side of each fabric edge of a read; with the bench's clocks
+  // these offsets never meet a core edge, where the reset would race the clock
+  localparam int FALL_OFFSETS [4] = '{1, 4, 6, 9};
+
+  task automatic core_reset_sweep(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] rdata;
+    bit error;
+    realtime started;
+    int cycles;
+    int answered_right;
+    int answered_wrong;
+    int answered_error;
+    int unended;
+
+    // length of an uncut read
+    @(posedge clk_fabric);
+    fork
+      transfer(1'b0, address, 32'd0, 3'b010, rdata, error);
+      begin
+        @(posedge clk_fabric);
+        started = $realtime;
+      end
+    join
+    cycles = int'(($realtime - started - 1.0) / 10.0);
+    if (fault) begin
+      value = ~value;
+    end
+    if (error || rdata !== value) begin
+      $error("read %h before the core reset sweep: %h (error %0d), expected %h", address, rdata, error, value);
+      errors++;
+    end
+
+    answered_right = 0;
+    answered_wrong = 0;
+    answered_error = 0;
+    unended = 0;
+    for (int cycle = 0; cycle <= cycles; cycle++) begin
+      foreach (FALL_OFFSETS[point]) begin
+        int fall;
+        bit ended;
+        bit hung;
+        fall = 10 * cycle + FALL_OFFSETS[point];
+        ended = 1'b0;
+        hung = 1'b0;
+        @(posedge clk_fabric);
+        fork
+          begin
+            transfer(1'b0, address, 32'd0, 3'b010, rdata, error);
+            ended = 1'b1;
+          end
+          begin
+            @(posedge clk_fabric);
+            #(fall);
+            rst_core_pin = 1'b0;
+            repeat (3) @(posedge clk_core);
+            #1 rst_core_pin = 1'b1;
+          end
+          begin
+            for (int wait_cycle = 0; wait_cycle < 200 && !ended; wait_cycle++) begin
+              @(posedge clk_fabric);
+            end
+            if (!ended) begin
+              hung = 1'b1;
+              abort = 1'b1;
+              wait (ended);
+              abort = 1'b0;
+            end
+          end
+        join
+
+        if (hung) begin
+          unended++;
+          $error("core reset %0d ns after the address phase of %h: the read never ended", fall, address);
+          errors++;
+          ahb_hsel = 1'b0;
+          ahb_htrans = 2'b00;
+          rst_fabric_pin = 1'b0;
+          @(posedge clk_fabric);
+          #2 rst_fabric_pin = 1'b1;
+          repeat (3) @(posedge clk_fabric);
+        end else if (error) begin
+          answered_error++;
+        end else if (rdata === value) begin
+          answered_right++;
+        end else begin
+          answered_wrong++;
+          $error("core reset %0d ns after the address phase of %h: OKAY with %h, expected %h",
+            fall, address, rdata, value);
+          errors++;
+        end
+
+        // core back up, and no model still answering the cut read
+        wait (rst_core_n === 1'b1);
+        repeat (CORE_ERROR_WINDOW + 1) @(posedge clk_fabric);
+        for (int partition = 0; partition < PARTITIONS; partition++) begin
+          wait (!model_busy[partition]);
+        end
+      end
+    end
+
+    $display("core reset in a read of %h (%0d cycles): %0d OKAY right, %0d OKAY wrong, %0d ERROR, %0d unended",
+      address, cycles, answered_right, answered_wrong, answered_error, unended);
+    if (answered_right + answered_wrong == 0 || answered_error == 0) begin
+      $error("core reset in a read of %h: the placements do not reach both OKAY and ERROR", address);
+      errors++;
+    end
+  endtask
+
   initial begin
     logic [31:0] rdata;
     bit error;
@@ -454,6 +562,11 @@ module tb_bridge;
     repeat (10) @(posedge clk_fabric);
     expect_write(partition_address(2, 'h41), 32'hC0C0_0041);
     expect_read(partition_address(2, 'h41), 32'hC0C0_0041);
+
+    // a read cut by a core reset ends with ERROR or with the right word
+    delay[3] = 2 + 3 * 3;
+    core_reset_sweep(16'h0000, 32'h4B46_0100);
+    core_reset_sweep(partition_address(3, 'h0B6), 32'(3 * 4096 + 'h0B6));
 
     // fabric reset in the middle of a slow write, at every offset, then a write in the first
     // cycle after the reset ends; the cut write lands whole or not at all
