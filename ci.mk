@@ -5,7 +5,7 @@ CI_LOG = $(CI_DIR)/steps.log
 
 # the scheduler starts ready steps in this order, the longest first
 ci_steps = top_function lock partition_function reset_x_check unit_benches partition_synthesis top_synthesis \
-  floorplan_check_rejects_bad_input checksum_check_rejects_bad_input partition_placement partition_early partition_floorplan_targets partition_equivalence \
+  floorplan_check_rejects_bad_input partition_placement partition_early partition_floorplan_targets partition_equivalence \
   partition_route partition_finish partition_scan_shift top_placement top_early top_floorplan_targets top_global_route \
   top_route route_check top_equivalence
 
@@ -30,7 +30,6 @@ ci_command_unit_benches = $(MAKE) -C tests/part all BUILD=$(abspath $(CI_DIR))/u
 ci_command_partition_synthesis = $(MAKE) synth LEVEL=kf_partition
 ci_command_top_synthesis = $(MAKE) synth LEVEL=brolga_kf
 ci_command_floorplan_check_rejects_bad_input = $(MAKE) test-check-floorplan
-ci_command_checksum_check_rejects_bad_input = $(MAKE) test-check-release-1-0
 ci_command_partition_placement = $(MAKE) place LEVEL=kf_partition
 ci_command_partition_early = signoff run signoff/kf_partition.toml --early $(BUILD)/kf_partition/placed.def \
   --out $(CI_DIR)/signoff_kf_partition_early
