@@ -310,34 +310,98 @@ module tb_bridge;
     return {3'(AHB_TARGET_PART0 + partition), 11'(word), 2'b00};
   endfunction
 
-  // core reset falls 1 ns either side of each fabric edge of a read; with the bench's clocks
-  // these offsets never meet a core edge, where the reset would race the clock
+  // core reset falls 1 ns either side of each fabric edge of a transfer; with the bench's
+  // clocks these offsets never meet a core edge, where the reset would race the clock
   localparam int FALL_OFFSETS [4] = '{1, 4, 6, 9};
+
+  // one transfer with the core reset falling fall ns after its address phase, or no reset if
+  // fall is negative. cycles counts fabric cycles from the address phase to the end, and taken
+  // is set when the core side took the request before the reset.
+  task automatic cut_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                              input int fall, input bit close, output logic [31:0] rdata,
+                              output bit error, output int cycles, output bit taken, output bit hung);
+    realtime started;
+    bit ended;
+    ended = 1'b0;
+    taken = 1'b0;
+    hung = 1'b0;
+    @(posedge clk_fabric);
+    fork
+      begin
+        transfer(write, address, wdata, 3'b010, rdata, error);
+        cycles = int'(($realtime - started - 1.0) / 10.0);
+        ended = 1'b1;
+      end
+      begin
+        @(posedge clk_fabric);
+        started = $realtime;
+        if (fall >= 0) begin
+          #(fall);
+          rst_core_pin = 1'b0;
+          repeat (3) @(posedge clk_core);
+          #1 rst_core_pin = 1'b1;
+        end
+      end
+      // the ports close as the address is driven, and the fabric side's synchroniser still
+      // shows them open when it raises the request. they open again as the core reset falls,
+      // because the memory BIST sequencer's reset opens them.
+      if (close) begin
+        #1 ports_open = 1'b0;
+        wait (ended || rst_core_n !== 1'b1);
+        ports_open = 1'b1;
+      end
+      begin
+        wait (ended || rst_core_n !== 1'b1 || core_idle !== 1'b1);
+        taken = core_idle !== 1'b1 && rst_core_n === 1'b1;
+      end
+      begin
+        for (int wait_cycle = 0; wait_cycle < 200 && !ended; wait_cycle++) begin
+          @(posedge clk_fabric);
+        end
+        if (!ended) begin
+          hung = 1'b1;
+          abort = 1'b1;
+          wait (ended);
+          abort = 1'b0;
+        end
+      end
+    join
+
+    if (hung) begin
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      rst_fabric_pin = 1'b0;
+      @(posedge clk_fabric);
+      #2 rst_fabric_pin = 1'b1;
+      repeat (3) @(posedge clk_fabric);
+    end
+
+    // core back up, and no model still answering the cut transfer
+    wait (rst_core_n === 1'b1);
+    repeat (CORE_ERROR_WINDOW + 1) @(posedge clk_fabric);
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      wait (!model_busy[partition]);
+    end
+  endtask
 
   task automatic core_reset_sweep(input logic [15:0] address, input logic [31:0] value);
     logic [31:0] rdata;
     bit error;
-    realtime started;
+    bit taken;
+    bit hung;
     int cycles;
+    int length;
     int answered_right;
     int answered_wrong;
     int answered_error;
     int unended;
 
     // length of an uncut read
-    @(posedge clk_fabric);
-    fork
-      transfer(1'b0, address, 32'd0, 3'b010, rdata, error);
-      begin
-        @(posedge clk_fabric);
-        started = $realtime;
-      end
-    join
-    cycles = int'(($realtime - started - 1.0) / 10.0);
+    cut_transfer(1'b0, address, 32'd0, -1, 1'b0, rdata, error, cycles, taken, hung);
     if (fault) begin
       value = ~value;
     end
-    if (error || rdata !== value) begin
+    if (hung || error || rdata !== value) begin
       $error("read %h before the core reset sweep: %h (error %0d), expected %h", address, rdata, error, value);
       errors++;
     end
@@ -349,47 +413,12 @@ module tb_bridge;
     for (int cycle = 0; cycle <= cycles; cycle++) begin
       foreach (FALL_OFFSETS[point]) begin
         int fall;
-        bit ended;
-        bit hung;
         fall = 10 * cycle + FALL_OFFSETS[point];
-        ended = 1'b0;
-        hung = 1'b0;
-        @(posedge clk_fabric);
-        fork
-          begin
-            transfer(1'b0, address, 32'd0, 3'b010, rdata, error);
-            ended = 1'b1;
-          end
-          begin
-            @(posedge clk_fabric);
-            #(fall);
-            rst_core_pin = 1'b0;
-            repeat (3) @(posedge clk_core);
-            #1 rst_core_pin = 1'b1;
-          end
-          begin
-            for (int wait_cycle = 0; wait_cycle < 200 && !ended; wait_cycle++) begin
-              @(posedge clk_fabric);
-            end
-            if (!ended) begin
-              hung = 1'b1;
-              abort = 1'b1;
-              wait (ended);
-              abort = 1'b0;
-            end
-          end
-        join
-
+        cut_transfer(1'b0, address, 32'd0, fall, 1'b0, rdata, error, length, taken, hung);
         if (hung) begin
           unended++;
           $error("core reset %0d ns after the address phase of %h: the read never ended", fall, address);
           errors++;
-          ahb_hsel = 1'b0;
-          ahb_htrans = 2'b00;
-          rst_fabric_pin = 1'b0;
-          @(posedge clk_fabric);
-          #2 rst_fabric_pin = 1'b1;
-          repeat (3) @(posedge clk_fabric);
         end else if (error) begin
           answered_error++;
         end else if (rdata === value) begin
@@ -400,13 +429,6 @@ module tb_bridge;
             fall, address, rdata, value);
           errors++;
         end
-
-        // core back up, and no model still answering the cut read
-        wait (rst_core_n === 1'b1);
-        repeat (CORE_ERROR_WINDOW + 1) @(posedge clk_fabric);
-        for (int partition = 0; partition < PARTITIONS; partition++) begin
-          wait (!model_busy[partition]);
-        end
       end
     end
 
@@ -416,6 +438,78 @@ module tb_bridge;
       $error("core reset in a read of %h: the placements do not reach both OKAY and ERROR", address);
       errors++;
     end
+  endtask
+
+  // core reset sweep of a partition write refused with the ports closed
+  task automatic refused_write_sweep(input int partition, input int word, input logic [31:0] wdata);
+    logic [15:0] address;
+    logic [31:0] kept;
+    logic [31:0] rdata;
+    bit error;
+    bit taken;
+    bit hung;
+    int cycles;
+    int length;
+    int count_before [PARTITIONS];
+    int answered_error;
+    int answered_okay;
+    int performed;
+    int unended;
+    int cut_after_refusal;
+    address = partition_address(partition, word);
+    kept = memory[partition][word];
+
+    // uncut write, refused by the core side
+    count_before = accesses;
+    cut_transfer(1'b1, address, wdata, -1, 1'b1, rdata, error, cycles, taken, hung);
+    if (hung || !error || !taken || accesses != count_before) begin
+      $error("write %h as the ports close: error %0d, taken by the core side %0d, hung %0d, %0s",
+        address, error, taken, hung, (accesses != count_before) ? "performed" : "not performed");
+      errors++;
+    end
+
+    answered_error = 0;
+    answered_okay = 0;
+    performed = 0;
+    unended = 0;
+    cut_after_refusal = 0;
+    for (int cycle = 0; cycle <= cycles; cycle++) begin
+      foreach (FALL_OFFSETS[point]) begin
+        int fall;
+        fall = 10 * cycle + FALL_OFFSETS[point];
+        count_before = accesses;
+        cut_transfer(1'b1, address, wdata, fall, 1'b1, rdata, error, length, taken, hung);
+        if (hung) begin
+          unended++;
+          $error("core reset %0d ns after the address phase of refused write %h: the write never ended",
+            fall, address);
+          errors++;
+        end else if (error) begin
+          answered_error++;
+        end else begin
+          answered_okay++;
+          $error("core reset %0d ns after the address phase of refused write %h: OKAY", fall, address);
+          errors++;
+        end
+        if (accesses != count_before || memory[partition][word] !== kept) begin
+          performed++;
+          $error("core reset %0d ns after the address phase of refused write %h: the write reached a partition",
+            fall, address);
+          errors++;
+        end
+        if (taken && fall < 10 * length) begin
+          cut_after_refusal++;
+        end
+      end
+    end
+
+    $display("core reset in a refused write of %h (%0d cycles): %0d ERROR, %0d OKAY, %0d performed, %0d unended, %0d cut after the refusal",
+      address, cycles, answered_error, answered_okay, performed, unended, cut_after_refusal);
+    if (cut_after_refusal == 0) begin
+      $error("core reset in a refused write of %h: no placement cuts the handshake after the refusal", address);
+      errors++;
+    end
+    expect_read(address, kept);
   endtask
 
   initial begin
@@ -567,6 +661,9 @@ module tb_bridge;
     delay[3] = 2 + 3 * 3;
     core_reset_sweep(16'h0000, 32'h4B46_0100);
     core_reset_sweep(partition_address(3, 'h0B6), 32'(3 * 4096 + 'h0B6));
+
+    // a refused write cut by a core reset ends with ERROR and is never performed
+    refused_write_sweep(2, 'h1C4, 32'hC0C0_01C4);
 
     // fabric reset in the middle of a slow write, at every offset, then a write in the first
     // cycle after the reset ends; the cut write lands whole or not at all
