@@ -41,6 +41,7 @@ test-check-release-1-0:
 # the taps stage, on the finished database
 $(taps_out)/10_taps.odb: $(top_out)/final.odb flow/brolga_kf/taps.tcl flow/brolga_kf/settings.tcl \
   flow/common/procs.tcl
+	mkdir -p $(taps_out)
 	FLOW_DIR=flow PNR_OUT=$(taps_out) TAPS_START=$(top_out)/final.odb $(PNR) flow/brolga_kf/taps.tcl > $(taps_out)/10_taps.log 2>&1 \
 	  || { tail -25 $(taps_out)/10_taps.log; exit 1; }
 	grep -E '^taps: .* piece|connected' $(taps_out)/10_taps.log
