@@ -101,7 +101,7 @@ While ``scan_en`` is high every scan flop takes its scan input, so the data that
 Crossings and resets
 --------------------
 
-In ``func`` and ``mbist`` no path between two clocks is timed as synchronous. Each direction that carries a crossing has ``set_max_delay -ignore_clock_latency`` of 6.4 ns and ``set_false_path -hold``. The bound keeps the wire of a synchronised or qualified signal within one core cycle, so qualified data settles before the synchronised strobe that selects it.
+In ``func`` and ``mbist`` no path between two clocks is timed as synchronous. Each direction that carries a crossing has ``set_max_delay -ignore_clock_latency`` of 6.4 ns and ``set_false_path -hold``. The bound keeps the wire of a synchronised or qualified signal within one core cycle, so qualified data settles before the synchronised strobe that selects it. Qualified data is not cleared by the reset of its own domain, because the synchronised strobe can still show it valid for two cycles of the other clock after that reset.
 
 .. list-table::
    :header-rows: 1
@@ -114,13 +114,13 @@ In ``func`` and ``mbist`` no path between two clocks is timed as synchronous. Ea
      - bridge request (synchronised), address, write data and direction (qualified by the request)
    * - ``clk_core``
      - ``clk_fabric``
-     - bridge acknowledge, busy and core-reset indicator (synchronised), read data (qualified by the acknowledge)
+     - bridge acknowledge, busy and core-reset indicator (synchronised), read data (qualified by the acknowledge and kept through a core reset)
    * - ``tck``
      - ``clk_core``
      - BIST start request (a level, synchronised)
    * - ``clk_core``
      - ``tck``
-     - BIST done, running and core-reset indicator (synchronised), fail bits (qualified by done)
+     - BIST done, running and core-reset indicator (synchronised), fail bits (qualified by done and kept through a core reset)
 
 The reset ports ``rst_core_n``, ``rst_fabric_n`` and ``trst_n`` have no input delay in these modes. They feed only two-flop synchronisers and have the same 6.4 ns bound with no hold check. The core reset also runs on to the partitions, whose own synchronisers and, in ``scan_shift``, whose flops it reaches through their reset pins. Its 6.4 ns is therefore split between the levels, 3.0 ns from the top's pin to each partition's ``rst_core_n`` and 3.4 ns inside the partition, in every mode. Flat timing of both levels found the reset 2.02 ns late at the partitions' flops in shift while each level met the whole bound on its own (run record Sign-off of both levels).
 
