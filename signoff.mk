@@ -109,7 +109,7 @@ signoff_step = { printf '%s ' '$(1)'; if { $(2); } > $(XLEVEL_DIR)/signoff_$(1).
 signoff:
 	mkdir -p $(XLEVEL_DIR)
 	rm -f $(XLEVEL_DIR)/signoff_steps.log
-	@$(call signoff_step,partition_build,$(MAKE) -j4 place finish gds partition-views)
+	@$(call signoff_step,partition_build,$(MAKE) -j4 place finish gds partition-views && $(MAKE) signoff-eco-kf_partition)
 	@$(call signoff_step,top_build,$(MAKE) $(TOP_BUILD_TARGETS))
 	@$(call signoff_step,route_check,$(MAKE) check-route)
 	@$(call signoff_step,physical_check,$(MAKE) check-physical && $(MAKE) check-physical-brolga_kf && $(MAKE) check-physical-taps)

@@ -85,7 +85,14 @@ $(part_views)/kf_partition_%.lib: $(part_route)/9_final.odb flow/kf_partition/ti
 	VIEW_STAGE=9_final VIEW_DIR=$(part_views) CORNER=$* VIEW_SPEF=$(part_spef_$*) $(call pnr_stage,kf_partition,timing_view,10_timing_$*)
 	grep '^view:' $(part_route)/10_timing_$*.log
 
-.PHONY: finish gds partition-views check-physical test-check-physical check-route test-check-route
+# The last repair reads sign-off's extraction of the finished partition, writes the routed database
+# anew, and finishes it again. It runs outside CI.
+signoff-eco-kf_partition: $(part_spef_slow) $(part_spef_fast)
+	ECO_SPEF_SLOW=$(part_spef_slow) ECO_SPEF_FAST=$(part_spef_fast) $(call route_stage,kf_partition,eco_signoff,8_eco_signoff)
+	grep -E '^signoff eco|DRT-0199' $(part_route)/8_eco_signoff.log | tail -5
+	$(MAKE) --no-print-directory finish gds partition-views check-physical
+
+.PHONY: finish gds partition-views check-physical test-check-physical check-route test-check-route signoff-eco-kf_partition
 
 finish: $(part_out)/final.def
 gds: $(part_out)/final.gds

@@ -36,6 +36,10 @@ set decap_leave_every 4
 set routed_setup_margin 0.15
 set routed_repair_rounds 10
 
+# last repair on sign-off's extraction of the finished partition
+set signoff_eco_margin 0.1
+set signoff_eco_hold_margin 0.03
+
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # metal fill: layer, GDS layer, widths and heights in order of preference, space to other fill and to wires
