@@ -39,6 +39,7 @@ set routed_repair_rounds 10
 # last repair on sign-off's extraction of the finished partition
 set signoff_eco_margin 0.1
 set signoff_eco_hold_margin 0.03
+set signoff_eco_rounds 60
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
