@@ -21,11 +21,11 @@ foreach corner $corners {
 report_corner_slack "signoff eco start" $corners
 report_checks -path_delay max -group_path_count 5 -format end > $::out_dir/8_eco_signoff_start.rpt
 
-# Sign-off reads the lane's paths about 0.2 ns slower than the flow's extraction, mostly from the
-# metal fill. The repair takes back every move on these wires, so the worst path's cells are sized
-# up one at a time instead, each size kept only where it gains at the path's endpoint. A new size
-# keeps the net's extracted wires, so each step is timed on sign-off's extraction. A buffer on the
-# path's long nets was tried and lost 0.14 ns, because it adds a stage and leaves the wire.
+# Sign-off reads the lane's paths about 0.2 ns slower than the flow's extraction, and the repair
+# takes back every move on its wires. So the worst path's cells are sized up one at a time, each
+# size kept only where it gains at the path's endpoint. A new size keeps the net's extracted wires,
+# so each step is timed on sign-off's extraction. A buffer on the path's long nets was tried and
+# lost 0.14 ns, because it adds a stage and leaves the wire.
 proc larger_sizes {master} {
   if {![regexp {^(.*)_([0-9]+)$} $master -> family drive] || [regexp {dll|lgcp|fill|decap|antenna} $family]} {
     return {}
