@@ -86,11 +86,16 @@ $(part_views)/kf_partition_%.lib: $(part_route)/9_final.odb flow/kf_partition/ti
 	grep '^view:' $(part_route)/10_timing_$*.log
 
 # The last repair reads sign-off's extraction of the finished partition, writes the routed database
-# anew, and finishes it again. It runs outside CI.
-signoff-eco-kf_partition: $(part_spef_slow) $(part_spef_fast)
-	ECO_SPEF_SLOW=$(part_spef_slow) ECO_SPEF_FAST=$(part_spef_fast) $(call route_stage,kf_partition,eco_signoff,8_eco_signoff)
-	grep -E '^signoff eco|DRT-0199' $(part_route)/8_eco_signoff.log | tail -5
+# anew, and finishes it again. Its log marks it done for the routed database of the global route it
+# follows, since the extraction that it reads is rewritten after it. It runs outside CI.
+$(part_route)/8_eco_signoff.log: $(part_route)/7_global_route.odb flow/kf_partition/eco_signoff.tcl \
+  $(call route_common,kf_partition) | $(part_spef_slow) $(part_spef_fast)
+	ECO_SPEF_SLOW=$(part_spef_slow) ECO_SPEF_FAST=$(part_spef_fast) $(call route_stage,kf_partition,eco_signoff,8_eco_signoff.run)
+	mv $(part_route)/8_eco_signoff.run.log $@
+	grep -E '^signoff eco|DRT-0199' $@ | tail -5
 	$(MAKE) --no-print-directory finish gds partition-views check-physical
+
+signoff-eco-kf_partition: $(part_route)/8_eco_signoff.log
 
 .PHONY: finish gds partition-views check-physical test-check-physical check-route test-check-route signoff-eco-kf_partition
 
