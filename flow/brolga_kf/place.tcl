@@ -43,9 +43,8 @@ puts "placement: [llength $seeds] seed register flops held over the middle gap"
 set requests [hold_block_input_flops $partition_master cfg_* $request_fill]
 puts "placement: [llength $requests] configuration request flops held under their partitions"
 
-# Placement is not weighted by timing. Weighted by the partition's timing views, the south bands'
-# congestion followed every change of those views, and a partition change that kept its abstract
-# left the top's first global route with 63,300 tracks of overflow against 48,000 unweighted.
-global_placement -density $placement_density -keep_resize_below_overflow 0
+# placement is weighted by timing but leaves the netlist alone, so that the report shows the
+# paths as synthesized
+global_placement -timing_driven -density $placement_density -keep_resize_below_overflow 0
 release [concat $captures $inputs $queues $seeds $requests]
 save_stage 4_global_place
