@@ -3,7 +3,7 @@ Integration notes
 
 Brolga-KF is delivered as one hard block, ``brolga_kf``, of 5,900 x 1,180 um (6.962 mm2). Its GDS contains the top level, the four partitions ``u_part0`` to ``u_part3``, the 24 SRAMs and the standard cells' layouts, and it is filled on all layers. The block sits between the hit preprocessor to the south and the trigger output block to the north. The hit, seed and core clock pins are at the middle of the south edge, the track pins at the middle of the north edge, and the configuration, TAP and scan pins on the west edge. The chip sees the block only through its ports, its abstract, its timing views and the other hand-off files.
 
-These notes describe release 1.1, built from commit 0309d59. The work towards release 1.2 on later commits changes the scan ports to 42 (nine chains a partition, Scan, Chain counts), the partition's height to 824.04 um and its configuration answer (Interface, Partition ports), and the notes will follow its layouts. The block is signed off as release 1.1: ``make signoff`` at commit 0309d59 ended SIGNOFF PASS at both levels (run record Release 1.1). Release 1.1 is release 1.0 with supply taps that the chip can reach, drawn on the finished release 1.0 top, and its netlists, cells and signal wires are those of release 1.0 byte for byte. Every figure in this chapter comes from the layouts and sign-off runs of that ``make signoff``, unless it names another run. The items still open are listed at the end of this chapter.
+These notes describe release 1.1, built from commit 0309d59. Main's later commits change the scan ports to 42 (nine chains a partition, Scan, Chain counts), the partition's height to 824.04 um and its configuration answer (Interface, Partition ports), and keep the answers that cross to the fabric and TAP clocks through a core reset (Interface, Resets). They are not yet signed off, and the notes will follow their layouts. The block is signed off as release 1.1: ``make signoff`` at commit 0309d59 ended SIGNOFF PASS at both levels (run record Release 1.1). Release 1.1 is release 1.0 with supply taps that the chip can reach, drawn on the finished release 1.0 top, and its netlists, cells and signal wires are those of release 1.0 byte for byte. Every figure in this chapter comes from the layouts and sign-off runs of that ``make signoff``, unless it names another run. The items still open are listed at the end of this chapter.
 
 Placement in the die
 --------------------
@@ -427,6 +427,9 @@ The first two items are those of ``signoff/pending``. The others are known weakn
    * - port budgets in the project's own cross-level checks
      - flat timing and the clock levels check read the project's SDC in the place-and-route tool, whose port-budget helper picked another reference register than sign-off's when the hand-off SDC was resolved there, which moved 169 of the partition's port endpoints by up to 48 ps
      - none on the hand-off set, whose SDC and views come from sign-off's own session; the flat figures of port paths may differ from sign-off's by that much, and flat timing was not run again in OpenROAD
+   * - core reset during a configuration transfer or a status capture
+     - in release 1.1, a configuration read cut by a core reset in the last two ``clk_fabric`` cycles of its handshake can end OKAY with 0x0000_0000, a write that the core refused can end OKAY, and an MBIST_STATUS capture within two ``tck`` cycles after a core reset can show done with the fail bits cleared
+     - software must not trust a read or a refused write that overlaps a core reset, nor an MBIST_STATUS read taken as the core reset falls; main keeps these answers through the reset (commit b260abe), not yet signed off
    * - mutants that survive
      - six of sign-off's mutants survive the benches (top 26 of 30 and 19 of 20 in control logic caught, partition 29 of 30 and 20 of 20), and each is shown in ``tb/README.rst`` to be out of reach at the ports, such as a missing reset on a register that every reset overwrites
      - none known; a fault of that kind on silicon would not be seen at the ports either

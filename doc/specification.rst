@@ -203,7 +203,7 @@ Decap fills at least 60% of the free row sites. Spare cells are 1% of the instan
 RTL freeze
 ----------
 
-The RTL is frozen at commit 764a097, the last change to ``rtl/``, which added assertions on each step of the one-entry credit and queue counts (design review D2). Any later change to the RTL must name, in its commit, the sign-off report line, review item or failing test that calls for it.
+The RTL was frozen for release 1.0 at commit 764a097, which added assertions on each step of the one-entry credit and queue counts (design review D2). Any later change to the RTL must name, in its commit, the sign-off report line, review item or failing test that calls for it. The changes since are the partition's area work (run record Partition area for release 1.2), which the floorplan check's utilisation report calls for, and the core reset that keeps the answers crossing to the fabric and TAP clocks (commit b260abe), which the core-reset sweeps of the bridge and BIST unit benches call for.
 
 The floorplan uses the areas that synthesis and placement measured on the frozen RTL. Cell areas include the SRAMs (49,489 um2 each).
 
