@@ -13,15 +13,21 @@ pnr_blocks_kf_partition =
 block_lefs = $(foreach block,$(pnr_blocks_$(1)),$(BUILD)/$(block)/views/$(block).lef)
 block_libs = $(foreach block,$(pnr_blocks_$(1)),$(BUILD)/$(block)/views/$(block)_slow.lib)
 
+# The placement stages weigh timing by a block's view of its routed layout before its last repair on
+# sign-off's extraction, which CI's build ends with, so that make signoff places the top as CI does.
+# Weighted by the repaired views, the south bands' congestion followed those few sized cells.
+PLACE_VIEWS ?= views
+place_block_libs = $(foreach block,$(pnr_blocks_$(1)),$(BUILD)/$(block)/$(PLACE_VIEWS)/$(block)_slow.lib)
+
 pnr_env = FLOW_DIR=flow PNR_OUT=$(call pnr_dir,$(1)) NETLIST=$(BUILD)/$(1)/synth.v \
-  SDC=constraints/$(1).func.sdc BLOCK_LEFS="$(call block_lefs,$(1))" BLOCK_LIBS="$(call block_libs,$(1))"
+  SDC=constraints/$(1).func.sdc BLOCK_LEFS="$(call block_lefs,$(1))" BLOCK_LIBS="$(call place_block_libs,$(1))"
 
 # $(call pnr_stage,LEVEL,SCRIPT,LOG)
 pnr_stage = $(call pnr_env,$(1)) $(PNR) flow/$(1)/$(2).tcl > $(call pnr_dir,$(1))/$(3).log 2>&1 \
   || { tail -25 $(call pnr_dir,$(1))/$(3).log; exit 1; }
 
 define pnr_rules
-$(call pnr_dir,$(1))/2_scan.odb: $(BUILD)/$(1)/synth.v $(call block_lefs,$(1)) $(call block_libs,$(1)) flow/$(1)/floorplan.tcl $(call pnr_common,$(1))
+$(call pnr_dir,$(1))/2_scan.odb: $(BUILD)/$(1)/synth.v $(call block_lefs,$(1)) $(call place_block_libs,$(1)) flow/$(1)/floorplan.tcl $(call pnr_common,$(1))
 	mkdir -p $(call pnr_dir,$(1))
 	$(call pnr_stage,$(1),floorplan,1_floorplan)
 	grep -E '^(floorplan|scan):' $(call pnr_dir,$(1))/1_floorplan.log

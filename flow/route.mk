@@ -90,12 +90,16 @@ $(part_views)/kf_partition_%.lib: $(part_route)/9_final.odb flow/kf_partition/ti
 # follows, since the extraction that it reads is rewritten after it. It runs outside CI.
 $(part_route)/8_eco_signoff.log: $(part_route)/7_global_route.odb flow/kf_partition/eco_signoff.tcl \
   $(call route_common,kf_partition) | $(part_spef_slow) $(part_spef_fast)
+	mkdir -p $(part_out)/placement_views
+	cp -p $(part_views)/kf_partition_slow.lib $(part_out)/placement_views/
 	ECO_SPEF_SLOW=$(part_spef_slow) ECO_SPEF_FAST=$(part_spef_fast) $(call route_stage,kf_partition,eco_signoff,8_eco_signoff.run)
 	mv $(part_route)/8_eco_signoff.run.log $@
 	grep -E '^signoff eco|DRT-0199' $@ | tail -5
 	$(MAKE) --no-print-directory finish gds partition-views check-physical
 
 signoff-eco-kf_partition: $(part_route)/8_eco_signoff.log
+
+$(part_out)/placement_views/kf_partition_slow.lib: | $(part_route)/8_eco_signoff.log
 
 .PHONY: finish gds partition-views check-physical test-check-physical check-route test-check-route signoff-eco-kf_partition
 
