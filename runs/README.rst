@@ -258,6 +258,16 @@ One line per run that decided something. Slack is at the slow corner (1.08 V, 12
      - 0 in 18 detailed routes, 752 to 1,291 left in 5
      - 6.962 die
 
+   * - Layout of the core-reset fix: make signoff from clean clones of 72993c9 and b72582b, a third from the build folder of b72582b, and a trial top
+     - 72993c9, b72582b, f40b252, c218a72
+     - ``kf_partition`` and ``brolga_kf``
+     - full sign-off of the partition at 72993c9 (27 of 28 checks passed, slack failed); the top's sign-off up to DRC (slack failed on the partition's ``min_period``); the trial top through sign-off's parasitics, slack and electrical groups
+     - partition -0.007 at 72993c9, +0.061 after its last repair (slack group only); trial top +0.043 (slack group only)
+     - 
+     - partition +0.016, trial top +0.034
+     - top first global route 60,963 (72993c9), 63,294 (b72582b, stopped), 47,966 (unweighted placement), 63,011 (trial)
+     - 0 at 72993c9 and in the trial; 22 left with the unweighted placement
+     - 1.174 and 6.962 die
    * - Area breakdown of the partition, units kept apart (``make area-breakdown``)
      - 64730c9
      - ``kf_partition``
@@ -291,3 +301,4 @@ Records:
 - Release 1.1
 - Partition area for release 1.2
 - Height of the top's bands
+- Layout of the core-reset fix

@@ -1,0 +1,152 @@
+Layout of the core-reset fix
+============================
+
+Main's design (release 1.1 with the partition's area work and the core reset that keeps the answers crossing to other clocks) was built three times with ``make signoff`` on 2026-12-25, and neither build reached a sign-off of both levels. This record gives what each build reached, the partition's new last repair, and what is left. Release 1.1 stays the signed-off design.
+
+The RTL change
+--------------
+
+In the bridge, the core side's answer word and error flag were cleared by the core reset together with the acknowledge, and the fabric side takes them behind its synchronised acknowledge, which can still arrive high for two fabric cycles after the reset. The sequencer's fail bits had the same fault behind the TAP's synchronised done. Commit b260abe leaves the three registers out of the core reset, so each changes only as a request starts or a run ends. The unit benches gained sweeps that place the core reset at every fabric or ``tck`` cycle of the handshake, at several offsets in each (commits 75e96bf and dd390ac):
+
+.. list-table:: Core-reset sweeps of the unit benches, both simulators
+   :header-rows: 1
+
+   * - Sweep
+     - Design before b260abe
+     - Design of b260abe
+   * - ID read, 32 placements
+     - 6 end OKAY with 0x0000_0000
+     - 14 OKAY with 0x4B46_0100, 18 ERROR
+   * - map word read, 76 placements
+     - 10 end OKAY with 0x0000_0000
+     - 18 OKAY with the word, 58 ERROR
+   * - refused partition write, 32 placements
+     - 8 end OKAY, none performed
+     - 32 ERROR, none performed
+   * - MBIST_STATUS after a failed run, 12 placements
+     - 8 captures show done with the fail bits cleared
+     - 8 show done with the run's fail bits, 4 not done
+
+The locked testbench passes all ten runs in both simulators on the fixed RTL, the four-state reset check passes, and CI passes the top's function groups, mutants included, with the five survivors that ``tb/README.rst`` lists.
+
+Builds
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Reached
+     - Stopped by
+   * - 306c295, clean clone
+     - both levels built, taps stage
+     - the taps stage found no folder for its log, which the release 1.0 checksum step used to make (72993c9 mends it)
+   * - 72993c9, clean clone
+     - both levels built and routed with no router violation, the partition's sign-off in full, the top's sign-off up to DRC
+     - partition slow setup -0.007 ns on two endpoints; the top's ``min_period`` at ``u_part0/clk_core``, -0.008 ns, carried from the partition's view; the top's DRC was stopped when the next build started
+   * - b72582b, clean clone
+     - the partition with its last repair on sign-off's extraction
+     - the top's global route stopped with congestion in the south band
+   * - f40b252, the build folder of b72582b
+     - the top placed without timing weights, global route finished
+     - detailed route still at 22 violations in the south band after 44 iterations; stopped, and reverted at c218a72 because CI's global route failed with it
+
+Every other check of both levels passed in the build of 72993c9: the partition 27 of 28 (lock, design, size, placement, structure, antenna, grid, crossings, equivalence, bench, routing, coverage, LVS, power, macros, parasitics, corners, electrical, RTL, gate simulation, IR, constraints, exceptions, clocks, SDC, DRC and mutants), and the top every check that ended before DRC, frozen against the finished top included.
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.006991 ns (at least 0), g_lane[0].u_lane.phase[8]$_DFF_PP0_/Q to
+        g_lane[0].u_lane.g_unit[4].u_mac.low_product[14]$_DFF_P_/D; 2 of 10734 endpoints miss, by 0.007861 ns in all
+   fail min_period/func/slow_1p08V_125C: -0.00792 ns (at least 0), u_part0/clk_core; 4 of 4 endpoints miss
+
+.. list-table:: Partition in the build of 72993c9, against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (make signoff, 0309d59)
+     - 72993c9
+   * - Flops
+     - 5,377
+     - 5,122
+   * - Logic cells after layout
+     - 
+     - 31,125
+   * - Slow setup, sign-off
+     - +0.055 ns
+     - -0.007 ns
+   * - Fast hold, sign-off (scan shift)
+     - +0.036 ns
+     - +0.016 ns
+   * - Power at the workload
+     - 14.81 mW
+     - 12.43 mW
+   * - Lines and branches
+     - 97.9%, 96.7%
+     - 97.9%, 96.4%
+   * - Mutants, all and control
+     - 96.7%, 100%
+     - 90%, 95%
+   * - Chains
+     - 10 of 537 to 538 flops
+     - 9 of 569 to 570 flops
+
+The partition's last repair
+---------------------------
+
+Sign-off reads the lane's multiply-add paths about 0.2 ns slower than the flow's extraction, which read +0.19 ns on the failing path. The path runs from the lane's phase register through the operand selection, where an ``sg13g2_and4_2`` drives 91 fF to two loads 380 um away (0.64 ns), into the multiply-add's product register, and its capture clock arrives 0.13 ns before its launch clock.
+
+``make signoff-eco-kf_partition`` (``flow/kf_partition/eco_signoff.tcl``) loads the routed partition, reads sign-off's extraction of the finished partition and repairs on those wires. The flow's setup repair took back every move there, in each of five settings tried, and a buffer on the path's long nets lost 0.14 ns. So the stage sizes the worst path's cells up one at a time, the launching register's clock leaf included, keeping each size only where it gains at the endpoint. A new size keeps the net's extracted wires, so each step is timed on sign-off's extraction. On the partition of 72993c9:
+
+.. code-block:: text
+
+   signoff eco: round 0, clkbuf_leaf_78_clk_core to sg13g2_buf_16, ...low_product[14]$_DFF_P_/D from -0.007 to 0.052 ns
+   signoff eco: round 1, fanout38430 to sg13g2_buf_16, ...low_product[14]$_DFF_P_/D from 0.052 to 0.065 ns
+   signoff eco: round 2, rebuffer39935 to sg13g2_inv_2, ...low_product[21]$_DFF_P_/D from 0.057 to 0.078 ns
+   signoff eco: round 5, ...low_product[14]$_DFF_P_/D at 0.069 ns, no size gains
+
+A trial finish of the repaired partition and sign-off's parasitics and slack groups on it (``signoff run --only parasitics,slack``) gave slow setup +0.061 ns and fast hold +0.016 ns, every one of the 60 slack items passing. The clean build of b72582b repeated the repair line for line.
+
+The top's route
+---------------
+
+The top's placement is weighted by timing through the partition's views, and the repaired partition's views moved it: the first global route of the top rose from 60,963 tracks of overflow (72993c9) to 63,294 (b72582b), and the route stopped with congestion at (2,836.8, 115.2) um, between hit-buffer SRAMs 3 and 4 and ``u_part1`` next to the hit and seed pins, where 2,273 nets cross an edge of 2,476 tracks. The top logic band's routing was already marginal (run record Height of the top's bands).
+
+.. list-table:: Trials of the top on the repaired partition
+   :header-rows: 1
+
+   * - Placement
+     - First global route, overflow
+     - Result
+   * - weighted by timing (b72582b)
+     - 63,294
+     - global route stopped with congestion
+   * - weighted, routability-driven as well
+     - 63,294
+     - global route stopped with congestion
+   * - density 0.62 in place of 0.70
+     - 
+     - global route stopped with congestion
+   * - not weighted (f40b252)
+     - 47,966
+     - global route finished at -0.50 ns; detailed route at 22 violations after 44 iterations, and in CI, on the partition without its last repair, the global route's repair stopped with congestion
+   * - the placement of 72993c9, tree and routes on the repaired partition
+     - 63,011
+     - detailed route with no violation, before and after its repair
+
+Trial of the placement kept from before the partition's repair
+-----------------------------------------------------------------
+
+Commit 42e339c makes ``make signoff`` place the top by a copy of the partition's slow view taken as the partition's last repair starts, the view that CI's build ends with, while the tree, routes and repairs read the repaired views. A trial built that top by hand: the placement of the build of 72993c9, whose placement steps are those of 42e339c, with the repaired partition of the build of b72582b, then ``make route-brolga_kf eco-brolga_kf finish-brolga_kf gds-brolga_kf top-views signoff-eco-brolga_kf taps-brolga_kf`` at commit c218a72.
+
+.. code-block:: text
+
+   eco, extracted: slow setup wns -0.021 ns, tns -0.021 ns, hold wns 0.450 ns, tns 0.000 ns
+   signoff eco, extracted: slow setup wns 0.021 ns, tns 0.000 ns, hold wns 0.452 ns, tns 0.000 ns
+   PASS decap_share: decap in 69.7% of the free row sites (817932 of 1173427 um2), against 60%
+
+Sign-off's parasitics, electrical and slack groups on that finished top (``signoff run --only parasitics,slack,electrical``) passed all 69 slack and 28 electrical items, with slow setup +0.043 ns, fast hold +0.034 ns (scan shift) and ``min_period`` at the partitions met. The top's setup is 0.25 ns below release 1.1's +0.296 ns, and the path behind it was not read in this trial.
+
+What is left
+------------
+
+The design needs one ``make signoff`` at both levels at commit 42e339c or later, from a clean clone, which places the top as the trial did. Release 1.1 stays the signed-off design until then, and the two hit-buffer SRAM leads and the partition's utilisation stay in ``signoff/pending`` with release 1.1's figures.
