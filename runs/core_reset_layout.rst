@@ -146,6 +146,17 @@ Commit 42e339c makes ``make signoff`` place the top by a copy of the partition's
 
 Sign-off's parasitics, electrical and slack groups on that finished top (``signoff run --only parasitics,slack,electrical``) passed all 69 slack and 28 electrical items, with slow setup +0.043 ns, fast hold +0.034 ns (scan shift) and ``min_period`` at the partitions met. The top's setup is 0.25 ns below release 1.1's +0.296 ns, and the path behind it was not read in this trial.
 
+The sign-off command in full on the trial's partition (``signoff run signoff/kf_partition.toml -j 6``, without ``--record``, 05:14 to 05:52 UTC) passed 28 of its 29 checks. Only ``record`` failed, which compares the figures with ``runs/signoff.csv`` as the runs of commit 1627f50 wrote it, and the area work moved eight of them past their tolerance (cell area 708,521 against 745,730 um2, die area 1.174 against 1.147 mm2, power 12.45 against 14.82 mW and the counts of cells, endpoints and wire length). ``make signoff`` runs with ``--record``, which writes the figures in place of comparing them.
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed, 1507 s
+   PASS  drc          3 of 3 items passed, 1981 s
+   FAIL  record       9 of 17 items passed, 0 s
+   SIGNOFF FAIL kf_partition (not signed off): 28 passed; failed: record; not applicable: frozen, rebuilt, levels, goals, faults
+
+Its figures: slow setup +0.061 ns, fast hold +0.016 ns (scan shift), 12.45 mW at the workload, IR drop 0.056%, 97.9% of lines and 96.4% of branches, 90% of the mutants and 95% of the control mutants (``tb/README.rst`` gives the four survivors), 40 cycles a track and 177 cycles of latency, no DRC or router violation.
+
 What is left
 ------------
 
