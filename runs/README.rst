@@ -261,7 +261,7 @@ One line per run that decided something. Slack is at the slow corner (1.08 V, 12
    * - Layout of the core-reset fix: make signoff from clean clones of 72993c9 and b72582b, a third from the build folder of b72582b, and a trial top
      - 72993c9, b72582b, f40b252, c218a72
      - ``kf_partition`` and ``brolga_kf``
-     - full sign-off of the partition at 72993c9 (27 of 28 checks passed, slack failed); the top's sign-off up to DRC (slack failed on the partition's ``min_period``); the trial top through sign-off's parasitics, slack and electrical groups
+     - full sign-off of the partition at 72993c9 (27 of 28 checks passed, slack failed); the top's sign-off up to DRC (slack failed on the partition's ``min_period``); full sign-off of the trial's partition (28 of 29, record failed without ``--record``) and top (30 passed, levels failed on that partition report)
      - partition -0.007 at 72993c9, +0.061 after its last repair (slack group only); trial top +0.043 (slack group only)
      - 
      - partition +0.016, trial top +0.034

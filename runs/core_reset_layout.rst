@@ -157,7 +157,18 @@ The sign-off command in full on the trial's partition (``signoff run signoff/kf_
 
 Its figures: slow setup +0.061 ns, fast hold +0.016 ns (scan shift), 12.45 mW at the workload, IR drop 0.056%, 97.9% of lines and 96.4% of branches, 90% of the mutants and 95% of the control mutants (``tb/README.rst`` gives the four survivors), 40 cycles a track and 177 cycles of latency, no DRC or router violation.
 
+The sign-off command in full on the trial's top (``signoff run signoff/brolga_kf.toml -j 6 --record``, 05:55 to 06:46 UTC) passed 30 checks, DRC and LVS of the merged GDS, frozen against the finished top, IR at the taps and mutants included. It failed only ``levels``, which takes each partition as clean from the partition's own report, and that report was the run above without ``--record``. The figures that ``--record`` wrote are not committed, since they come from a trial build and not from ``make signoff``.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3067 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail kf_partition: .../report.json says FAIL
+   SIGNOFF FAIL brolga_kf (not signed off): 30 passed; failed: levels; not applicable: rebuilt, faults, record
+
+Its figures: slow setup +0.043 ns, fast hold +0.034 ns, 82.17 mW at the workload, IR drop 0.331%, 98.0% of lines and 94.6% of branches, 86.7% of the mutants and 95% of the control mutants (the five survivors of ``tb/README.rst``), 40 cycles a track and 177 cycles of latency.
+
 What is left
 ------------
 
-The design needs one ``make signoff`` at both levels at commit 42e339c or later, from a clean clone, which places the top as the trial did. Release 1.1 stays the signed-off design until then, and the two hit-buffer SRAM leads and the partition's utilisation stay in ``signoff/pending`` with release 1.1's figures.
+The design needs one ``make signoff`` at both levels at commit 42e339c or later, from a clean clone, which places the top as the trial did and runs each level with ``--record``. Flat timing, the clock levels check, the IR split and the hand-off set were not run on the trial. Release 1.1 stays the signed-off design until then, and the two hit-buffer SRAM leads and the partition's utilisation stay in ``signoff/pending`` with release 1.1's figures.
