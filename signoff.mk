@@ -111,7 +111,7 @@ signoff:
 	rm -f $(XLEVEL_DIR)/signoff_steps.log
 	@$(call signoff_step,partition_build,$(MAKE) -j4 place finish gds partition-views && $(MAKE) signoff-eco-kf_partition)
 	@$(call signoff_step,top_build,$(MAKE) $(TOP_BUILD_TARGETS) PLACE_VIEWS=placement_views)
-	@$(call signoff_step,route_check,$(MAKE) check-route)
+	@$(call signoff_step,route_check,$(MAKE) check-route ROUTE_CHECK=signoff)
 	@$(call signoff_step,physical_check,$(MAKE) check-physical && $(MAKE) check-physical-brolga_kf && $(MAKE) check-physical-taps)
 	@$(call signoff_step,scan_shift_final,$(MAKE) -f tests/scan/scan.mk scan-shift-final BUILD=$(BUILD) SCAN_BUILD=$(BUILD)/scan)
 	@$(call signoff_step,partition_signoff,signoff run signoff/kf_partition.toml -j $(SIGNOFF_JOBS) --record --out $(signoff_part))

@@ -115,9 +115,26 @@ check-physical: $(part_out)/final.def $(part_out)/spare_map.txt
 	python3 scripts/check_physical.py --level kf_partition --def $< --map $(part_out)/spare_map.txt
 
 # router violations, antennas, unrouted nets and slack of each level's last routing stage
-check-route: $(part_route)/8_route.odb $(call route_dir,brolga_kf)/8_eco.odb
-	python3 scripts/check_route.py --level kf_partition --log $(part_route)/8_route.log --def $(part_route)/8_route.def --label route
-	python3 scripts/check_route.py --level brolga_kf --log $(call route_dir,brolga_kf)/8_eco.log --def $(call route_dir,brolga_kf)/8_eco.def --label eco
+# In make signoff that stage is each level's last repair on sign-off's extraction, which writes the routed database
+# anew with its figures in a log of its own (ROUTE_CHECK=signoff).
+ROUTE_CHECK ?= flow
+ifeq ($(ROUTE_CHECK),signoff)
+route_check_part = $(part_route)/8_eco_signoff.log
+route_check_top = $(call route_dir,brolga_kf)/8_eco_signoff.log
+route_check_part_label = signoff eco
+route_check_top_label = signoff eco
+else
+route_check_part = $(part_route)/8_route.log
+route_check_top = $(call route_dir,brolga_kf)/8_eco.log
+route_check_part_label = route
+route_check_top_label = eco
+endif
+
+check-route: $(part_route)/8_route.odb $(call route_dir,brolga_kf)/8_eco.odb $(route_check_part) $(route_check_top)
+	python3 scripts/check_route.py --level kf_partition --log $(route_check_part) --def $(part_route)/8_route.def \
+	  --label '$(route_check_part_label)'
+	python3 scripts/check_route.py --level brolga_kf --log $(route_check_top) --def $(call route_dir,brolga_kf)/8_eco.def \
+	  --label '$(route_check_top_label)'
 
 test-check-route:
 	python3 scripts/check_route.py --level kf_partition --log tests/cases/check_route/bad.log --def tests/cases/check_route/bad.def \
