@@ -123,6 +123,8 @@ route_check_part = $(part_route)/8_eco_signoff.log
 route_check_top = $(call route_dir,brolga_kf)/8_eco_signoff.log
 route_check_part_label = signoff eco
 route_check_top_label = signoff eco
+# the scan outputs' stage after it rewrites the top's database once more, and its log holds the shift mode's slack
+route_check_shift = $(call route_dir,brolga_kf)/8_eco_shift.log
 else
 route_check_part = $(part_route)/8_route.log
 route_check_top = $(call route_dir,brolga_kf)/8_eco.log
@@ -130,11 +132,13 @@ route_check_part_label = route
 route_check_top_label = eco
 endif
 
-check-route: $(part_route)/8_route.odb $(call route_dir,brolga_kf)/8_eco.odb $(route_check_part) $(route_check_top)
+check-route: $(part_route)/8_route.odb $(call route_dir,brolga_kf)/8_eco.odb $(route_check_part) $(route_check_top) $(route_check_shift)
 	python3 scripts/check_route.py --level kf_partition --log $(route_check_part) --def $(part_route)/8_route.def \
 	  --label '$(route_check_part_label)'
 	python3 scripts/check_route.py --level brolga_kf --log $(route_check_top) --def $(call route_dir,brolga_kf)/8_eco.def \
 	  --label '$(route_check_top_label)'
+	$(if $(route_check_shift),python3 scripts/check_route.py --level brolga_kf --log $(route_check_shift) \
+	  --def $(call route_dir,brolga_kf)/8_eco.def --label 'shift ports')
 
 test-check-route:
 	python3 scripts/check_route.py --level kf_partition --log tests/cases/check_route/bad.log --def tests/cases/check_route/bad.def \
@@ -216,7 +220,7 @@ check-physical-brolga_kf: $(top_out)/final.def $(top_out)/spare_map.txt
 	python3 scripts/check_physical.py --level brolga_kf --def $< --lef $(part_views)/kf_partition.lef --map $(top_out)/spare_map.txt
 
 # The last repair reads sign-off's extraction of the finished top, writes the routed database anew,
-# and finishes it again. It runs after the top's views exist, outside CI.
+# pads the scan outputs' shift hold, and finishes it again. It runs after the top's views exist, outside CI.
 signoff_eco_dir = $(BUILD)/signoff_eco
 signoff-eco-brolga_kf: export BLOCK_LEFS = $(call block_lefs,brolga_kf)
 signoff-eco-brolga_kf: export BLOCK_LIBS = $(call block_libs,brolga_kf)
@@ -227,6 +231,8 @@ signoff-eco-brolga_kf: $(top_out)/final.def $(addprefix $(top_views)/brolga_kf,.
 	ECO_SPEF_SLOW=$(signoff_eco_dir)/parasitics/slow_1p08V_125C.spef ECO_SPEF_FAST=$(signoff_eco_dir)/parasitics/fast_1p32V_m40C.spef \
 	  $(call route_stage,brolga_kf,eco_signoff,8_eco_signoff)
 	grep -E '^signoff eco|DRT-0199' $(top_route)/8_eco_signoff.log | tail -5
+	SHIFT_SDC=constraints/brolga_kf.scan_shift.sdc $(call route_stage,brolga_kf,eco_shift_ports,8_eco_shift)
+	grep -E '^shift ports(:.*delay cells| start|, extracted)|DRT-0199' $(top_route)/8_eco_shift.log | tail -8
 	$(MAKE) --no-print-directory finish-brolga_kf gds-brolga_kf top-views check-physical-brolga_kf
 
 .PHONY: cts-brolga_kf global-route-brolga_kf route-brolga_kf eco-brolga_kf finish-brolga_kf gds-brolga_kf check-physical-brolga_kf top-views signoff-eco-brolga_kf

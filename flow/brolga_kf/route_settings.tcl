@@ -86,3 +86,11 @@ set eco_rounds 10
 set eco_passes 5
 # the last repair on sign-off's extraction of the finished layout
 set signoff_eco_margin 0.1
+
+# scan outputs in shift, after the last repair
+# Flat timing budgets each scan output from the mean clock arrival at the registers of both levels, which lay
+# 0.16 ns after the top's own mean at the fast corner (make signoff at 3118928), so the top's shift timing keeps
+# this much hold slack at every scan output. A chain that ends on a TAP register leaves on the short tck tree.
+set shift_port_hold_margin 0.3
+set shift_port_delay_cell sg13g2_dlygate4sd3_1
+set shift_port_delays 4
