@@ -81,25 +81,25 @@ The four map banks (416.64 x 118.78 um) sit in the corners of the core, so each 
 
 and the starting utilisation is the netlist's cell area over them, with every flop counted at the area of its scan twin, since the swap follows the floorplan. The target is 62%.
 
-.. list-table:: Partition utilisation, placement of commit 5618413
+.. list-table:: Partition utilisation, placement of make signoff at commit 114891b
    :header-rows: 1
 
    * - Quantity
      - Value
    * - Core
-     - 1,415.04 x 797.58 um (1,128,608 um2)
+     - 1,415.04 x 816.48 um (1,155,352 um2)
    * - Banks and halos (``hx`` = 10 um, ``hy`` = 20 um), cut from whole rows
-     - 238,725 um2
+     - 238,724 um2
    * - Rows after the bank cut
-     - 889,883 um2
+     - 916,628 um2
    * - Cell area of the netlist, scan flops included
-     - 623,996 um2 (5,377 flops)
+     - 586,615 um2 (5,122 flops)
    * - Starting utilisation
-     - 70.1%
+     - 64.0%
    * - Placed cell area and utilisation, after repair
-     - 687,104 um2, 77.2%
+     - 652,235 um2, 71.2%
 
-The starting utilisation misses the target of 62% by 8.1 points, and stays a listed miss. Three changes were made to bring it down. The lane's multiply-adds take 16-bit windows of their 24-bit operands (Lane arithmetic), which keeps each multiplier at 16 x 16 bits. The partition holds one lane instead of the planned two (Specification, Units and sizes), which roughly halved its logic. The banks' halos went from 40 um on the pin side and 20 um on the short side to 20 um and 10 um, which gave back 40,482 um2 of rows (2.8 points). The best figure is this one, 70.1% (placement of commit 5618413, unchanged at the RTL freeze). What limits it is the outline. At the plan's partition height of 865.62 um the rows were 977,353 um2 and the miss was 1.7 points, but the top's south bands need 145.48 um to route their buses (Outline), and the 60.48 um that the top logic band took cost 87,470 um2 of the partition's rows, while the die is held to 7 mm2. Channels of 30 um would win back under one point and a north band of 50 um about 1.2 points (three more rows, 68.9%), and neither is taken: the north band carries the result buses, and a narrower channel leaves no room for two spare groups beside the TopMetal1 pair. The partition routes with no violation at this utilisation, with +0.176 ns of setup slack at the slow corner on the flow's extraction.
+The starting utilisation misses the target of 62% by 2.0 points, and stays a listed miss. Five changes were made to bring it down. The lane's multiply-adds take 16-bit windows of their 24-bit operands (Lane arithmetic), which keeps each multiplier at 16 x 16 bits. The partition holds one lane instead of the planned two (Specification, Units and sizes), which roughly halved its logic. The banks' halos went from 40 um on the pin side and 20 um on the short side to 20 um and 10 um, which gave back 40,482 um2 of rows (2.8 points). Release 1.1 started at 70.1% (placement of commit 5618413, unchanged at the RTL freeze). Three RTL changes after it removed 37,381 um2 of cells, and the north band gave the partition five rows, 26,745 um2 (run record Partition area for release 1.2). What limits it is the outline. At the plan's partition height of 865.62 um the rows were 977,353 um2, but the top's south bands need 145.48 um to route their buses (Outline), while the die is held to 7 mm2. Channels of 30 um would win back under one point, and are not taken, because a narrower channel leaves no room for two spare groups beside the TopMetal1 pair. The partition routes with no violation at this utilisation, with +0.217 ns of setup slack at the slow corner on the flow's extraction before its last repair.
 
 Map banks
 ~~~~~~~~~

@@ -130,6 +130,8 @@ Results
 
 Taken at commit 9f8e309 on the final netlists of both levels and on stitched copies of their global placements. The copies' chain reports are identical to those that the placement stage wrote. The four runs on the final netlists were repeated on the rebuild of commit 470d005 (its ``make signoff``) with the same figures, and their rows name the failing chains of that run. The stitched copies were not made again.
 
+Main has nine chains in each partition. ``make signoff`` at commit 114891b ran the four runs on its final netlists. The partition's nine chains of 569 to 570 flops shifted every bit intact in 1,204 cycles, and the top's 42 chains, 23,939 flops in all with the top's six chains of 575 to 576 flops, in 1,216 cycles. The partition with the scan inputs of its first two scan flops swapped failed chains 0 and 1, with 339 and 421 of 635 bits wrong, and the top with its two lockup latches made buffers failed chain 5, with 310 of 641 bits wrong, the first at cycle 576. The stitched copies were not made at that commit, and the table below keeps the figures of commit 9f8e309.
+
 .. list-table::
    :header-rows: 1
 
