@@ -268,6 +268,16 @@ One line per run that decided something. Slack is at the slow corner (1.08 V, 12
      - top first global route 60,963 (72993c9), 63,294 (b72582b, stopped), 47,966 (unweighted placement), 63,011 (trial)
      - 0 at 72993c9 and in the trial; 22 left with the unweighted placement
      - 1.174 and 6.962 die
+   * - make signoff from clean clones of 3118928 and 114891b, both levels signed off at 114891b
+     - 3118928, 114891b
+     - ``kf_partition`` and ``brolga_kf``
+     - every sign-off check at both builds (partition PASS, 28 passed; top PASS, 31 passed); at 3118928 the route check read the wrong log and flat timing missed shift hold at ``scan_out[5]``; at 114891b every step passed, flat timing, clock levels, IR split and hand-off included
+     - partition +0.061, top +0.043, flat +0.033
+     - 0
+     - partition +0.016, top +0.034, flat -0.092 at 3118928 and +0.034 at 114891b
+     - top first global route 63,011, as the trial's
+     - 0
+     - 1.174 and 6.962 die
    * - Area breakdown of the partition, units kept apart (``make area-breakdown``)
      - 64730c9
      - ``kf_partition``
@@ -279,7 +289,7 @@ One line per run that decided something. Slack is at the slow corner (1.08 V, 12
      - not run
      - 0.630 standard cells, flops at the scan twin's area
 
-``signoff.csv`` holds the figures that the sign-off command wrote with ``--record`` in the full runs of both levels inside ``make signoff`` at commit 1627f50, and the runs at commits 470d005 and 0309d59 wrote them again unchanged.
+``signoff.csv`` holds the figures that the sign-off command wrote with ``--record`` in the full runs of both levels inside ``make signoff`` at commit 114891b. Release 1.1's figures, written at commit 1627f50 and again unchanged at 470d005 and 0309d59, are in the file as of commit 0309d59.
 
 Records:
 

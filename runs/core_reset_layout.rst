@@ -1,7 +1,7 @@
 Layout of the core-reset fix
 ============================
 
-Main's design (release 1.1 with the partition's area work and the core reset that keeps the answers crossing to other clocks) was built three times with ``make signoff`` on 2026-12-25, and neither build reached a sign-off of both levels. This record gives what each build reached, the partition's new last repair, and what is left. Release 1.1 stays the signed-off design.
+Main's design (release 1.1 with the partition's area work and the core reset that keeps the answers crossing to other clocks) was built five times with ``make signoff`` on 2026-12-25. The first three builds reached no sign-off of both levels. The fourth, at commit 3118928, ended SIGNOFF PASS at both levels and failed two of the project's own steps, and the fifth, at commit 114891b, passed every step. This record gives what each build reached, the partition's new last repair, the scan outputs' shift hold, and the figures of the signed-off build.
 
 The RTL change
 --------------
@@ -50,6 +50,12 @@ Builds
    * - f40b252, the build folder of b72582b
      - the top placed without timing weights, global route finished
      - detailed route still at 22 violations in the south band after 44 iterations; stopped, and reverted at c218a72 because CI's global route failed with it
+   * - 3118928, clean clone
+     - every step, SIGNOFF PASS at both levels
+     - the route check read the top's flow repair log from before the last repair (-0.021 ns, mended at 9aa5d14); flat timing missed hold at ``scan_out[5]`` in scan shift by 0.092 ns (mended at 114891b)
+   * - 114891b, clean clone
+     - every step passed, SIGNOFF PASS at both levels
+     - none
 
 Every other check of both levels passed in the build of 72993c9: the partition 27 of 28 (lock, design, size, placement, structure, antenna, grid, crossings, equivalence, bench, routing, coverage, LVS, power, macros, parasitics, corners, electrical, RTL, gate simulation, IR, constraints, exceptions, clocks, SDC, DRC and mutants), and the top every check that ended before DRC, frozen against the finished top included.
 
@@ -168,7 +174,106 @@ The sign-off command in full on the trial's top (``signoff run signoff/brolga_kf
 
 Its figures: slow setup +0.043 ns, fast hold +0.034 ns, 82.17 mW at the workload, IR drop 0.331%, 98.0% of lines and 94.6% of branches, 86.7% of the mutants and 95% of the control mutants (the five survivors of ``tb/README.rst``), 40 cycles a track and 177 cycles of latency.
 
-What is left
-------------
 
-The design needs one ``make signoff`` at both levels at commit 42e339c or later, from a clean clone, which places the top as the trial did and runs each level with ``--record``. Flat timing, the clock levels check, the IR split and the hand-off set were not run on the trial. Release 1.1 stays the signed-off design until then, and the two hit-buffer SRAM leads and the partition's utilisation stay in ``signoff/pending`` with release 1.1's figures.
+Make signoff at 3118928
+-----------------------
+
+The build of a clean clone of 3118928 (07:27 to 09:31 UTC) placed the top as the trial did. The partition's last repair sized the same five cells as in the build of b72582b, the top's repair on sign-off's extraction left +0.021 ns on the flow's extraction, and every sign-off figure of the top below equals the trial's. The sign-off command ended SIGNOFF PASS at both levels, the partition with 28 checks passed at +0.061 ns setup and +0.016 ns hold, and the top with 31 at +0.043 ns and +0.034 ns. Two of the project's own steps failed.
+
+The route check read the top's flow repair log, whose last slack line (-0.021 ns) comes from before the repair on sign-off's extraction, while it read the DEF that this repair had written. Commit 9aa5d14 makes ``make signoff`` check the log of each level's last repair, which holds the figures of the database that it wrote.
+
+Flat timing missed hold in scan shift at one endpoint, at both corners:
+
+.. code-block:: text
+
+   mode        corner    setup       tns     hold       tns  edge setup  edge hold
+   scan_shift  slow      1.072     0.000   -0.016    -0.016       1.072      0.400
+   scan_shift  fast      1.501     0.000   -0.092    -0.092       4.312      0.126
+
+The path starts at ``u_tap.dr_shift[28]``, the last register of the top's chain 5, which is clocked by ``tck`` at 0.42 ns (fast corner), and leaves through two buffers to ``scan_out[5]`` at 1.15 ns. The port's hold budget is counted from the mean clock arrival of the ``clk_core`` registers. The top's own sign-off takes the mean over the top's registers (``u_hit_buffer.g_bank[7].check_slot[6]`` at 1.04 ns) and passed the path at +0.060 ns. Flat timing takes the mean over the registers of both levels, a partition register at 1.20 ns, so the path missed by 0.092 ns. In the flow the scan outputs are false paths of the mission mode, so no repair had timed them in shift.
+
+Scan outputs in shift
+---------------------
+
+Commit 114891b adds a stage to the top's last repair (``flow/brolga_kf/eco_shift_ports.tcl``). It loads the repaired database with the scan shift constraints and the repair's own extraction, and puts an ``sg13g2_dlygate4sd3_1`` in front of the driver of each scan output whose hold slack is under 0.3 ns, until it reaches 0.3 ns. The margin covers the 0.16 ns by which flat timing's mean arrival lay after the top's own. The stage then routes the changed nets and the top is finished again. In the build of 114891b:
+
+.. code-block:: text
+
+   shift ports: scan_out[8], 1 delay cells, hold from 0.262 to 0.521 ns before routing
+   shift ports: scan_out[6], 1 delay cells, hold from 0.300 to 0.555 ns before routing
+   shift ports: scan_out[5], 2 delay cells, hold from -0.065 to 0.464 ns before routing
+   [INFO DRT-0199]   Number of violations = 0.
+   shift ports, extracted: fast setup wns 1.498 ns, tns 0.000 ns, hold wns 0.037 ns, tns 0.000 ns
+
+The stage's start reads -0.065 ns at ``scan_out[5]`` where sign-off read +0.060 ns, because its extraction and mean arrival are the flow's. The chain still ends on the TAP register, since a new stitch would move the top's placement, whose global route has little room (Layout of the core-reset fix, The top's route).
+
+Make signoff at 114891b
+-----------------------
+
+``make signoff`` on a clean clone of 114891b (09:40 to 12:22 UTC, build folder linked to an empty folder) passed every step and exited 0:
+
+.. code-block:: text
+
+   partition_build passed
+   top_build passed
+   route_check passed
+   physical_check passed
+   scan_shift_final passed
+   partition_signoff passed
+   top_signoff passed
+   flat_timing passed
+   clock_levels passed
+   ir_split passed
+   handoff passed
+
+   SIGNOFF PASS kf_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS brolga_kf: 31 passed; not applicable: rebuilt, faults, record
+
+Flat timing of both levels on sign-off's netlists and extraction:
+
+.. code-block:: text
+
+   mode        corner    setup       tns     hold       tns  edge setup  edge hold
+   func        slow      0.033     0.000    0.383     0.000       0.740      0.400
+   func        fast      1.501     0.000    0.111     0.000       3.969      0.126
+   scan_shift  slow      1.072     0.000    0.372     0.000       1.072      0.400
+   scan_shift  fast      1.501     0.000    0.034     0.000       4.312      0.126
+   mbist       slow      0.033     0.000    0.383     0.000       0.740      0.400
+   mbist       fast      1.501     0.000    0.111     0.000       3.969      0.126
+
+The partition's layout and sign-off figures equal those of the build of 3118928. Of the top's, only the cell count (23,100 placed cells against 23,096) and the cell area moved with the four delay cells. The sign-off command wrote its figures into ``runs/signoff.csv`` (``--record``).
+
+.. list-table:: make signoff at 114891b against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (0309d59)
+     - 114891b
+   * - Slow setup: partition, top, flat
+     - +0.055, +0.296, +0.054 ns
+     - +0.061, +0.043, +0.033 ns
+   * - Fast hold: partition, top, flat
+     - +0.036, +0.175, +0.110 ns
+     - +0.016, +0.034, +0.034 ns
+   * - Power at the workload: block, partition
+     - 91.69, 14.81 mW
+     - 82.17, 12.45 mW
+   * - IR drop at the top, VDD and VSS
+     - 0.322%, 0.334%
+     - 0.321%, 0.331%
+   * - Partition starting utilisation
+     - 70.1%
+     - 64.0%
+   * - Scan chains
+     - 46 (10 a partition, 6 at the top)
+     - 42 (9 a partition, 6 at the top)
+   * - SRAM leads outside 0.3 to 0.5 ns (slow corner)
+     - hit-buffer banks 2 and 3 (0.515, 0.187 ns)
+     - hit-buffer bank 3 (0.272 ns)
+   * - Mutants caught: partition, top
+     - 29 and 26 of 30
+     - 27 and 26 of 30
+
+The top's setup slack is 0.25 ns below release 1.1's. Its worst path runs from the input budget of ``hit0_valid`` through the port's input buffer (``sg13g2_buf_1`` driving 128 fF, 0.68 ns at the slow corner) into the dispatcher's ``one_behind[0]``. The path meets its budget, and the buffer was left as placed.
+
+Not run on this build: the release runs (``signoff run --release``), and memory BIST and scan capture on the final netlists (``make -f tests/netlist/netlist.mk netlist``), which were last run on release 1.1's netlists. The partition's starting utilisation (64.0% against 62%) and hit-buffer SRAM 3's lead stay open in ``signoff/pending``.
