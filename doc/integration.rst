@@ -3,7 +3,7 @@ Integration notes
 
 Brolga-KF is delivered as one hard block, ``brolga_kf``, of 5,900 x 1,180 um (6.962 mm2). Its GDS contains the top level, the four partitions ``u_part0`` to ``u_part3``, the 24 SRAMs and the standard cells' layouts, and it is filled on all layers. The block sits between the hit preprocessor to the south and the trigger output block to the north. The hit, seed and core clock pins are at the middle of the south edge, the track pins at the middle of the north edge, and the configuration, TAP and scan pins on the west edge. The chip sees the block only through its ports, its abstract, its timing views and the other hand-off files.
 
-These notes describe release 1.1, built from commit 0309d59. Main's later commits change the scan ports to 42 (nine chains a partition, Scan, Chain counts), the partition's height to 824.04 um and its configuration answer (Interface, Partition ports), and keep the answers that cross to the fabric and TAP clocks through a core reset (Interface, Resets). They are not yet signed off, and the notes will follow their layouts. The block is signed off as release 1.1: ``make signoff`` at commit 0309d59 ended SIGNOFF PASS at both levels (run record Release 1.1). Release 1.1 is release 1.0 with supply taps that the chip can reach, drawn on the finished release 1.0 top, and its netlists, cells and signal wires are those of release 1.0 byte for byte. Every figure in this chapter comes from the layouts and sign-off runs of that ``make signoff``, unless it names another run. The items still open are listed at the end of this chapter.
+These notes describe main as built and signed off by ``make signoff`` at commit 114891b. Every step of that run passed, and its sign-off ended SIGNOFF PASS at both levels. The last release is release 1.1, built from commit 0309d59 (run record Release 1.1), and main is not a release. Against release 1.1, main's partition holds 5,122 flops in place of 5,377 and is 824.04 um tall in place of 805.14 um, the block has 42 scan ports in place of 46 (nine chains a partition, Scan, Chain counts), a configuration read of a partition's table may wait up to two cycles more (Interface, Partition ports), and a core reset no longer clears the answers that cross to the fabric and TAP clocks (Interface, Resets). Every figure in this chapter comes from the layouts and sign-off runs of that ``make signoff``, unless it names another run. The items still open are listed at the end of this chapter.
 
 Placement in the die
 --------------------
@@ -15,7 +15,7 @@ Pins
 
 Each signal pin is a 0.2 x 0.72 um rectangle on the outline. Buses are placed in bit order, with bit 0 to the west on the south and north edges and to the south on the west edge. Pins on one layer are two tracks apart, 0.96 um on Metal2 and Metal4 and 0.84 um on Metal3. The east edge has no pin.
 
-.. list-table:: Pins in the final DEF of make signoff at commit 0309d59
+.. list-table:: Pins in the final DEF of make signoff at commit 114891b
    :header-rows: 1
 
    * - Edge
@@ -31,36 +31,36 @@ Each signal pin is a 0.2 x 0.72 um rectangle on the outline. Buses are placed in
      - ``clk_core``, ``rst_core_n``
      - Metal4
    * - south
-     - x = 2,977.92 to 3,009.60
+     - x = 3,007.68 to 3,039.36
      - ``hit1_data``, ``hit1_ready``, ``hit1_valid``
      - Metal2
    * - south
-     - x = 3,028.80 to 3,060.48
+     - x = 3,009.60 to 3,041.28
+     - ``hit2_data``, ``hit2_ready``, ``hit2_valid``
+     - Metal4
+   * - south
+     - x = 3,065.28 to 3,096.96
      - ``hit0_data``, ``hit0_ready``, ``hit0_valid``
      - Metal2
    * - south
-     - x = 3,065.28 to 3,096.96
-     - ``hit2_data``, ``hit2_ready``, ``hit2_valid``
-     - Metal2
-   * - south
-     - x = 3,065.28 to 3,096.96, over the ``hit2`` pins
+     - x = 3,065.28 to 3,096.96, over the ``hit0`` pins
      - ``hit3_data``, ``hit3_ready``, ``hit3_valid``
      - Metal4
    * - north
-     - x = 2,943.36 to 3,067.20
+     - x = 2,931.84 to 3,055.68
      - ``trk_data``, ``trk_ready``, ``trk_valid``
      - Metal2
    * - west
-     - y = 129.36 to 210.00
+     - y = 136.08 to 216.72
      - ``ahb_haddr``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hrdata``, ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hsel``, ``ahb_hsize``, ``ahb_htrans``, ``ahb_hwdata``, ``ahb_hwrite``
      - Metal3
    * - west
-     - y = 210.84 to 217.56
+     - y = 217.56 to 224.28
      - ``clk_fabric``, ``rst_fabric_n``, ``tap_tdi``, ``tap_tdo``, ``tap_tms``, ``tck``, ``trst_n``, ``scan_en``, ``test_mode``
      - Metal3
    * - west
-     - y = 218.40 to 294.84
-     - ``scan_in[45:0]``, ``scan_out[45:0]``
+     - y = 225.12 to 294.84
+     - ``scan_in[41:0]``, ``scan_out[41:0]``
      - Metal3
    * - south and north
      - the supply taps, three of each rail on each edge (Supply)
@@ -87,7 +87,7 @@ The block has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal. Inside, it is ca
 
 Each rail is fed at six taps, three on each long edge, one at each of the three channels between partitions. Every tap is a TopMetal2 wire of its rail, 12 um wide, that starts at the die edge and runs across the rail's outermost strap on that edge, and the abstract offers it as a TopMetal2 pin of its rail on that edge. The chip must bring a TopMetal2 strap of the right rail, 12 um wide, to each tap, straight out from the edge. The two taps of a channel are 8 um apart, so the chip's two straps that continue them keep the kit's wide-metal spacing on TopMetal2 (5 um for lines of 5 um or wider that run side by side for more than 50 um). The chip's TopMetal2 fill must keep 3 um from the taps and from the chip straps on them, not the layer's 0.42 um fill space. Sign-off's IR analysis takes the taps as its only sources, on each tap's centre line 1 um inside the edge (``signoff/brolga_kf.toml``, section ``power``).
 
-.. list-table:: Supply taps in the final DEF of make signoff at commit 0309d59, in um from the block's origin
+.. list-table:: Supply taps in the final DEF of make signoff at commit 114891b, in um from the block's origin
    :header-rows: 1
 
    * - Rail
@@ -120,7 +120,7 @@ On each long edge the outermost strap belongs to one rail, VSS on the south edge
 
 The static drop is limited to 2% of the supply per rail at 1.25 times the power of the sustained workload, counted from the taps. The drops of the two levels add, so the 2% is shared as 1.2% for the top and 0.8% for a partition, and sign-off, which measures at the workload's own power, holds them to 0.96% and 0.64%. The two levels take the whole 2%, so the drop of the chip's own grid up to the taps lies outside this budget and must be budgeted by the chip.
 
-.. list-table:: Static IR drop, make signoff at commit 0309d59
+.. list-table:: Static IR drop, make signoff at commit 114891b
    :header-rows: 1
 
    * - Level
@@ -131,22 +131,22 @@ The static drop is limited to 2% of the supply per rail at 1.25 times the power 
    * - ``kf_partition``
      - 0.8%
      - 0.64%
-     - 0.113%
-     - 0.072%
+     - 0.053%
+     - 0.056%
    * - ``brolga_kf``, top grid, fed at the twelve taps
      - 1.2%
      - 0.96%
-     - 0.322%
-     - 0.334%
+     - 0.321%
+     - 0.331%
    * - both levels, each partition's drop added to the top's at its pins
      - 2%
      - 1.60%
-     - 0.345% or less
-     - 0.293% or less
+     - 0.241% or less
+     - 0.250% or less
 
-The top's worst points are ``fanout63586`` at (3,366.27, 230.41) um on VDD and ``clkbuf_leaf_276_clk_core`` at (2,606.28, 286.90) um on VSS, in the top logic band below ``u_part2`` and ``u_part1``, where release 1.0 had them too. Fed at the die edge instead of on the outermost straps, each rail drops about 0.04 points more (release 1.0: 0.286% and 0.295%).
+The top's worst points are ``clkbuf_leaf_114_clk_core`` at (2,519.02, 283.01) um on VDD and ``_13591_`` at (2,646.13, 287.03) um on VSS, both in the top logic band below ``u_part1``. The partition's are ``clkbuf_leaf_105_clk_core`` at (762.70, 15.61) um on VDD and ``output35204`` at (944.61, 11.13) um on VSS, along its south edge. The sum over both levels is that of the IR split check (``make ir-split``), which adds each partition's own drop to the top's drop at that partition's supply pins. Its worst copies are ``u_part0`` on VDD and ``u_part3`` on VSS.
 
-In the same runs the block draws 91.69 mW at the sustained workload, and a partition alone 14.81 mW.
+In the same runs the block draws 82.17 mW at the sustained workload, in which each partition counts with the 12.45 mW of its own run.
 
 Clocks
 ------
@@ -155,7 +155,7 @@ Clocks
 
 The block's timing counts each port budget from the mean clock arrival at the registers behind the ports of that clock. The chip's tree must therefore treat each clock pin as a sink with the insertion delay below, and reach it that much earlier than the chip's own registers that talk to the block. Sign-off also holds every port register within 0.5 ns of that mean (1.2 ns for ``tck`` and in shift), and the last column gives the farthest one.
 
-.. list-table:: Clock arrival at the block's port registers, make signoff at commit 0309d59 (ns)
+.. list-table:: Clock arrival at the block's port registers, make signoff at commit 114891b (ns)
    :header-rows: 1
 
    * - Clock
@@ -164,22 +164,22 @@ The block's timing counts each port budget from the mean clock arrival at the re
      - Mean, fast
      - Farthest port register from the mean, slow
    * - ``clk_core``
-     - 2.246
-     - 1.432
-     - 0.972
-     - 0.184
+     - 2.502
+     - 1.608
+     - 1.098
+     - 0.265
    * - ``clk_fabric``
-     - 0.757
-     - 0.501
-     - 0.356
-     - 0.012
+     - 0.621
+     - 0.411
+     - 0.288
+     - 0.008
    * - ``tck``
-     - 0.844
-     - 0.573
-     - 0.418
-     - 0.041
+     - 0.861
+     - 0.598
+     - 0.443
+     - 0.016
 
-The arrivals are sign-off's, measured from the pin on sign-off's extraction. The clock levels check of both levels on the same layouts (``make clock-levels``) puts the mean ``clk_core`` arrival at all of the top's own registers at 2.358 ns slow and 1.020 ns fast, and over all 24,791 registers at 2.412 ns and 1.057 ns. Each partition's registers lie -0.002 to +0.102 ns from the top's at the slow corner. In the hand-off Liberty each clock pin's ``max_clock_tree_path`` gives the mean arrival at that clock's rising-edge registers, which a tree builder balances by. For ``clk_core`` it reads 2.15 to 2.87 ns slow, 1.37 to 1.88 ns typical and 0.95 to 1.30 ns fast over its range of input slew, and 2.35 ns slow at an input slew of 0.33 ns, close to the clock levels check's 2.358 ns. Release 1.0's views, timed on the flow's nominal extraction, read 0.11 ns less at the slow corner. Each corner's view of either level is timed in a session of its own on sign-off's extraction of that corner, so that the fast view carries the fast corner's delays.
+The arrivals are sign-off's, measured from the pin on sign-off's extraction over the 846 ``clk_core``, 84 ``clk_fabric`` and 9 ``tck`` port registers of the functional mode. The clock levels check of both levels on the same layouts (``make clock-levels``) puts the mean ``clk_core`` arrival at the top's own 3,283 registers at 2.628 ns slow and 1.153 ns fast, and over all 23,771 registers at 2.687 ns and 1.174 ns. Each partition's registers lie +0.056 to +0.075 ns from the top's at the slow corner. In the hand-off Liberty each clock pin's ``max_clock_tree_path`` gives the mean arrival at that clock's rising-edge registers, which a tree builder balances by. For ``clk_core`` it reads 2.36 to 2.74 ns slow, 1.52 to 1.78 ns typical and 1.05 to 1.23 ns fast over its range of input slew (0 to 2.5 ns), and 2.47 ns slow at an input slew of 0.33 ns. The views are timed without the port drivers, while the clock levels check drives ``clk_core`` through the ``sg13g2_buf_4`` of the port budgets, so its arrivals include that driver and are not compared with the views'. Each corner's view of either level is timed in a session of its own on sign-off's extraction of that corner, so that the fast view carries the fast corner's delays.
 
 The chip's registers at the other end of a port are taken to be clocked at the block's mean arrival. Any offset of theirs from it comes out of the chip's part of the cycle.
 
@@ -263,9 +263,9 @@ Modes
 Scan chains
 ~~~~~~~~~~~
 
-The block has 46 chains, one on each bit of ``scan_in`` and ``scan_out``. Bits 0 to 5 are the top's chains of 575 to 576 flops. Partition ``p`` takes bits ``6 + 10 p`` to ``15 + 10 p``, ten chains of 537 to 538 flops that pass straight through the top to the partition's own ports. A load therefore takes 576 shift cycles. Each ``scan_out`` bit is its chain's last flop gated by ``scan_en``, so it is 0 outside shift. Chain 5 holds the falling-edge ``tck`` flops and the two lockup latches, which add no shift stage. The order of every chain is in the chain report that the placement stage writes (``build/LEVEL/pnr/scan_chains.rpt``, described in Scan, Stitching). That report is not part of the hand-off set, and the chip's pattern generation must take it from the same layout as the netlist.
+The block has 42 chains, one on each bit of ``scan_in`` and ``scan_out``. Bits 0 to 5 are the top's chains of 575 to 576 flops. Partition ``p`` takes bits ``6 + 9 p`` to ``14 + 9 p``, nine chains of 569 to 570 flops that pass straight through the top to the partition's own ports. A load therefore takes 576 shift cycles. Each ``scan_out`` bit is its chain's last flop gated by ``scan_en``, so it is 0 outside shift. Chain 5 holds the falling-edge ``tck`` flops and the two lockup latches, which add no shift stage, and ends on a rising-edge ``tck`` register of the TAP (``u_tap.dr_shift[28]``). The order of every chain is in the chain report that the placement stage writes (``build/LEVEL/pnr/scan_chains.rpt``, described in Scan, Stitching). That report is not part of the hand-off set, and the chip's pattern generation must take it from the same layout as the netlist.
 
-The shift through all 46 chains of the final netlists, and a load, capture and unload of each chain, are recorded in Scan, Results and in the run record Netlist simulation of memory BIST and scan. The capture was run with ``scan_en`` low from a quarter period after a rising edge and from three quarters after one, so that the captures of the rising-edge and of the falling-edge flops both reach ``scan_out``. Every chain loads, captures and unloads as predicted in both windows, with the falling-edge ``tck`` flops of chain 5 shifted on their own edge.
+``make signoff`` shifts a pattern through every chain of main's final netlists in the simulator, without delays, the partition's nine chains in 1,204 cycles and the block's 42 in 1,216, and no bit came out wrong. The same step must fail, and did, on a partition netlist with two scan inputs swapped (chains 0 and 1) and on a top netlist whose lockup latches are made buffers (chain 5). A load, capture and unload of each chain was run only on the final netlists of commit 470d005, with 46 chains, and is recorded in Scan, Results and in the run record Netlist simulation of memory BIST and scan. There the capture was run with ``scan_en`` low from a quarter period after a rising edge and from three quarters after one, so that the captures of the rising-edge and of the falling-edge flops both reach ``scan_out``, and every chain loaded, captured and unloaded as predicted in both windows. The capture runs were not repeated on main's final netlists.
 
 Memory BIST through the TAP
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -279,7 +279,7 @@ The TAP has a 4-bit instruction register, and its instructions and data register
 5. Shift 0 into MBIST_CTRL before the next run, since only a rising request starts one.
 6. Load the maps again and clear map stale (Bring-up, steps 2 and 3), because the SRAMs hold test data after a run.
 
-In the gate-level runs on the final netlists of commit 470d005, which release 1.1 keeps byte for byte, done was read 18.9 us after the update of MBIST_CTRL, with and without sign-off's delays. A TAP reset during a run leaves it running, and a core reset cuts it and leaves partial test data.
+In the gate-level runs on the final netlists of commit 470d005, which release 1.1 keeps byte for byte, done was read 18.9 us after the update of MBIST_CTRL, with and without sign-off's delays. These runs were not repeated on main's final netlists, so main's done time has not been measured. A TAP reset during a run leaves it running, and a core reset cuts it and leaves partial test data.
 
 Bring-up
 --------
@@ -299,9 +299,9 @@ The block is delivered filled. Each partition fills Metal1 to Metal5, the top fi
 Spare cells
 -----------
 
-Each level has spare groups of its own. The top's stand outside the partitions, in the bands, in the gaps between hit buffers and in each channel and die end. A partition group contains 20 cells (inverters, buffers, NAND, NOR, AOI, OAI, a multiplexer, an XOR, a flop with reset and a scan flop) and a top group contains five (an inverter, a NAND, a NOR, a buffer and an AOI). The signal, clock and reset inputs of a spare are held low by an ``sg13g2_tielo`` of its group, with no more than six inputs on one tie. Cells are named ``spare_GROUP_N``, their ties ``spare_GROUP_tieN`` and the tie nets ``spare_GROUP_lowN``. The flow marks them ``dont_touch``, so no repair or tree uses them.
+Each level has spare groups of its own. The top's stand outside the partitions, in the bands, in the gaps between hit buffers and in each channel and die end. A partition group contains 18 cells (inverters, buffers, NAND, NOR, AOI, OAI, a multiplexer, an XOR, a flop with reset and a scan flop) and a top group contains five (an inverter, a NAND, a NOR, a buffer and an AOI). The signal, clock and reset inputs of a spare are held low by an ``sg13g2_tielo`` of its group, with no more than six inputs on one tie. Cells are named ``spare_GROUP_N``, their ties ``spare_GROUP_tieN`` and the tie nets ``spare_GROUP_lowN``. The flow marks them ``dont_touch``, so no repair or tree uses them.
 
-.. list-table:: Spare groups, spare-cell maps of the layouts of make signoff at commit 0309d59
+.. list-table:: Spare groups, hand-off spare-cell maps of make signoff at commit 114891b
    :header-rows: 1
 
    * - Level
@@ -311,14 +311,14 @@ Each level has spare groups of its own. The top's stand outside the partitions, 
      - Farthest point of the rows from a group
    * - ``kf_partition``
      - 28
-     - 560
-     - 1.21%
-     - 148.6 um
+     - 504
+     - 1.16%
+     - 149.9 um
    * - ``brolga_kf``
      - 77
      - 385
-     - 1.65%
-     - 186.6 um
+     - 1.67%
+     - 189.2 um
 
 The map ``LEVEL_spares.txt`` gives each group's centre, cell count and ties, and each spare cell with its master, lower left corner, orientation and the tie that drives it. The physical check holds the map to the final DEF, both ways.
 
@@ -362,7 +362,7 @@ Every GDS is written with zero time stamps in its library and structure headers,
 
 The chip needs the ``brolga_kf`` folder, and the ``kf_partition`` netlists as well for simulation, LVS and flat timing, because the top's netlists instantiate ``kf_partition`` as a cell. The last line of each SDC sets on-chip variation analysis, which the timer's ``write_sdc`` does not carry. ``make check-handoff-sdc``, part of ``make handoff``, holds each hand-off SDC to the project's own SDC of its mode, from which it was resolved. One timing session for each level, mode and corner loads sign-off's database, that corner's Liberty (at the top with the partition's hand-off view) and the hand-off SPEF once. It sources the project's SDC and reports the setup and hold slack of every timed endpoint, then reads the hand-off SDC and reports them again. The timer has no command that clears constraints alone, so each SDC is read into a timing mode of its own, with a scene on the same libraries and the same loaded extraction, and each report keeps to its scene. The project's SDC is read first, because its budgets take the mean clock arrival over every scene in the session. The check fails when the slack of an endpoint in a path group differs by more than 1 ps, when an endpoint is timed under one SDC only, and when a session leaves no complete report. ``build/handoff_work/sdc_slack.txt`` gives, for each mode and corner, the endpoint counts, the worst setup and hold slack under both SDCs and the largest difference.
 
-.. list-table:: Hand-off SDC against the project's SDC on the release 1.0 layouts, in ns
+.. list-table:: Hand-off SDC against the project's SDC, make signoff at commit 114891b, in ns
    :header-rows: 1
 
    * - Level
@@ -373,35 +373,73 @@ The chip needs the ``brolga_kf`` folder, and the ``kf_partition`` netlists as we
      - Worst hold, slow / typ / fast
    * - ``kf_partition``
      - ``func``, ``mbist``
-     - 13,733
-     - +0.055 / +0.903 / +1.179
-     - 13,730
-     - +0.346 / +0.194 / +0.107
+     - 13,098
+     - +0.061 / +1.111 / +1.307
+     - 13,095
+     - +0.380 / +0.208 / +0.112
    * - ``kf_partition``
      - ``scan_shift``
-     - 13,752
-     - +0.762 / +1.749 / +2.309
-     - 11,431
-     - +0.196 / +0.100 / +0.036
+     - 13,115
+     - +0.656 / +1.703 / +2.285
+     - 10,920
+     - +0.156 / +0.072 / +0.016
    * - ``brolga_kf``
      - ``func``, ``mbist``
-     - 9,497
-     - +0.296 / +1.436 / +1.537
-     - 9,362
-     - +0.569 / +0.319 / +0.175
+     - 9,440
+     - +0.043 / +1.412 / +1.517
+     - 9,305
+     - +0.494 / +0.280 / +0.143
    * - ``brolga_kf``
      - ``scan_shift``
-     - 9,432
-     - +1.266 / +1.436 / +1.537
-     - 8,416
-     - +0.569 / +0.319 / +0.175
+     - 9,371
+     - +1.231 / +1.412 / +1.517
+     - 8,412
+     - +0.373 / +0.146 / +0.034
 
-Every one of the 407,025 endpoint slacks in the 18 sessions was the same under both SDCs to the reports' sixth decimal, and no endpoint was timed under one SDC only. The partition's endpoints are its own, and the top's include the partitions' pins as cells of their Liberty view. ``make test-check-handoff-sdc`` removes the reference pins from the partition's ``func`` SDC at the slow corner and shows the check failing on it, with 321 port paths off by 1.567 ns in setup and 1.418 ns in hold. The gate-level BIST and scan runs on the final netlists are ``make -f tests/netlist/netlist.mk netlist``.
+Every one of the 395,082 endpoint slacks in the 18 sessions was the same under both SDCs to the reports' sixth decimal, and no endpoint was timed under one SDC only. The partition's endpoints are its own, and the top's include the partitions' pins as cells of their Liberty view. The steps of ``make test-check-handoff-sdc`` were run on the hand-off set of commit 114891b in a folder of their own. With the reference pins removed from the partition's ``func`` SDC at the slow corner, the check failed with 321 port paths off by 1,555.6 ps in setup and 1,407.5 ps in hold, and it failed again on a corner whose report is missing. The gate-level BIST and scan runs on the final netlists are ``make -f tests/netlist/netlist.mk netlist``.
+
+``make signoff`` also times the block flat, with the top's final netlist and the partition's in all four places, each level's extraction from sign-off and the top's own SDC of each mode. Every loaded net has parasitics.
+
+.. list-table:: Flat timing of both levels, make signoff at commit 114891b, in ns
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst setup
+     - Worst hold
+     - Worst setup across the partition pins
+     - Worst hold across the partition pins
+   * - ``func``, ``mbist``
+     - slow
+     - +0.033
+     - +0.383
+     - +0.740
+     - +0.400
+   * - ``func``, ``mbist``
+     - fast
+     - +1.501
+     - +0.111
+     - +3.969
+     - +0.126
+   * - ``scan_shift``
+     - slow
+     - +1.072
+     - +0.372
+     - +1.072
+     - +0.400
+   * - ``scan_shift``
+     - fast
+     - +1.501
+     - +0.034
+     - +4.312
+     - +0.126
+
+The worst shift hold at both corners is at ``u_tap.tdo``, behind the lockup latch ``scan_lockup_5_1``. The flat reports list only the worst paths of each clock, so the hold of ``scan_out[5]`` was read in a session of its own on the same netlists, extraction and SDC, at +0.435 ns fast and +1.223 ns slow.
 
 Open items
 ----------
 
-The first two items are those of ``signoff/pending``. The others are known weaknesses of the hand-off set and of the checks behind it. Every figure comes from ``make signoff`` at commit 0309d59 and the runs on its layouts.
+The first two items are those of ``signoff/pending``. The others are known weaknesses of the hand-off set and of the checks behind it, and the last one is a fault of release 1.1 that main mends. Every figure comes from ``make signoff`` at commit 114891b and the runs on its layouts, unless it names another run.
 
 .. list-table::
    :header-rows: 1
@@ -410,26 +448,29 @@ The first two items are those of ``signoff/pending``. The others are known weakn
      - Figure
      - Effect on integration
    * - ``floorplan_utilisation_kf_partition``
-     - the partition starts at 70.1% utilisation against 62%
+     - the partition starts at 64.0% utilisation against 62% (floorplan check on the placement)
      - none, the partition routes with no violation and meets timing
-   * - ``sram_lead_u_hit_buffer.g_bank[2]`` and ``[3]``
-     - hit-buffer SRAMs 2 and 3 are clocked 0.515 ns and 0.187 ns ahead of the registers around them at the slow corner, against 0.3 to 0.5 ns
-     - none outside the block, since sign-off times their paths with these arrivals and meets setup and hold
+   * - ``sram_lead_u_hit_buffer.g_bank[3].u_sram.u_sram``
+     - hit-buffer SRAM 3 is clocked 0.272 ns ahead of the registers around it at the slow corner, against 0.3 to 0.5 ns (clock levels check). Bank 2 is within, at 0.358 ns
+     - none outside the block, since sign-off times its paths with these arrivals and meets setup and hold
+   * - hold of ``scan_out[5]`` in shift
+     - chain 5 ends on ``u_tap.dr_shift[28]``, which is clocked by ``tck``, while ``scan_out[5]`` keeps its shift budget on ``clk_core``. The top's last repair puts delay cells in front of each scan output's driver until the top's own timing has 0.3 ns of shift hold, and left two on ``scan_out[5]``. Sign-off's ``scan_shift`` timing of the top reads +0.588 ns fast and +1.483 ns slow, and flat timing, which takes the budget from the mean arrival of both levels' registers, +0.435 ns fast and +1.223 ns slow
+     - none at the block's mean arrival. The margin comes from the repair's delay cells and not from the chain's order, so a change near the scan outputs must be followed by flat timing in ``scan_shift``
    * - lockup latches
      - both lockup latches of chain 5 take ``GATE_N`` from another leaf of the clock tree than their launching flop
      - none found, sign-off's ``scan_shift`` mode meets hold on them, and the shift passes on the final netlist
    * - scan capture check
-     - the capture runs expect each flop's own ``D`` value, so they test the scan path, clocking and capture but not the logic ahead of ``D``, and with the default seed 19% of the partition's flops are clocked in the capture
+     - the capture runs on the final netlists of commit 470d005 expect each flop's own ``D`` value, so they test the scan path, clocking and capture but not the logic ahead of ``D``, and with the default seed 19% of the partition's flops are clocked in the capture. They were not run on main's final netlists
      - pattern generation and its fault coverage are the chip's
    * - ``u_tck_reset.released``
      - the scan enable of this flop is redundant, because its ``D`` and ``SCD`` are one net, so no pattern can observe a fault on it
      - the chip's pattern generation should classify it as redundant
    * - port budgets in the project's own cross-level checks
-     - flat timing and the clock levels check read the project's SDC in the place-and-route tool, whose port-budget helper picked another reference register than sign-off's when the hand-off SDC was resolved there, which moved 169 of the partition's port endpoints by up to 48 ps
-     - none on the hand-off set, whose SDC and views come from sign-off's own session; the flat figures of port paths may differ from sign-off's by that much, and flat timing was not run again in OpenROAD
-   * - core reset during a configuration transfer or a status capture
-     - in release 1.1, a configuration read cut by a core reset in the last two ``clk_fabric`` cycles of its handshake can end OKAY with 0x0000_0000, a write that the core refused can end OKAY, and an MBIST_STATUS capture within two ``tck`` cycles after a core reset can show done with the fail bits cleared
-     - software must not trust a read or a refused write that overlaps a core reset, nor an MBIST_STATUS read taken as the core reset falls; main keeps these answers through the reset (commit b260abe), not yet signed off
+     - flat timing and the clock levels check read the project's SDC in the place-and-route tool, whose port-budget helper picked another reference register than sign-off's. When the hand-off SDC of release 1.1 was resolved there, this moved 169 of the partition's port endpoints by up to 48 ps. The comparison was not made again on main's layouts
+     - none on the hand-off set, whose SDC and views come from sign-off's own session. The flat figures of port paths may differ from sign-off's by about that much
    * - mutants that survive
-     - six of sign-off's mutants survive the benches (top 26 of 30 and 19 of 20 in control logic caught, partition 29 of 30 and 20 of 20), and each is shown in ``tb/README.rst`` to be out of reach at the ports, such as a missing reset on a register that every reset overwrites
-     - none known; a fault of that kind on silicon would not be seen at the ports either
+     - nine of sign-off's mutants survive the locked bench (top 26 of 30 and 19 of 20 in control logic caught, partition 27 of 30 and 19 of 20). Seven are shown to be out of reach at the ports (Top-level testbench, Mutants), such as a missing reset on a register that every reset overwrites. The partition's ``u_layer_table.pending_offset[9]`` stuck at 1 and its BIST element order can be reached at the ports, by a table read during a fit and by a core reset that cuts a BIST run, which the locked bench does not apply
+     - none known for the seven, since a fault of that kind on silicon would not be seen at the ports either. The other two are caught by the partition's unit benches, which the mutant check does not run, and stay listed misses of the locked bench
+   * - core reset during a configuration transfer or a status capture, release 1.1
+     - in release 1.1, a configuration read cut by a core reset in the last two ``clk_fabric`` cycles of its handshake can end OKAY with 0x0000_0000, a write that the core refused can end OKAY, and an MBIST_STATUS capture within two ``tck`` cycles after a core reset can show done with the fail bits cleared
+     - none for main, which leaves the bridge's answer word and error flag and the sequencer's fail bits out of the core reset. A transfer cut by a core reset then ends with the answer that the core gave, so a read ends ERROR or OKAY with the word read, never OKAY with zero, and MBIST_STATUS never shows done with cleared fail bits. A chip that takes release 1.1 must not trust a read or a refused write that overlaps a core reset, nor an MBIST_STATUS read taken as the core reset falls
